@@ -1,0 +1,275 @@
+Ialomita-DMX interface
+======================
+
+This is what you see at the block's ports and registers. The processing is
+described in the specification; this document gives every port, every
+register, and the outcome wherever two requests meet on one address or
+resource. A cycle number n in this document means the interval after clock
+edge n.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - edge
+     - function
+   * - ``clk``
+     - in
+     -
+     - west
+     - main clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - async
+     - west
+     - main reset, active low
+   * - ``adc_data[95:0]``
+     - in
+     - ``clk``
+     - west
+     - eight 12-bit samples, lane j in bits 12j+11 to 12j, lane 0 earliest
+   * - ``adc_valid``
+     - in
+     - ``clk``
+     - west
+     - the word is valid; an invalid word enters as zero
+   * - ``frame_sync``
+     - in
+     - ``clk``
+     - north
+     - one-cycle pulse with the first ADC word of each 256-word frame
+   * - ``sbk_i[15:0]``, ``sbk_q[15:0]`` (k = 0, 1, 2)
+     - out
+     - ``clk``
+     - east
+     - sub-band k (bin k+1), in-phase and quadrature; zero while not valid
+   * - ``sbk_valid``
+     - out
+     - ``clk``
+     - east
+     - the sample on ``sbk_i`` and ``sbk_q`` is valid
+   * - ``sbk_start``
+     - out
+     - ``clk``
+     - east
+     - the sample is the first of a frame
+   * - ``fab_clk``
+     - in
+     -
+     - south
+     - fabric clock, 50 MHz
+   * - ``fab_rst_n``
+     - in
+     - async
+     - south
+     - fabric reset, active low
+   * - ``hsel``, ``haddr[13:0]``, ``htrans[1:0]``, ``hwrite``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - ``fab_clk``
+     - south
+     - AHB-Lite slave inputs
+   * - ``hreadyout``, ``hresp``, ``hrdata[31:0]``
+     - out
+     - ``fab_clk``
+     - south
+     - AHB-Lite slave outputs
+   * - ``scan_en``, ``test_mode``
+     - in
+     - static
+     - south
+     - scan shift enable, test mode (reset bypass); low in functional mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - shift mode
+     - south
+     - scan chains 0 to 7
+
+Inputs are sampled by a register at the pin with no logic ahead of it, and
+outputs leave from a register with no logic behind it. Port budgets are in the
+constraints.
+
+Bus transfers
+-------------
+
+The slave follows AHB-Lite. A transfer starts in an address phase with
+``hsel``, ``hready`` and ``htrans[1]`` high (NONSEQ or SEQ). IDLE and BUSY are
+ignored, so ``htrans[0]`` is not read. Only word transfers are supported:
+``hsize`` is not read, ``haddr[1:0]`` are ignored, and every write writes the
+whole word. A plain register answers with no wait state. An error is the
+usual two-cycle response (``hresp`` high with ``hreadyout`` low, then both
+high). Unmapped addresses read as zero and ignore writes, with an OKAY
+response.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x0000
+     - ``ID``
+     - R
+     - 0x444D00nn
+     - bits 7:0 hold ``SECTIONS``
+   * - 0x0004
+     - ``CTRL``
+     - R/W, held
+     - undefined
+     - bits 2:0 enable sub-bands 2 to 0
+   * - 0x0008
+     - ``DELAY``
+     - R/W, held
+     - undefined
+     - alignment delays d0 (bits 7:0), d1 (15:8), d2 (23:16)
+   * - 0x000C
+     - ``CAPTURE``
+     - W, held
+     - 
+     - a write with bit 0 set arms the snapshot; reads as zero
+   * - 0x0010
+     - ``COMMIT``
+     - W
+     - 
+     - a write with bit 0 set commits the shadow bank; reads as zero
+   * - 0x0014
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - see below
+   * - 0x0100 + 16(n-1) + 4(s-1)
+     - ``COEF[n][s]``
+     - R/W
+     - undefined
+     - shadow coefficient of branch n (1 to 7), section s (1 to ``SECTIONS``),
+       bits 9:0; bits 31:10 read as zero
+   * - 0x0200 + 16(n-1) + 4(s-1)
+     - ``ACTIVE[n][s]``
+     - R, handshake
+     - 0
+     - active coefficient, as ``COEF``
+   * - 0x2000 + 32 i + 4 w
+     - ``SNAPSHOT[i][w]``
+     - R, handshake
+     - undefined
+     - snapshot entry i (0 to 255), word w (table below)
+
+``STATUS`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``COMMIT_BUSY``
+     - a commit is in flight; set by the commit write itself and cleared when
+       its handshake has ended
+   * - 1
+     - ``LOAD_PENDING``
+     - revision B: the load is waiting for the frame start; zero in revision A
+   * - 2
+     - ``SETTINGS_BUSY``
+     - the settings handshake is in flight
+   * - 3
+     - ``CAPTURE_BUSY``
+     - armed or capturing
+   * - 4
+     - ``CAPTURE_DONE``
+     - 256 entries captured since the last arming
+   * - 5
+     - ``SYNC_ERROR``
+     - sticky, a frame sync realigned the locked frame counter; write 1 to clear
+   * - 6
+     - ``SYNC_MISSED``
+     - sticky, a frame started without a sync while locked; write 1 to clear
+   * - 7
+     - ``MAIN_RESET``
+     - the main domain is in reset
+
+Bits 3 to 7 are synchronized from the main domain and lag it by two to three
+fabric cycles. Clearing bits 5 and 6 goes through the settings handshake.
+
+Snapshot words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - w
+     - contents
+   * - 0, 1, 2
+     - ``adc_data`` bits 31:0, 63:32, 95:64
+   * - 3, 4, 5
+     - sub-band 0, 1, 2 as {q, i}
+   * - 6, 7
+     - zero
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - write to ``COEF`` while ``COMMIT_BUSY``
+     - error response; the shadow bank is unchanged
+   * - write to ``COMMIT`` while ``COMMIT_BUSY``
+     - error response; no second commit
+   * - read of ``STATUS`` in the transfer right after a commit write
+     - ``COMMIT_BUSY`` reads 1
+   * - write to ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` while
+       ``SETTINGS_BUSY``
+     - waits with ``hreadyout`` low until the handshake ends, then is written
+       and starts its own handshake; back-to-back writes are therefore applied
+       in order and none is lost
+   * - read of ``ACTIVE`` during a commit
+     - returns the old or the new value of that coefficient; the order is free
+   * - read of ``SNAPSHOT`` while ``CAPTURE_BUSY``
+     - error response
+   * - ``CAPTURE`` armed while ``CAPTURE_BUSY``
+     - restarts the capture at the next frame start
+   * - write to ``COMMIT``, ``CTRL``, ``DELAY``, ``CAPTURE`` or a ``STATUS``
+       clear, or read of ``ACTIVE`` or ``SNAPSHOT``, while the main domain is
+       in reset
+     - error response; held values and the shadow bank are unchanged
+   * - main reset while such a transfer waits
+     - error response; the handshake is abandoned
+   * - main reset while a commit is in flight
+     - ``COMMIT_BUSY`` clears; the active bank is zero after the reset
+   * - fabric reset while a commit is in flight
+     - the main domain either completes the load with the written shadow bank
+       or never starts it; ``COMMIT_BUSY`` reads 1 until any load it started
+       has finished
+   * - a transfer in the first cycle after the fabric reset ends
+     - answered normally
+   * - a transfer in the first cycle after the main reset ends, as seen by
+       ``MAIN_RESET``
+     - answered normally once ``MAIN_RESET`` reads 0; while it reads 1, as
+       during the reset
+   * - ``frame_sync`` missing
+     - frames go on from the counter; ``SYNC_MISSED`` is set
+   * - ``frame_sync`` early or late
+     - the counter and the write address realign; ``SYNC_ERROR`` is set; each
+       sub-band's valid drops for 257 + d samples
+
+Timing at the sub-band ports
+----------------------------
+
+For a sample written into the ring at edge W, the ports show it after edge
+W + 258 + d. ``sbk_start`` follows the ``frame_sync`` that marked its ADC word
+by 2 x ``SECTIONS`` + 262 + d edges (268 + d at three sections). After an
+enable, a change of delay or a realignment, the first valid sample is the one
+written at the first clean write, so valid rises 258 + d edges after that
+write at the earliest, provided the 256 + d writes after it are clean too.

@@ -1,0 +1,358 @@
+Ialomita-DMX specification
+==========================
+
+Ialomita-DMX is the coarse analysis channelizer of one wideband ADC. Each
+cycle of the main clock it takes eight 12-bit real samples (1,120 MS/s at
+140 MHz), spreads them over eight polyphase branches, filters seven of them
+with cascades of first-order all-pass sections, and forms bins 1 to 3 of an
+8-point transform. Each bin leaves as one complex sub-band sample per clock,
+after a frame buffer that adds one frame and a programmable alignment delay.
+DC and Nyquist are not formed. The filter bank is the almost-linear-phase
+Nth-band all-pass design of *Digital Prototype Filter Alternatives for
+Processing Frequency-Stacked Mobile Sub-Bands Deploying a Single ADC for
+Beamforming Satellites* (section II.A, equations 1 to 3).
+
+The datapath never stalls. An ADC word whose valid is low enters as zero, so
+the latency in cycles is a constant of the design, the same in every instance
+and in both revisions. Settings, coefficients and the capture readout are
+reached over an AHB-Lite slave on the fabric clock, which is asynchronous to
+the main clock.
+
+The Python model in ``model/`` is the reference. The RTL is bit-exact and
+cycle-exact to it at the ports. Every figure in this document that depends on
+the number of sections is given for ``SECTIONS`` = 3, with the general form
+beside it.
+
+.. contents::
+   :local:
+
+Parameters and formats
+----------------------
+
+``SECTIONS`` is a parameter of the package ``dmx_pkg`` with the range 2 to 4.
+Every value is two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - width
+     - scaling
+   * - ADC sample
+     - 12 bits
+     - integer, -2048 to 2047
+   * - branch state (section input and output)
+     - 14 bits
+     - sample x 2, so one unit is half an ADC step
+   * - all-pass coefficient ``a``
+     - 10 bits
+     - 9 fraction bits, -1 to 511/512
+   * - transform output (``sbk_i``, ``sbk_q``)
+     - 16 bits
+     - one unit is one branch-state unit
+
+Input lanes and commutator
+--------------------------
+
+``adc_data`` carries eight samples. Lane j is ``adc_data[12j+11:12j]``, and
+lane 0 is the earliest in time, so word k holds samples x[8k] to x[8k+7].
+
+Branch n takes x[8k - n]. Branch 0 takes lane 0 of word k. Branch n (1 to 7)
+takes lane 8 - n of word k - 1. The one-word delay of branches 1 to 7 is part
+of the filter bank (the z^-n/N delays of equation 1 of the reference), not of
+the pipeline. The branch input is the sample times 2, a 14-bit value.
+
+All-pass sections
+-----------------
+
+Branch n (1 to 7) is a cascade of ``SECTIONS`` first-order all-pass sections.
+Section s (1 to ``SECTIONS``) of branch n has coefficient a(n, s) and computes,
+for each branch sample k,
+
+   y[k] = sat14( floor( (a (x[k] - y[k-1]) + 512 x[k-1] + 256) / 512 ) )
+
+where x is the section's input, y its output, and sat14 clamps to -8192 to
+8191. This is the transfer function (a + z^-1) / (1 + a z^-1) with the
+full-precision sum rounded once, half up, and saturated. The output of section
+s is the input of section s + 1. The output of the last section is the branch
+output y_n. All section state is zero after a main reset.
+
+Branch 0 is a pure delay of ``SECTIONS`` branch samples: y_0[k] = 2 x[8(k -
+SECTIONS)]. With all branches a pure delay, the filter bank is the identity up
+to the transform, which is how the all-zero reset coefficients behave (a = 0
+gives y[k] = x[k-1]).
+
+Transform
+---------
+
+The transform uses the kernel of the reference's analysis bank (equation 1,
+W^-nl with W = exp(-j 2 pi / 8)):
+
+   X_l[k] = sum over n = 0 to 7 of y_n[k] exp(+j 2 pi n l / 8),  l = 1, 2, 3
+
+so a tone just above a bin centre leaves its sub-band at a positive frequency.
+A real tone at 150 MHz appears in sub-band 0 (bin 1) at +10 MHz, at 290 MHz in
+sub-band 1 at +10 MHz, and at 430 MHz in sub-band 2 at +10 MHz.
+
+With d_n = y_n - y_(n+4) and s_n = y_n + y_(n+4) (n = 0 to 3), and the twiddle
+constant r = 181 (181/256 for the square root of one half), the full-precision
+sums in units of 1/256 are
+
+.. list-table::
+   :header-rows: 1
+
+   * - bin
+     - real part
+     - imaginary part
+   * - 1 (sub-band 0)
+     - 256 d0 + r (d1 - d3)
+     - 256 d2 + r (d1 + d3)
+   * - 2 (sub-band 1)
+     - 256 (s0 - s2)
+     - 256 (s1 - s3)
+   * - 3 (sub-band 2)
+     - 256 d0 - r (d1 - d3)
+     - -256 d2 + r (d1 + d3)
+
+and each part P leaves as sat16(floor((P + 128) / 256)), clamped to -32768 to
+32767. The 1/N gain of the reference is not applied. A full-scale real tone at
+a bin centre gives about 16,376 in each sub-band, 6 dB below the clamp. Bin 2
+never reaches the clamp.
+
+Coefficients
+------------
+
+The registers hold a shadow bank, written over the bus, and the active bank,
+which the sections use. A main reset clears the active bank to zero. The
+shadow bank is never reset, so it is undefined until written.
+
+The default set in ``model/coefficients.py`` is the almost-linear-phase
+Nth-band design of the reference (section II.A): branch n's cascade
+approximates a delay of ``SECTIONS`` - n/8 branch samples over the passband,
+and branch 0 is the pure delay. The model's ``design`` command derives it and
+prints its figures, which are listed here for ``SECTIONS`` = 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - passband edge, stopband edge
+     - see below
+   * - stopband attenuation of the prototype, quantized coefficients
+     - see below
+   * - passband phase error against linear phase
+     - see below
+
+Coefficient commit
+------------------
+
+A write to the commit register starts a four-phase handshake into the main
+domain. The main domain, once it sees the synchronized request, pulses
+``coef_load`` for one cycle. The pulse runs down a load line of
+2 x ``SECTIONS`` - 1 flops shared by the seven branches. If ``coef_load`` is
+high in cycle c, the first-stage coefficient of section s loads at edge
+c + 1 + 2(s - 1), and its second-stage copy one edge later. Both stages of a
+section therefore switch on the same branch sample, and all sections switch on
+the same output sample.
+
+The first output sample computed with the new set is the one of the ADC word
+captured at edge c + 1 (sample k = c + 1 in the numbering of the latency
+section). Every earlier sample uses the old set, every later one the new set.
+The section state carried across the switch is whatever the old set left. The
+model takes this switch sample as an input.
+
+The acknowledge is set by the last flop of the load line, so the handshake,
+and with it the refusal of shadow writes and of a second commit, lasts until
+the load has finished. In the base revision ``coef_load`` follows the
+synchronized request within three main-clock cycles. The ECO revision defers it
+(see `Revision B`_).
+
+Frame timing
+------------
+
+A free-running 8-bit frame counter gives each captured ADC word a position 0
+to 255. A word captured with ``frame_sync`` high has position 0. Any other word
+has the position of the word before it plus one, modulo 256. After a main reset
+the word in the input register has position 0. A word of position 0 is the
+first word of a frame and carries the frame marker.
+
+The counter is locked by the first ``frame_sync`` after a main reset. While it
+is locked, a sync at a word that would not otherwise have position 0 realigns
+the counter and sets the sticky ``SYNC_ERROR`` flag, and a word that reaches
+position 0 without a sync sets the sticky ``SYNC_MISSED`` flag. Frames go on
+from the counter when syncs stop, so a missing sync never stalls anything.
+
+Frame buffer and outputs
+------------------------
+
+The frame marker travels beside the data through every stage. Each sub-band
+sample k is the one formed from the branch samples that the marker of word k
+accompanies. It is written into its sub-band's ring at edge
+k + 2 x ``SECTIONS`` + 4.
+
+Each sub-band has a ring of 512 entries of 32 bits (``{q, i}``) in two
+256x32 SRAMs interleaved by address bit 0. The write address advances by one
+per cycle. A sample carrying the frame marker is written at the first address
+of the next half, {not h, 0x00}, where h is bit 8 of the previous write
+address, so a marked sample always lands on an address whose low eight bits
+are zero. With regular syncs this is the address that the count reaches anyway.
+A marker that moves the write address is a realignment.
+
+Each sub-band has an alignment delay d (0 to 255). A sample written at edge W
+is on the sub-band's ports after edge W + 258 + d, for one cycle. The read side
+reads the ring at an odd distance behind the write, so in every cycle one SRAM
+of the pair is written and the other read.
+
+A sample is clean when every ADC word that it depends on was valid, that is
+words k - 1 - ``SECTIONS`` to k - 1 for sample k. A counter C per sub-band
+counts consecutive clean writes, including the write at the current edge. C is
+held at zero while the sub-band is disabled and cleared by a main reset, a
+write of a sample that is not clean, a realignment, and a change of the
+sub-band's enable or delay.
+
+``sbk_valid`` is high after edge P exactly when C after edge P - 2 is at least
+257 + d, that is, when the sample on the ports and the 256 + d samples written
+after it are clean and uninterrupted. While ``sbk_valid`` is low, ``sbk_i``,
+``sbk_q`` and ``sbk_start`` are low. ``sbk_start`` is high with a valid sample
+that was written at an address whose low eight bits are zero, which is the
+sample of a frame's first word.
+
+Latency
+-------
+
+Latency is the number of clock edges from the edge that captures the ADC word
+carrying ``frame_sync`` to the edge that writes the sub-band sample that
+``sbk_start`` will mark:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edges
+   * - input register
+     - 0 (the reference edge)
+   * - all-pass sections, two stages each
+     - 2 x ``SECTIONS``
+   * - transform, two stages
+     - 2
+   * - write staging
+     - 1
+   * - SRAM write
+     - 1
+   * - total
+     - 2 x ``SECTIONS`` + 4 = 10
+
+The specification's limit is 9 + ``SECTIONS`` (12 at three sections). At the
+ports, ``sbk_start`` follows the ``frame_sync`` that marked its word by
+2 x ``SECTIONS`` + 262 + d edges, so the measured distances at d = 0 and
+d = 255 differ by exactly 255. The snapshot shows the latency directly.
+
+Settings and crossings
+----------------------
+
+The sub-band enables, the alignment delays and the snapshot and flag commands
+are held in the fabric domain and cross in one four-phase handshake, the
+settings handshake. The held values are never reset and stay stable while the
+request is in flight. The main domain captures all of them when it sees the
+synchronized request, applies the commands once, and acknowledges. A write to
+``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` while the settings handshake is in
+flight waits, with ``hreadyout`` low, until it ends, and then starts a new one.
+
+The commit and the readouts of the active bank and the snapshot use their own
+handshakes. Every request and acknowledge crosses through a two-flop
+synchronizer. The data beside them is held stable for the whole handshake.
+
+Each domain keeps a synchronized copy of the other's reset state. The main
+domain does not take a request while its copy shows the fabric domain in reset.
+An access that needs the main domain while it is in reset ends with an error
+response, and a handshake that is waiting when the main domain enters reset is
+abandoned with an error response.
+
+Resets
+------
+
+``rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
+released through a two-flop synchronizer on their own clock. In test mode the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - main domain
+     - fabric domain
+   * - main reset alone
+     - pipeline state, active bank, active settings (all sub-bands disabled,
+       delays 0), frame counter, flags and capture state cleared; outputs low
+     - shadow bank and held settings keep their values; an access that needs
+       the main domain, or a handshake that waits on it, ends with an error
+       response; read-back of held settings still shows the held values, so
+       write them again to apply them
+   * - fabric reset alone
+     - keeps running; a commit that it has already taken completes with the
+       shadow bank as written, one that it has not taken never happens, so the
+       active bank is either all old or all new
+     - control flops cleared (bus state, requests, in-flight flags); shadow
+       bank and held settings keep their values
+
+A fabric reset never clears the shadow bank or the held settings, so it cannot
+change data that the main domain is loading.
+
+Snapshot
+--------
+
+A write of 1 to ``CAPTURE`` bit 0 arms the capture. From the next word with
+frame position 0, 256 consecutive entries are written to four 256x48 SRAMs.
+Entry i holds the ADC word captured at edge c + i (c is the edge of the marked
+word, data as entered, so zero for an invalid word) and the three sub-band
+samples written to the frame buffers at edge c + i, whether or not the
+sub-band is enabled. Entry 2 x ``SECTIONS`` + 4 thus holds the sub-band samples
+of the marked word. ``CAPTURE_BUSY`` is high from the arming until the last
+entry is written, and ``CAPTURE_DONE`` from then until the next arming. Reading
+the snapshot while ``CAPTURE_BUSY`` is high ends with an error response.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - use
+   * - ``clk``
+     - 140 MHz
+     - 7.142 ns
+     - the datapath, frame buffers, snapshot and the main side of every
+       handshake
+   * - ``fab_clk``
+     - 50 MHz
+     - 20 ns
+     - the AHB-Lite slave, shadow bank and held settings
+
+In the shift mode both clocks run at 25 MHz. The two clocks are asynchronous.
+No path inside one clock has a multicycle or false-path exception.
+
+Scan and test
+-------------
+
+Every flop is a scan flop. Chains 0 to 6 hold main-domain flops and chain 7
+the fabric-domain flops, and no chain mixes clocks. ``test_mode`` bypasses both
+reset synchronizers, so the tester holds the resets. Every clock gate takes
+``scan_en`` on its test enable. No chain ends on a synchronizer's first stage.
+
+Revision B
+----------
+
+Revision B is the one functional change after netlist freeze. A commit's load
+is deferred to the next frame start of the free-running frame counter: the
+main domain sets a pending flop when it takes the request and raises
+``coef_load`` in the cycle before a word of position 0 is captured. The pending
+flop crosses to the fabric domain through a two-flop synchronizer and reads as
+``STATUS`` bit ``LOAD_PENDING``. Because the acknowledge still follows the last
+load of the line, shadow writes and a second commit are refused until the
+deferred load has finished. With ``frame_sync`` held low the counter keeps
+running, so the load happens within 256 cycles of the request's
+synchronization. The latency is unchanged.
