@@ -129,20 +129,40 @@ shadow bank is never reset, so it is undefined until written.
 The default set in ``model/coefficients.py`` is the almost-linear-phase
 Nth-band design of the reference (section II.A): branch n's cascade
 approximates a delay of ``SECTIONS`` - n/8 branch samples over the passband,
-and branch 0 is the pure delay. The model's ``design`` command derives it and
-prints its figures, which are listed here for ``SECTIONS`` = 3:
+and branch 0 is the pure delay. The passband edge is 42 MHz, 0.3 of the
+140 MHz sub-band spacing, so the stopband edge is 98 MHz and 40% of each
+sub-band is guard band. The coefficients were fitted by least squares with
+minimax reweighting, rounded to 1/512, and then searched over neighbouring
+integers for stopband attenuation. ``python3 -m model.coefficients`` prints
+the figures of the quantized set, and ``python3 -m model.coefficients design``
+repeats the design and reproduces the committed tables.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
-   * - passband edge, stopband edge
-     - see below
-   * - stopband attenuation of the prototype, quantized coefficients
-     - see below
-   * - passband phase error against linear phase
-     - see below
+   * - ``SECTIONS``
+     - stopband attenuation
+     - passband ripple
+     - passband phase error
+   * - 2
+     - 50.87 dB
+     - 1.1e-4 dB
+     - 0.539 degrees
+   * - 3
+     - 52.50 dB
+     - 1.4e-4 dB
+     - 0.563 degrees
+   * - 4
+     - 53.24 dB
+     - 1.0e-4 dB
+     - 0.435 degrees
+
+The attenuation is measured over the bands that the other sub-bands occupy
+(within 42 MHz of 140, 280, 420 and 560 MHz). Between them the prototype has
+the spectral spikes that the reference describes, only 11.6 dB down near
+208 MHz, so the stacked input must leave its guard bands empty. Four sections
+gain little over three, because a first-order section has one real pole and
+the fit would need complex pole pairs.
 
 Coefficient commit
 ------------------
@@ -172,7 +192,8 @@ Frame timing
 ------------
 
 A free-running 8-bit frame counter gives each captured ADC word a position 0
-to 255. A word captured with ``frame_sync`` high has position 0. Any other word
+to 255. A word captured with ``frame_sync`` high has position 0, whether or
+not ``adc_valid`` is high. Any other word
 has the position of the word before it plus one, modulo 256. After a main reset
 the word in the input register has position 0. A word of position 0 is the
 first word of a frame and carries the frame marker.

@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each finding below shows a failing case
+that was checked by hand or numerically. The plan and the specification carry
+every fix. The last column names the testbench run (``+test=NAME`` of
+``tb/dmx_tb.sv``) or layout run (``runs/``) that covers the finding; a row
+that says "open" has no covering run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A section with a = 0 and a steady branch state of 1000 commits
+       a = 256. The first stage registered P with the old coefficient and the
+       loop uses the new one, so y = (512,256 - 256 x 1000) >> 9 = 500 where
+       1000 is right, and the error rings on. With one load edge for every
+       section, section s also switches 2(s - 1) samples before section 1.
+     - high
+     - Each stage has its own coefficient register. A load line of
+       2 x ``SECTIONS`` - 1 flops loads section s two edges after section
+       s - 1, so every section switches on one output sample, which the model
+       takes as an input.
+     - ``commit`` (cases ``commit_dc`` and ``commit_random``, each output
+       sample against the model's candidates)
+   * - DR-2
+     - In revision B the handshake would end about 150 ns after the commit
+       write while the load waits up to 1.83 us for the frame start. Shadow
+       writes and a second commit would then be taken, and the load would copy
+       a mix of two sets. A status read right after the commit would see 0.
+     - high
+     - The acknowledge is set by the last flop of the load line, so the
+       in-flight flag, which the commit write sets at once, lasts until the
+       load in both revisions.
+     - ``commit`` (status read in the next transfer, shadow write and second
+       commit at every offset); revision B: open until the ECO exists
+   * - DR-3
+     - In revision B, with ``frame_sync`` stopped, a commit would wait
+       forever, every shadow write would be refused, and after a main reset
+       the filter would run on zero coefficients.
+     - medium
+     - Revision B defers the load to the next frame start of the free-running
+       counter, which a sync realigns but does not create.
+     - open until the ECO exists (revision B bench run with ``frame_sync``
+       held low)
+   * - DR-4
+     - Software writes an enable off and then on 40 ns later. The second write
+       lands while the first request is high, so the main domain keeps "off"
+       while read-back shows "on". A delay changing from 0x7F to 0x80 can be
+       captured as any value.
+     - high
+     - A write to a held setting while the settings handshake is in flight
+       waits with ``hreadyout`` low until the handshake ends.
+     - ``settings``
+   * - DR-5
+     - A fabric reset 7 to 14 ns after a commit write would clear the shadow
+       bank while ``coef_load`` still fires, loading zeros or a metastable mix.
+     - medium
+     - The fabric reset clears control flops only, never the shadow bank or
+       the held settings.
+     - ``fab_reset`` (reset swept 0 to 25 ns after a commit in 1 ns steps)
+   * - DR-6
+     - ``adc_valid`` drops for one word. I and Q fill all 32 bits of the SRAM,
+       so a per-sample flag has no bit, and 256 + d cycles later the zero
+       samples would leave with ``sbk_valid`` high.
+     - medium
+     - A counter per sub-band counts consecutive clean writes, and
+       ``sbk_valid`` needs 257 + d of them.
+     - ``gaps`` (single and multi-word gaps at d = 0 and 255)
+   * - DR-7
+     - A forward DFT in commutator order puts a 150 MHz tone into bin 1 at
+       -10 MHz, where the reference's analysis bank gives +10 MHz, so every
+       sub-band would leave conjugated.
+     - high
+     - The transform uses the reference's kernel exp(+j 2 pi n l / 8), stated
+       in the specification.
+     - ``tones`` (150, 290, 430 MHz, rotation sign checked), and the model's
+       own check when it writes the case
+   * - DR-8
+     - With a write address that follows the frame counter alone, the sample
+       at a frame's first address belongs to a word 2 x ``SECTIONS`` + 4
+       cycles before the sync, and the latency has no meaning at the ports.
+     - high
+     - The frame marker travels beside the data to the SRAM write, the latency
+       is defined from the word carrying ``frame_sync`` to that write, and the
+       read side's constant (258 + d) is stated.
+     - ``delays`` (d = 0 and 255 differ by exactly 255), ``workload``
+       (``latency_cycles``), ``snapshot`` (entry 2 x ``SECTIONS`` + 4)
+   * - DR-9
+     - The kit's fanout limit of 8 binds the clock tree, so full leaves near
+       ``coef_ctrl`` and the status logic would leave no slot for the ECO's
+       three flops without a new leaf buffer, which breaks the frozen tree.
+     - medium
+     - The base tree keeps at least two free slots on those leaves.
+     - open: the clock tree is built in the next milestone, and the floorplan
+       check will count the slots
+   * - DR-10
+     - An AHB-Lite slave reads IDLE like BUSY and NONSEQ like SEQ, so
+       ``htrans[0]`` is never read and the structure check fails, unless logic
+       that does no work is added.
+     - medium
+     - The standard port list is kept and unread inputs are allowed in the
+       sign-off configuration, each with its reason.
+     - sign-off structure check (``[[allow]]`` in ``signoff/dmx_top.toml``)
+   * - DR-11
+     - With the snapshot SRAMs in a 2 x 2 block on the south edge and the
+       frame-buffer strip on the east, about 365 nets must pass a 90 to
+       147 um gap between macros that block Metal1 to Metal4, and about 40 um
+       at two sections.
+     - high
+     - The snapshot SRAMs form one column of two pairs in the south-west
+       corner, below the keep-out, which frees the south edge. The floorplan
+       script checks each gap and channel against the nets that cross it.
+     - floorplan script gap checks and the CI floorplan check; routed part
+       open until global routing
+   * - DR-12
+     - Built plainly, the section loop adds up to about 6.1 ns at the slow
+       corner (Booth select, four carry-save levels, a 26-bit adder,
+       saturation, loaded clock-to-output) against a budget of 5.9 ns, before
+       the 0.6 ns that global routing costs.
+     - medium
+     - Coefficient-only terms are folded into P, the Booth digits are stored,
+       4:2 compressors reduce the rows, the saturation select is taken from
+       the adder's carries, and the select registers are replicated to a
+       fanout of 8 at most.
+     - the loop's worst slack after each attempt in ``runs/``

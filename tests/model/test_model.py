@@ -1,0 +1,271 @@
+"""Reference model self-test"""
+
+import argparse
+import cmath
+import math
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import dmx_model, make_cases  # noqa: E402
+from model.coefficients import default_set  # noqa: E402
+
+
+def quiet_lines(count, sync_every=256):
+    return [(t % sync_every == 0, True, [0] * 8) for t in range(count)]
+
+
+def zero_coef(sections):
+    return [[0] * sections for _ in range(8)]
+
+
+def test_section_by_hand():
+    # (300 (1000 - 500) - 512 * 200 + 256) / 512 = 47856 / 512 = 93.47
+    assert dmx_model.section_step(300, 1000, -200, 500) == (93, False)
+
+    # (100 (-3000 - 7000) + 512 * 50 + 256) / 512 = -974144 / 512 = -1902.6
+    assert dmx_model.section_step(100, -3000, 50, 7000) == (-1903, False)
+
+    # 511 * 16383 + 512 * 8191 + 256 is far above the 14-bit range
+    assert dmx_model.section_step(511, 8191, 8191, -8192) == (8191, True)
+    assert dmx_model.section_step(-512, 8191, -8192, -8192) == (-8192, True)
+
+
+def test_commit_needs_one_set_per_sample():
+    # Steady 1000 through a = 0 switching to a = 256 stays 1000 when the
+    # whole sample uses one set. Taking the feed-forward term with the old a
+    # and the loop term with the new a gives 500.
+    old, new, x = 0, 256, 1000
+    assert dmx_model.section_step(old, x, x, x)[0] == x
+    assert dmx_model.section_step(new, x, x, x)[0] == x
+    mixed = (old * x + 512 * x + 256 - new * x) >> 9
+    assert mixed == 500
+
+
+def test_transform_by_hand():
+    y = [100, 200, -300, 50, 0, -100, 400, 25]
+    bins, clamps = dmx_model.transform(y)
+
+    # d = 100, 300, -700, 25 and s = 100, 100, 100, 75
+    # bin 1: (256 * 100 + 181 * 275 + 128) / 256 = 294.9, (-179200 + 181 * 325 + 128) / 256 = -469.7
+    # bin 2: 0 and 256 * 25 / 256 = 25
+    # bin 3: (25600 - 49775 + 128) / 256 = -93.9, (179200 + 58825 + 128) / 256 = 930.3
+    assert bins == [(294, -470), (0, 25), (-94, 930)]
+    assert clamps == [0, 0, 0]
+
+    for l, (i, q) in enumerate(bins, start=1):
+        exact = sum(y[n] * cmath.exp(2j * math.pi * n * l / 8) for n in range(8))
+        assert abs(i - exact.real) <= 1 and abs(q - exact.imag) <= 1, (l, exact)
+
+
+def test_transform_clamp():
+    rails = [8191, 8191, 0, -8192, -8192, -8192, 0, 8191]
+    bins, clamps = dmx_model.transform(rails)
+    assert bins[0][0] == 32767 and clamps[0] == 1
+
+
+def test_latency():
+    for sections in (2, 3, 4):
+        assert dmx_model.latency(sections) == 2 * sections + 4
+        assert dmx_model.latency(sections) <= 9 + sections
+
+
+def test_impulse_by_hand():
+    # An impulse of 1000 on lane 7 of word 300 is branch 1's sample 301 (2000).
+    # Section 1 at a = 300 gives (600000 + 256) / 512 = 1172.4,
+    # (-351600 + 1024000 + 256) / 512 = 1313.8 and (-393900 + 256) / 512 = -768.8,
+    # and later sections at a = 0 each delay it by one branch sample.
+    for sections in (2, 3, 4):
+        coef = zero_coef(sections)
+        coef[1][0] = 300
+        lines = quiet_lines(1000)
+        lines[300] = (False, True, [0] * 7 + [1000])
+        delays = (0, 17, 255)
+        model, ports = dmx_model.run(sections, coef, lines, 0b111, delays)
+
+        branch = {301 + sections - 1 + m: value for m, value in enumerate((1172, 1313, -769))}
+        for sample, y1 in branch.items():
+            expected = [((181 * y1 + 128) >> 8, (181 * y1 + 128) >> 8),
+                        (0, y1),
+                        ((-181 * y1 + 128) >> 8, (181 * y1 + 128) >> 8)]
+            for k in range(3):
+                line = sample + 2 * sections + 4 + 258 + delays[k]
+                i, q, valid, start = ports[line][k]
+                assert valid and (i, q) == expected[k], (sections, sample, k, ports[line][k], expected[k])
+        first = 301 + sections - 1 + 2 * sections + 4 + 258
+        assert [ports[first + delays[k]][k][:2] for k in range(3)] == [(829, 829), (0, 1172), (-829, 829)]
+
+
+def test_port_delay():
+    # With every branch a pure delay, lane 0 of word t0 leaves every sub-band
+    # as (2v, 0) on line t0 + SECTIONS + latency + 258 + d and nowhere else.
+    for sections in (2, 3, 4):
+        for delays in ((0, 1, 2), (255, 254, 128)):
+            lines = quiet_lines(1200)
+            t0 = 300
+            lines[t0] = (False, True, [-37] + [0] * 7)
+            model, ports = dmx_model.run(sections, zero_coef(sections), lines, 0b111, delays)
+            for k in range(3):
+                line = t0 + sections + 2 * sections + 4 + 258 + delays[k]
+                hits = [t for t in range(len(ports)) if ports[t][k][:2] != (0, 0)]
+                assert hits == [line], (sections, delays, k, hits, line)
+                assert ports[line][k] == (-74, 0, True, False)
+
+
+def test_valid_and_start():
+    # Sample SECTIONS + 1 is the first clean one. It is written on edge
+    # 3 SECTIONS + 5, so valid rises on line 3 SECTIONS + 263 + d, and
+    # sbk_start follows every frame_sync by 2 SECTIONS + 262 + d.
+    for sections in (2, 3, 4):
+        distances = []
+        for delay in (0, 255):
+            lines = quiet_lines(1400)
+            model, ports = dmx_model.run(sections, zero_coef(sections), lines, 0b111, (delay,) * 3)
+            column = [p[0] for p in ports]
+            first = next(t for t, p in enumerate(column) if p[2])
+            assert first == 3 * sections + 263 + delay, (sections, delay, first)
+            assert all(p[2] for p in column[first:])
+            starts = [t for t, p in enumerate(column) if p[3]]
+            assert starts and all((t - (2 * sections + 262 + delay)) % 256 == 0 for t in starts), starts
+            distances.append(starts[0] - 256 * ((starts[0] - 2 * sections - 262 - delay) // 256))
+        assert distances[1] - distances[0] == 255
+
+
+def test_disabled_subband():
+    lines = quiet_lines(900)
+    model, ports = dmx_model.run(3, default_set(3), lines, 0b101, (0, 0, 0))
+    assert not any(p[1][2] or p[1][3] for p in ports)
+    assert any(p[0][2] for p in ports) and any(p[2][2] for p in ports)
+
+
+def test_invalid_words_enter_as_zero():
+    rng = random.Random(11)
+    lines = [(t % 256 == 0, True, [rng.randint(-2048, 2047) for _ in range(8)]) for t in range(800)]
+    noisy = list(lines)
+    for t in (400, 401, 650):
+        noisy[t] = (lines[t][0], False, [rng.randint(-2048, 2047) for _ in range(8)])
+        lines[t] = (lines[t][0], False, [0] * 8)
+    _, clean_ports = dmx_model.run(3, default_set(3), lines)
+    _, noisy_ports = dmx_model.run(3, default_set(3), noisy)
+    assert clean_ports == noisy_ports
+
+
+def test_sync_events():
+    syncs = {0, 256, 700, 956, 1220}
+    lines = [(t in syncs, True, [0] * 8) for t in range(1300)]
+    model, _ = dmx_model.run(3, default_set(3), lines)
+    assert model.timing.events == [(512, "SYNC_MISSED"), (700, "SYNC_ERROR"),
+                                   (1212, "SYNC_MISSED"), (1220, "SYNC_ERROR")]
+    latency = dmx_model.latency(3)
+    assert model.buffers[0].realignments == [latency, 700 + latency, 1220 + latency]
+
+
+def test_tone_check_rejects_conjugate():
+    case = make_cases.tones(3)
+    _, ports = dmx_model.run(3, case.coef, case.lines, case.enables, case.delays)
+    assert make_cases.check_tones(ports) == 0
+    conjugate = [[(i, -q, v, s) for i, q, v, s in row] for row in ports]
+    assert make_cases.check_tones(conjugate) == 3
+
+
+def test_saturation_check_rejects_quiet_case():
+    case = make_cases.saturation(3)
+    model, ports = dmx_model.run(3, case.coef, case.lines, case.enables, case.delays)
+    assert make_cases.check_saturation(model, ports) == 0
+    model, ports = dmx_model.run(3, default_set(3), case.lines[:600], case.enables, case.delays)
+    assert make_cases.check_saturation(model, ports) == 1
+
+
+def test_committed_vectors():
+    directory = ROOT / "tests" / "cases"
+    sections = int((directory / "sections.hex").read_text().split()[0], 16)
+    for name in make_cases.CASES:
+        assert dmx_model.check_case(directory, name, sections) == 0, name
+
+
+# deliberate errors
+
+def round_down_section(coef, x, x_prev, y_prev):
+    total = coef * (x - y_prev) + 512 * x_prev
+    return dmx_model.saturate(total >> 9, dmx_model.STATE_BITS)
+
+
+def forward_transform(y):
+    bins, clamps = ORIGINAL["transform"](y)
+    return [(i, -q) for i, q in bins], clamps
+
+
+def short_latency(sections):
+    return 2 * sections + 3
+
+
+ORIGINAL = {name: getattr(dmx_model, name) for name in ("section_step", "transform", "latency")}
+MUTANTS = {
+    "rounding": ("section_step", round_down_section),
+    "forward-dft": ("transform", forward_transform),
+    "latency": ("latency", short_latency),
+}
+
+
+def inject(name):
+    attribute, replacement = MUTANTS[name]
+    setattr(dmx_model, attribute, replacement)
+
+
+def restore(saved=None):
+    for attribute, function in (saved or ORIGINAL).items():
+        setattr(dmx_model, attribute, function)
+
+
+def test_mutants_are_caught():
+    checks = {
+        "rounding": [test_section_by_hand, test_impulse_by_hand],
+        "forward-dft": [test_transform_by_hand, test_tone_check_rejects_conjugate],
+        "latency": [test_latency, test_port_delay],
+    }
+    saved = {name: getattr(dmx_model, name) for name in ORIGINAL}
+    try:
+        for name, tests in checks.items():
+            restore()
+            inject(name)
+            for test in tests:
+                try:
+                    test()
+                except AssertionError:
+                    continue
+                raise AssertionError(f"{test.__name__} passed with the {name} error injected")
+    finally:
+        restore(saved)
+
+
+TESTS = [value for key, value in sorted(globals().items()) if key.startswith("test_")]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Self-test of the reference model.")
+    parser.add_argument("--inject", choices=sorted(MUTANTS), help="run with a deliberate error in the model")
+    args = parser.parse_args(argv)
+    if args.inject:
+        print(f"injecting the {args.inject} error")
+        inject(args.inject)
+
+    passed = failed = 0
+    for test in TESTS:
+        print(f"{test.__name__} ...", end=" ", flush=True)
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {error}")
+        else:
+            passed += 1
+            print("ok")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
