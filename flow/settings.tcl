@@ -1,0 +1,61 @@
+# Layout settings for dmx_top
+
+# Run
+set threads 4
+set design_top dmx_top
+
+# Kit
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set allowed_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1}
+set signal_layers {Metal2 TopMetal1}
+set fb_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set snapshot_master RM_IHPSG13_1P_256x48_c2_bm_bist
+
+# Floorplan
+set utilization 0.53
+set aspect 1.5
+set core_margin_x 10.08
+set core_margin_y 11.34
+set keepout_fraction 0.07
+set keepout_from_west 0.333333
+set keepout_from_north 0.25
+set keepout_layers {Metal1 Metal2 Metal3}
+set net_pitch 0.4
+set macro_halo 3.78
+set pair_gap 7.56
+
+# Pins
+set edge_pin_layer_ew Metal3
+set edge_pin_layer_ns Metal2
+set west_pin_margin 7.56
+set east_pin_pitch 1.68
+set south_pin_pitch 2.88
+set adc_lanes 8
+set adc_lane_bits 12
+
+# Power
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 60.48
+set m5_macro_strap_pitch 20.16
+set tm1_strap_width 4.0
+set tm1_strap_pitch 60.48
+
+# Scan
+set scan_map {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_clock_chains {clk 7 fab_clk 1}
+set scan_band 30.24
+set scan_enable_buffer sg13g2_buf_8
+set sync_first_stage_register first_stage
+
+# Placement
+set place_density 0.60
+set report_paths 10
