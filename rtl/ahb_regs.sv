@@ -1,0 +1,325 @@
+// AHB-Lite register slave
+
+module ahb_regs
+  import dmx_pkg::SECTIONS, dmx_pkg::COEF_W;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 hsel,
+  input  logic [13:2]                          haddr,
+  input  logic                                 transfer,
+  input  logic                                 hwrite,
+  input  logic [23:0]                          hwdata,
+  input  logic                                 hready,
+  output logic                                 hreadyout,
+  output logic                                 hresp,
+  output logic [31:0]                          hrdata,
+  output logic [6:0][SECTIONS-1:0][COEF_W-1:0] coef_shadow,
+  output logic [2:0]                           held_enable,
+  output logic [2:0][7:0]                      held_delay,
+  output logic [2:0]                           held_command,
+  output logic [11:0]                          read_address,
+  output logic                                 settings_request,
+  output logic                                 commit_request,
+  output logic                                 read_request,
+  output logic                                 fabric_running,
+  input  logic                                 settings_acknowledge,
+  input  logic                                 commit_acknowledge,
+  input  logic                                 read_acknowledge,
+  input  logic [31:0]                          read_result,
+  input  logic                                 read_error,
+  input  logic                                 main_running,
+  input  logic                                 capture_busy,
+  input  logic                                 capture_done,
+  input  logic                                 sync_error,
+  input  logic                                 sync_missed
+);
+
+  // word addresses
+  localparam logic [11:0] ID_WORD = 12'h000;
+  localparam logic [11:0] CTRL_WORD = 12'h001;
+  localparam logic [11:0] DELAY_WORD = 12'h002;
+  localparam logic [11:0] CAPTURE_WORD = 12'h003;
+  localparam logic [11:0] COMMIT_WORD = 12'h004;
+  localparam logic [11:0] STATUS_WORD = 12'h005;
+  localparam logic [6:0]  COEF_BLOCK = 7'h02;
+  localparam logic [6:0]  ACTIVE_BLOCK = 7'h04;
+  localparam logic [31:0] ID_VALUE = {24'h444D00, 8'(SECTIONS)};
+
+  // command bits of the settings bundle
+  localparam int ARM = 0;
+  localparam int CLEAR_ERROR = 1;
+  localparam int CLEAR_MISSED = 2;
+
+  // data phase operations
+  typedef enum logic [3:0] {
+    OP_NONE,
+    OP_COEF,
+    OP_CTRL,
+    OP_DELAY,
+    OP_CAPTURE,
+    OP_STATUS,
+    OP_COMMIT,
+    OP_ACTIVE,
+    OP_SNAPSHOT
+  } op_t;
+
+  logic        settings_done;
+  logic        commit_done;
+  logic        read_done;
+  logic        main_up;
+  logic        busy_flag;
+  logic        done_flag;
+  logic        error_flag;
+  logic        missed_flag;
+  logic        main_known;
+
+  logic [11:0] address_word;
+  logic        slot_valid;
+  op_t         address_op;
+  logic [31:0] plain_value;
+  logic [COEF_W-1:0] coef_value;
+  logic [31:0] written_value;
+  logic        bypass;
+
+  op_t         op;
+  logic        accept;
+  logic        finishing;
+  logic        waiting;
+  logic        error_first;
+  logic        write_held;
+  logic        write_commit;
+  logic        write_coef;
+  logic        commit_busy;
+  logic        settings_busy;
+  logic        main_down;
+
+  op_t         subject;
+  op_t         next_op;
+  logic        next_ready;
+  logic        next_resp;
+  logic        fail;
+  logic        hold;
+  logic        load_plain;
+  logic        load_result;
+  logic        start_read;
+  logic        stop_read;
+
+  // synchronize the main-domain state
+  sync_bit u_settings_done_sync (.clk(clk), .rst_n(rst_n), .d(settings_acknowledge), .q(settings_done));
+  sync_bit u_commit_done_sync (.clk(clk), .rst_n(rst_n), .d(commit_acknowledge), .q(commit_done));
+  sync_bit u_read_done_sync (.clk(clk), .rst_n(rst_n), .d(read_acknowledge), .q(read_done));
+  sync_bit u_main_up_sync (.clk(clk), .rst_n(rst_n), .d(main_running), .q(main_up));
+  sync_bit u_busy_sync (.clk(clk), .rst_n(rst_n), .d(capture_busy), .q(busy_flag));
+  sync_bit u_done_sync (.clk(clk), .rst_n(rst_n), .d(capture_done), .q(done_flag));
+  sync_bit u_error_sync (.clk(clk), .rst_n(rst_n), .d(sync_error), .q(error_flag));
+  sync_bit u_missed_sync (.clk(clk), .rst_n(rst_n), .d(sync_missed), .q(missed_flag));
+
+  // decode the address phase
+  assign address_word = haddr;
+  assign slot_valid = (address_word[4:2] != 3'd7) && (int'(address_word[1:0]) < SECTIONS);
+
+  always_comb begin
+    address_op = OP_NONE;
+    if (address_word[11]) begin
+      address_op = hwrite ? OP_NONE : OP_SNAPSHOT;
+    end else if (address_word[11:5] == COEF_BLOCK && slot_valid) begin
+      address_op = hwrite ? OP_COEF : OP_NONE;
+    end else if (address_word[11:5] == ACTIVE_BLOCK && slot_valid) begin
+      address_op = hwrite ? OP_NONE : OP_ACTIVE;
+    end else if (hwrite) begin
+      case (address_word)
+        CTRL_WORD: address_op = OP_CTRL;
+        DELAY_WORD: address_op = OP_DELAY;
+        CAPTURE_WORD: address_op = OP_CAPTURE;
+        COMMIT_WORD: address_op = OP_COMMIT;
+        STATUS_WORD: address_op = OP_STATUS;
+        default: address_op = OP_NONE;
+      endcase
+    end
+  end
+
+  // track the data phase
+  assign accept = hsel & hready & transfer;
+  assign finishing = hreadyout & ~hresp;
+  assign waiting = ~hreadyout & ~hresp;
+  assign error_first = ~hreadyout & hresp;
+
+  // find writes ending here
+  assign write_held = finishing & (op == OP_CTRL || op == OP_DELAY || op == OP_CAPTURE || op == OP_STATUS);
+  assign write_commit = finishing & (op == OP_COMMIT) & hwdata[0];
+  assign write_coef = finishing & (op == OP_COEF);
+
+  // A handshake is in flight while its request or its acknowledge is high.
+  // A write completing at this edge counts, so the next transfer sees it.
+  assign commit_busy = commit_request | commit_done | write_commit;
+  assign settings_busy = settings_request | settings_done | write_held;
+  assign main_down = main_known & ~main_up;
+
+  // read the plain registers
+  always_comb begin
+    coef_value = '0;
+    for (int branch = 0; branch < 7; branch++) begin
+      for (int section = 0; section < SECTIONS; section++) begin
+        if (int'(address_word[4:2]) == branch && int'(address_word[1:0]) == section) begin
+          coef_value = coef_shadow[branch][section];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    plain_value = '0;
+    if (address_word[11:5] == COEF_BLOCK && slot_valid) begin
+      plain_value = {{(32-COEF_W){1'b0}}, coef_value};
+    end else begin
+      case (address_word)
+        ID_WORD: plain_value = ID_VALUE;
+        CTRL_WORD: plain_value = {29'd0, held_enable};
+        DELAY_WORD: plain_value = {8'd0, held_delay};
+        STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, 1'b0, commit_busy};
+        default: plain_value = '0;
+      endcase
+    end
+  end
+
+  // Forward a write to a read of the same register in the next transfer.
+  assign bypass = finishing & (op == OP_COEF || op == OP_CTRL || op == OP_DELAY) & (read_address == address_word);
+
+  always_comb begin
+    case (op)
+      OP_COEF: written_value = {{(32-COEF_W){1'b0}}, hwdata[COEF_W-1:0]};
+      OP_CTRL: written_value = {29'd0, hwdata[2:0]};
+      default: written_value = {8'd0, hwdata[23:0]};
+    endcase
+  end
+
+  // decide the response
+  always_comb begin
+    subject = waiting ? op : address_op;
+    next_op = OP_NONE;
+    next_ready = 1'b1;
+    next_resp = 1'b0;
+    fail = 1'b0;
+    hold = 1'b0;
+    load_plain = 1'b0;
+    load_result = 1'b0;
+    start_read = 1'b0;
+    stop_read = 1'b0;
+
+    if (error_first) begin
+      next_resp = 1'b1;
+    end else if (waiting || accept) begin
+      next_op = subject;
+      case (subject)
+        OP_COEF: begin
+          fail = commit_busy;
+        end
+        OP_COMMIT: begin
+          fail = commit_busy | main_down;
+          hold = ~commit_busy & ~main_known;
+        end
+        OP_CTRL, OP_DELAY, OP_CAPTURE, OP_STATUS: begin
+          hold = ~main_known | settings_busy;
+          fail = ~hold & main_down;
+        end
+        OP_ACTIVE, OP_SNAPSHOT: begin
+          if (read_request) begin
+            stop_read = read_done | main_down;
+            load_result = read_done;
+            fail = read_done ? read_error : main_down;
+            hold = ~stop_read;
+            next_op = stop_read ? OP_NONE : subject;
+          end else begin
+            hold = 1'b1;
+            if (main_known && !read_done && !(subject == OP_SNAPSHOT && settings_busy)) begin
+              fail = main_down;
+              start_read = ~main_down;
+            end
+          end
+        end
+        default: begin
+          load_plain = ~hwrite;
+        end
+      endcase
+
+      if (fail) begin
+        next_op = OP_NONE;
+        next_ready = 1'b0;
+        next_resp = 1'b1;
+      end else if (hold) begin
+        next_ready = 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
+      hrdata <= '0;
+      op <= OP_NONE;
+      read_address <= '0;
+      settings_request <= 1'b0;
+      commit_request <= 1'b0;
+      read_request <= 1'b0;
+      fabric_running <= 1'b0;
+      main_known <= 1'b0;
+    end else begin
+      hreadyout <= next_ready;
+      hresp <= next_resp;
+      op <= next_op;
+      if (accept && !waiting) begin
+        read_address <= address_word;
+      end
+      if (load_plain) begin
+        hrdata <= bypass ? written_value : plain_value;
+      end else if (load_result) begin
+        hrdata <= read_result;
+      end
+
+      // An abandoned request drops at once. The main domain, once out of
+      // reset, waits until it sees every request low.
+      settings_request <= write_held | (settings_request & ~settings_done & ~main_down);
+      commit_request <= write_commit | (commit_request & ~commit_done & ~main_down);
+      read_request <= start_read | (read_request & ~stop_read);
+
+      // The copy of the main state is known two edges after this reset ends.
+      fabric_running <= 1'b1;
+      main_known <= fabric_running;
+    end
+  end
+
+  // Keep the shadow bank and the held settings out of reset, so that a fabric
+  // reset cannot change what the main domain is loading.
+  always_ff @(posedge clk) begin
+    if (write_coef) begin
+      for (int branch = 0; branch < 7; branch++) begin
+        for (int section = 0; section < SECTIONS; section++) begin
+          if (int'(read_address[4:2]) == branch && int'(read_address[1:0]) == section) begin
+            coef_shadow[branch][section] <= hwdata[COEF_W-1:0];
+          end
+        end
+      end
+    end
+    if (write_held) begin
+      held_command <= '0;
+      case (op)
+        OP_CTRL: begin
+          held_enable <= hwdata[2:0];
+        end
+        OP_DELAY: begin
+          held_delay <= hwdata[23:0];
+        end
+        OP_CAPTURE: begin
+          held_command[ARM] <= hwdata[0];
+        end
+        default: begin
+          held_command[CLEAR_ERROR] <= hwdata[5];
+          held_command[CLEAR_MISSED] <= hwdata[6];
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,184 @@
+// Sub-band frame buffer
+
+module frame_buffer
+  import dmx_pkg::OUT_W;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               enable,
+  input  logic [7:0]         delay,
+  input  logic [OUT_W-1:0]   sample_i,
+  input  logic [OUT_W-1:0]   sample_q,
+  input  logic               marker,
+  input  logic               clean,
+  output logic [2*OUT_W-1:0] write_data,
+  output logic [OUT_W-1:0]   out_i,
+  output logic [OUT_W-1:0]   out_q,
+  output logic               out_valid,
+  output logic               out_start
+);
+
+  // ring and clean counter sizes
+  localparam int WORD_W = 2 * OUT_W;
+  localparam int COUNT_W = 10;
+  localparam logic [COUNT_W-1:0] VALID_BASE = 10'd257;
+
+  logic               enable_last;
+  logic [7:0]         delay_last;
+  logic               changed;
+  logic               odd;
+  logic [7:0]         offset;
+  logic [COUNT_W-1:0] threshold;
+
+  logic [8:0]         write_address;
+  logic [8:0]         write_next;
+  logic [7:0]         read_half;
+  logic               realign;
+  logic               stage_count;
+  logic               sram_enable;
+  logic [1:0]         sram_write;
+  logic [1:0][7:0]    sram_address;
+  logic [1:0][WORD_W-1:0] sram_read;
+
+  logic [COUNT_W-1:0] count;
+  logic               at_threshold;
+
+  logic               read_select;
+  logic               read_start;
+  logic               data_select;
+  logic               data_start;
+  logic [1:0][WORD_W-1:0] read_data;
+  logic [WORD_W-1:0]  word;
+  logic [WORD_W-1:0]  extra;
+  logic               extra_start;
+  logic [WORD_W-1:0]  path_word;
+  logic               path_start;
+
+  // Clear the clean count on a new enable or delay. The copies taken below
+  // are the settings in force inside the buffer from the next edge on.
+  assign changed = (enable != enable_last) | (delay != delay_last);
+
+  // The read distance is 256 + d for odd d and 255 + d for even d, always
+  // odd. The offset -distance mod 512 has bit 0 set, so only bits 8:1 are kept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_last <= 1'b0;
+      delay_last <= 8'd0;
+      odd <= 1'b0;
+      offset <= 8'd128;
+      threshold <= VALID_BASE;
+    end else begin
+      enable_last <= enable;
+      delay_last <= delay;
+      odd <= delay_last[0];
+      offset <= {1'b0, ~delay_last[7:1]} + {7'd0, ~delay_last[0]};
+      threshold <= VALID_BASE + {2'd0, delay_last};
+    end
+  end
+
+  // A marked sample goes to the first address of the next half. The read
+  // address is write_next + {offset, 1}, of which only bits 8:1 are needed.
+  assign write_next = marker ? {~write_address[8], 8'h00} : write_address + 9'd1;
+  assign realign = marker & (write_address[7:0] != 8'hff);
+  assign read_half = write_next[8:1] + offset + {7'd0, write_next[0]};
+
+  // Stage the write beside the macros. Every cycle one macro is written and
+  // the other read, because the read distance is odd.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data <= '0;
+      write_address <= 9'd0;
+      stage_count <= 1'b0;
+      sram_enable <= 1'b0;
+      sram_write <= 2'b00;
+      sram_address <= '0;
+    end else begin
+      write_data <= {sample_q, sample_i};
+      write_address <= write_next;
+      stage_count <= enable_last & clean & ~realign;
+      sram_enable <= enable_last;
+      sram_write[0] <= enable_last & ~write_next[0];
+      sram_write[1] <= enable_last & write_next[0];
+      sram_address[0] <= write_next[0] ? read_half : write_next[8:1];
+      sram_address[1] <= write_next[0] ? write_next[8:1] : read_half;
+    end
+  end
+
+  // interleave by address bit 0
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    sram_256x32 u_sram (
+      .clk(clk),
+      .enable(sram_enable),
+      .write(sram_write[bank]),
+      .address(sram_address[bank]),
+      .write_data(write_data),
+      .read_data(sram_read[bank])
+    );
+  end
+
+  // count clean writes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      at_threshold <= 1'b0;
+    end else begin
+      if (changed | ~stage_count) begin
+        count <= '0;
+      end else if (!count[COUNT_W-1]) begin
+        count <= count + 1'b1;
+      end
+      at_threshold <= count >= threshold;
+    end
+  end
+
+  // Register each macro output directly, since little of the cycle is left
+  // after the access. The select and the start flag follow two edges behind,
+  // and the read goes to macro 0 when the write goes to macro 1.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_select <= 1'b0;
+      read_start <= 1'b0;
+      data_select <= 1'b0;
+      data_start <= 1'b0;
+      read_data <= '0;
+    end else begin
+      read_select <= ~write_address[0];
+      read_start <= write_address[0] & (sram_address[0][6:0] == 7'd0);
+      data_select <= read_select;
+      data_start <= read_start;
+      read_data <= sram_read;
+    end
+  end
+
+  assign word = read_data[data_select];
+
+  // delay once more for even d
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extra <= '0;
+      extra_start <= 1'b0;
+    end else begin
+      extra <= word;
+      extra_start <= data_start;
+    end
+  end
+
+  assign path_word = odd ? word : extra;
+  assign path_start = odd ? data_start : extra_start;
+
+  // drive the ports, zero while not valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+      out_valid <= 1'b0;
+      out_start <= 1'b0;
+    end else begin
+      out_i <= at_threshold ? path_word[OUT_W-1:0] : '0;
+      out_q <= at_threshold ? path_word[WORD_W-1:OUT_W] : '0;
+      out_valid <= at_threshold;
+      out_start <= at_threshold & path_start;
+    end
+  end
+
+endmodule

@@ -1,0 +1,144 @@
+// Snapshot capture and readout
+
+module snapshot
+  import dmx_pkg::LANES, dmx_pkg::SAMPLE_W, dmx_pkg::OUT_W;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      arm,
+  input  logic                      marker,
+  input  logic [LANES*SAMPLE_W-1:0] word,
+  input  logic [2:0][2*OUT_W-1:0]   subband_data,
+  input  logic                      read_request,
+  input  logic [7:0]                read_entry,
+  input  logic [2:0]                read_word,
+  output logic [31:0]               read_data,
+  output logic                      read_done,
+  output logic                      read_error,
+  output logic                      busy,
+  output logic                      done
+);
+
+  // entry halves
+  localparam int HALF_W = 48;
+  localparam int LAST_ENTRY = 255;
+
+  logic                      armed;
+  logic                      capturing;
+  logic [7:0]                count;
+  logic                      start;
+  logic                      capture;
+  logic                      last;
+  logic                      read_go;
+  logic [1:0]                read_pending;
+
+  logic [2*HALF_W-1:0]       adc_stage;
+  logic [2*HALF_W-1:0]       subband_delay;
+  logic [2*HALF_W-1:0]       subband_stage;
+  logic                      sram_enable;
+  logic                      sram_write;
+  logic [7:0]                sram_address;
+  logic [3:0][HALF_W-1:0]    sram_read;
+  logic [3:0][HALF_W-1:0]    read_stage;
+
+  // Delay the samples one edge more than the word. Entry i holds the word
+  // captured at edge c + i and the samples written at edge c + i, and the
+  // samples arrive one edge earlier.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_stage <= '0;
+      subband_delay <= '0;
+      subband_stage <= '0;
+    end else begin
+      adc_stage <= word;
+      subband_delay <= subband_data;
+      subband_stage <= subband_delay;
+    end
+  end
+
+  // start at the next marker
+  assign start = armed & marker;
+  assign capture = (start | capturing) & ~arm;
+  assign read_go = read_request & ~busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      capturing <= 1'b0;
+      count <= 8'd0;
+      last <= 1'b0;
+      busy <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      armed <= arm | (armed & ~marker);
+      capturing <= capture & (count != 8'(LAST_ENTRY));
+      count <= capture ? count + 8'd1 : 8'd0;
+      last <= capture & (count == 8'(LAST_ENTRY));
+      busy <= arm | (busy & ~last);
+      done <= ~arm & (done | last);
+    end
+  end
+
+  // Share the macro controls between capture and readout. A read is issued
+  // only while nothing is armed or captured.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+      sram_address <= 8'd0;
+    end else begin
+      sram_enable <= capture | read_go;
+      sram_write <= capture;
+      sram_address <= read_go ? read_entry : count;
+    end
+  end
+
+  // split the word and the samples
+  for (genvar half = 0; half < 4; half++) begin : g_half
+    logic [HALF_W-1:0] half_data;
+
+    if (half < 2) begin : g_adc
+      assign half_data = adc_stage[half*HALF_W +: HALF_W];
+    end else begin : g_subband
+      assign half_data = subband_stage[(half-2)*HALF_W +: HALF_W];
+    end
+
+    sram_256x48 u_sram (
+      .clk(clk),
+      .enable(sram_enable),
+      .write(sram_write),
+      .address(sram_address),
+      .write_data(half_data),
+      .read_data(sram_read[half])
+    );
+  end
+
+  // take the macro outputs straight into registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 2'b00;
+      read_stage <= '0;
+      read_done <= 1'b0;
+      read_error <= 1'b0;
+    end else begin
+      read_pending <= {read_pending[0], read_go};
+      read_stage <= sram_read;
+      read_done <= read_pending[1] | (read_request & busy);
+      read_error <= read_request & busy;
+    end
+  end
+
+  // pick the 32-bit word of the entry
+  always_comb begin
+    case (read_word)
+      3'd0: read_data = read_stage[0][31:0];
+      3'd1: read_data = {read_stage[1][15:0], read_stage[0][47:32]};
+      3'd2: read_data = read_stage[1][47:16];
+      3'd3: read_data = read_stage[2][31:0];
+      3'd4: read_data = {read_stage[3][15:0], read_stage[2][47:32]};
+      3'd5: read_data = read_stage[3][47:16];
+      default: read_data = 32'd0;
+    endcase
+  end
+
+endmodule
