@@ -1,0 +1,149 @@
+# Ialomita-DMX build
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := help
+
+TOP := dmx_top
+BUILD := build
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+include tools/tools.mk
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+endif
+
+# Design description, read from design.json alone
+design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+RTL_FILES := $(call design,["files"])
+BENCH_TOP := $(call design,["bench"]["top"])
+BENCH_FILES := $(call design,["bench"]["files"])
+PERIOD_NS := $(call design,["clocks"][0]["period_ns"])
+ifeq ($(RTL_FILES),)
+$(error design.json names no RTL files)
+endif
+
+FUNC_SDC := constraints/$(TOP).func.sdc
+SHIFT_SDC := constraints/$(TOP).shift.sdc
+COMMON_SDC := constraints/$(TOP).common.sdc
+
+# Kit models for simulation and lint
+SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# Content stamps: $(1) stamp, $(2) input files, $(3) a command whose output also counts.
+# The stamp is rewritten only when the hashes change, so a stage reruns on new content and never on a new date alone.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: inputs of $(1) changed"; fi
+endef
+
+.PHONY: help synth equiv lint bench bench-sim ci clean FORCE
+
+help:
+	@echo "make synth    synthesize $(TOP) at the slow corner into $(BUILD)/syn"
+	@echo "make equiv    prove a netlist equal to the RTL (NETLIST=..., default the synthesized one)"
+	@echo "make lint     lint the RTL"
+	@echo "make bench    run every bench run of design.json in Verilator"
+	@echo "make bench-sim  run the bench in the four-state simulator (PLUSARGS=...)"
+	@echo "make ci       what CI runs"
+
+# Synthesis
+SYN_DIR := $(BUILD)/syn
+SYN_NETLIST := $(SYN_DIR)/$(TOP).synth.v
+
+$(SYN_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,echo $(RTL_FILES); $(SYNTH_TOOL) --version)
+
+$(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
+	rm -rf $(SYN_DIR)/stages
+	$(call synthesize,$(FUNC_SDC),$(SYN_DIR),$(RTL_FILES))
+
+synth: $(SYN_NETLIST)
+	@cat $(SYN_DIR)/counts.txt
+
+# Equivalence of a netlist with the RTL
+NETLIST ?= $(SYN_NETLIST)
+EQ_DIR := $(BUILD)/eq
+EQUIV_TOP := $(TOP)
+EQUIV_CLOCKS := clk fab_clk
+EQUIV_HOLD := scan_en=0
+EQUIV_REMOVE := scan_out
+EQUIV_BUDGET_S := 1800
+EQUIV_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+$(EQ_DIR)/inputs.sha256: $(SYN_NETLIST) FORCE
+	$(call stamp,$@,$(NETLIST) $(RTL_FILES) $(SYN_DIR)/stages/hints.lec tools/eqcheck/*,$(EQUIV_TOOL) --version; echo $(NETLIST))
+
+$(EQ_DIR)/proved.sha256: $(EQ_DIR)/inputs.sha256
+	$(call prove_equal,$(NETLIST),$(EQ_DIR)/run,$(SYN_DIR)/stages,$(RTL_FILES))
+	cp $< $@
+
+equiv: $(EQ_DIR)/proved.sha256
+
+# Lint: the synthesis tool's rules, then Verilator's warnings on the RTL alone
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	mkdir -p $(LINT_DIR)
+	$(call lint_rtl,$(TOP),$(RTL_FILES),$(SRAM_MODELS))
+	verilator --lint-only -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
+	    $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) 2>&1 | tee $(LINT_DIR)/verilator.log
+	@! grep -E '^%(Warning|Error)' $(LINT_DIR)/verilator.log | grep -v -F '$(KIT)/'
+	@echo "lint: PASS"
+
+# Bench: each run of design.json in Verilator, as sign-off builds it
+BENCH_DIR := $(BUILD)/bench
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL_FILES) $(BENCH_FILES),echo $(RTL_FILES) $(BENCH_FILES); verilator --version)
+
+$(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs.sha256
+	rm -rf $(BENCH_DIR)/obj
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -DFUNCTIONAL -DUNIT_DELAY= \
+	    --x-initial unique --x-assign unique --output-split-cfuncs 1000 -j $(TOOL_THREADS) \
+	    -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 -MAKEFLAGS OPT_SLOW=-O0 --top-module $(BENCH_TOP) \
+	    --Mdir $(BENCH_DIR)/obj -o bench $(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS) \
+	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/obj/bench
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@failed=0; number=0; \
+	while read -r plusargs; do \
+	    number=$$((number + 1)); \
+	    echo "bench: run $$number: $$plusargs"; \
+	    if $(BENCH_DIR)/obj/bench +verilator+seed+1 $$plusargs +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/run$$number.log 2>&1 \
+	        && grep -v -e '^- ' -e '^FIGURE ' $(BENCH_DIR)/run$$number.log | tail -1 | grep -qx 'BENCH PASS' \
+	        && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/run$$number.log; then \
+	        echo "bench: run $$number passed"; \
+	    else \
+	        tail -10 $(BENCH_DIR)/run$$number.log; echo "bench: run $$number FAILED"; failed=$$((failed + 1)); \
+	    fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "$$((number - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Four-state run of the bench in the simulator: make bench-sim PLUSARGS='+test=...'
+bench-sim:
+	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
+
+# What CI runs: the checks on the sources, then the flow as far as it goes, held to the constraints
+ci: lint synth equiv
+	signoff run signoff/$(TOP).toml --only lock,design,bench
+ifneq ($(wildcard flow/flow.mk),)
+	$(MAKE) pnr-place pnr-check
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/6_dplace.def
+else
+	signoff run signoff/$(TOP).toml --early $(SYN_NETLIST)
+endif
+
+clean:
+	rm -rf $(SYN_DIR) $(EQ_DIR) $(LINT_DIR) $(BENCH_DIR)
+
+FORCE:
