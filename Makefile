@@ -133,15 +133,9 @@ bench: $(BENCH_DIR)/obj/bench
 bench-sim:
 	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
 
-# What CI runs: the checks on the sources, then the flow as far as it goes, held to the constraints
-ci: lint synth equiv
-	signoff run signoff/$(TOP).toml --only lock,design,bench
-ifneq ($(wildcard flow/flow.mk),)
-	$(MAKE) pnr-place pnr-check
-	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/6_dplace.def
-else
-	signoff run signoff/$(TOP).toml --early $(SYN_NETLIST)
-endif
+# What CI runs: the checks on the sources, then the flow through placement
+ci:
+	tests/ci.sh
 
 clean:
 	rm -rf $(SYN_DIR) $(EQ_DIR) $(LINT_DIR) $(BENCH_DIR)

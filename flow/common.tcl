@@ -241,5 +241,6 @@ proc finish_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb
   write_def $out_dir/$name.def
-  puts "Wrote $out_dir/$name.odb and $out_dir/$name.def"
+  write_verilog $out_dir/$name.v
+  puts "Wrote $out_dir/$name.odb, $out_dir/$name.def and $out_dir/$name.v"
 }

@@ -26,7 +26,7 @@ define pnr_stage
 	    /usr/bin/time -f "pnr: $(2) took %e s, %M kB" $(PNR_TOOL) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(2).log
 endef
 
-.PHONY: pnr-floorplan pnr-gplace pnr-place pnr-check pnr-picture pnr-clean
+.PHONY: pnr-floorplan pnr-gplace pnr-place pnr-check pnr-picture pnr-loop pnr-clean
 
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-gplace: $(PNR_DIR)/4_gplace.odb
@@ -76,3 +76,8 @@ $(PNR_PICTURE): $(PNR_DIR)/6_dplace.odb $(FLOW_DIR)/picture.tcl
 
 pnr-clean:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.inputs $(PNR_DIR)/*.rpt $(PNR_DIR)/*.png $(PNR_DIR)/logs
+
+# Report the section loop and first-stage slack of the placed design
+pnr-loop: $(PNR_DIR)/6_dplace.odb
+	$(call pnr_stage,$(FLOW_DIR)/report_loop.tcl,6_dplace_loop)
+	head -12 $(PNR_DIR)/6_dplace_loop.rpt
