@@ -43,7 +43,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: inputs of $(1) changed"; fi
 endef
 
-.PHONY: help synth equiv lint bench bench-sim ci clean FORCE
+.PHONY: help synth equiv lint bench bench-sim readme-picture ci clean FORCE
 
 help:
 	@echo "make synth    synthesize $(TOP) at the slow corner into $(BUILD)/syn"
@@ -132,6 +132,11 @@ bench: $(BENCH_DIR)/obj/bench
 # Four-state run of the bench in the simulator: make bench-sim PLUSARGS='+test=...'
 bench-sim:
 	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
+
+# Small picture of the placed layout for the README
+readme-picture: $(PNR_DIR)/6_dplace.odb
+	$(MAKE) pnr-picture PNR_PICTURE=$(PNR_DIR)/6_dplace_large.png PNR_PICTURE_WIDTH=1440
+	convert $(PNR_DIR)/6_dplace_large.png -resize 480x -colors 64 doc/layout_placed.png
 
 # What CI runs: the checks on the sources, then the flow through placement
 ci:

@@ -90,9 +90,18 @@ Ports
      - south
      - scan chains 0 to 7
 
-Inputs are sampled by a register at the pin with no logic ahead of it, and
-outputs leave from a register with no logic behind it. Port budgets are in the
-constraints.
+The ADC, frame sync and sub-band ports have a register at the pin with no
+logic ahead of it (inputs) or behind it (outputs). The AHB outputs leave from
+registers, and the AHB inputs are decoded in the cycle in which they are
+sampled, because a zero-wait response must depend on the address phase. Port
+budgets are in the constraints.
+
+Each reset ends inside the block at the second edge of its own clock after
+the pin rises. The first ADC word that the datapath takes is captured at the
+third ``clk`` edge after ``rst_n`` rises, and the first address phase that
+the slave takes is at the third ``fab_clk`` edge after ``fab_rst_n`` rises.
+Transfers before that get an OKAY response and have no effect. Hold each
+reset low for at least two cycles of its own clock.
 
 Bus transfers
 -------------
@@ -103,8 +112,8 @@ ignored, so ``htrans[0]`` is not read. Only word transfers are supported:
 ``hsize`` is not read, ``haddr[1:0]`` are ignored, and every write writes the
 whole word. A plain register answers with no wait state. An error is the
 usual two-cycle response (``hresp`` high with ``hreadyout`` low, then both
-high). Unmapped addresses read as zero and ignore writes, with an OKAY
-response.
+high), and ``hrdata`` is not defined with it. Unmapped addresses read as zero and ignore writes, with an OKAY
+response, and so do writes to read-only registers.
 
 Registers
 ---------
@@ -199,7 +208,19 @@ Registers
      - the main domain is in reset
 
 Bits 3 to 7 are synchronized from the main domain and lag it by two to three
-fabric cycles. Clearing bits 5 and 6 goes through the settings handshake.
+fabric cycles. Clearing bits 5 and 6 goes through the settings handshake. A
+flag whose event comes in the same cycle as its clear stays set. For two
+fabric cycles after the fabric reset ends, bits 3 to 6 read 0 and
+``MAIN_RESET`` reads 1. After a main reset, ``MAIN_RESET`` stays 1 until the
+main domain has seen every request low, so a request left from before the
+reset is never taken.
+
+Every write to ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` starts a settings
+handshake that carries all held values, so after power-up you must write
+``CTRL`` and ``DELAY`` before ``CAPTURE`` or a ``STATUS`` clear, or undefined
+enables and delays are applied. A sub-band's clean count is cleared only when
+its enable or delay actually changes. A capture starts at the first word of
+frame position 0 captured at or after the edge that applies the arming.
 
 Snapshot words:
 
@@ -226,7 +247,8 @@ Where requests meet
    * - write to ``COEF`` while ``COMMIT_BUSY``
      - error response; the shadow bank is unchanged
    * - write to ``COMMIT`` while ``COMMIT_BUSY``
-     - error response; no second commit
+     - error response; no second commit. The busy and reset errors are
+       decided in the address phase, so they apply whatever the written data
    * - read of ``STATUS`` in the transfer right after a commit write
      - ``COMMIT_BUSY`` reads 1
    * - write to ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` while
@@ -238,6 +260,10 @@ Where requests meet
      - returns the old or the new value of that coefficient; the order is free
    * - read of ``SNAPSHOT`` while ``CAPTURE_BUSY``
      - error response
+   * - read of ``ACTIVE`` or ``SNAPSHOT`` while the settings handshake is in
+       flight
+     - waits until that handshake ends; a snapshot read right after an arming
+       write therefore sees ``CAPTURE_BUSY`` and gets an error response
    * - ``CAPTURE`` armed while ``CAPTURE_BUSY``
      - restarts the capture at the next frame start
    * - write to ``COMMIT``, ``CTRL``, ``DELAY``, ``CAPTURE`` or a ``STATUS``
@@ -250,10 +276,10 @@ Where requests meet
      - ``COMMIT_BUSY`` clears; the active bank is zero after the reset
    * - fabric reset while a commit is in flight
      - the main domain either completes the load with the written shadow bank
-       or never starts it; ``COMMIT_BUSY`` reads 1 until any load it started
-       has finished
+       or never starts it; with a reset of at least two ``fab_clk`` cycles,
+       ``COMMIT_BUSY`` reads 1 until any load it started has finished
    * - a transfer in the first cycle after the fabric reset ends
-     - answered normally
+     - answered normally; one that needs the main domain waits two cycles
    * - a transfer in the first cycle after the main reset ends, as seen by
        ``MAIN_RESET``
      - answered normally once ``MAIN_RESET`` reads 0; while it reads 1, as

@@ -193,10 +193,10 @@ Frame timing
 
 A free-running 8-bit frame counter gives each captured ADC word a position 0
 to 255. A word captured with ``frame_sync`` high has position 0, whether or
-not ``adc_valid`` is high. Any other word
-has the position of the word before it plus one, modulo 256. After a main reset
-the word in the input register has position 0. A word of position 0 is the
-first word of a frame and carries the frame marker.
+not ``adc_valid`` is high. Any other word has the position of the word before
+it plus one, modulo 256. A word of position 0 is the first word of a frame and
+carries the frame marker, except the word held in the input register during a
+main reset, which has position 0 and no marker.
 
 The counter is locked by the first ``frame_sync`` after a main reset. While it
 is locked, a sync at a word that would not otherwise have position 0 realigns
@@ -229,8 +229,8 @@ A sample is clean when every ADC word that it depends on was valid, that is
 words k - 1 - ``SECTIONS`` to k - 1 for sample k. A counter C per sub-band
 counts consecutive clean writes, including the write at the current edge. C is
 held at zero while the sub-band is disabled and cleared by a main reset, a
-write of a sample that is not clean, a realignment, and a change of the
-sub-band's enable or delay.
+write of a sample that is not clean, a realignment (the realigning write
+counts as not clean), and a change of the sub-band's enable or delay.
 
 ``sbk_valid`` is high after edge P exactly when C after edge P - 2 is at least
 257 + d, that is, when the sample on the ports and the 256 + d samples written
@@ -282,7 +282,9 @@ flight waits, with ``hreadyout`` low, until it ends, and then starts a new one.
 
 The commit and the readouts of the active bank and the snapshot use their own
 handshakes. Every request and acknowledge crosses through a two-flop
-synchronizer. The data beside them is held stable for the whole handshake.
+synchronizer, so a setting, a command or a commit never acts in the main
+domain before the second ``clk`` edge after the ``fab_clk`` edge that raised
+its request. The data beside them is held stable for the whole handshake.
 
 Each domain keeps a synchronized copy of the other's reset state. The main
 domain does not take a request while its copy shows the fabric domain in reset.

@@ -1,0 +1,52 @@
+Runs
+====
+
+One line per run that reached a stage worth recording. Slack figures are
+setup at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns
+uncertainty unless a record says otherwise; "ideal" means before the clock
+tree. Hold before the clock tree is not meaningful and is listed only for
+completeness. Each run with a record below decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - r01
+     - 9eaf129
+     - synthesis, ``SECTIONS`` = 3
+     - -0.52 (estimate)
+     - -180
+     - not timed
+     - none
+     - none
+     - 535,594 cells, 580,331 SRAM
+     - `r01 <r01_first_synthesis.rst>`_
+   * - r02
+     - 8387f73
+     - two-section wrapper, global route
+     - +1.24 loop
+     - 0
+     - not timed
+     - 0
+     - none
+     - 39,592
+     - `r02 <r02_section_loop.rst>`_
+   * - r03
+     - 15356a6
+     - detailed placement, full design
+     - +0.64 (loop +0.82)
+     - 0
+     - -0.72 (ideal)
+     - none
+     - none
+     - 1,215,489 (58% of the core)
+     - `r03 <r03_first_placement.rst>`_
