@@ -358,6 +358,56 @@ Clocks
 In the shift mode both clocks run at 25 MHz. The two clocks are asynchronous.
 No path inside one clock has a multicycle or false-path exception.
 
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as it is high, and its core holds
+the standard cells and the SRAMs at 53% utilization. With the three-section
+netlist (535,354 um2 of cells at synthesis and 580,331 um2 of SRAM) the core
+needs 2,105,000 um2. The die height H then solves
+(1.5 H - 2 x 10.08) (H - 2 x 11.34) = 2,105,000 um2, rounded to whole rows
+of 3.78 um and sites of 0.48 um. The margins of 10.08 um and 11.34 um only
+hold the edge pins and the strap ends, because the chip grid feeds the block
+from above and the block has no supply ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 1803.06 x 1202.04 um (2.167 mm2)
+   * - core
+     - (10.08, 11.34) to (1792.80, 1190.70) um, 2.102 mm2
+   * - utilization at the floorplan
+     - 53.07%
+   * - keep-out
+     - (406.08, 706.86) to (795.84, 1096.20) um, a 389.76 um square, 7.00% of
+       the die, centred at (600.96, 901.53) um, that is one third of the width
+       from the west edge and one quarter of the height from the north edge
+
+The keep-out for the chip's process and total-dose monitor is a hard
+placement blockage and a routing blockage on Metal1 to Metal3. Metal4 and
+above cross it.
+
+The six frame-buffer SRAMs stand on the east edge in three pairs, sub-band 0
+at the top. In each pair the upper SRAM is R0 and the lower MX, so both pin
+rows face the channel between them, and sub-band k leaves the east edge at
+the mouth of channel k, because the SRAMs block Metal1 to Metal4. A channel
+allows 0.4 um for each net that crosses it on Metal2 and Metal4: 154 nets
+need 64.26 um. The four snapshot SRAMs form one column of two pairs in the
+south-west corner, below the keep-out, with 206 nets and 83.16 um per
+channel, which leaves the south edge free for the bus and test pins. The
+ADC lanes enter on the west edge in branch order.
+
+The power grid has Metal1 rails cut at the keep-out, Metal5 straps 2.0 um
+wide every 60.48 um across the core and every 20.16 um over the SRAMs (whose
+supply pins are on Metal4), and TopMetal1 straps 4.0 um wide every 60.48 um
+as the block's supply pins. TopMetal2 belongs to the chip grid, whose
+crossings with the TopMetal1 straps feed the block. Signals route on Metal2
+to TopMetal1. The layout flow in ``flow/`` derives every coordinate from the
+netlist's area and checks each channel against its nets.
+
 Scan and test
 -------------
 
