@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-working concrete cases through it. Each finding below shows a failing case
-that was checked by hand or numerically. The plan and the specification carry
-every fix. The last column names the testbench run (``+test=NAME`` of
+The architecture was reviewed against the requirements before any design
+work, by working concrete cases through it. Each finding below shows a failing
+case that was checked by hand or numerically. The specification carries every
+fix. The last column names the testbench run (``+test=NAME`` of
 ``tb/dmx_tb.sv``) or layout run (``runs/``) that covers the finding; a row
 that says "open" has no covering run yet.
 

@@ -216,9 +216,11 @@ main domain has seen every request low, so a request left from before the
 reset is never taken.
 
 Every write to ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` starts a settings
-handshake that carries all held values, so after power-up you must write
-``CTRL`` and ``DELAY`` before ``CAPTURE`` or a ``STATUS`` clear, or undefined
-enables and delays are applied. A sub-band's clean count is cleared only when
+handshake that carries all held values. The held values are undefined after
+power-up, so start with a write of ``CTRL`` with every enable off, then write
+``DELAY``, and only then enable sub-bands, arm a capture or clear flags. A
+disabled sub-band ignores its delay, so the first write applies no undefined
+value that reaches a port. A sub-band's clean count is cleared only when
 its enable or delay actually changes. A capture starts at the first word of
 frame position 0 captured at or after the edge that applies the arming.
 

@@ -127,7 +127,9 @@ module frame_buffer
       end else if (!count[COUNT_W-1]) begin
         count <= count + 1'b1;
       end
-      at_threshold <= count >= threshold;
+      // Qualify with the enable, so that a disabled sub-band's outputs are
+      // known while its delay has never been written.
+      at_threshold <= enable_last & (count >= threshold);
     end
   end
 

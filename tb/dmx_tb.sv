@@ -268,6 +268,10 @@ module dmx_tb;
   int quiet_left = 0;
   bit rst_fell = 1'b0;
 
+  // Hold the frame_sync pin high up to this edge, unseen by the scoreboard. It must reach only words that
+  // the datapath does not take.
+  int sync_pin_until = -1;
+
   // Recent syncs, for latency at the ports
   int sync_ring [16];
   int sync_seen = 0;
@@ -358,7 +362,7 @@ module dmx_tb;
     drv_sync[slot] = sync;
     adc_data = data;
     adc_valid = valid;
-    frame_sync = sync;
+    frame_sync = sync || e <= sync_pin_until;
     if (sync) begin
       sync_ring[sync_seen % 16] = e;
       sync_seen++;
@@ -1257,13 +1261,26 @@ module dmx_tb;
     return a == A_CTRL || a == A_DELAY || a == A_CAPTURE || a == A_STATUS;
   endfunction
 
+  // A write with no wait state raises its request at the fabric edge that ends its data phase, half a cycle
+  // after the bench sees it complete. The change cannot land before the second clk edge after that edge.
+  int request_change = -1;
+
   // A settings write that is taken starts a handshake; one that waited marks the end of the one before
   function automatic void settings_taken(int m);
     if (!bx_write[m] || !is_settings(bx_addr[m])) return;
     held_update(bx_addr[m], bx_wdata[m]);
     if (bx_waits[m] > 0 && chg_n > 0 && chg_hi[chg_n - 1] > main_edge) chg_hi[chg_n - 1] = main_edge;
     sb_settings_change(main_edge + 1, bx_addr[m] & 'h3FFC);
+    if (bx_waits[m] == 0 && chg_n > 0 && chg_lo[chg_n - 1] == main_edge + 1) begin
+      chg_lo[chg_n - 1] = main_edge + 3;
+      request_change = chg_n - 1;
+    end
   endfunction
+
+  always @(posedge fab_clk) begin
+    if (request_change >= 0 && request_change < chg_n) chg_lo[request_change] = main_edge + 2;
+    request_change = -1;
+  end
 
   // Poll STATUS until a bit reads the wanted value
   int polls = 0;
@@ -1997,6 +2014,7 @@ module dmx_tb;
 
   task automatic test_syncs();
     int frame;
+    int released;
     start_run();
     forget_flag_clears();
     run_case("syncs");
@@ -2059,6 +2077,37 @@ module dmx_tb;
     clear_flags(32'h60);
     wait_main(300);
     check_flags("syncs back on the frame grid");
+
+    // Assert the main reset just after a sync and hold the pin high until the datapath takes words again
+    sync_after_next(frame);
+    wait (main_edge == frame || finished);
+    sync_pin_until = 32'h7FFF_FFFF;
+    tr_next_sync = -1;
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    released = main_edge;
+    sync_pin_until = released + 2;
+    note($sformatf("syncs: main reset after the sync of cycle %0d with frame_sync high until cycle %0d", frame,
+                   sync_pin_until));
+
+    // Let two frame starts pass with no sync, which an unlocked counter does not flag
+    wait_until_edge(released + 2 + 256 + 60);
+    check_flags("two frames without a sync after the main reset");
+    if (status_now[SYNC_MISSED] !== 1'b0 || status_now[SYNC_ERROR] !== 1'b0)
+      fail("a frame_sync that the datapath did not take locked the frame counter across the main reset");
+
+    // Send the first sync off the counter's own grid, where it locks the counter without SYNC_ERROR
+    frame = main_edge + 40;
+    if ((frame - released - 2) % 256 == 0) frame++;
+    syncs_every(256, frame);
+    wait_until_edge(frame + 60);
+    check_flags("first sync after the main reset");
+    if (status_now[SYNC_ERROR] !== 1'b0) fail("the first frame_sync after a main reset set SYNC_ERROR");
+    wait_until_edge(frame + 256 + 60);
+    check_flags("second sync after the main reset");
   endtask
 
   task automatic test_delays();
@@ -2633,6 +2682,11 @@ module dmx_tb;
     note($sformatf("snapshot: armed, capture from cycle %0d", frame));
   endtask
 
+  // Scoreboard words and samples around an arming whose start edge the bench learns only from the readout
+  localparam int EARLY = 112;
+  bit [95:0] early_word [EARLY];
+  bit [31:0] early_sample [EARLY][3];
+
   task automatic do_read_snapshot(int first, int last, bit all_words);
     int m;
     bus_clear();
@@ -2649,6 +2703,11 @@ module dmx_tb;
   task automatic test_snapshot();
     int m;
     int found;
+    int released;
+    int tries;
+    int armed_at;
+    int arm_change;
+    int first;
     start_run();
     run_case(cross_case);
     start_traffic(3'b101, 2, 9, 30);
@@ -2695,9 +2754,67 @@ module dmx_tb;
     wait_status(CAPTURE_DONE, 1'b1, 30);
     read_snapshot(0, 7, 1'b1);
     read_snapshot(248, 255, 1'b1);
+
+    // Reset the main domain and arm in the first transfer that the slave accepts. A sync with every word gives
+    // every word frame position 0, so the capture starts at the edge that applies the arming.
+    note("snapshot: main reset, then armed in the first transfer accepted");
+    main_reset();
+    released = main_edge;
+    syncs_every(1, released + 1);
+    tries = 0;
+    do begin
+      bus_clear();
+      m = bus_add(A_CAPTURE, 1'b1, 32'h1, EITHER);
+      bus_go();
+      tries++;
+    end while (bx_err[0] && tries < 100 && !finished);
+    if (bx_err[0]) begin
+      fail("the slave refused 100 arming writes after the main reset");
+      return;
+    end
+    armed_at = bx_end[0];
+    arm_change = chg_n - 1;
+    wait_status(CAPTURE_DONE, 1'b1);
+
+    // Copy the scoreboard's words and samples around the arming before its rings wrap
+    if (main_edge - armed_at + 8 >= RING) fail("bench: the capture after the main reset ended too late to check");
+    for (int n = 0; n < EARLY; n++) begin
+      int e = armed_at - 8 + n;
+      early_word[n] = w_data[e & RMASK];
+      for (int b = 0; b < 3; b++) early_sample[n][b] = lsmp[0][b][(e - LAT) & RMASK];
+    end
+    syncs_every(256, main_edge + 4);
+
+    // Read the first eight entries and place entry 0 by its ADC word
+    bus_clear();
+    for (int i = 0; i < 8; i++)
+      for (int w = 0; w < 8; w++) m = bus_add(A_SNAP + 32 * i + 4 * w, 1'b0, 0, OKAY, 0, w < 6 ? 0 : '1, 1, HS_WAITS);
+    bus_go();
+    first = -1;
+    for (int n = 0; n < EARLY - 8; n++)
+      if ({bx_rdata[2], bx_rdata[1], bx_rdata[0]} === early_word[n] && armed_at - 8 + n >= chg_lo[arm_change]
+          && armed_at - 8 + n <= chg_hi[arm_change]) first = n;
+    if (first < 0) begin
+      fail($sformatf("snapshot armed after a main reset: entry 0 holds no word captured from cycle %0d to %0d",
+                     chg_lo[arm_change], chg_hi[arm_change]));
+      return;
+    end
+    note($sformatf("snapshot: armed after %0d refused writes, entry 0 is the word of cycle %0d", tries - 1,
+                   armed_at - 8 + first));
+    note($sformatf("snapshot: the capture starts %0d cycles after the main reset ended", armed_at - 8 + first - released - 2));
+
+    // Compare the entries with the scoreboard, which restarts from zero state at the reset
+    for (int i = 0; i < 8; i++) begin
+      if ({bx_rdata[8 * i + 2], bx_rdata[8 * i + 1], bx_rdata[8 * i]} !== early_word[first + i])
+        fail($sformatf("snapshot armed after a main reset: entry %0d holds another ADC word", i));
+      for (int b = 0; b < 3; b++)
+        if (bx_rdata[8 * i + 3 + b] !== early_sample[first + i][b])
+          fail($sformatf("snapshot armed after a main reset: entry %0d sub-band %0d reads 0x%08h, expected 0x%08h", i, b,
+                         bx_rdata[8 * i + 3 + b], early_sample[first + i][b]));
+    end
   endtask
 
-  // Helpers run in one process, so that Verilator builds each of them once; inlined at every call
+  // Common tasks run in one process, so that Verilator builds each of them once; inlined at every call
   // the bench grew to hundreds of megabytes of C++
   localparam int H_WRITE_SHADOW = 1;
   localparam int H_CHECK_SHADOW = 2;
@@ -2716,70 +2833,70 @@ module dmx_tb;
   localparam int H_MAIN_RELEASE = 15;
   localparam int H_FIRST_AFTER_FAB = 16;
 
-  int helper_code = 0;
-  int helper_arg [9];
-  string helper_text = "";
-  bit helper_busy = 1'b0;
+  int common_task_code = 0;
+  int common_task_arg [9];
+  string common_task_text = "";
+  bit common_task_busy = 1'b0;
 
-  task automatic helper(int code, string text = "", int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0, int a4 = 0,
+  task automatic common_task(int code, string text = "", int a0 = 0, int a1 = 0, int a2 = 0, int a3 = 0, int a4 = 0,
                         int a5 = 0, int a6 = 0, int a7 = 0, int a8 = 0);
-    helper_code = code;
-    helper_text = text;
-    helper_arg = '{a0, a1, a2, a3, a4, a5, a6, a7, a8};
-    helper_busy = 1'b1;
-    wait (!helper_busy);
+    common_task_code = code;
+    common_task_text = text;
+    common_task_arg = '{a0, a1, a2, a3, a4, a5, a6, a7, a8};
+    common_task_busy = 1'b1;
+    wait (!common_task_busy);
   endtask
 
   initial begin
     forever begin
-      wait (helper_busy);
-      case (helper_code)
-        H_WRITE_SHADOW: do_write_shadow(helper_arg[0], helper_arg[1]);
+      wait (common_task_busy);
+      case (common_task_code)
+        H_WRITE_SHADOW: do_write_shadow(common_task_arg[0], common_task_arg[1]);
         H_CHECK_SHADOW: do_check_shadow();
-        H_READ_ACTIVE: do_read_active(helper_arg[0]);
-        H_STATUS_READ: do_status_read(helper_arg[0], helper_arg[1]);
-        H_WAIT_STATUS: do_wait_status(helper_arg[0], helper_arg[1][0], helper_arg[2]);
-        H_SETTINGS: do_settings_writes(helper_arg[0], helper_arg[1], helper_arg[2], helper_arg[3], helper_arg[4],
-                                       helper_arg[5], helper_arg[6], helper_arg[7], helper_arg[8]);
-        H_COMMIT: do_commit_shadow(helper_arg[0][0]);
-        H_RUN_CASE: do_run_case(helper_text, helper_arg[0][0]);
+        H_READ_ACTIVE: do_read_active(common_task_arg[0]);
+        H_STATUS_READ: do_status_read(common_task_arg[0], common_task_arg[1]);
+        H_WAIT_STATUS: do_wait_status(common_task_arg[0], common_task_arg[1][0], common_task_arg[2]);
+        H_SETTINGS: do_settings_writes(common_task_arg[0], common_task_arg[1], common_task_arg[2], common_task_arg[3], common_task_arg[4],
+                                       common_task_arg[5], common_task_arg[6], common_task_arg[7], common_task_arg[8]);
+        H_COMMIT: do_commit_shadow(common_task_arg[0][0]);
+        H_RUN_CASE: do_run_case(common_task_text, common_task_arg[0][0]);
         H_START_RUN: do_start_run();
-        H_START_TRAFFIC: do_start_traffic(helper_arg[0][2:0], helper_arg[1], helper_arg[2], helper_arg[3], helper_arg[4]);
-        H_CHECK_FLAGS: do_check_flags(helper_text);
-        H_CLEAR_FLAGS: do_clear_flags(helper_arg[0]);
-        H_READ_SNAPSHOT: do_read_snapshot(helper_arg[0], helper_arg[1], helper_arg[2][0]);
+        H_START_TRAFFIC: do_start_traffic(common_task_arg[0][2:0], common_task_arg[1], common_task_arg[2], common_task_arg[3], common_task_arg[4]);
+        H_CHECK_FLAGS: do_check_flags(common_task_text);
+        H_CLEAR_FLAGS: do_clear_flags(common_task_arg[0]);
+        H_READ_SNAPSHOT: do_read_snapshot(common_task_arg[0], common_task_arg[1], common_task_arg[2][0]);
         H_ARM_CAPTURE: do_arm_capture();
         H_MAIN_RELEASE: do_main_release();
         H_FIRST_AFTER_FAB: do_first_after_fab_reset();
-        default: fail($sformatf("bench: unknown helper %0d", helper_code));
+        default: fail($sformatf("bench: unknown task %0d", common_task_code));
       endcase
-      helper_busy = 1'b0;
+      common_task_busy = 1'b0;
     end
   end
 
   task automatic write_shadow(int which, int expect_resp = OKAY);
-    helper(H_WRITE_SHADOW, "", which, expect_resp);
+    common_task(H_WRITE_SHADOW, "", which, expect_resp);
   endtask
 
   task automatic check_shadow();
-    helper(H_CHECK_SHADOW);
+    common_task(H_CHECK_SHADOW);
   endtask
 
   task automatic read_active(int expect_resp = OKAY);
-    helper(H_READ_ACTIVE, "", expect_resp);
+    common_task(H_READ_ACTIVE, "", expect_resp);
   endtask
 
   task automatic status_read(bit [31:0] rexp = 0, bit [31:0] rmask = 0);
-    helper(H_STATUS_READ, "", rexp, rmask);
+    common_task(H_STATUS_READ, "", rexp, rmask);
   endtask
 
   task automatic wait_status(int bit_index, bit want, int limit = POLL_LIMIT);
-    helper(H_WAIT_STATUS, "", bit_index, int'(want), limit);
+    common_task(H_WAIT_STATUS, "", bit_index, int'(want), limit);
   endtask
 
   task automatic settings_writes(int count, int addr0, bit [31:0] data0, int addr1 = 0, bit [31:0] data1 = 0,
                                  int addr2 = 0, bit [31:0] data2 = 0, int addr3 = 0, bit [31:0] data3 = 0);
-    helper(H_SETTINGS, "", count, addr0, data0, addr1, data1, addr2, data2, addr3, data3);
+    common_task(H_SETTINGS, "", count, addr0, data0, addr1, data1, addr2, data2, addr3, data3);
   endtask
 
   task automatic apply_settings(bit [2:0] enables, int d0, int d1, int d2);
@@ -2793,43 +2910,43 @@ module dmx_tb;
   endtask
 
   task automatic commit_shadow(bit allow_never = 1'b0);
-    helper(H_COMMIT, "", int'(allow_never));
+    common_task(H_COMMIT, "", int'(allow_never));
   endtask
 
   task automatic run_case(string name, bit commit = 1'b0);
-    helper(H_RUN_CASE, name, int'(commit));
+    common_task(H_RUN_CASE, name, int'(commit));
   endtask
 
   task automatic start_run();
-    helper(H_START_RUN);
+    common_task(H_START_RUN);
   endtask
 
   task automatic start_traffic(bit [2:0] enables, int d0, int d1, int d2, int valid_pm = 1000);
-    helper(H_START_TRAFFIC, "", int'(enables), d0, d1, d2, valid_pm);
+    common_task(H_START_TRAFFIC, "", int'(enables), d0, d1, d2, valid_pm);
   endtask
 
   task automatic check_flags(string when);
-    helper(H_CHECK_FLAGS, when);
+    common_task(H_CHECK_FLAGS, when);
   endtask
 
   task automatic clear_flags(bit [31:0] value);
-    helper(H_CLEAR_FLAGS, "", value);
+    common_task(H_CLEAR_FLAGS, "", value);
   endtask
 
   task automatic read_snapshot(int first, int last, bit all_words);
-    helper(H_READ_SNAPSHOT, "", first, last, int'(all_words));
+    common_task(H_READ_SNAPSHOT, "", first, last, int'(all_words));
   endtask
 
   task automatic arm_capture();
-    helper(H_ARM_CAPTURE);
+    common_task(H_ARM_CAPTURE);
   endtask
 
   task automatic main_release();
-    helper(H_MAIN_RELEASE);
+    common_task(H_MAIN_RELEASE);
   endtask
 
   task automatic first_after_fab_reset();
-    helper(H_FIRST_AFTER_FAB);
+    common_task(H_FIRST_AFTER_FAB);
   endtask
 
   // Run selection
