@@ -146,3 +146,92 @@ clean:
 	rm -rf $(SYN_DIR) $(EQ_DIR) $(LINT_DIR) $(BENCH_DIR)
 
 FORCE:
+
+# Own checks: scan shift, unknown control outputs, layout targets and supply feed points
+OWN_DIR := $(BUILD)/own
+FINAL_DEF := $(PNR_DIR)/dmx_top.final.def
+FINAL_NETLIST := $(PNR_DIR)/dmx_top.final.v
+FINAL_SPEF := $(PNR_DIR)/dmx_top.final.spef
+OWN_ROUTED := $(wildcard $(FINAL_DEF))
+OWN_LAYOUT ?= $(if $(OWN_ROUTED),$(FINAL_DEF),$(PNR_DIR)/6_dplace.def)
+OWN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PNR_DIR)/6_dplace.v)
+OWN_SPEF ?= $(if $(OWN_ROUTED),$(wildcard $(FINAL_SPEF)),none)
+OWN_FINAL_DEF ?= $(FINAL_DEF)
+OWN_BENCH_LOG ?= $(BENCH_DIR)/run1.log
+OWN_REVISION_B_LOG ?=
+OWN_SCAN_DIR ?= $(OWN_DIR)/scan
+OWN_XCHECK_DIR ?= $(OWN_DIR)/xcheck
+OWN_XCHECK_NETLIST ?= $(SYN_NETLIST)
+OWN_XCHECK_RTL ?= yes
+OWN_TARGETS_DIR ?= $(OWN_DIR)/targets
+OWN_LIBERTY := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+OWN_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+OWN_CORNERS := slow_1p08V_125C:slow_1p08V_125C fast_1p32V_m40C:fast_1p32V_m55C
+
+.PHONY: own-checks own-scan own-xcheck own-targets own-power-sources own-power-check own-cases
+
+own-checks:
+	@failed=0; \
+	for target in own-scan own-xcheck own-targets own-power-check; do \
+	    $(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "own checks: $$target FAILED"; }; \
+	done; \
+	echo "own checks: $$failed of 4 failed"; \
+	test $$failed -eq 0
+
+# Shift a pattern through every chain of the stitched netlist
+own-scan:
+	python3 scripts/scan_shift.py --netlist $(OWN_NETLIST) --liberty $(OWN_LIBERTY) \
+	    --models $(SRAM_MODELS) scripts/sg13g2_slgcp_1.v --bench scripts/scan_shift_tb.sv \
+	    --out $(OWN_SCAN_DIR) --threads $(TOOL_THREADS)
+
+# Four-state run of the RTL and a netlist; no control output may be unknown after reset
+define own_xcheck_run
+	@echo "xcheck: $(1)"
+	@if $(call simulate,control_x_tb,-DFUNCTIONAL $(2) scripts/control_x_tb.sv $(SRAM_MODELS) $(CELL_MODELS),) \
+	    > $(OWN_XCHECK_DIR)/$(1).log 2>&1; then status=0; else status=$$?; fi; \
+	grep -E ' is [xz]$$|unknown in|^watched|XCHECK' $(OWN_XCHECK_DIR)/$(1).log || true; \
+	if [ $$status -eq 0 ] && grep -qx 'XCHECK PASS' $(OWN_XCHECK_DIR)/$(1).log; then \
+	    echo "xcheck: $(1) PASS"; \
+	else \
+	    echo "xcheck: $(1) FAIL (exit $$status, log $(OWN_XCHECK_DIR)/$(1).log)"; echo $(1) >> $(OWN_XCHECK_DIR)/failed; \
+	fi
+endef
+
+own-xcheck: $(OWN_XCHECK_NETLIST)
+	@rm -rf $(OWN_XCHECK_DIR)
+	@mkdir -p $(OWN_XCHECK_DIR)
+	$(if $(filter yes,$(OWN_XCHECK_RTL)),$(call own_xcheck_run,rtl,$(RTL_FILES)))
+	$(call own_xcheck_run,netlist,$(OWN_XCHECK_NETLIST))
+	@if [ -s $(OWN_XCHECK_DIR)/failed ]; then echo "xcheck: FAIL"; exit 1; fi
+	@echo "xcheck: PASS"
+
+# Measure the targets that sign-off does not, with the clocks timed at both corners
+own-targets:
+	@mkdir -p $(OWN_TARGETS_DIR)
+	@for pair in $(OWN_CORNERS); do \
+	    corner=$${pair%%:*}; \
+	    echo "targets: clock session at $$corner on $(OWN_LAYOUT)"; \
+	    CLOCK_DEF=$(OWN_LAYOUT) CLOCK_CORNER=$$corner CLOCK_SRAM_CORNER=$${pair##*:} CLOCK_SDC=$(FUNC_SDC) \
+	    CLOCK_SPEF=$(OWN_SPEF) CLOCK_REPORT=$(OWN_TARGETS_DIR)/clocks_$$corner.txt \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(PNR_TOOL) scripts/clock_report.tcl > $(OWN_TARGETS_DIR)/clocks_$$corner.log 2>&1 \
+	        || { rm -f $(OWN_TARGETS_DIR)/clocks_$$corner.txt; tail -3 $(OWN_TARGETS_DIR)/clocks_$$corner.log; }; \
+	done
+	python3 scripts/measure_targets.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/1_floorplan.def \
+	    --layout $(OWN_LAYOUT) --lef $(OWN_LEF) --floorplan-check flow/check_floorplan.py \
+	    --clock-reports $(foreach pair,$(OWN_CORNERS),$(OWN_TARGETS_DIR)/clocks_$(firstword $(subst :, ,$(pair))).txt) \
+	    --bench-log $(OWN_BENCH_LOG) $(if $(OWN_REVISION_B_LOG),--revision-b-log $(OWN_REVISION_B_LOG))
+
+# Write the sign-off feed points from the final layout, or check that they match it
+own-power-sources:
+	python3 scripts/power_sources.py --def $(OWN_FINAL_DEF) --config signoff/$(TOP).toml
+
+own-power-check:
+	python3 scripts/power_sources.py --def $(OWN_FINAL_DEF) --config signoff/$(TOP).toml --check
+
+# Each own check must fail on its bad inputs
+own-cases:
+	python3 tests/own/run_cases.py --netlist $(OWN_NETLIST) --synth $(SYN_NETLIST) --layout $(OWN_LAYOUT) \
+	    --liberty $(OWN_LIBERTY) --out $(OWN_DIR)/cases

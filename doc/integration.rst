@@ -1,0 +1,314 @@
+Ialomita-DMX integration notes
+==============================
+
+``dmx_top`` is one hard block of 1803.06 x 1202.04 um with ten SRAMs inside.
+It routes signals on Metal2 to TopMetal1 and draws nothing on TopMetal2, which
+is left to the chip grid. Its pins sit on the die edge, its supplies are
+TopMetal1 straps that the chip grid feeds from above, and it contains a
+keep-out for the chip's process and total-dose monitor. These notes give what
+you need to place, feed, time and test the block at chip level. The ports and
+registers are described in the interface document, and the function in the
+specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - functional mode
+     - scan shift
+     - use
+   * - ``clk``
+     - 140 MHz (7.142 ns)
+     - 25 MHz (40 ns)
+     - datapath, frame buffers, snapshot and every SRAM
+   * - ``fab_clk``
+     - 50 MHz (20 ns)
+     - 25 MHz (40 ns)
+     - AHB-Lite slave, shadow bank and held settings
+
+The two clocks are asynchronous to each other, and every path between them
+inside the block ends in a synchronizer or a register that is held for the
+whole handshake. You must not time them together at chip level. Each clock
+enters on its own pin and has its own tree inside the block, so you see one
+clock pin per clock with the insertion delay given below.
+
+``rst_n`` and ``fab_rst_n`` are active low. Each is asserted asynchronously
+and released through a two-flop synchronizer on its own clock, so the
+release needs no timing at chip level. A reset takes effect inside the block
+at the second edge of its own clock after the pin rises. The first ADC word is
+captured at the third ``clk`` edge after ``rst_n`` rises, and the first bus
+address phase is taken at the third ``fab_clk`` edge after ``fab_rst_n``
+rises. Hold each reset low for at least two cycles of its own clock. Either
+domain can be reset alone while the other runs, with the outcome stated in the
+specification.
+
+After power-up, write ``CTRL`` with the enables off, then ``DELAY``, then
+``CTRL`` with the enables wanted. Every settings write carries both held
+registers, and the one not yet written is undefined. In silicon that cannot
+raise ``sbk_valid``, because a sub-band needs 257 clean samples first. In a
+four-state chip simulation, however, ``sbk_valid`` and ``sbk_start`` are
+unknown (X) from the first settings handshake until ``DELAY`` has been
+written, about 20 cycles of ``clk`` with the sequence above.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+``make own-targets`` measures the insertion delay of each clock from its pin
+to every register and SRAM clock pin, on the routed layout with the router's
+extracted parasitics. The skew is the spread of those arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - insertion (ns)
+     - skew (ns)
+   * - ``clk``
+     - slow, 1.08 V, 125 C
+     - 4187
+     - 1.284 to 1.454 (mean 1.385)
+     - 0.170
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 4187
+     - 0.557 to 0.622 (mean 0.593)
+     - 0.065
+   * - ``fab_clk``
+     - slow, 1.08 V, 125 C
+     - 313
+     - 0.694 to 0.714 (mean 0.703)
+     - 0.020
+   * - ``fab_clk``
+     - fast, 1.32 V, -40 C
+     - 313
+     - 0.299 to 0.307 (mean 0.303)
+     - 0.008
+
+Both corners read the same parasitics file, so the fast figures do not use
+minimum wire resistance and capacitance.
+
+Port timing
+-----------
+
+Every budget is the share of the period that the block leaves to the chip
+outside its pins. It counts from the mean arrival of the clock at the block's
+registers, not at the clock pin, so the insertion delay above comes on top of
+the clock arrival at the pin. The block is timed with an ``sg13g2_buf_4``
+driving each input and 20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget outside the block
+     - inside the block
+   * - ``adc_data[95:0]``, ``adc_valid``
+     - ``clk``
+     - input arrives at most 3.2 ns after the clock
+     - a register at the pin, no logic ahead of it
+   * - ``frame_sync``
+     - ``clk``
+     - input arrives at most 3.9 ns after the clock
+     - a register at the pin
+   * - ``sbk_i``, ``sbk_q``, ``sbk_valid``, ``sbk_start``
+     - ``clk``
+     - 2.9 ns of the period left after the output
+     - a register at the pin, no logic behind it
+   * - AHB inputs
+     - ``fab_clk``
+     - input arrives at most 10 ns after the clock
+     - decoded in the address phase
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``fab_clk``
+     - 10 ns of the period left after the output
+     - from registers
+   * - ``scan_in``, ``scan_out``
+     - ``clk`` (chains 0 to 6), ``fab_clk`` (chain 7)
+     - 10 ns in and out, in shift mode only
+     - the first and last flop of each chain
+   * - ``rst_n``, ``fab_rst_n``
+     - none
+     - asynchronous
+     - reset synchronizers
+   * - ``scan_en``, ``test_mode``
+     - none
+     - static in each mode
+     - case analysis
+
+The minimum delays are zero, so the block holds correctly with an input that
+changes right at the clock edge that launched it.
+
+Pins
+----
+
+West and east pins are on Metal3, north and south pins on Metal2, each on a
+routing track and at the die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - order
+     - spacing
+   * - west
+     - from the north: ADC lanes 0 to 3 (``adc_data`` bits 0 to 47, bit 0 of a
+       lane first), ``adc_valid``, ``clk``, ``rst_n``, lanes 4 to 7 (bits 48 to
+       95), above the snapshot column (lowest pin at about 671 um)
+     - spread evenly
+   * - north
+     - ``frame_sync`` alone, halfway between the west core edge and the
+       keep-out (x = 208.32 um)
+     -
+   * - east
+     - three groups from the north, sub-band 0 first, each centred on the
+       channel of its frame-buffer pair: ``sbk_start``, ``sbk_valid``,
+       ``sbk_i[15]`` to ``sbk_i[0]``, ``sbk_q[15]`` to ``sbk_q[0]``
+     - 1.68 um, on the nearest track
+   * - south
+     - from the west: ``scan_en``, ``test_mode``, ``scan_in[0]`` to
+       ``scan_in[7]``, ``haddr[0]`` to ``haddr[13]``, ``hready``, ``hsel``,
+       ``hsize[0]`` to ``hsize[2]``, ``htrans[0]``, ``htrans[1]``,
+       ``hwdata[0]`` to ``hwdata[31]``, ``hwrite``, ``fab_clk``,
+       ``fab_rst_n``, ``hrdata[0]`` to ``hrdata[31]``, ``hreadyout``,
+       ``hresp``, ``scan_out[0]`` to ``scan_out[7]``
+     - 2.88 um
+
+The LEF of the block gives every pin's exact place. ``make own-targets``
+checks the placed or routed layout against this order.
+
+Keep-out
+--------
+
+The keep-out is the square (406.08, 706.86) to (795.84, 1096.20) um in the
+block's coordinates, 389.76 um on a side (7.00% of the die), centred one
+third of the width from the west edge and one quarter of the height from the
+north edge. Inside it the block places no cell and routes nothing on Metal1,
+Metal2 or Metal3, and its Metal1 rails stop at its edge. You can therefore
+place the monitor there and wire it on Metal1 to Metal3.
+
+The block does use Metal4 and above over the keep-out. Its signal wires may
+cross it on Metal4, Metal5 and TopMetal1, and its Metal5 and TopMetal1 supply
+straps run across it. The monitor's own wiring must stay below Metal4 inside the
+square, and its connections must leave through Metal1 to Metal3 at the
+square's edge or go up through a gap that you agree with the block owner.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` (1.2 V) and ``VSS``, and no supply
+ring. Its supply pins are TopMetal1 straps that run from south to north across
+the core. The grid below them is Metal1 rails along the rows and Metal5
+straps, with extra Metal5 straps over every SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shapes
+     - width (um)
+     - pitch (um)
+     - place
+   * - TopMetal1 ``VDD`` straps (29)
+     - 4.0
+     - 60.48
+     - x = 55.44 + 60.48 k um, from y = 11.12 to 1190.92 um
+   * - TopMetal1 ``VSS`` straps (30)
+     - 4.0
+     - 60.48
+     - x = 25.20 + 60.48 k um, same extent
+   * - Metal5 straps across the core
+     - 2.0
+     - 60.48
+     - along the middle of a row
+   * - Metal5 straps over each SRAM
+     - 2.0
+     - 20.16
+     - across the SRAM's Metal4 supply pins
+
+The chip grid must feed the block from TopMetal2. The block's analysis
+assumes a TopMetal2 grid of horizontal straps 10 um wide, ``VDD`` and ``VSS``
+alternating 60 um apart, so that each net has a strap every 120 um. In the
+block's coordinates the ``VDD`` straps are at y = 60 + 120 k um and the
+``VSS`` straps at y = 120 + 120 k um. Every crossing of a TopMetal2 strap with
+a TopMetal1 strap of the same net is a via stack and a feed point, which gives
+290 points on ``VDD`` and 270 on ``VSS``. If your grid has another pitch or
+phase, tell the block owner, because the feed points in the sign-off
+configuration must then be rewritten (``make own-power-sources`` writes them
+from the final layout).
+
+The specification allows a static IR drop of 3% of 1.2 V (36 mV) per rail,
+and the drops of the levels add. The block takes the whole 3% from the
+TopMetal2 feed points down to its cell pins, because that is the limit that
+its sign-off holds it to. The drop in the chip grid, from the bumps down to
+the TopMetal2 straps over the block, is not part of it. Your chip budget must
+therefore allow for the block's 36 mV on top of the drop in your own grid, or
+agree a smaller share for the block with its owner.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains. Chains 0 to 6 are clocked by
+``clk`` and chain 7 by ``fab_clk``, and no chain mixes clocks. Chain i runs
+from ``scan_in[i]`` to ``scan_out[i]`` without inversion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+   * - 0 to 4
+     - ``clk``
+     - 597 each
+   * - 5 and 6
+     - ``clk``
+     - 596 each
+   * - 7
+     - ``fab_clk``
+     - 313
+
+``make own-scan`` traces the chains from the routed netlist and shifts a
+random pattern through all eight in simulation. To
+shift, hold ``scan_en`` and ``test_mode`` high, hold ``rst_n`` and
+``fab_rst_n`` high, and run both clocks at 25 MHz or slower. ``test_mode``
+bypasses both reset synchronizers, so the tester drives the resets directly.
+Every clock gate opens while ``scan_en`` is high. In functional mode
+``scan_en`` and ``test_mode`` must be tied low. The SRAMs are not on the chains
+and their built-in test inputs are tied off inside the block.
+
+Deliverables
+------------
+
+Each revision is delivered as one set of views of ``dmx_top``. Revision A is
+the base design. Revision B is the coefficient-commit change described in the
+specification, with the same pins, keep-out, SRAM placement, clock tree and
+latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the full layout, with the SRAMs and standard cells merged
+   * - LEF
+     - outline, pins, the TopMetal1 supply straps and obstructions
+   * - Liberty
+     - timing views at the sign-off corners: slow (1.08 V, 125 C), typical
+       (1.2 V, 25 C) and fast (1.32 V, -40 C)
+   * - netlist
+     - the routed gate-level Verilog, with scan
+   * - SPEF
+     - the block's extracted parasitics
+   * - SDC
+     - the functional and shift constraints of the block's sign-off
+
+The measured latency from ADC input to frame-buffer write is 10 cycles of
+``clk`` (2 x ``SECTIONS`` + 4 at three sections) in revision A, from the
+testbench. Revision B does not exist yet, so its figure is still to be
+measured. It must be the same.
