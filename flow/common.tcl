@@ -67,8 +67,14 @@ proc check_endpoints {} {
   }
   set heads [chain_heads]
   set others {}
+  set allowed 0
+  set unread 0
   foreach pin $pins {
-    if {$pin ni $heads} {
+    if {$pin in $heads} {
+      incr allowed
+    } elseif {[unread_port $pin]} {
+      incr unread
+    } else {
       lappend others $pin
     }
   }
@@ -77,10 +83,18 @@ proc check_endpoints {} {
     fatal "[llength $others] unconstrained endpoints"
   }
   if {[llength $pins]} {
-    puts "Endpoints: all constrained but the scan inputs of [llength $pins] chain heads"
+    puts "Endpoints: all constrained but the scan inputs of $allowed chain heads and $unread unread inputs"
   } else {
     puts "Endpoints: all constrained"
   }
+}
+
+# Once the tree is built, the timer lists the inputs that drive nothing
+# (the unread AHB bits) as unconstrained endpoints
+proc unread_port {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  return [expr {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+    && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)}]
 }
 
 proc chain_heads {} {
@@ -243,4 +257,382 @@ proc finish_stage {name} {
   write_def $out_dir/$name.def
   write_verilog $out_dir/$name.v
   puts "Wrote $out_dir/$name.odb, $out_dir/$name.def and $out_dir/$name.v"
+}
+
+# Read the cell and SRAM views of every corner. The first read gives
+# pins and functions, and each scene picks its own corner's delays.
+proc read_corner_libraries {} {
+  global platform_dir sram_dir fb_master snapshot_master corner_views
+  dict for {corner views} $corner_views {
+    lassign $views cell_view sram_view
+    read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
+    foreach master [list $fb_master $snapshot_master] {
+      read_liberty $sram_dir/lib/${master}_$sram_view.lib
+    }
+  }
+}
+
+proc load_stage_corners {name} {
+  global out_dir
+  read_corner_libraries
+  read_db $out_dir/$name.odb
+}
+
+# Read the functional and shift constraints as two modes and time each
+# at both corners. Warnings are fatal here too.
+proc read_mode_constraints {} {
+  global platform_dir fb_master snapshot_master corner_views timing_modes
+  if {![info exists ::scenes_defined]} {
+    foreach mode $timing_modes {
+      set_mode $mode
+      dict for {corner views} $corner_views {
+        lassign $views cell_view sram_view
+        define_scene ${mode}_$corner -mode $mode -liberty [list sg13g2_stdcell_$cell_view \
+          ${fb_master}_$sram_view ${snapshot_master}_$sram_view]
+      }
+    }
+    set ::scenes_defined 1
+  }
+  foreach mode $timing_modes {
+    set sdc [expr {$mode eq "func" ? $::env(PNR_SDC) : $::env(PNR_SHIFT_SDC)}]
+    puts "Reading $mode constraints $sdc"
+    tee -variable messages [list read_sdc -mode $mode $sdc]
+
+    # Ignore STA-1556: with four scenes the mean-arrival helper names none
+    regsub -all -line {^\[WARNING STA-1556\].*$} $messages {} messages
+    if {[regexp {WARNING|ERROR} $messages]} {
+      fatal "constraints $sdc hold statements that match nothing or do nothing"
+    }
+  }
+  set_mode func
+  source $platform_dir/setRC.tcl
+  check_endpoints
+}
+
+# Worst slack of one scene and check type, in ns
+proc scene_slack {scene type} {
+  tee -quiet -variable text [list report_checks -path_delay $type -scenes $scene -format slack_only]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^.*\S\s+(-?[0-9.]+)$} [string trim $line] -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    fatal "no $type slack in scene $scene"
+  }
+  return $worst
+}
+
+# Print and append the worst slack of every scene to a report
+proc report_scene_slacks {report} {
+  set out [open $report a]
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    set line [format "%-11s setup %7.3f  hold %7.3f" $scene [scene_slack $scene max] [scene_slack $scene min]]
+    puts $line
+    puts $out $line
+  }
+  close $out
+}
+
+proc driver_cell {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+# Add delay cells ahead of SRAM inputs whose hold slack is under the
+# margin, one at a time, while the setup slack of the pin allows it.
+proc pad_sram_hold {margin} {
+  global hold_delay_cell
+  set padded 0
+  set short 0
+  set checked 0
+  set worst ""
+  foreach cell [get_cells *] {
+    if {![get_property $cell is_memory]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_nets -quiet -of_objects $pin] eq "" || [sta::is_clock $pin]} {
+        continue
+      }
+      incr checked
+      for {set step 0} {$step < 4} {incr step} {
+        set hold [get_property $pin slack_min]
+        if {$hold eq "INF" || $hold >= $margin} {
+          break
+        }
+        if {[get_property $pin slack_max] < 1.0} {
+          incr short
+          break
+        }
+        insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin \
+          -buffer_name sram_hold -net_name sram_hold
+        incr padded
+      }
+      set hold [get_property $pin slack_min]
+      if {$hold ne "INF" && ($worst eq "" || $hold < $worst)} {
+        set worst $hold
+      }
+    }
+  }
+  if {!$checked} {
+    fatal "no SRAM input found for the hold margin"
+  }
+  puts "SRAM hold: $checked inputs, $padded delay cells added, $short left short of setup room, worst hold slack $worst ns"
+}
+
+# Latency of each register clock pin of a clock at one scene, midway
+# between early and late, with macros kept apart
+proc clock_latencies {clock scene} {
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    tee -quiet -variable text [list report_arrival -scene $scene -digits 4 $pin]
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+      continue
+    }
+    set latency [expr {($early + $late) / 2.0}]
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      dict set macros [get_full_name $pin] $latency
+    } else {
+      dict set registers [get_full_name $pin] $latency
+    }
+  }
+  return [list $registers $macros]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Report latency and spread of each clock, each SRAM clock pin against the
+# registers of its channel, and the registers on port paths
+proc report_clocks {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port_registers {}
+  global budget_inputs budget_outputs
+  foreach pin [get_fanout -from [get_ports $budget_inputs] -endpoints_only] {
+    if {[get_cells -quiet -of_objects $pin] ne ""} {
+      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  foreach pin [get_fanin -to [get_ports $budget_outputs] -startpoints_only] {
+    if {[get_cells -quiet -of_objects $pin] ne ""} {
+      lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  set port_registers [lsort -unique $port_registers]
+  set out [open $file w]
+  foreach scene {func_slow func_fast} {
+    foreach clock {clk fab_clk} {
+      lassign [clock_latencies $clock $scene] registers macros
+      if {![dict size $registers]} {
+        close $out
+        fatal "no clock arrival found for $clock in $scene"
+      }
+      set values [dict values $registers]
+      set least [tcl::mathfunc::min {*}$values]
+      set most [tcl::mathfunc::max {*}$values]
+      set average [mean $values]
+      puts $out [format "%-9s %-7s registers %5d  latency %.3f to %.3f ns  mean %.3f  spread %.3f" \
+        $scene $clock [llength $values] $least $most $average [expr {$most - $least}]]
+
+      # Registers on port paths against the mean
+      set port_offsets {}
+      dict for {pin latency} $registers {
+        if {[file dirname $pin] in $port_registers} {
+          lappend port_offsets [expr {$latency - $average}]
+        }
+      }
+      if {[llength $port_offsets]} {
+        puts $out [format "%-9s %-7s port registers %4d  from mean %+.3f to %+.3f ns" $scene $clock \
+          [llength $port_offsets] [tcl::mathfunc::min {*}$port_offsets] [tcl::mathfunc::max {*}$port_offsets]]
+      }
+
+      # SRAM clock pins against the registers within 100 um of their pins
+      dict for {pin latency} $macros {
+        set sram [$block findInst [file dirname $pin]]
+        set box [$sram getBBox]
+        set pins_y [expr {[$sram getOrient] eq "MX" ? [$box yMax] : [$box yMin]}]
+        set near {}
+        dict for {register register_latency} $registers {
+          set inst [$block findInst [file dirname $register]]
+          lassign [$inst getLocation] x y
+          if {$x >= [$box xMin] && $x <= [$box xMax] && abs($y - $pins_y) < 100 * $dbu} {
+            lappend near $register_latency
+          }
+        }
+        if {[llength $near]} {
+          puts $out [format "%-9s %-7s %-60s %.3f ns, %3d registers beside it %.3f ns" $scene $clock \
+            $pin $latency [llength $near] [mean $near]]
+        } else {
+          puts $out [format "%-9s %-7s %-60s %.3f ns, no register beside it" $scene $clock $pin $latency]
+        }
+      }
+    }
+  }
+  close $out
+  puts [exec cat $file]
+}
+
+# Check that the leaves clocking the coefficient control, the status
+# synchronizers and the commit request keep the free slots for revision B
+proc check_eco_leaves {file {limit ""}} {
+  global eco_leaf_flops eco_leaf_fanout
+  if {$limit eq ""} {
+    set limit $eco_leaf_fanout
+  }
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [plain_name $inst]
+    set matched 0
+    foreach pattern $eco_leaf_flops {
+      if {[string match $pattern $name]} {
+        set matched 1
+      }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {!$matched || $clock_pin eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set driver [driver_cell $net]
+    if {$driver eq ""} {
+      fatal "the clock of $name has no driver"
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    dict set leaves [plain_name $driver] $sinks
+  }
+  if {![dict size $leaves]} {
+    fatal "no flop matches $eco_leaf_flops"
+  }
+  set out [open $file a]
+  set full 0
+  dict for {leaf sinks} $leaves {
+    puts $out [format "eco leaf %-40s fanout %d, %d free" $leaf $sinks [expr {8 - $sinks}]]
+    if {$sinks > $limit} {
+      incr full
+    }
+  }
+  set verdict [expr {$full ? "FAIL" : "PASS"}]
+  set line "eco leaves: $verdict, [dict size $leaves] leaves, largest fanout [tcl::mathfunc::max {*}[dict values $leaves]], limit $limit"
+  puts $out $line
+  close $out
+  puts $line
+  return $full
+}
+
+# Count the markers in a router violation report. A missing report fails,
+# because the router writes one even when it is empty.
+proc router_violations {file} {
+  if {![file exists $file]} {
+    fatal "no router violation report $file"
+  }
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*violation type:} $line]} {
+      incr count
+    } elseif {![regexp {^\s*(srcs:|bbox =|$)} $line]} {
+      close $in
+      fatal "cannot read the line \"$line\" of $file"
+    }
+  }
+  close $in
+  return $count
+}
+
+# Build both clock trees. Leaves are kept to six sinks, so that every leaf
+# has two free slots under the kit's fanout limit of 8 for the revision B
+# flops. The tool hooks may add a skew bound.
+proc build_clock_trees {} {
+  global cts_root_buffer cts_buffers cts_leaf_size cts_leaf_diameter
+  clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_size $cts_leaf_size -sink_clustering_max_diameter $cts_leaf_diameter
+}
+
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+  source $::env(PNR_HOOKS)
+}
+
+# Repair slew, load and fanout with the scan enable and test mode free.
+# Both modes hold them constant, and the repair leaves constant nets
+# alone, so the cases are lifted while the design is repaired and the
+# constraints are then read again. The margins leave room for the
+# detailed routes, which took one repaired net 8 % over its slew limit.
+proc repair_design_free {} {
+  global timing_modes slew_margin cap_margin
+  foreach mode $timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_mode_constraints
+}
+
+# Report slew, load and fanout violations with the same cases lifted and
+# return their count
+proc report_electrical {file} {
+  global timing_modes
+  foreach mode $timing_modes {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set_mode func
+  tee -file $file -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
+  read_mode_constraints
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match *VIOLATED* $line]} {
+      incr count
+    }
+  }
+  close $in
+  puts "Slew, load and fanout violations: $count"
+  return $count
+}
+
+# Buffer every switching port. Clock ports get the tree's root buffer,
+# and ports under case analysis, which buffer_ports leaves out, get one
+# here unless a single buffer already takes them.
+proc buffer_all_ports {} {
+  global port_buffer
+  buffer_ports -buffer_cell $port_buffer
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk fab_clk}} {
+      continue
+    }
+    set loads [$net getITerms]
+    if {![llength $loads]} {
+      continue
+    }
+    set first [[lindex $loads 0] getInst]
+    if {[llength $loads] == 1 && [string match sg13g2_buf_* [[$first getMaster] getName]]} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_$name -net_name port_$name
+    puts "Buffered port [$bterm getName]"
+  }
 }

@@ -1,9 +1,11 @@
-# Layout flow through detailed placement
+# Layout flow
 
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/syn/dmx_top.synth.v
 PNR_SDC_FILES ?= constraints/dmx_top.func.sdc constraints/dmx_top.common.sdc
 PNR_SDC := $(firstword $(PNR_SDC_FILES))
+PNR_SHIFT_SDC ?= constraints/dmx_top.shift.sdc
+PNR_HOOKS ?= tools/pnr/hooks.tcl
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 PNR_PICTURE ?= $(PNR_DIR)/6_dplace.png
@@ -15,22 +17,32 @@ PNR_KIT := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 	$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/setRC.tcl \
 	$(foreach sram,$(PNR_SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 PNR_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(PNR_KIT) $(PNR_SDC_FILES)
+PNR_FAST_KIT := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(foreach sram,$(PNR_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+PNR_ROUTE_COMMON := $(PNR_COMMON) $(PNR_HOOKS) $(PNR_SHIFT_SDC) $(PNR_FAST_KIT) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+PNR_GDS_KIT := $(PLATFORM_DIR)/sg13g2.lyt $(PLATFORM_DIR)/sg13g2.map $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(PNR_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 
 # Run one stage: $(1) script, $(2) stage name
 define pnr_stage
 	@test -n "$(PNR_TOOL)" || { echo "flow.mk: PNR_TOOL is not set"; exit 1; }
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "pnr: $(2)"
-	PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+	PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_HOOKS=$(PNR_HOOKS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    /usr/bin/time -f "pnr: $(2) took %e s, %M kB" $(PNR_TOOL) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(2).log
 endef
 
-.PHONY: pnr-floorplan pnr-gplace pnr-place pnr-check pnr-picture pnr-loop pnr-clean
+.PHONY: pnr-floorplan pnr-gplace pnr-place pnr-cts pnr-groute pnr-route pnr-gds pnr-check pnr-picture \
+	pnr-final-picture pnr-loop pnr-clean
 
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-gplace: $(PNR_DIR)/4_gplace.odb
 pnr-place: $(PNR_DIR)/6_dplace.odb
+pnr-cts: $(PNR_DIR)/7_cts.odb
+pnr-groute: $(PNR_DIR)/8_groute.odb
+pnr-route: $(PNR_DIR)/10_finish.odb
+pnr-gds: $(PNR_DIR)/dmx_top.final.gds
 
 # A stage reruns when the hash of one of its inputs changes, not its date.
 # The stamp macro comes from the top Makefile.
@@ -43,6 +55,12 @@ $(PNR_DIR)/3_pdn.inputs: $(FLOW_DIR)/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/2_scan.odb
 $(PNR_DIR)/4_gplace.inputs: $(FLOW_DIR)/global_place.tcl $(PNR_COMMON) $(PNR_DIR)/3_pdn.odb
 $(PNR_DIR)/5_stitch.inputs: $(FLOW_DIR)/scan_stitch.tcl $(PNR_COMMON) $(PNR_DIR)/4_gplace.odb
 $(PNR_DIR)/6_dplace.inputs: $(FLOW_DIR)/detail_place.tcl $(PNR_COMMON) $(PNR_DIR)/5_stitch.odb
+$(PNR_DIR)/7_cts.inputs: $(FLOW_DIR)/cts.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/6_dplace.odb
+$(PNR_DIR)/8_groute.inputs: $(FLOW_DIR)/global_route.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/7_cts.odb
+$(PNR_DIR)/9_droute.inputs: $(FLOW_DIR)/detail_route.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/8_groute.odb
+$(PNR_DIR)/9_eco.inputs: $(FLOW_DIR)/eco_route.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/9_droute.odb
+$(PNR_DIR)/10_finish.inputs: $(FLOW_DIR)/finish.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/9_eco.odb
+$(PNR_DIR)/gds.inputs: $(FLOW_DIR)/gds.py $(PNR_GDS_KIT) $(PNR_DIR)/10_finish.odb
 
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.inputs
 	$(call pnr_stage,$(FLOW_DIR)/floorplan.tcl,1_floorplan)
@@ -56,6 +74,25 @@ $(PNR_DIR)/5_stitch.odb: $(PNR_DIR)/5_stitch.inputs
 	$(call pnr_stage,$(FLOW_DIR)/scan_stitch.tcl,5_stitch)
 $(PNR_DIR)/6_dplace.odb: $(PNR_DIR)/6_dplace.inputs
 	$(call pnr_stage,$(FLOW_DIR)/detail_place.tcl,6_dplace)
+$(PNR_DIR)/7_cts.odb: $(PNR_DIR)/7_cts.inputs
+	$(call pnr_stage,$(FLOW_DIR)/cts.tcl,7_cts)
+$(PNR_DIR)/8_groute.odb: $(PNR_DIR)/8_groute.inputs
+	$(call pnr_stage,$(FLOW_DIR)/global_route.tcl,8_groute)
+$(PNR_DIR)/9_droute.odb: $(PNR_DIR)/9_droute.inputs
+	$(call pnr_stage,$(FLOW_DIR)/detail_route.tcl,9_droute)
+$(PNR_DIR)/9_eco.odb: $(PNR_DIR)/9_eco.inputs
+	$(call pnr_stage,$(FLOW_DIR)/eco_route.tcl,9_eco)
+$(PNR_DIR)/10_finish.odb: $(PNR_DIR)/10_finish.inputs
+	$(call pnr_stage,$(FLOW_DIR)/finish.tcl,10_finish)
+
+# Stream the final DEF and merge the kit's cell and SRAM layouts
+$(PNR_DIR)/dmx_top.final.gds: $(PNR_DIR)/gds.inputs
+	@echo "pnr: gds"
+	/usr/bin/time -f "pnr: gds took %e s, %M kB" klayout -zz -r $(FLOW_DIR)/gds.py \
+	    -rd def_file=$(PNR_DIR)/dmx_top.final.def -rd out=$@ -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	    -rd map_file=$(PLATFORM_DIR)/sg13g2.map -rd lefs="$(filter %.lef,$(PNR_KIT))" \
+	    -rd gds="$(filter %.gds,$(PNR_GDS_KIT))" 2>&1 | tee $(PNR_DIR)/logs/gds.log
+	@test -s $@ || { echo "pnr: no GDS, see $(PNR_DIR)/logs/gds.log"; exit 1; }
 
 # Hold the placed design to the floorplan and scan targets
 pnr-check: $(PNR_DIR)/6_dplace.odb
@@ -74,10 +111,22 @@ $(PNR_PICTURE): $(PNR_DIR)/6_dplace.odb $(FLOW_DIR)/picture.tcl
 	    openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(PNR_DIR)/logs/picture.log 2>&1
 	@test -s $@ || { echo "pnr: no picture, see $(PNR_DIR)/logs/picture.log"; exit 1; }
 
-pnr-clean:
-	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.inputs $(PNR_DIR)/*.rpt $(PNR_DIR)/*.png $(PNR_DIR)/logs
+# Draw the routed layout
+pnr-final-picture: $(PNR_DIR)/dmx_top.final.png
+$(PNR_DIR)/dmx_top.final.png: $(PNR_DIR)/10_finish.odb $(FLOW_DIR)/picture.tcl
+	@mkdir -p $(PNR_DIR)/logs
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    PICTURE_DEF=$(PNR_DIR)/dmx_top.final.def PICTURE_PNG=$@ PICTURE_WIDTH=1440 \
+	    openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(PNR_DIR)/logs/final_picture.log 2>&1
+	@test -s $@ || { echo "pnr: no picture, see $(PNR_DIR)/logs/final_picture.log"; exit 1; }
 
-# Report the section loop and first-stage slack of the placed design
-pnr-loop: $(PNR_DIR)/6_dplace.odb
-	$(call pnr_stage,$(FLOW_DIR)/report_loop.tcl,6_dplace_loop)
-	head -12 $(PNR_DIR)/6_dplace_loop.rpt
+pnr-clean:
+	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.inputs $(PNR_DIR)/*.rpt \
+	    $(PNR_DIR)/*.png $(PNR_DIR)/*.gds $(PNR_DIR)/*.spef $(PNR_DIR)/logs
+
+# Report the section loop and first-stage slack of a stage (PNR_LOOP_STAGE=7_cts and later too)
+PNR_LOOP_STAGE ?= 6_dplace
+pnr-loop: export PNR_STAGE = $(PNR_LOOP_STAGE)
+pnr-loop: $(PNR_DIR)/$(PNR_LOOP_STAGE).odb
+	$(call pnr_stage,$(FLOW_DIR)/report_loop.tcl,$(PNR_LOOP_STAGE)_loop)
+	head -12 $(PNR_DIR)/$(PNR_LOOP_STAGE)_loop.rpt

@@ -3,8 +3,18 @@
 source [file join [file dirname [info script]] common.tcl]
 set stage [expr {[info exists ::env(PNR_STAGE)] ? $::env(PNR_STAGE) : "6_dplace"}]
 load_stage $stage
+
+# Time the tree from the clock tree stage on, and the extracted wires
+# of the finished layout
+if {$stage ni {4_gplace 5_stitch 6_dplace}} {
+  set ::clock_tree_built 1
+}
 read_constraints
-estimate_parasitics -placement
+if {$stage eq "10_finish"} {
+  read_spef $out_dir/dmx_top.final.spef
+} else {
+  estimate_parasitics -placement
+}
 
 # Report the recursion: the loop copy of y back into y and itself
 set loop_from [get_pins -hierarchical *u_section.y_feedback*/CLK]

@@ -59,3 +59,37 @@ set sync_first_stage_register first_stage
 # Placement
 set place_density 0.60
 set report_paths 10
+
+# Timing corners: cell views, then SRAM views
+set corner_views {
+  slow {slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set timing_modes {func shift}
+
+# Clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_leaf_size 6
+set cts_leaf_diameter 60
+set cts_max_skew 0.15
+set eco_leaf_flops {u_coef_ctrl.* u_commit_request_sync.* u_ahb_regs.u_*_sync.* u_ahb_regs.commit_request}
+set eco_leaf_fanout 6
+set budget_inputs {adc_data[*] adc_valid frame_sync hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
+set budget_outputs {sb0_* sb1_* sb2_* hreadyout hresp hrdata[*]}
+
+# Timing repair
+set port_buffer sg13g2_buf_4
+set slew_margin 20
+set cap_margin 10
+set setup_margin 0.05
+set hold_margin 0.05
+set sram_hold_margin 0.1
+set hold_delay_cell sg13g2_dlygate4sd3_1
+set diode_cell sg13g2_antennanp
+
+# Routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route_threads 8
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+set extraction_rules IHP_rcx_patterns.rules

@@ -50,3 +50,53 @@ completeness. Each run with a record below decided something.
      - none
      - 1,215,489 (58% of the core)
      - `r03 <r03_first_placement.rst>`_
+   * - r04
+     - after 00bb5bc
+     - GDS, first route
+     - +0.829 (sign-off)
+     - 0
+     - +0.045 (sign-off)
+     - 0
+     - 0
+     - 669,150 cells (59.9%)
+     - `r04 <r04_first_route.rst>`_
+   * - r05
+     - after 00bb5bc
+     - GDS, port buffers, scan enable repair
+     - +0.845 (sign-off)
+     - 0
+     - +0.026 (sign-off)
+     - 0
+     - 0
+     - 668,660 cells
+     - `r05 <r05_port_buffers.rst>`_
+   * - r06
+     - after 00bb5bc
+     - GDS, SRAM hold margin on the routes
+     - +0.855 (sign-off; loop +1.03)
+     - 0
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 668,842 cells (59.4%)
+     - `r06 <r06_sram_hold.rst>`_
+   * - r07
+     - after 00bb5bc
+     - GDS, setup repair without pin swaps
+     - +0.82 (extracted, nominal RC)
+     - 0
+     - +0.04 (extracted)
+     - 0
+     - 0
+     - one slew violation after routing
+     - `r07 <r07_routed_slew.rst>`_
+   * - r08
+     - after 00bb5bc
+     - GDS, routed repair stage
+     - +0.860 (sign-off; loop +1.08)
+     - 0
+     - +0.039 (sign-off)
+     - 0
+     - 0
+     - 668,772 cells (59.4%)
+     - `r08 <r08_routed_repair.rst>`_
