@@ -133,10 +133,9 @@ bench: $(BENCH_DIR)/obj/bench
 bench-sim:
 	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
 
-# Small picture of the placed layout for the README
-readme-picture: $(PNR_DIR)/6_dplace.odb
-	$(MAKE) pnr-picture PNR_PICTURE=$(PNR_DIR)/6_dplace_large.png PNR_PICTURE_WIDTH=1440
-	convert $(PNR_DIR)/6_dplace_large.png -resize 480x -colors 64 doc/layout_placed.png
+# Small picture of the routed layout for the README
+readme-picture: $(PNR_DIR)/dmx_top.final.png
+	convert $(PNR_DIR)/dmx_top.final.png -resize 480x -colors 64 doc/layout_routed.png
 
 # What CI runs: the checks on the sources, then the flow through placement
 ci:

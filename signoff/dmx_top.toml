@@ -6,6 +6,7 @@ design = "design.json"
 [files]
 synth = "build/syn/dmx_top.synth.v"
 def = "build/pnr/dmx_top.final.def"
+gds = "build/pnr/dmx_top.final.gds"
 
 # Modes
 [[mode]]
