@@ -99,8 +99,9 @@ that says "open" has no covering run yet.
        three flops without a new leaf buffer, which breaks the frozen tree.
      - medium
      - The base tree keeps at least two free slots on those leaves.
-     - open: the clock tree is built in the next milestone, and the floorplan
-       check will count the slots
+     - the clock-tree stage's leaf check (the 15 leaves that clock
+       ``u_coef_ctrl`` and the status synchronizers drive at most 5 sinks
+       each, and the check fails with a limit of 4), runs r04 to r09
    * - DR-10
      - An AHB-Lite slave reads IDLE like BUSY and NONSEQ like SEQ, so
        ``htrans[0]`` is never read and the structure check fails, unless logic
@@ -118,8 +119,8 @@ that says "open" has no covering run yet.
      - The snapshot SRAMs form one column of two pairs in the south-west
        corner, below the keep-out, which frees the south edge. The floorplan
        script checks each gap and channel against the nets that cross it.
-     - floorplan script gap checks and the CI floorplan check; routed part
-       open until global routing
+     - floorplan script gap checks, the CI floorplan check, and global
+       routing with no overflow in runs r04 to r09
    * - DR-12
      - Built plainly, the section loop adds up to about 6.1 ns at the slow
        corner (Booth select, four carry-save levels, a 26-bit adder,
@@ -130,4 +131,5 @@ that says "open" has no covering run yet.
        4:2 compressors reduce the rows, the saturation select is taken from
        the adder's carries, and the select registers are replicated to a
        fanout of 8 at most.
-     - the loop's worst slack after each attempt in ``runs/``
+     - the loop's worst slack after each attempt in ``runs/`` (r02, r03
+       +0.82 ns placed, r09 +1.08 ns extracted)

@@ -18,6 +18,9 @@ and in both revisions. Settings, coefficients and the capture readout are
 reached over an AHB-Lite slave on the fabric clock, which is asynchronous to
 the main clock.
 
+The RTL is frozen at commit ff30031. From then on an RTL change needs a
+reason from a report, a review or a failing test, and its own run record.
+
 The Python model in ``model/`` is the reference. The RTL is bit-exact and
 cycle-exact to it at the ports. Every figure in this document that depends on
 the number of sections is given for ``SECTIONS`` = 3, with the general form

@@ -51,7 +51,7 @@ completeness. Each run with a record below decided something.
      - 1,215,489 (58% of the core)
      - `r03 <r03_first_placement.rst>`_
    * - r04
-     - after 00bb5bc
+     - 00bb5bc netlist
      - GDS, first route
      - +0.829 (sign-off)
      - 0
@@ -61,7 +61,7 @@ completeness. Each run with a record below decided something.
      - 669,150 cells (59.9%)
      - `r04 <r04_first_route.rst>`_
    * - r05
-     - after 00bb5bc
+     - 00bb5bc netlist
      - GDS, port buffers, scan enable repair
      - +0.845 (sign-off)
      - 0
@@ -71,7 +71,7 @@ completeness. Each run with a record below decided something.
      - 668,660 cells
      - `r05 <r05_port_buffers.rst>`_
    * - r06
-     - after 00bb5bc
+     - 00bb5bc netlist
      - GDS, SRAM hold margin on the routes
      - +0.855 (sign-off; loop +1.03)
      - 0
@@ -81,7 +81,7 @@ completeness. Each run with a record below decided something.
      - 668,842 cells (59.4%)
      - `r06 <r06_sram_hold.rst>`_
    * - r07
-     - after 00bb5bc
+     - 00bb5bc netlist
      - GDS, setup repair without pin swaps
      - +0.82 (extracted, nominal RC)
      - 0
@@ -91,7 +91,7 @@ completeness. Each run with a record below decided something.
      - one slew violation after routing
      - `r07 <r07_routed_slew.rst>`_
    * - r08
-     - after 00bb5bc
+     - 00bb5bc netlist
      - GDS, routed repair stage
      - +0.860 (sign-off; loop +1.08)
      - 0
@@ -100,3 +100,17 @@ completeness. Each run with a record below decided something.
      - 0
      - 668,772 cells (59.4%)
      - `r08 <r08_routed_repair.rst>`_
+   * - r09
+     - ff30031
+     - GDS, whole sign-off
+     - +0.64 (extracted; loop +1.08)
+     - 0
+     - +0.06 (extracted)
+     - 0
+     - 0
+     - 1,260,010 (60% of the core)
+     - `r09 <r09_first_signoff.rst>`_
+
+Runs r04 to r08 routed the netlist synthesized from the RTL of commit
+00bb5bc while the routing stages were being written, before commit 9dbd6d6
+held them. r09 is the first layout rebuilt entirely from committed files.

@@ -32,7 +32,7 @@ step() {
 step "model self-test" python3 tests/model/test_model.py
 step "unit tests" tests/unit/run_unit.sh
 step "lint" make lint
-step "sign-off function" signoff run signoff/$top.toml -j 8 --only lock,design,bench,mutants --out build/signoff/ci
+step "sign-off function" signoff run signoff/$top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 # Take the design through placement and hold it to its targets
 step "synthesis" make synth

@@ -9,50 +9,60 @@ programmable alignment delay. A snapshot unit captures 256 cycles for ground
 diagnostics, and an AHB-Lite slave on a separate fabric clock holds the
 coefficients and settings. The block has ten SRAMs and about 36,000 cells.
 
-![Placed layout](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
 
-The placed layout (run r03): frame-buffer SRAM pairs on the east edge with
+The routed layout (run r09): frame-buffer SRAM pairs on the east edge with
 the sub-band pins at their channels, the snapshot column in the south-west
-corner, and the keep-out for the chip's monitor as the dark square.
+corner, and the keep-out for the chip's monitor as the dark square, which
+only Metal4 and above cross.
 
 ## Targets and results
 
-Figures come from commit 15356a6 (rebuilt byte for byte from a clean clone). The run names point into `runs/`.
+Figures come from commit ff30031, rebuilt from its own files by
+`make synth pnr-gds` and judged by one whole sign-off run (r09). The run
+names point into `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 140 MHz (7.142 ns) at the slow corner | placed, ideal clock: worst setup slack +0.64 ns, section loop +0.82 ns | r03 |
+| main clock | 140 MHz (7.142 ns), slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.64 ns extracted, section loop +1.08 ns | r09 |
+| hold | 50 ps uncertainty, slow and fast | +0.06 ns at the fast corner (functional), +0.07 ns (shift) | r09 |
 | input rate | 8 samples per clock | 8.0 | bench `workload` |
 | output rate | 3 sub-band samples per clock | 3.0 | bench `workload` |
 | latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles | 10 cycles (2 x `SECTIONS` + 4) | bench `workload`, `delays`, `snapshot` |
-| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,108 cells) | r01 |
-| cells | at most 64,000 (locked limit) | 36,108 | r01 |
-| starting utilization | 53% | 53.07% | r03 |
+| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,156 cells at synthesis) | r01, r09 |
+| cells | at most 64,000 (locked limit) | 36,156 at synthesis | r09 |
+| starting utilization | 53% | 53.07% at the floorplan, 60% routed | r03, r09 |
 | outline | width 1.5 x height | 1803.06 x 1202.04 um | r03 |
-| keep-out | 7% of the die, centred 1/3 from west and 1/4 from north | 389.76 um square, 7.00%, centre (600.96, 901.53) um | r03 |
-| routing layers | Metal1 to TopMetal1 | set in the flow and checked | r03 |
-| hold | 50 ps uncertainty, slow and fast | not judged before the clock tree | open |
-| static IR drop | 3% of 1.2 V per rail | not measured | open |
-| coverage | 90% of lines and branches | 100% and 100% | bench sign-off |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | bench sign-off |
+| keep-out | 7% of the die, centred 1/3 from west and 1/4 from north, no cells, no Metal1 to Metal3 | 389.76 um square, 7.00%, centre (600.96, 901.53) um, clear of cells and of Metal1 to Metal3 | r03, own targets |
+| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | r09 |
+| static IR drop | 3% of 1.2 V per rail | 0.06% on VDD, 0.04% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | r09 |
+| coverage | 90% of lines and branches | 100% and 100% | r09 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r09 |
 
 ## Status
 
-Closed: the specification, the reference model and its vectors, the full
-RTL at three sections, the self-checking testbench (all eleven runs pass),
-synthesis, the designed floorplan and the flow through detailed placement
-with scan chains stitched, and equivalence of the placed netlist with the
-RTL.
+Closed: the specification, the reference model and its vectors, the RTL at
+three sections (frozen at ff30031), the self-checking testbench (all eleven
+runs pass), synthesis, the designed floorplan, scan, both clock trees,
+routing, fill and the GDS, equivalence of the routed netlist with the RTL,
+and the project's own checks (scan shift through every chain, unknown
+control outputs in a four-state simulation, and the layout targets).
 
-Open: the clock trees, routing, extraction, GDS and every sign-off check
-that needs them (listed with their figures in `signoff/pending`), the
-revision B ECO, and RTL freeze. The design is **not signed off**.
+The whole sign-off run r09 passed every check it ran, DRC and LVS
+included. Its verdict was still SIGNOFF FAIL, because signoff/pending held
+rows for checks that had not run before and then passed, and a row with
+nothing under it fails. Those rows are removed, and a whole run on this
+commit has not been made since, so the design is **not signed off** until
+one prints SIGNOFF PASS.
+
+Open: that whole run, and the revision B ECO (deferred coefficient load)
+with its own sign-off. signoff/pending lists what is open with its figure.
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run` calls it): model self-test, unit tests, lint, the sign-off function checks with mutants, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | what CI runs (`.ci/run` calls it): model self-test, unit tests, lint, the sign-off function checks with coverage and mutants, synthesis, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
 | `make synth` | synthesis at the slow corner into `build/syn` |
 | `make pnr-place` | floorplan, scan, power grid and placement into `build/pnr` |
 | `make pnr-check`, `make pnr-loop` | the floorplan and scan check, and the section loop's slack |
