@@ -298,7 +298,7 @@ proc read_mode_constraints {} {
     puts "Reading $mode constraints $sdc"
     tee -variable messages [list read_sdc -mode $mode $sdc]
 
-    # Ignore STA-1556: with four scenes the mean-arrival helper names none
+    # Ignore STA-1556: with four scenes the mean-arrival procedure names none
     regsub -all -line {^\[WARNING STA-1556\].*$} $messages {} messages
     if {[regexp {WARNING|ERROR} $messages]} {
       fatal "constraints $sdc hold statements that match nothing or do nothing"

@@ -82,7 +82,7 @@ foreach layer $track_layers {
 make_tracks TopMetal1
 set_layer_ranges
 
-# Snap helpers on the site and row grid
+# Snap to the site and row grid
 proc row_floor {y} {
   return [expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height + 1e-9) * $::row_height}]
 }
