@@ -103,9 +103,9 @@ completeness. Each run with a record below decided something.
    * - r09
      - ff30031
      - GDS, whole sign-off
-     - +0.64 (extracted; loop +1.08)
+     - +0.583 (sign-off; loop +1.08)
      - 0
-     - +0.06 (extracted)
+     - +0.048 (sign-off)
      - 0
      - 0
      - 1,260,010 (60% of the core)

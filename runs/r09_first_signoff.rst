@@ -41,7 +41,49 @@ Layout
 Sign-off
 --------
 
-@SIGNOFF@
+The run took 67 minutes on 14 cores, 56 of them in DRC with the kit's extra
+rules. Every check that ran passed. The verdict line was::
+
+    SIGNOFF FAIL dmx_top (not signed off): 24 passed; failed: gatesim, equiv, rtl, power, ir, record; not applicable: frozen, rebuilt, levels, faults
+
+and each of the six failures was the same item, for example::
+
+    FAIL  equiv        6 of 7 items passed, 158 s
+            fail pending/*: nothing fails under the pending row dmx_top:equiv: remove the row
+
+because signoff/pending still held rows written before those checks had
+run. The rows were removed after this run. Selected lines of the report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - 39 of 39 items, setup +0.583 ns, hold +0.048 ns over both modes and
+       all three corners
+   * - clocks, electrical, sdc, constrained, exceptions
+     - all items pass
+   * - gatesim, equiv, rtl
+     - pass; rtl notes that 91 of 15,402 compare points (transform outputs)
+       rest on 20,000 random cycles
+   * - bench, coverage, mutants
+     - 15 of 15, 100% lines and branches, 28 of 30 and 18 of 20
+   * - crossings, structure
+     - 7 of 7 each; the shift mode only shifts chains and was not searched
+   * - power, ir
+     - 58.8 mW; static drop 0.06% on VDD and 0.04% on VSS at the assumed
+       chip grid's feed points
+   * - drc, lvs
+     - 3 of 3 (front end, back end, extra rules; density not asked for),
+       11 of 11 (the SRAMs are black boxes)
+   * - goals
+     - 3 of 3; latency margin 2 cycles
+   * - record
+     - 19 figures written to ``runs/signoff.csv``, not compared
+
+The next whole run on the cleaned list should print SIGNOFF PASS; until it
+does, the design is not signed off.
 
 Not covered: the revision B ECO, the kit's density rules (not asked for),
 and the stricter antenna deck of the closing notes.

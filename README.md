@@ -24,8 +24,8 @@ names point into `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 140 MHz (7.142 ns), slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.64 ns extracted, section loop +1.08 ns | r09 |
-| hold | 50 ps uncertainty, slow and fast | +0.06 ns at the fast corner (functional), +0.07 ns (shift) | r09 |
+| main clock | 140 MHz (7.142 ns), slow corner, 0.2 ns uncertainty, 5% derates | sign-off setup slack +0.583 ns, section loop +1.08 ns | r09 |
+| hold | 50 ps uncertainty, slow and fast | sign-off hold slack +0.048 ns over both modes and corners | r09 |
 | input rate | 8 samples per clock | 8.0 | bench `workload` |
 | output rate | 3 sub-band samples per clock | 3.0 | bench `workload` |
 | latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles | 10 cycles (2 x `SECTIONS` + 4) | bench `workload`, `delays`, `snapshot` |
@@ -35,6 +35,7 @@ names point into `runs/`.
 | outline | width 1.5 x height | 1803.06 x 1202.04 um | r03 |
 | keep-out | 7% of the die, centred 1/3 from west and 1/4 from north, no cells, no Metal1 to Metal3 | 389.76 um square, 7.00%, centre (600.96, 901.53) um, clear of cells and of Metal1 to Metal3 | r03, own targets |
 | layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | r09 |
+| power | (no limit) | 58.8 mW in the workload | r09 |
 | static IR drop | 3% of 1.2 V per rail | 0.06% on VDD, 0.04% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | r09 |
 | coverage | 90% of lines and branches | 100% and 100% | r09 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r09 |
@@ -48,8 +49,8 @@ routing, fill and the GDS, equivalence of the routed netlist with the RTL,
 and the project's own checks (scan shift through every chain, unknown
 control outputs in a four-state simulation, and the layout targets).
 
-The whole sign-off run r09 passed every check it ran, DRC and LVS
-included. Its verdict was still SIGNOFF FAIL, because signoff/pending held
+The whole sign-off run r09 (67 minutes) passed every check it ran, DRC
+with the kit's extra rules and LVS included. Its verdict was still SIGNOFF FAIL, because signoff/pending held
 rows for checks that had not run before and then passed, and a row with
 nothing under it fails. Those rows are removed, and a whole run on this
 commit has not been made since, so the design is **not signed off** until
