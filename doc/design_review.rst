@@ -6,7 +6,9 @@ work, by working concrete cases through it. Each finding below shows a failing
 case that was checked by hand or numerically. The specification carries every
 fix. The last column names the testbench run (``+test=NAME`` of
 ``tb/dmx_tb.sv``) or layout run (``runs/``) that covers the finding; a row
-that says "open" has no covering run yet.
+that says "open" has no covering run yet. DR-13 to DR-15 came from a second
+reading of the architecture and the requirements, after the base revision was
+built. DR-15 was a fault of the built design and was fixed in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +135,43 @@ that says "open" has no covering run yet.
        fanout of 8 at most.
      - the loop's worst slack after each attempt in ``runs/`` (r02, r03
        +0.82 ns placed, r09 +1.08 ns extracted)
+   * - DR-13
+     - In revision B, software commits just after a frame start, so the load
+       waits up to 256 cycles (1.8 us), and a fabric reset of 100 ns follows.
+       It clears the request and the in-flight flag but not the main domain's
+       pending flop. Shadow writes are taken again after the reset, and the
+       frame start then loads a mix of old and new coefficients while they
+       are written.
+     - high
+     - Revision B clears the pending flop and blocks ``coef_load`` in every
+       cycle in which the synchronized request is low, and holds the
+       acknowledge clear at that level, so the reset cancels the commit.
+     - open until the ECO exists (revision B test plan in ``tb/README.rst``:
+       a fabric reset while the load is pending, then a new set written)
+   * - DR-14
+     - In revision B, with ``LOAD_PENDING`` taken from the main domain's
+       pending flop through a two-flop synchronizer, a ``STATUS`` read in the
+       transfer right after the commit write returns 0, the value after a
+       finished load, because the bit shows only about 60 ns after the
+       commit. A frame start close behind the request leaves the bit high for
+       a few ns, which the fabric may never see.
+     - medium
+     - ``LOAD_PENDING`` is the fabric's own commit request flop, set by the
+       commit write and cleared by the synchronized acknowledge, which
+       follows the last load.
+     - open until the ECO exists (revision B test plan in ``tb/README.rst``:
+       ``LOAD_PENDING`` read right after the commit and until the load)
+   * - DR-15
+     - ``fab_rst_n`` rises, and the slave stays in reset for two more
+       ``fab_clk`` edges. A NONSEQ write to this block at the first of them,
+       behind another slave's data phase, is taken by the bus, but the
+       slave's flops are in reset. With ``hreadyout`` reset high it ends with
+       OKAY and is lost. A design that resets it low loses it the same way
+       when it rises.
+     - high
+     - Two flops outside the reset record an address phase at those two
+       edges and hold ``hreadyout`` low. The address and direction are held
+       in registers without reset, and the transfer is decided at the first
+       edge out of reset.
+     - ``fab_reset`` (transfers at the first and second edge after
+       ``fab_rst_n`` rises, with ``hready`` from this slave and from another)

@@ -92,16 +92,22 @@ Ports
 
 The ADC, frame sync and sub-band ports have a register at the pin with no
 logic ahead of it (inputs) or behind it (outputs). The AHB outputs leave from
-registers, and the AHB inputs are decoded in the cycle in which they are
-sampled, because a zero-wait response must depend on the address phase. Port
-budgets are in the constraints.
+registers (``hreadyout`` through one gate), and the AHB inputs are decoded
+in the cycle in which they are sampled, because a zero-wait response must
+depend on the address phase. Port budgets are in the constraints.
 
 Each reset ends inside the block at the second edge of its own clock after
-the pin rises. The first ADC word that the datapath takes is captured at the
-third ``clk`` edge after ``rst_n`` rises, and the first address phase that
-the slave takes is at the third ``fab_clk`` edge after ``fab_rst_n`` rises.
-Transfers before that get an OKAY response and have no effect. Hold each
-reset low for at least two cycles of its own clock.
+the pin rises. Hold each reset low for at least two cycles of its own clock.
+The first ADC word that the datapath takes is captured at the third ``clk``
+edge after ``rst_n`` rises.
+
+``fab_rst_n`` is the reset of the bus, so no transfer may start while it is
+low, and ``hreadyout`` is then high. The slave records an address phase at
+every ``fab_clk`` edge after ``fab_rst_n`` rises, including the first and
+second, at which its own reset has not yet ended. A transfer recorded at one
+of those two edges waits with ``hreadyout`` low and is decided at the third
+edge as if its address phase were there. No transfer is therefore answered
+or lost while the slave is in reset.
 
 Bus transfers
 -------------
@@ -187,7 +193,8 @@ Registers
        its handshake has ended
    * - 1
      - ``LOAD_PENDING``
-     - revision B: the load is waiting for the frame start; zero in revision A
+     - revision B: a commit has been written and its load has not yet
+       finished; zero in revision A
    * - 2
      - ``SETTINGS_BUSY``
      - the settings handshake is in flight
@@ -280,7 +287,13 @@ Where requests meet
      - the main domain either completes the load with the written shadow bank
        or never starts it; with a reset of at least two ``fab_clk`` cycles,
        ``COMMIT_BUSY`` reads 1 until any load it started has finished
-   * - a transfer in the first cycle after the fabric reset ends
+   * - a transfer whose address phase is at the first or second
+       ``fab_clk`` edge after ``fab_rst_n`` rises, with ``hready`` from this
+       slave or from another one
+     - waits with ``hreadyout`` low, then gets the response and effect of the
+       same transfer with its address phase at the third edge
+   * - a transfer in the first cycle after the fabric reset ends (address
+       phase at the third ``fab_clk`` edge after ``fab_rst_n`` rises)
      - answered normally; one that needs the main domain waits two cycles
    * - a transfer in the first cycle after the main reset ends, as seen by
        ``MAIN_RESET``

@@ -18,8 +18,10 @@ and in both revisions. Settings, coefficients and the capture readout are
 reached over an AHB-Lite slave on the fabric clock, which is asynchronous to
 the main clock.
 
-The RTL is frozen at commit ff30031. From then on an RTL change needs a
+The RTL was frozen at commit ff30031. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its own run record.
+One change has followed: the AHB slave records an address phase during the
+release of its reset (DR-15 of the design review, run r10).
 
 The Python model in ``model/`` is the reference. The RTL is bit-exact and
 cycle-exact to it at the ports. Every figure in this document that depends on
@@ -325,6 +327,14 @@ synchronizers are bypassed.
 A fabric reset never clears the shadow bank or the held settings, so it cannot
 change data that the main domain is loading.
 
+The slave's reset ends two ``fab_clk`` edges after the bus's, so a master can
+start a transfer while the slave is still in reset. Two flops outside the
+reset record an address phase at those two edges and hold ``hreadyout`` low.
+The address and direction are kept in registers that have no reset, and the
+recorded transfer is decided at the first edge out of reset as if it had just
+started. It is therefore never answered or lost while the logic behind the
+port is in reset.
+
 Snapshot
 --------
 
@@ -423,12 +433,30 @@ Revision B
 ----------
 
 Revision B is the one functional change after netlist freeze. A commit's load
-is deferred to the next frame start of the free-running frame counter: the
+is deferred to the next frame start of the free-running frame counter. The
 main domain sets a pending flop when it takes the request and raises
-``coef_load`` in the cycle before a word of position 0 is captured. The pending
-flop crosses to the fabric domain through a two-flop synchronizer and reads as
-``STATUS`` bit ``LOAD_PENDING``. Because the acknowledge still follows the last
-load of the line, shadow writes and a second commit are refused until the
-deferred load has finished. With ``frame_sync`` held low the counter keeps
-running, so the load happens within 256 cycles of the request's
-synchronization. The latency is unchanged.
+``coef_load`` in the cycle before a word of position 0 is captured, provided
+that the synchronized request is still high. With ``frame_sync`` held low the
+counter keeps running, so the load happens within 256 cycles of the
+request's synchronization. The latency is unchanged.
+
+The pending flop is cleared by the load and also in every cycle in which the
+synchronized request is low, and the acknowledge is held clear at that
+level. A fabric reset during the wait therefore cancels the commit, because
+it drops the request. The active bank stays all old, and a shadow write after
+the reset can never meet a load. Only a frame start within the two or three
+cycles in which the fall of the request is still being synchronized starts
+the load, which then ends (2 x ``SECTIONS`` - 1 cycles, 36 ns at three
+sections) before the earliest shadow write after the reset can land
+(100 ns).
+
+``STATUS`` bit ``LOAD_PENDING`` is the fabric's own commit request flop, or
+the commit write completing at that edge. The flop is set by the commit
+write and cleared by the synchronized acknowledge, which follows the last
+load of the line. ``LOAD_PENDING`` therefore reads 1 from the transfer right
+after the commit write until after the load, and never 0 while the load is
+still to come, however close the frame start is to the commit. It does not
+cross from the main domain's pending flop, which the fabric would see only
+about 60 ns after the commit write. Because the acknowledge follows the last
+load, shadow writes and a second commit are refused until the deferred load
+has finished.

@@ -73,8 +73,14 @@ module ahb_regs
   logic        error_flag;
   logic        missed_flag;
   logic        main_known;
+  logic        ready;
+  logic        parked_first;
+  logic        parked_second;
+  logic        parked;
+  logic        address_write;
 
   logic [11:0] address_word;
+  logic        write_bit;
   logic        slot_valid;
   op_t         address_op;
   logic [31:0] plain_value;
@@ -115,19 +121,25 @@ module ahb_regs
   sync_bit u_error_sync (.clk(clk), .rst_n(rst_n), .d(sync_error), .q(error_flag));
   sync_bit u_missed_sync (.clk(clk), .rst_n(rst_n), .d(sync_missed), .q(missed_flag));
 
+  // An address phase taken while the reset synchronizer still held the slave
+  // is parked with hreadyout low and decided at the first edge out of reset.
+  assign parked = parked_first | parked_second;
+  assign hreadyout = ready & ~parked;
+
   // decode the address phase
-  assign address_word = haddr;
+  assign address_word = parked ? read_address : haddr;
+  assign write_bit = parked ? address_write : hwrite;
   assign slot_valid = (address_word[4:2] != 3'd7) && (int'(address_word[1:0]) < SECTIONS);
 
   always_comb begin
     address_op = OP_NONE;
     if (address_word[11]) begin
-      address_op = hwrite ? OP_NONE : OP_SNAPSHOT;
+      address_op = write_bit ? OP_NONE : OP_SNAPSHOT;
     end else if (address_word[11:5] == COEF_BLOCK && slot_valid) begin
-      address_op = hwrite ? OP_COEF : OP_NONE;
+      address_op = write_bit ? OP_COEF : OP_NONE;
     end else if (address_word[11:5] == ACTIVE_BLOCK && slot_valid) begin
-      address_op = hwrite ? OP_NONE : OP_ACTIVE;
-    end else if (hwrite) begin
+      address_op = write_bit ? OP_NONE : OP_ACTIVE;
+    end else if (write_bit) begin
       case (address_word)
         CTRL_WORD: address_op = OP_CTRL;
         DELAY_WORD: address_op = OP_DELAY;
@@ -142,8 +154,8 @@ module ahb_regs
   // track the data phase
   assign accept = hsel & hready & transfer;
   assign finishing = hreadyout & ~hresp;
-  assign waiting = ~hreadyout & ~hresp;
-  assign error_first = ~hreadyout & hresp;
+  assign waiting = ~ready & ~hresp;
+  assign error_first = ~ready & hresp;
 
   // find writes ending here
   assign write_held = finishing & (op == OP_CTRL || op == OP_DELAY || op == OP_CAPTURE || op == OP_STATUS);
@@ -209,7 +221,7 @@ module ahb_regs
 
     if (error_first) begin
       next_resp = 1'b1;
-    end else if (waiting || accept) begin
+    end else if (waiting || accept || parked) begin
       next_op = subject;
       case (subject)
         OP_COEF: begin
@@ -239,7 +251,7 @@ module ahb_regs
           end
         end
         default: begin
-          load_plain = ~hwrite;
+          load_plain = ~write_bit;
         end
       endcase
 
@@ -255,23 +267,19 @@ module ahb_regs
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hreadyout <= 1'b1;
+      ready <= 1'b1;
       hresp <= 1'b0;
       hrdata <= '0;
       op <= OP_NONE;
-      read_address <= '0;
       settings_request <= 1'b0;
       commit_request <= 1'b0;
       read_request <= 1'b0;
       fabric_running <= 1'b0;
       main_known <= 1'b0;
     end else begin
-      hreadyout <= next_ready;
+      ready <= next_ready;
       hresp <= next_resp;
       op <= next_op;
-      if (accept && !waiting) begin
-        read_address <= address_word;
-      end
       if (load_plain) begin
         hrdata <= bypass ? written_value : plain_value;
       end else if (load_result) begin
@@ -287,6 +295,17 @@ module ahb_regs
       // The copy of the main state is known two edges after this reset ends.
       fabric_running <= 1'b1;
       main_known <= fabric_running;
+    end
+  end
+
+  // Record every address phase, in reset too, so that one taken in the two
+  // edges before the reset synchronizer releases is not lost.
+  always_ff @(posedge clk) begin
+    parked_first <= accept & ~rst_n;
+    parked_second <= parked_first & ~rst_n;
+    if (accept && !waiting) begin
+      read_address <= haddr;
+      address_write <= hwrite;
     end
   end
 

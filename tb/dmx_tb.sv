@@ -1081,6 +1081,11 @@ module dmx_tb;
     other_ready = 1'b1;
   endtask
 
+  // A sequence started with bus_at_release set waits for fab_rst_n to rise and makes its first decision there,
+  // for the first fab_clk edge after it. With bus_release_other, hready at that edge comes from another slave.
+  bit bus_at_release = 1'b0;
+  bit bus_release_other = 1'b0;
+
   // Run the listed transfers as an AHB-Lite master, one decision per fabric cycle
   task automatic bus_engine();
     int next = 0;
@@ -1089,13 +1094,20 @@ module dmx_tb;
     int gap = bx_n > 0 ? bx_gap[0] : 0;
     int other_left = 0;
     bit first_error = 1'b0;
+    bit at_release = bus_at_release;
+    bit lead_other = bus_release_other;
     bit ready;
     logic out_ready;
     logic out_resp;
     logic [31:0] out_data;
 
+    bus_at_release = 1'b0;
+    bus_release_other = 1'b0;
+    if (at_release) wait (fab_rst_n === 1'b1 || finished);
+
     while (next < bx_n || data_phase >= 0 || addr_phase >= 0) begin
-      @(negedge fab_clk);
+      if (at_release) at_release = 1'b0;
+      else @(negedge fab_clk);
       if (finished) return;
 
       // Drop everything in flight when the fabric reset is asserted
@@ -1113,7 +1125,7 @@ module dmx_tb;
       if (data_phase >= 0 && bx_other[data_phase] >= 0) begin
         ready = other_left == 0;
       end else begin
-        ready = out_ready === 1'b1;
+        ready = out_ready === 1'b1 || lead_other;
         if (data_phase < 0 && (out_ready !== 1'b1 || out_resp !== 1'b0))
           fail($sformatf("bus without a data phase: hreadyout %b hresp %b, expected 1 and 0", out_ready, out_resp));
       end
@@ -1168,8 +1180,9 @@ module dmx_tb;
         hsize = 3'd2;
       end
       hwdata = (data_phase >= 0 && bx_other[data_phase] < 0 && bx_write[data_phase]) ? bx_wdata[data_phase] : $urandom();
-      other_active = data_phase >= 0 && bx_other[data_phase] >= 0;
+      other_active = lead_other || (data_phase >= 0 && bx_other[data_phase] >= 0);
       other_ready = ready;
+      lead_other = 1'b0;
 
       if (ready) begin
         data_phase = addr_phase;
@@ -2591,6 +2604,117 @@ module dmx_tb;
     bus_go();
   endtask
 
+  // Transfers placed at the release of the fabric reset
+  localparam int AT_SETTINGS = 0;
+  localparam int AT_ID = 1;
+  localparam int AT_CTRL = 2;
+  localparam int AT_COEF = 3;
+  localparam int AT_COMMIT = 4;
+  localparam int AT_KINDS = 5;
+
+  // Reset the fabric side and place one transfer at the given edge after fab_rst_n rises. At the first and second
+  // edges the slave is still in its own reset, so a transfer placed there must wait and then get what it would get
+  // at the third.
+  task automatic release_transfer(int first, bit from_other, int kind);
+    int m;
+    int n1 = 1 + int'($urandom_range(0, 6));
+    int s1 = int'($urandom_range(0, S - 1));
+    int before_third = 3 - first;
+    bit [31:0] value = $urandom();
+    bit [2:0] enables = held_ctrl ^ 3'b001;
+    string what;
+    string source = from_other ? "another slave" : "this slave";
+
+    case (kind)
+      AT_SETTINGS: what = $sformatf("CTRL <= %03b", enables);
+      AT_ID: what = "ID read";
+      AT_CTRL: what = "CTRL read";
+      AT_COEF: what = $sformatf("COEF[%0d][%0d] write", n1, s1 + 1);
+      default: what = "commit";
+    endcase
+    note($sformatf("fab_reset: %s at edge %0d after the release, hready from %s", what, first, source));
+
+    // Write a new shadow bank to commit
+    if (kind == AT_COMMIT) begin
+      random_set(first % 2, -512, 511);
+      write_shadow(first % 2);
+    end
+
+    // End the other slave's data phase at the chosen edge. No transfer can have started before the first edge, so
+    // there the other slave drives hready high with no data phase behind it.
+    bus_clear();
+    if (from_other && first >= 2) begin
+      m = bus_add(A_ID, 1'b0);
+      bx_other[m] = first - 2;
+    end
+
+    // Add the transfer and a read that shows its effect
+    case (kind)
+      AT_SETTINGS: begin
+        m = bus_add(A_CTRL, 1'b1, {value[31:3], enables}, OKAY, 0, 0, before_third + 2, before_third + 2);
+        m = bus_add(A_CTRL, 1'b0, 0, OKAY, 32'(enables), 32'h7);
+      end
+      AT_ID: m = bus_add(A_ID, 1'b0, 0, OKAY, ID_VALUE, 32'hFFFF_FFFF, before_third, before_third);
+      AT_CTRL: m = bus_add(A_CTRL, 1'b0, 0, OKAY, 32'(held_ctrl), 32'h7, before_third, before_third);
+      AT_COEF: begin
+        m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, value, OKAY, 0, 0, before_third, before_third);
+        m = bus_add(coef_addr(A_COEF, n1, s1), 1'b0, 0, OKAY, value & 32'h3FF, 32'hFFFF_FFFF);
+      end
+      default: begin
+        m = bus_add(A_COMMIT, 1'b1, 32'h1, OKAY, 0, 0, before_third + 2, before_third + 2);
+        m = bus_add(A_STATUS, 1'b0, 0, OKAY, 32'h1 << COMMIT_BUSY, 32'h1 << COMMIT_BUSY);
+      end
+    endcase
+    if (!from_other) bx_gap[0] = first - 1;
+
+    // Reset, and start the sequence at the release. The scoreboard starts a commit at the falling edge before the
+    // third edge, where it would start with its address phase at the third edge.
+    @(posedge fab_clk);
+    #3.0;
+    fab_rst_n = 1'b0;
+    bus_at_release = 1'b1;
+    bus_release_other = from_other && first == 1;
+    fork
+      begin
+        repeat (3) begin
+          @(negedge fab_clk);
+          if (hreadyout !== 1'b1 || hresp !== 1'b0)
+            fail($sformatf("during the fabric reset: hreadyout %b hresp %b, expected 1 and 0", hreadyout, hresp));
+        end
+        #0.5;
+        fab_rst_n = 1'b1;
+      end
+      bus_go();
+      if (kind == AT_COMMIT) begin
+        wait (fab_rst_n === 1'b1);
+        wait_fab(2);
+        sb_commit_start(1'b0);
+      end
+    join
+
+    // Check the effect
+    case (kind)
+      AT_SETTINGS: begin
+        wait_status(SETTINGS_BUSY, 1'b0);
+        wait_settled(1300);
+        if (held_ctrl == 3'b111) wait_valid(3'b111, 1300);
+      end
+      AT_COEF: begin
+        if (!bx_err[bx_n - 2]) shadow[n1][s1] = coef_value(value[9:0]);
+        check_shadow();
+      end
+      AT_COMMIT: begin
+        wait_status(COMMIT_BUSY, 1'b0);
+        wait_commit_resolved();
+        read_active();
+        if (!read_equals_shadow())
+          fail($sformatf("commit at edge %0d after the release: ACTIVE differs from the shadow bank", first));
+        if (commit_outcome != 2) fail($sformatf("commit at edge %0d after the release: the ports kept the old set", first));
+      end
+      default: ;
+    endcase
+  endtask
+
   task automatic test_fab_reset();
     int m;
     int outcome;
@@ -2664,6 +2788,11 @@ module dmx_tb;
       check_shadow();
     end
     note($sformatf("fab_reset: over 26 steps the commit landed %0d times and was dropped %0d times", new_count, old_count));
+
+    // Place each kind of transfer at the first three edges after the release
+    for (int first = 1; first <= 3; first++)
+      for (int source = 0; source < 2; source++)
+        for (int kind = 0; kind < AT_KINDS; kind++) release_transfer(first, source == 1, kind);
   endtask
 
   // Arm the capture so that its handshake ends well before the next frame start
