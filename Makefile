@@ -52,6 +52,8 @@ help:
 	@echo "make bench    run every bench run of design.json in Verilator"
 	@echo "make bench-sim  run the bench in the four-state simulator (PLUSARGS=...)"
 	@echo "make ci       what CI runs"
+	@echo "make signoff  rebuild to GDS, then the sign-off command and the own checks (SIGNOFF_ARGS=--record)"
+	@echo "make handoff  hand-off views of the routed block into build/handoff"
 
 # Synthesis
 SYN_DIR := $(BUILD)/syn
@@ -136,6 +138,19 @@ bench-sim:
 # Small picture of the routed layout for the README
 readme-picture: $(PNR_DIR)/dmx_top.final.png
 	convert $(PNR_DIR)/dmx_top.final.png -resize 480x -colors 64 doc/layout_routed.png
+
+# Whole sign-off: rebuild to GDS, run the sign-off command, then the own checks.
+# Both always run, and either failing fails the target.
+SIGNOFF_JOBS ?= 14
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: synth pnr-gds bench
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: FAILED"; fi; \
+	exit $$status
 
 # What CI runs: the checks on the sources, then the flow through placement
 ci:

@@ -130,3 +130,59 @@ pnr-loop: export PNR_STAGE = $(PNR_LOOP_STAGE)
 pnr-loop: $(PNR_DIR)/$(PNR_LOOP_STAGE).odb
 	$(call pnr_stage,$(FLOW_DIR)/report_loop.tcl,$(PNR_LOOP_STAGE)_loop)
 	head -12 $(PNR_DIR)/$(PNR_LOOP_STAGE)_loop.rpt
+
+# Hand-off views of the routed block: GDS, abstract with the keep-out open,
+# Liberty per corner (one session each), netlist, parasitics and constraints
+HANDOFF_DIR ?= build/handoff
+HANDOFF_FROM ?= $(PNR_DIR)
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_VIEWS := $(HANDOFF_DIR)/dmx_top.gds $(HANDOFF_DIR)/dmx_top.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dmx_top_$(corner).lib) \
+	$(HANDOFF_DIR)/dmx_top.v $(HANDOFF_DIR)/dmx_top.spef \
+	$(foreach mode,func shift common,$(HANDOFF_DIR)/sdc/dmx_top.$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > views.sha256
+	@echo "handoff: views in $(HANDOFF_DIR)"
+	@cat $(HANDOFF_DIR)/views.sha256
+
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/logs
+	PNR_OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HANDOFF_VIEW=$(1) HANDOFF_OUT=$(HANDOFF_DIR) \
+	    HANDOFF_ODB=$(HANDOFF_FROM)/10_finish.odb HANDOFF_SDC=$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc \
+	    HANDOFF_SPEF=$(HANDOFF_FROM)/dmx_top.final.spef \
+	    $(PNR_TOOL) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/dmx_top.gds: $(HANDOFF_FROM)/dmx_top.final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(HANDOFF_DIR)/dmx_top.v: $(HANDOFF_FROM)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM)/dmx_top.final.v $@
+$(HANDOFF_DIR)/dmx_top.spef: $(HANDOFF_FROM)/10_finish.odb
+	@mkdir -p $(@D)
+	cp $(HANDOFF_FROM)/dmx_top.final.spef $@
+$(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The views' constraints leave out the driving cell, which the timing
+# model would otherwise count into every input arc
+$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc: $(PNR_SDC_FILES)
+	@mkdir -p $(@D)
+	cp $(PNR_SDC) $@
+	grep -v '^set_driving_cell' constraints/dmx_top.common.sdc > $(@D)/dmx_top.common.sdc
+	@test $$(grep -c '^set_driving_cell' constraints/dmx_top.common.sdc) -eq 1 \
+	    || { echo "handoff: expected one set_driving_cell line to leave out"; exit 1; }
+
+$(HANDOFF_DIR)/dmx_top.lef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_lef.py
+	$(call handoff_session,lef)
+	python3 $(FLOW_DIR)/handoff_lef.py --lef $(HANDOFF_DIR)/dmx_top.bloated.lef \
+	    --keepout $(HANDOFF_DIR)/dmx_top.keepout.txt --out $@
+
+$(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc $(FLOW_DIR)/handoff.tcl
+	$(call handoff_session,$*)
+	@grep -E '^worst slack' $(HANDOFF_DIR)/logs/$*.log
