@@ -39,9 +39,11 @@ clock pin per clock with the insertion delay given below.
 and released through a two-flop synchronizer on its own clock, so the
 release needs no timing at chip level. A reset takes effect inside the block
 at the second edge of its own clock after the pin rises. The first ADC word is
-captured at the third ``clk`` edge after ``rst_n`` rises, and the first bus
-address phase is taken at the third ``fab_clk`` edge after ``fab_rst_n``
-rises. Hold each reset low for at least two cycles of its own clock. Either
+captured at the third ``clk`` edge after ``rst_n`` rises. ``fab_rst_n`` must
+be the reset of the bus that drives the slave, so that no transfer starts
+while it is low. A transfer that starts at the first or second ``fab_clk``
+edge after it rises is recorded and waits until the slave's own reset has
+ended. Hold each reset low for at least two cycles of its own clock. Either
 domain can be reset alone while the other runs, with the outcome stated in the
 specification.
 
@@ -58,7 +60,8 @@ Clock insertion
 
 ``make own-targets`` measures the insertion delay of each clock from its pin
 to every register and SRAM clock pin, on the routed layout with the router's
-extracted parasitics. The skew is the spread of those arrivals.
+extracted parasitics. The skew is the spread of those arrivals. The figures
+are from run r10.
 
 .. list-table::
    :header-rows: 1
@@ -71,22 +74,22 @@ extracted parasitics. The skew is the spread of those arrivals.
    * - ``clk``
      - slow, 1.08 V, 125 C
      - 4187
-     - 1.284 to 1.454 (mean 1.385)
-     - 0.170
+     - 1.392 to 1.544 (mean 1.488)
+     - 0.152
    * - ``clk``
      - fast, 1.32 V, -40 C
      - 4187
-     - 0.557 to 0.622 (mean 0.593)
-     - 0.065
+     - 0.600 to 0.659 (mean 0.637)
+     - 0.059
    * - ``fab_clk``
      - slow, 1.08 V, 125 C
-     - 313
-     - 0.694 to 0.714 (mean 0.703)
-     - 0.020
+     - 316
+     - 0.788 to 0.810 (mean 0.800)
+     - 0.022
    * - ``fab_clk``
      - fast, 1.32 V, -40 C
-     - 313
-     - 0.299 to 0.307 (mean 0.303)
+     - 316
+     - 0.339 to 0.347 (mean 0.343)
      - 0.008
 
 Both corners read the same parasitics file, so the fast figures do not use
@@ -127,7 +130,7 @@ driving each input and 20 fF on each output.
    * - ``hreadyout``, ``hresp``, ``hrdata``
      - ``fab_clk``
      - 10 ns of the period left after the output
-     - from registers
+     - from registers, ``hreadyout`` through one gate
    * - ``scan_in``, ``scan_out``
      - ``clk`` (chains 0 to 6), ``fab_clk`` (chain 7)
      - 10 ns in and out, in shift mode only
@@ -270,7 +273,7 @@ from ``scan_in[i]`` to ``scan_out[i]`` without inversion.
      - 596 each
    * - 7
      - ``fab_clk``
-     - 313
+     - 316
 
 ``make own-scan`` traces the chains from the routed netlist and shifts a
 random pattern through all eight in simulation. To
@@ -294,19 +297,31 @@ latency.
 
    * - view
      - contents
-   * - GDS
+   * - GDS (``dmx_top.gds``)
      - the full layout, with the SRAMs and standard cells merged
-   * - LEF
-     - outline, pins, the TopMetal1 supply straps and obstructions
-   * - Liberty
-     - timing views at the sign-off corners: slow (1.08 V, 125 C), typical
-       (1.2 V, 25 C) and fast (1.32 V, -40 C)
-   * - netlist
-     - the routed gate-level Verilog, with scan
-   * - SPEF
+   * - LEF (``dmx_top.lef``)
+     - outline, pins, the TopMetal1 supply straps, and obstructions over the
+       whole block on every layer it uses, except the keep-out square on
+       Metal1 to Metal3
+   * - Liberty (``dmx_top_slow.lib``, ``dmx_top_typ.lib``,
+       ``dmx_top_fast.lib``)
+     - timing views at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
+       (1.32 V, -40 C), each written in a session with only its own
+       corner's libraries loaded
+   * - netlist (``dmx_top.v``)
+     - the routed gate-level Verilog, with scan and without fill cells
+   * - SPEF (``dmx_top.spef``)
      - the block's extracted parasitics
-   * - SDC
+   * - SDC (``sdc/``)
      - the functional and shift constraints of the block's sign-off
+
+``make handoff`` writes them from the routed layout into ``build/handoff``,
+with a list of their hashes in ``views.sha256``. The timing views are
+written from the functional constraints without the input driving cell, so
+that your own driver is not counted twice. They leave out path exceptions
+given with ``-through`` or ``-to``, which only makes them tighter. The
+extraction rules of the kit have one corner, so the SPEF and every timing
+view use the same parasitics.
 
 The measured latency from ADC input to frame-buffer write is 10 cycles of
 ``clk`` (2 x ``SECTIONS`` + 4 at three sections) in revision A, from the
