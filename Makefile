@@ -144,10 +144,14 @@ readme-picture: $(PNR_DIR)/dmx_top.final.png
 SIGNOFF_JOBS ?= 14
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff
-signoff: synth pnr-gds bench
+# The command runs in a make of its own, so that make -n only prints it.
+.PHONY: signoff signoff-command
+signoff-command: synth pnr-gds bench
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff:
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
