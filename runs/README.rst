@@ -110,6 +110,16 @@ completeness. Each run with a record below decided something.
      - 0
      - 1,260,010 (60% of the core)
      - `r09 <r09_first_signoff.rst>`_
+   * - r10
+     - 7c0b807
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.484 (sign-off; loop +1.04)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 1,251,319 (60% of the core)
+     - `r10 <r10_reset_release.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -11,53 +11,57 @@ coefficients and settings. The block has ten SRAMs and about 36,000 cells.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout (run r09): frame-buffer SRAM pairs on the east edge with
+The routed layout (run r10): frame-buffer SRAM pairs on the east edge with
 the sub-band pins at their channels, the snapshot column in the south-west
 corner, and the keep-out for the chip's monitor as the dark square, which
 only Metal4 and above cross.
 
 ## Targets and results
 
-Figures come from commit ff30031, rebuilt from its own files by
-`make synth pnr-gds` and judged by one whole sign-off run (r09). The run
-names point into `runs/`.
+Figures come from commit 7c0b807 (the RTL of commit cff40d7), rebuilt from
+its own files by `make synth pnr-gds` and judged by one whole sign-off run
+(r10), which printed SIGNOFF PASS. The run names point into `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock | 140 MHz (7.142 ns), slow corner, 0.2 ns uncertainty, 5% derates | sign-off setup slack +0.583 ns, section loop +1.08 ns | r09 |
-| hold | 50 ps uncertainty, slow and fast | sign-off hold slack +0.048 ns over both modes and corners | r09 |
+| main clock | 140 MHz (7.142 ns), slow corner, 0.2 ns uncertainty, 5% derates | sign-off setup slack +0.484 ns, section loop +1.04 ns | r10 |
+| hold | 50 ps uncertainty, slow and fast | sign-off hold slack +0.048 ns over both modes and corners | r10 |
 | input rate | 8 samples per clock | 8.0 | bench `workload` |
 | output rate | 3 sub-band samples per clock | 3.0 | bench `workload` |
 | latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles | 10 cycles (2 x `SECTIONS` + 4) | bench `workload`, `delays`, `snapshot` |
-| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,156 cells at synthesis) | r01, r09 |
-| cells | at most 64,000 (locked limit) | 36,156 at synthesis | r09 |
-| starting utilization | 53% | 53.07% at the floorplan, 60% routed | r03, r09 |
+| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,106 cells at synthesis) | r01, r10 |
+| cells | at most 64,000 (locked limit) | 36,106 at synthesis | r10 |
+| starting utilization | 53% | 53.07% at the floorplan, 60% routed | r03, r10 |
 | outline | width 1.5 x height | 1803.06 x 1202.04 um | r03 |
 | keep-out | 7% of the die, centred 1/3 from west and 1/4 from north, no cells, no Metal1 to Metal3 | 389.76 um square, 7.00%, centre (600.96, 901.53) um, clear of cells and of Metal1 to Metal3 | r03, own targets |
-| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | r09 |
-| power | (no limit) | 58.8 mW in the workload | r09 |
-| static IR drop | 3% of 1.2 V per rail | 0.06% on VDD, 0.04% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | r09 |
-| coverage | 90% of lines and branches | 100% and 100% | r09 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r09 |
+| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | r10 |
+| power | (no limit) | 58.3 mW in the workload | r10 |
+| static IR drop | 3% of 1.2 V per rail | 0.086% on VDD, 0.041% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | r10 |
+| coverage | 90% of lines and branches | 100% and 100% | r10 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r10 |
 
 ## Status
 
+Revision A, the base design, is **signed off**: the whole sign-off run r10
+(67 minutes, `signoff run signoff/dmx_top.toml -j 14 --record`) printed
+`SIGNOFF PASS dmx_top` with every check passed, DRC with the kit's extra
+rules and LVS included, and the own checks passed on the same layout except
+the one target that needs revision B.
+
 Closed: the specification, the reference model and its vectors, the RTL at
-three sections (frozen at ff30031), the self-checking testbench (all eleven
-runs pass), synthesis, the designed floorplan, scan, both clock trees,
-routing, fill and the GDS, equivalence of the routed netlist with the RTL,
-and the project's own checks (scan shift through every chain, unknown
-control outputs in a four-state simulation, and the layout targets).
+three sections, the self-checking testbench (all eleven runs pass),
+synthesis, the designed floorplan, scan, both clock trees, routing, fill and
+the GDS, equivalence of the routed netlist with the RTL, the hand-off views
+(`make handoff`), and the project's own checks (scan shift through every
+chain, unknown control outputs in a four-state simulation, and the layout
+targets). The RTL was frozen at ff30031 and changed once since, at cff40d7,
+for a bus transfer lost while the fabric reset was releasing (DR-15 in
+[doc/design_review.rst](doc/design_review.rst), run r10).
 
-The whole sign-off run r09 (67 minutes) passed every check it ran, DRC
-with the kit's extra rules and LVS included. Its verdict was still SIGNOFF FAIL, because signoff/pending held
-rows for checks that had not run before and then passed, and a row with
-nothing under it fails. Those rows are removed, and a whole run on this
-commit has not been made since, so the design is **not signed off** until
-one prints SIGNOFF PASS.
-
-Open: that whole run, and the revision B ECO (deferred coefficient load)
-with its own sign-off. signoff/pending lists what is open with its figure.
+Open: revision B, the ECO that defers the coefficient load to the next frame
+start, with its own sign-off and views. Its rules are in the specification
+and its test cases in [tb/README.rst](tb/README.rst). signoff/pending lists
+its latency target, the one own-check item that fails until it exists.
 
 ## Using the repository
 
@@ -69,6 +73,8 @@ with its own sign-off. signoff/pending lists what is open with its figure.
 | `make pnr-check`, `make pnr-loop` | the floorplan and scan check, and the section loop's slack |
 | `make bench` | every testbench run in Verilator |
 | `make equiv NETLIST=...` | proves a netlist equal to the RTL |
+| `make signoff` | rebuilds to GDS, then runs the sign-off command and the own checks (outside CI) |
+| `make handoff` | writes the hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) into `build/handoff` |
 
 The sign-off is the installed `signoff` command, configured in
 `signoff/dmx_top.toml` with the locked limits in `signoff/dmx_top.limits.toml`.
