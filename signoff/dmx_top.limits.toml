@@ -101,3 +101,9 @@ min = 3.0
 figure = "latency_margin_cycles"
 value = "9 + bench_sections - bench_latency_cycles"
 min = 0
+
+# Outline at the starting utilization of 53%, frozen with the RTL: 1803.06 x 1202.04 um.
+[[goal]]
+figure = "die_area_um2"
+min = 2160000
+max = 2170000
