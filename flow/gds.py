@@ -65,5 +65,8 @@ for info in layout.layer_infos():
 if not pins or not labels:
     fail(f"the top cell has {pins} pin shapes and {labels} labels")
 
-layout.write(out)
+# Write without dates, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"gds: wrote {out}, top cell {top.name}, {pins} pin shapes, {labels} labels")
