@@ -186,3 +186,23 @@ $(HANDOFF_DIR)/dmx_top.lef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff.tc
 $(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc $(FLOW_DIR)/handoff.tcl
 	$(call handoff_session,$*)
 	@grep -E '^worst slack' $(HANDOFF_DIR)/logs/$*.log
+
+# Manifest of the signed-off base, which the revision B ECO starts from
+BASE_MANIFEST := eco/base.sha256
+REPEAT_DIR := build/repeat
+base_files = synth=$(1)/syn/dmx_top.synth.v routed=$(1)/pnr/dmx_top.final.v \
+	def=$(1)/pnr/dmx_top.final.def gds=$(1)/pnr/dmx_top.final.gds
+
+.PHONY: base-manifest base-check base-repeat
+base-manifest: $(PNR_DIR)/dmx_top.final.gds
+	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(BASE_MANIFEST) $(call base_files,build)
+
+base-check:
+	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,build)
+
+# Rebuild revision A from nothing in a folder of its own and compare
+base-repeat:
+	rm -rf $(REPEAT_DIR)
+	$(MAKE) --no-print-directory BUILD=$(REPEAT_DIR) PNR_DIR=$(REPEAT_DIR)/pnr \
+	    PNR_NETLIST=$(REPEAT_DIR)/syn/dmx_top.synth.v synth pnr-gds
+	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,$(REPEAT_DIR))
