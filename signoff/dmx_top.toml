@@ -8,6 +8,12 @@ synth = "build/syn/dmx_top.synth.v"
 def = "build/pnr/dmx_top.final.def"
 gds = "build/pnr/dmx_top.final.gds"
 
+# Write latency, which revision B must repeat exactly
+[[goal]]
+figure = "bench_latency_cycles"
+min = 10
+max = 10
+
 # Modes
 [[mode]]
 name = "func"
