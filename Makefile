@@ -11,19 +11,32 @@ BUILD := build
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
+# Revision A is the frozen base design. Revision B builds from a patched copy
+# of rtl/ and tb/ with its own design description and build folders.
+REVISION ?= A
+ifeq ($(REVISION),A)
+DESIGN := design.json
+REV_BUILD := $(BUILD)
+else ifeq ($(REVISION),B)
+DESIGN := designs/$(TOP)_eco.json
+REV_BUILD := $(BUILD)/rev_b
+else
+$(error REVISION is A or B, not $(REVISION))
+endif
+
 include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
 
-# Design description, read from design.json alone
-design = $(shell python3 -c 'import json; value = json.load(open("design.json"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
+# Design description of the chosen revision
+design = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')
 RTL_FILES := $(call design,["files"])
 BENCH_TOP := $(call design,["bench"]["top"])
 BENCH_FILES := $(call design,["bench"]["files"])
 PERIOD_NS := $(call design,["clocks"][0]["period_ns"])
 ifeq ($(RTL_FILES),)
-$(error design.json names no RTL files)
+$(error $(DESIGN) names no RTL files)
 endif
 
 FUNC_SDC := constraints/$(TOP).func.sdc
@@ -43,23 +56,49 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: inputs of $(1) changed"; fi
 endef
 
-.PHONY: help synth equiv lint bench bench-sim readme-picture ci clean FORCE
+# Patched sources of revision B: the RTL patch first, then every other patch in name order.
+# The copy is redone when rtl/, tb/ or a patch changes, and a patch that does not apply exactly fails it.
+SRC_DIR := $(BUILD)/rev_b/src
+ECO_PATCHES := eco/revision_b.patch $(filter-out eco/revision_b.patch,$(sort $(wildcard eco/*.patch)))
+ifeq ($(REVISION),B)
+SOURCES := $(SRC_DIR)/patched.sha256
+else
+SOURCES :=
+endif
+
+$(SRC_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(sort $(wildcard rtl/* tb/*)) $(ECO_PATCHES),echo $(ECO_PATCHES); patch --version | sed -n 1p)
+
+$(SRC_DIR)/patched.sha256: $(SRC_DIR)/inputs.sha256
+	rm -rf $(SRC_DIR)/rtl $(SRC_DIR)/tb
+	cp -r rtl tb $(SRC_DIR)/
+	for file in $(ECO_PATCHES); do \
+	    echo "sources: applying $$file"; \
+	    patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(SRC_DIR) -i $(CURDIR)/$$file; \
+	done
+	cp $< $@
+
+.PHONY: help synth equiv lint bench bench-sim sources readme-picture ci clean FORCE
 
 help:
-	@echo "make synth    synthesize $(TOP) at the slow corner into $(BUILD)/syn"
+	@echo "make synth    synthesize $(TOP) at the slow corner into $(REV_BUILD)/syn"
 	@echo "make equiv    prove a netlist equal to the RTL (NETLIST=..., default the synthesized one)"
 	@echo "make lint     lint the RTL"
-	@echo "make bench    run every bench run of design.json in Verilator"
+	@echo "make bench    run every bench run of $(DESIGN) in Verilator"
 	@echo "make bench-sim  run the bench in the four-state simulator (PLUSARGS=...)"
+	@echo "make sources  patch a copy of rtl/ and tb/ for revision B into $(SRC_DIR)"
 	@echo "make ci       what CI runs"
 	@echo "make signoff  rebuild to GDS, then the sign-off command and the own checks (SIGNOFF_ARGS=--record)"
 	@echo "make handoff  hand-off views of the routed block into build/handoff"
+	@echo "REVISION=B    synth, equiv, lint and bench of revision B, from designs/$(TOP)_eco.json into $(BUILD)/rev_b"
+
+sources: $(SRC_DIR)/patched.sha256
 
 # Synthesis
-SYN_DIR := $(BUILD)/syn
+SYN_DIR := $(REV_BUILD)/syn
 SYN_NETLIST := $(SYN_DIR)/$(TOP).synth.v
 
-$(SYN_DIR)/inputs.sha256: FORCE
+$(SYN_DIR)/inputs.sha256: $(SOURCES) FORCE
 	$(call stamp,$@,$(RTL_FILES) $(FUNC_SDC) $(COMMON_SDC) tools/synth.tcl tools/tools.mk,echo $(RTL_FILES); $(SYNTH_TOOL) --version)
 
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
@@ -71,7 +110,7 @@ synth: $(SYN_NETLIST)
 
 # Equivalence of a netlist with the RTL
 NETLIST ?= $(SYN_NETLIST)
-EQ_DIR := $(BUILD)/eq
+EQ_DIR := $(REV_BUILD)/eq
 EQUIV_TOP := $(TOP)
 EQUIV_CLOCKS := clk fab_clk
 EQUIV_HOLD := scan_en=0
@@ -90,9 +129,9 @@ $(EQ_DIR)/proved.sha256: $(EQ_DIR)/inputs.sha256
 equiv: $(EQ_DIR)/proved.sha256
 
 # Lint: the synthesis tool's rules, then Verilator's warnings on the RTL alone
-LINT_DIR := $(BUILD)/lint
+LINT_DIR := $(REV_BUILD)/lint
 
-lint:
+lint: $(SOURCES)
 	mkdir -p $(LINT_DIR)
 	$(call lint_rtl,$(TOP),$(RTL_FILES),$(SRAM_MODELS))
 	verilator --lint-only -Wno-fatal -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $(TOP) \
@@ -100,10 +139,10 @@ lint:
 	@! grep -E '^%(Warning|Error)' $(LINT_DIR)/verilator.log | grep -v -F '$(KIT)/'
 	@echo "lint: PASS"
 
-# Bench: each run of design.json in Verilator, as sign-off builds it
-BENCH_DIR := $(BUILD)/bench
+# Bench: each run of the design description in Verilator, as sign-off builds it
+BENCH_DIR := $(REV_BUILD)/bench
 
-$(BENCH_DIR)/inputs.sha256: FORCE
+$(BENCH_DIR)/inputs.sha256: $(SOURCES) FORCE
 	$(call stamp,$@,$(RTL_FILES) $(BENCH_FILES),echo $(RTL_FILES) $(BENCH_FILES); verilator --version)
 
 $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs.sha256
@@ -115,7 +154,7 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/inputs.sha256
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 bench: $(BENCH_DIR)/obj/bench
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN)"))["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
 	@failed=0; number=0; \
 	while read -r plusargs; do \
 	    number=$$((number + 1)); \
@@ -132,7 +171,7 @@ bench: $(BENCH_DIR)/obj/bench
 	test $$failed -eq 0
 
 # Four-state run of the bench in the simulator: make bench-sim PLUSARGS='+test=...'
-bench-sim:
+bench-sim: $(SOURCES)
 	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
 
 # Small picture of the routed layout for the README
@@ -161,7 +200,7 @@ ci:
 	tests/ci.sh
 
 clean:
-	rm -rf $(SYN_DIR) $(EQ_DIR) $(LINT_DIR) $(BENCH_DIR)
+	rm -rf $(strip $(SYN_DIR) $(EQ_DIR) $(LINT_DIR) $(BENCH_DIR) $(if $(SOURCES),$(SRC_DIR)))
 
 FORCE:
 
