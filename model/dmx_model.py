@@ -12,6 +12,7 @@ STATE_BITS = 14
 COEF_BITS = 10
 OUT_BITS = 16
 MAX_SECTIONS = 4
+REVISIONS = ("A", "B")
 FRAME = 256
 RING = 512
 TWIDDLE = 181
@@ -96,6 +97,50 @@ class FrameTiming:
                 self.sync_missed = True
                 self.events.append((edge, "SYNC_MISSED"))
         return self.position == 0
+
+
+class CoefCommit:
+    def __init__(self, sections, revision, take=None, drop=None):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {', '.join(REVISIONS)}")
+        self.sections = sections
+        self.revision = revision
+        self.take = take
+        self.drop = drop
+        self.pending = False
+        self.trace = []
+        self.load = None
+        self.acknowledge = None
+
+    def request(self, cycle):
+        # the synchronized request, high from the take until the drop
+        if self.take is None or cycle < self.take:
+            return False
+        return self.drop is None or cycle < self.drop
+
+    def step(self, cycle, frame_next):
+        # Return the switch sample when coef_load is high in this cycle.
+        self.trace.append(self.pending)
+        load = False
+        if self.revision == "A":
+            load = self.take is not None and cycle == self.take + 1
+        elif self.pending and self.request(cycle):
+            load = frame_next
+            self.pending = not frame_next
+        else:
+            self.pending = False
+        if cycle == self.take:
+            self.pending = self.revision == "B"
+        if not load:
+            return None
+        self.load = cycle
+
+        # The acknowledge follows the last flop of the load line. Revision B
+        # holds it clear once the request has dropped.
+        line_end = cycle + 2 * self.sections - 1
+        if self.revision == "A" or self.request(line_end):
+            self.acknowledge = line_end + 1
+        return cycle + 1
 
 
 class FilterBank:
@@ -191,12 +236,18 @@ class Sample:
 
 
 class Model:
-    def __init__(self, sections, coef, enables=0b111, delays=(0, 0, 0), coef2=None, switch=None):
+    def __init__(self, sections, coef, enables=0b111, delays=(0, 0, 0), coef2=None, switch=None,
+                 revision="A", take=None, drop=None):
         if not 2 <= sections <= MAX_SECTIONS:
             raise ValueError(f"SECTIONS {sections} outside 2 to {MAX_SECTIONS}")
+        if switch is not None and take is not None:
+            raise ValueError("give either the switch sample or the take cycle, not both")
+        if revision == "B" and switch is not None:
+            raise ValueError("revision B finds the switch sample from the take cycle")
         self.sections = sections
         self.depth = latency(sections)
         self.timing = FrameTiming()
+        self.commit = CoefCommit(sections, revision, take, drop)
         self.bank = FilterBank(sections, coef, coef2, switch)
         self.buffers = [FrameBuffer(bool(enables >> k & 1), delays[k]) for k in range(SUBBANDS)]
         self.edge = 0
@@ -219,6 +270,11 @@ class Model:
         word = list(lanes) if adc_valid else [0] * LANES
         marker = self.timing.capture(edge, frame_sync)
         self.valid_history.append(bool(adc_valid))
+
+        # decide the coefficient load of this cycle
+        switch = self.commit.step(edge, self.timing.position == FRAME - 1)
+        if switch is not None:
+            self.bank.switch = switch
 
         # filter and transform sample k = edge
         branches, section_clamps = self.bank.step(edge, word, self.previous_word)
@@ -247,8 +303,9 @@ class Model:
         return self.written.get(write_edge)
 
 
-def run(sections, coef, lines, enables=0b111, delays=(0, 0, 0), coef2=None, switch=None):
-    model = Model(sections, coef, enables, delays, coef2, switch)
+def run(sections, coef, lines, enables=0b111, delays=(0, 0, 0), coef2=None, switch=None,
+        revision="A", take=None, drop=None):
+    model = Model(sections, coef, enables, delays, coef2, switch, revision, take, drop)
     ports = [model.step(*line) for line in lines]
     return model, ports
 
@@ -310,7 +367,7 @@ def read_case(directory, name, sections):
     return coef, coef2, setting[0], tuple(setting[1:4]), lines
 
 
-def check_case(directory, name, sections):
+def check_case(directory, name, sections, revision="A"):
     coef, coef2, enables, delays, lines = read_case(directory, name, sections)
     directory = Path(directory)
     if coef2 is None:
@@ -318,6 +375,18 @@ def check_case(directory, name, sections):
     else:
         start = int((directory / f"{name}.sw.hex").read_text().split()[0], 16)
         expected = {start + d: directory / f"{name}.out_{d:02d}.hex" for d in range(1, 17)}
+
+    # The vectors place revision A's switch, two cycles after the take. Revision B
+    # moves it to a frame start, which they do not cover.
+    if coef2 is not None and revision == "B":
+        switches = set()
+        for switch in expected:
+            model, _ = run(sections, coef, lines, enables, delays, coef2, revision="B", take=switch - 2)
+            switches.add(model.bank.switch)
+        print(f"{name}: revision B switches at sample {', '.join(map(str, sorted(switches)))}; "
+              "no committed vector covers it")
+        return 1
+
     failures = 0
     for switch, path in expected.items():
         _, ports = run(sections, coef, lines, enables, delays, coef2, switch)
@@ -341,12 +410,13 @@ def main(argv=None):
     parser.add_argument("cases", nargs="+", help="case names in the vector folder")
     parser.add_argument("--dir", default="tests/cases")
     parser.add_argument("--sections", type=int)
+    parser.add_argument("--revision", choices=REVISIONS, default="A")
     args = parser.parse_args(argv)
 
     sections = args.sections
     if sections is None:
         sections = int((Path(args.dir) / "sections.hex").read_text().split()[0], 16)
-    failures = sum(check_case(args.dir, name, sections) for name in args.cases)
+    failures = sum(check_case(args.dir, name, sections, args.revision) for name in args.cases)
     print("model check:", "FAIL" if failures else "PASS")
     return 1 if failures else 0
 
