@@ -8,7 +8,9 @@ fix. The last column names the testbench run (``+test=NAME`` of
 ``tb/dmx_tb.sv``) or layout run (``runs/``) that covers the finding; a row
 that says "open" has no covering run yet. DR-13 to DR-15 came from a second
 reading of the architecture and the requirements, after the base revision was
-built. DR-15 was a fault of the built design and was fixed in the RTL.
+built. DR-15 was a fault of the built design and was fixed in the RTL. DR-16 to
+DR-22 came from a review of revision B, its rules and its test plan, before
+its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +177,70 @@ built. DR-15 was a fault of the built design and was fixed in the RTL.
        edge out of reset.
      - ``fab_reset`` (transfers at the first and second edge after
        ``fab_rst_n`` rises, with ``hready`` from this slave and from another)
+   * - DR-16
+     - In revision B, a commit is taken and a fabric reset of 100 ns cancels
+       it. The base's in-flight flag clears only on an acknowledge with the
+       request low, and revision B holds the acknowledge clear while the
+       request is low, so the flag stays set. The next commit after the reset
+       is never taken, and every later COEF write gets an error response
+       until a main reset, which zeroes the active bank.
+     - high
+     - The in-flight flag falls with the synchronized request, and the
+       acknowledge is set only while the request is high.
+     - open until the revision B bench commits a new set after each
+       cancelled commit
+   * - DR-17
+     - ``coef_load`` kept as a flop behind the frame-start compare loads one
+       word late, so the new set starts at the word of position 1. Every
+       planned check passes on that design, because none asks which word
+       switches.
+     - medium
+     - ``coef_load`` is the combination of the pending flop, the
+       synchronized request and the counter's frame-start compare, so the
+       word of position 0 is the first with the new set.
+     - open until the revision B bench accepts the switch only at a
+       position-0 word
+   * - DR-18
+     - A realigning sync while the load waits puts a word at position 0 that
+       no register predicts, so the load comes at the counter's next wrap,
+       up to 510 cycles after the take. Syncs less than 256 words apart, or
+       ``frame_sync`` held high, hold it back for good, and every COEF write
+       is refused meanwhile. The rule spoke of any word of position 0 and
+       promised 256 cycles.
+     - medium
+     - The specification names the counter's own count from 255 to 0 as the
+       load point, says that a realignment restarts the wait and that
+       syncs which keep realigning hold the load back, and that a fabric
+       reset cancels such a commit.
+     - open until the revision B bench realigns the counter during a wait
+   * - DR-19
+     - A take in the same cycle as the counter's frame start could load at
+       once or 256 cycles later, and the rule did not say which.
+     - low
+     - The frame start in the take's own cycle does not load. The load comes
+       1 to 256 cycles after the take, and ``LOAD_PENDING`` falls at most
+       about 2 us after the commit write.
+     - open until the revision B bench places a take at the frame start
+   * - DR-20
+     - A main reset drops a waiting commit. ``LOAD_PENDING`` falls, which the
+       interface defined as a finished load, while the active bank is zero.
+     - low
+     - The interface says that the first read that shows the bit cleared then
+       has ``MAIN_RESET`` set, with the active bank zero.
+     - open until the revision B bench reads ``STATUS`` and ``ACTIVE``
+       after a main reset during a wait
+   * - DR-21
+     - The layout notes still planned two synchronizer flops for the pending
+       bit, the design that DR-14 rejected.
+     - low
+     - The notes plan the one pending flop.
+     - ``flow/README.rst``
+   * - DR-22
+     - The figure of 36 ns for a load inside the synchronization window was
+       the span of the load line alone. From the fabric reset's assertion to
+       the last section's load it is 7 cycles (50 ns).
+     - low
+     - The specification gives 50 ns, still short of the earliest shadow
+       write after the reset (100 ns).
+     - open until the revision B bench sweeps the fabric reset across the
+       cycles before a frame start

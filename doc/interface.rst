@@ -194,7 +194,9 @@ Registers
    * - 1
      - ``LOAD_PENDING``
      - revision B: a commit has been written and its load has not yet
-       finished; zero in revision A
+       finished; zero in revision A. A main reset that drops a waiting
+       commit also clears it, and the first read that shows it cleared then
+       has ``MAIN_RESET`` set, with the active bank zero
    * - 2
      - ``SETTINGS_BUSY``
      - the settings handshake is in flight

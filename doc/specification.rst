@@ -320,7 +320,8 @@ synchronizers are bypassed.
    * - fabric reset alone
      - keeps running; a commit that it has already taken completes with the
        shadow bank as written, one that it has not taken never happens, so the
-       active bank is either all old or all new
+       active bank is either all old or all new (in revision B a commit whose
+       load still waits for the frame start is cancelled)
      - control flops cleared (bus state, requests, in-flight flags); shadow
        bank and held settings keep their values
 
@@ -434,21 +435,44 @@ Revision B
 
 Revision B is the one functional change after netlist freeze. A commit's load
 is deferred to the next frame start of the free-running frame counter. The
-main domain sets a pending flop when it takes the request and raises
-``coef_load`` in the cycle before a word of position 0 is captured, provided
-that the synchronized request is still high. With ``frame_sync`` held low the
-counter keeps running, so the load happens within 256 cycles of the
-request's synchronization. The latency is unchanged.
+main domain sets a pending flop at the edge after it takes the request, and
+raises ``coef_load`` in the first later cycle whose captured word has
+position 255, provided that the synchronized request is still high. The word
+captured at the end of that cycle counts to position 0 and is the first one
+computed with the new set, so with regular syncs the new set starts exactly
+at a marked word. A frame start in the cycle of the take itself does not
+load. The load therefore comes 1 to 256 cycles after the take, and
+2 x ``SECTIONS`` - 1 cycles later the last section has switched. The
+latency is unchanged.
+
+Only the counter's own count predicts a frame start, because ``frame_sync``
+is registered before it is used. A word that a realigning sync puts at
+position 0 does not load. The realignment restarts the wait, and the load
+comes at the next count from 255 to 0, 256 words after that sync. With
+``frame_sync`` held low the counter keeps running, so the load comes within
+256 cycles of the take. Syncs that keep realigning the counter less than
+256 words apart, or ``frame_sync`` held high, hold the load back until they
+stop. ``SYNC_ERROR`` shows the condition, and a fabric reset cancels the
+waiting commit.
 
 The pending flop is cleared by the load and also in every cycle in which the
 synchronized request is low, and the acknowledge is held clear at that
-level. A fabric reset during the wait therefore cancels the commit, because
-it drops the request. The active bank stays all old, and a shadow write after
-the reset can never meet a load. Only a frame start within the two or three
-cycles in which the fall of the request is still being synchronized starts
-the load, which then ends (2 x ``SECTIONS`` - 1 cycles, 36 ns at three
-sections) before the earliest shadow write after the reset can land
-(100 ns).
+level. The main side's in-flight flag falls with the synchronized request, so
+a commit cancelled before its load never blocks a later one. A fabric reset
+during the wait therefore cancels the commit, because it drops the request.
+The active bank stays all old, and a shadow write after the reset can never
+meet a load. Only a frame start within the two or three cycles in which the
+fall of the request is still being synchronized starts the load, which then
+runs down the whole line. From the assertion of the fabric reset to the last
+section's load that takes at most 2 + 2 x ``SECTIONS`` - 1 = 7 cycles
+(50 ns at three sections), before the earliest shadow write after the reset
+can land (100 ns).
+
+A main reset while the load is pending, or while it runs down the line,
+clears the pending flop, the line and the acknowledge together with the
+active bank, as for any main reset. The fabric then sees ``MAIN_RESET`` and
+drops the request, so ``COMMIT_BUSY`` and ``LOAD_PENDING`` fall while the
+active bank is zero.
 
 ``STATUS`` bit ``LOAD_PENDING`` is the fabric's own commit request flop, or
 the commit write completing at that edge. The flop is set by the commit
@@ -459,4 +483,5 @@ still to come, however close the frame start is to the commit. It does not
 cross from the main domain's pending flop, which the fabric would see only
 about 60 ns after the commit write. Because the acknowledge follows the last
 load, shadow writes and a second commit are refused until the deferred load
-has finished.
+has finished. With regular syncs or none, ``LOAD_PENDING`` falls at most
+about 2 us after the commit write, which software can use as its time-out.
