@@ -163,6 +163,55 @@ def test_sync_events():
     assert model.buffers[0].realignments == [latency, 700 + latency, 1220 + latency]
 
 
+def commit_run(take, drop=None, syncs=None, revision="B"):
+    sections = 3
+    lines = quiet_lines(1400) if syncs is None else [(t in syncs, True, [0] * 8) for t in range(1400)]
+    coef2 = [[1] * sections for _ in range(8)]
+    model, _ = dmx_model.run(sections, zero_coef(sections), lines, coef2=coef2, revision=revision,
+                             take=take, drop=drop)
+    return model
+
+
+def test_revision_a_switches_after_take():
+    model = commit_run(600, revision="A")
+    assert model.bank.switch == 602
+    assert model.commit.acknowledge == 601 + 5 + 1
+
+
+def test_revision_b_loads_at_frame_start():
+    # word 768 is the next position 0 after the take at position 88
+    model = commit_run(600)
+    assert model.bank.switch == 768
+    assert model.commit.load == 767
+    assert model.commit.trace[601:768] == [True] * 167
+    assert model.commit.acknowledge == 767 + 5 + 1
+
+
+def test_revision_b_take_at_frame_start_waits():
+    model = commit_run(767)
+    assert model.bank.switch == 1024
+
+
+def test_revision_b_drop_cancels():
+    model = commit_run(600, drop=700)
+    assert model.bank.switch is None
+    assert model.commit.acknowledge is None
+    assert not any(model.commit.trace[701:])
+
+
+def test_revision_b_drop_inside_window_loads_whole():
+    # the request is still seen high in the load cycle, so the load runs
+    model = commit_run(600, drop=768)
+    assert model.bank.switch == 768
+    assert model.commit.acknowledge is None
+
+
+def test_revision_b_realignment_restarts_wait():
+    # a sync at word 700 moves the frame start from 768 to 956
+    model = commit_run(600, syncs={0, 256, 512, 700, 956, 1212})
+    assert model.bank.switch == 956
+
+
 def test_tone_check_rejects_conjugate():
     case = make_cases.tones(3)
     _, ports = dmx_model.run(3, case.coef, case.lines, case.enables, case.delays)
