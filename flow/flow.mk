@@ -206,3 +206,40 @@ base-repeat:
 	$(MAKE) --no-print-directory BUILD=$(REPEAT_DIR) PNR_DIR=$(REPEAT_DIR)/pnr \
 	    PNR_NETLIST=$(REPEAT_DIR)/syn/dmx_top.synth.v synth pnr-gds
 	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,$(REPEAT_DIR))
+
+# Stricter antenna deck on the final GDS, outside CI (about 20 minutes on
+# one core). The kit's deck counts a diode that only a higher metal joins,
+# so the copy counts each layer's area until the diode is reached.
+ANTENNA_GDS ?= $(PNR_DIR)/dmx_top.final.gds
+ANTENNA_DIR ?= $(PNR_DIR)/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+.PHONY: antenna-strict antenna-case
+antenna-strict: $(ANTENNA_GDS)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 \
+	    || { echo "antenna: the kit's deck changed, the stricter edit no longer applies"; exit 1; }
+	rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	/usr/bin/time -f "antenna: deck took %e s, %M kB" klayout -b -r $(ANTENNA_DIR)/strict.drc \
+	    -rd input=$(ANTENNA_GDS) -rd topcell=dmx_top -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=4 \
+	    > $(ANTENNA_DIR)/antenna.log 2>&1 || true
+	python3 $(FLOW_DIR)/antenna_report.py --report $(ANTENNA_DIR)/antenna.lyrdb \
+	    --log $(ANTENNA_DIR)/antenna.log --summary $(ANTENNA_DIR)/summary.txt
+
+# The check must fail on the layout without its SRAM diodes
+ANTENNA_CASE_DIR := build/antenna_case
+antenna-case: $(PNR_DIR)/dmx_top.final.gds
+	@mkdir -p $(ANTENNA_CASE_DIR)
+	python3 tests/own/strip_diodes.py --def $(PNR_DIR)/dmx_top.final.def --out $(ANTENNA_CASE_DIR)/no_diodes.def
+	klayout -zz -r $(FLOW_DIR)/gds.py \
+	    -rd def_file=$(ANTENNA_CASE_DIR)/no_diodes.def -rd out=$(ANTENNA_CASE_DIR)/no_diodes.gds \
+	    -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(filter %.lef,$(PNR_KIT))" -rd gds="$(filter %.gds,$(PNR_GDS_KIT))" > $(ANTENNA_CASE_DIR)/gds.log 2>&1
+	if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_CASE_DIR)/no_diodes.gds \
+	    ANTENNA_DIR=$(ANTENNA_CASE_DIR); then \
+	    echo "antenna case: FAIL, the check passed a layout without its SRAM diodes"; exit 1; \
+	else \
+	    echo "antenna case: PASS, the check failed the layout without its SRAM diodes"; \
+	fi
