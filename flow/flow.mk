@@ -131,27 +131,39 @@ pnr-loop: $(PNR_DIR)/$(PNR_LOOP_STAGE).odb
 	$(call pnr_stage,$(FLOW_DIR)/report_loop.tcl,$(PNR_LOOP_STAGE)_loop)
 	head -12 $(PNR_DIR)/$(PNR_LOOP_STAGE)_loop.rpt
 
-# Hand-off views of the routed block: GDS, abstract with the keep-out open,
-# Liberty per corner (one session each), netlist, parasitics and constraints
-HANDOFF_DIR ?= build/handoff
+# Hand-off views of both revisions, each from its own routed layout:
+# GDS, abstract with the keep-out open, Liberty and parasitics per corner
+# (one session each), netlist and constraints of both modes
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_DIR ?= $(HANDOFF_ROOT)/A
 HANDOFF_FROM ?= $(PNR_DIR)
+ECO_DIR ?= build/eco
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(HANDOFF_DIR)/dmx_top.gds $(HANDOFF_DIR)/dmx_top.lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dmx_top_$(corner).lib) \
-	$(HANDOFF_DIR)/dmx_top.v $(HANDOFF_DIR)/dmx_top.spef \
-	$(foreach mode,func shift common,$(HANDOFF_DIR)/sdc/dmx_top.$(mode).sdc)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dmx_top_$(corner).lib $(HANDOFF_DIR)/dmx_top_$(corner).spef) \
+	$(HANDOFF_DIR)/dmx_top.v $(foreach mode,func shift common,$(HANDOFF_DIR)/sdc/dmx_top.$(mode).sdc)
 
-.PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
-	@cd $(HANDOFF_DIR) && sha256sum $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > views.sha256
+# The sign-off corners scale the extracted capacitance by these factors
+HANDOFF_CAP_slow := 1.12
+HANDOFF_CAP_typ := 1.00
+HANDOFF_CAP_fast := 0.88
+
+.PHONY: handoff handoff-views
+handoff:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/A HANDOFF_FROM=$(PNR_DIR)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/B HANDOFF_FROM=$(ECO_DIR)
+
+handoff-views: $(HANDOFF_VIEWS)
+	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(HANDOFF_DIR)/views.sha256 \
+	    --title "the hand-off views of the layout in $(HANDOFF_FROM)" --target "make handoff" \
+	    $(foreach view,$(HANDOFF_VIEWS),$(patsubst $(HANDOFF_DIR)/%,%,$(view))=$(view))
 	@echo "handoff: views in $(HANDOFF_DIR)"
-	@cat $(HANDOFF_DIR)/views.sha256
 
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)/logs
 	PNR_OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HANDOFF_VIEW=$(1) HANDOFF_OUT=$(HANDOFF_DIR) \
 	    HANDOFF_ODB=$(HANDOFF_FROM)/10_finish.odb HANDOFF_SDC=$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc \
-	    HANDOFF_SPEF=$(HANDOFF_FROM)/dmx_top.final.spef \
+	    HANDOFF_SPEF=$(HANDOFF_DIR)/dmx_top_$(1).spef \
 	    $(PNR_TOOL) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 endef
@@ -162,9 +174,9 @@ $(HANDOFF_DIR)/dmx_top.gds: $(HANDOFF_FROM)/dmx_top.final.gds
 $(HANDOFF_DIR)/dmx_top.v: $(HANDOFF_FROM)/10_finish.odb
 	@mkdir -p $(@D)
 	cp $(HANDOFF_FROM)/dmx_top.final.v $@
-$(HANDOFF_DIR)/dmx_top.spef: $(HANDOFF_FROM)/10_finish.odb
+$(HANDOFF_DIR)/dmx_top_%.spef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff_spef.py
 	@mkdir -p $(@D)
-	cp $(HANDOFF_FROM)/dmx_top.final.spef $@
+	python3 $(FLOW_DIR)/handoff_spef.py --spef $(HANDOFF_FROM)/dmx_top.final.spef --scale $(HANDOFF_CAP_$*) --out $@
 $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
@@ -183,9 +195,21 @@ $(HANDOFF_DIR)/dmx_top.lef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff.tc
 	python3 $(FLOW_DIR)/handoff_lef.py --lef $(HANDOFF_DIR)/dmx_top.bloated.lef \
 	    --keepout $(HANDOFF_DIR)/dmx_top.keepout.txt --out $@
 
-$(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc $(FLOW_DIR)/handoff.tcl
+$(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/dmx_top_%.spef \
+	$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc $(FLOW_DIR)/handoff.tcl
 	$(call handoff_session,$*)
 	@grep -E '^worst slack' $(HANDOFF_DIR)/logs/$*.log
+
+# Committed copies of the text views: LEF, Liberty and constraints
+HANDOFF_COMMITTED := views
+.PHONY: handoff-commit
+handoff-commit: handoff
+	for revision in A B; do \
+	    mkdir -p $(HANDOFF_COMMITTED)/$$revision/sdc; \
+	    cp $(HANDOFF_ROOT)/$$revision/dmx_top.lef $(HANDOFF_ROOT)/$$revision/dmx_top_*.lib \
+	        $(HANDOFF_ROOT)/$$revision/views.sha256 $(HANDOFF_COMMITTED)/$$revision/; \
+	    cp $(HANDOFF_ROOT)/$$revision/sdc/*.sdc $(HANDOFF_COMMITTED)/$$revision/sdc/; \
+	done
 
 # Manifest of the signed-off base, which the revision B ECO starts from
 BASE_MANIFEST := eco/base.sha256
@@ -195,7 +219,9 @@ base_files = synth=$(1)/syn/dmx_top.synth.v routed=$(1)/pnr/dmx_top.final.v \
 
 .PHONY: base-manifest base-check base-repeat
 base-manifest: $(PNR_DIR)/dmx_top.final.gds
-	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(BASE_MANIFEST) $(call base_files,build)
+	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(BASE_MANIFEST) \
+	    --title "the signed-off revision A layout, the start of the revision B ECO" --target "make base-manifest" \
+	    $(call base_files,build)
 
 base-check:
 	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,build)
