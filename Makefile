@@ -28,6 +28,7 @@ include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 endif
+include scripts/paths.mk
 
 # Design description of the chosen revision
 design = $(shell python3 -c 'import json; value = json.load(open("$(DESIGN)"))$(1); print(" ".join(value) if isinstance(value, list) else value)')

@@ -51,6 +51,7 @@ if {$spef_name eq "none"} {
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "corner $corner"
 puts $report "parasitics $parasitics"
+set summary {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set count 0
@@ -59,8 +60,24 @@ foreach clock [all_clocks] {
     set early [get_property $pin arrival_min_rise]
     puts $report "pin $name [get_full_name $pin] $early $arrival"
     incr count
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $masters ? "srams" : "flops"}]
+    foreach group [list all $kind] {
+      dict lappend summary "$name $group" [list $early $arrival]
+    }
   }
   puts $report "clock $name [get_property $clock period] $count"
+}
+
+# Sum up each clock over all its pins, then over flops and SRAMs apart.
+# The insertion is the late arrival, and the skew the spread of late arrivals.
+dict for {key arrivals} $summary {
+  set late [lsort -real [lmap pair $arrivals { lindex $pair 1 }]]
+  set early [lsort -real [lmap pair $arrivals { lindex $pair 0 }]]
+  set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  set line [format "%s %d %.3f %.3f %.3f %.3f %.3f" $key [llength $late] [lindex $late 0] [lindex $late end] \
+    $mean [expr {[lindex $late end] - [lindex $late 0]}] [lindex $early 0]]
+  puts $report "insertion $line"
+  puts "clock report: insertion $line"
 }
 puts $report "end"
 close $report

@@ -1,0 +1,90 @@
+# Worst paths by class and clock insertion on the sign-off's parasitics
+
+PATHS_DIR ?= $(BUILD)/paths
+PATHS_SIGNOFF := $(PATHS_DIR)/signoff
+PATHS_LAYOUT := $(PATHS_SIGNOFF)/layout/final.def
+PATHS_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+PATHS_COUNT ?= 3
+PATHS_JOBS ?= 4
+
+# Cell corner, SRAM corner and the check reported there: setup at slow, hold at fast
+PATHS_CORNERS := slow_1p08V_125C:slow_1p08V_125C:max fast_1p32V_m40C:fast_1p32V_m55C:min
+
+# The classes are timed in the open OpenROAD that sign-off runs. The router's own timer took the output
+# budgets against another clock arrival, 0.10 ns tighter than sign-off on sb2_i[14] at the slow corner.
+PATHS_TIMER ?= openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit
+
+.PHONY: paths paths-signoff paths-cases
+
+# Time the routed layout with the sign-off command, which writes its own parasitics for each corner.
+# Its verdict is printed but does not stop the class reports, which matter most when it fails.
+$(PATHS_DIR)/signoff_inputs.sha256: FORCE
+	$(call stamp,$@,$(PNR_DIR)/$(TOP).final.def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) signoff/$(TOP).toml signoff/$(TOP).limits.toml,echo slack)
+
+$(PATHS_DIR)/signoff.sha256: $(PATHS_DIR)/signoff_inputs.sha256
+	@echo "paths: sign-off slack run into $(PATHS_SIGNOFF)"
+	signoff run signoff/$(TOP).toml --only slack --out $(PATHS_SIGNOFF) -j $(PATHS_JOBS) > $(PATHS_DIR)/signoff.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|figures|SIGNOFF)' $(PATHS_DIR)/signoff.log || { tail -5 $(PATHS_DIR)/signoff.log; exit 1; }
+	@for entry in $(PATHS_CORNERS); do \
+	    corner=$${entry%%:*}; \
+	    test -s $(PATHS_SIGNOFF)/parasitics/$$corner.spef || { echo "paths: the sign-off run wrote no parasitics for $$corner"; exit 1; }; \
+	done
+	@test -s $(PATHS_LAYOUT) || { echo "paths: the sign-off run left no layout in $(PATHS_LAYOUT)"; exit 1; }
+	cp $< $@
+
+paths-signoff: $(PATHS_DIR)/signoff.sha256
+
+# Run the class report and the clock report in one session each per mode and corner
+paths: $(PATHS_DIR)/signoff.sha256
+	@failed=0; \
+	rm -f $(PATHS_DIR)/summary.txt; \
+	echo "paths: clock lines give the clock, pins, count, first and last late arrival, mean late arrival, skew and first early arrival (ns)"; \
+	for mode_entry in $(PATHS_MODES); do \
+	    mode=$${mode_entry%%:*}; sdc=$${mode_entry#*:}; \
+	    for entry in $(PATHS_CORNERS); do \
+	        corner=$${entry%%:*}; rest=$${entry#*:}; sram_corner=$${rest%%:*}; checks=$${rest#*:}; \
+	        out=$(PATHS_DIR)/$${mode}_$$corner; spef=$(PATHS_SIGNOFF)/parasitics/$$corner.spef; \
+	        rm -rf $$out; mkdir -p $$out; \
+	        echo "paths: classes in $$mode at $$corner ($$checks)"; \
+	        if PATHS_DEF=$(PATHS_LAYOUT) PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner \
+	            PATHS_SRAM_CORNER=$$sram_corner PATHS_CHECKS="$$checks" PATHS_OUT=$$out PATHS_COUNT=$(PATHS_COUNT) \
+	            PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	            $(PATHS_TIMER) scripts/path_classes.tcl > $$out/classes.log 2>&1; then :; else \
+	            failed=$$((failed + 1)); echo "paths: classes in $$mode at $$corner FAILED, see $$out/classes.log"; fi; \
+	        grep -E '^paths: (class|PASS|FAIL)' $$out/classes.log | tee -a $(PATHS_DIR)/summary.txt || true; \
+	        echo "paths: clocks in $$mode at $$corner"; \
+	        if CLOCK_DEF=$(PATHS_LAYOUT) CLOCK_CORNER=$$corner CLOCK_SRAM_CORNER=$$sram_corner CLOCK_SDC=$$sdc \
+	            CLOCK_SPEF=$$spef CLOCK_REPORT=$$out/clocks.txt PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	            $(PNR_TOOL) scripts/clock_report.tcl > $$out/clocks.log 2>&1 \
+	            && grep -qx end $$out/clocks.txt && grep -q '^insertion clk ' $$out/clocks.txt \
+	            && grep -q '^insertion fab_clk ' $$out/clocks.txt; then \
+	            sed -n "s/^insertion /paths: clocks $$mode $$corner /p" $$out/clocks.txt | tee -a $(PATHS_DIR)/summary.txt; \
+	        else \
+	            failed=$$((failed + 1)); echo "paths: clocks in $$mode at $$corner FAILED, see $$out/clocks.log"; \
+	        fi; \
+	    done; \
+	done; \
+	grep '^figures' $(PATHS_DIR)/signoff.log | sed 's/^/paths: sign-off /' | tee -a $(PATHS_DIR)/summary.txt; \
+	echo "paths: $$failed sessions failed, summary in $(PATHS_DIR)/summary.txt"; \
+	test $$failed -eq 0
+
+# The class report must fail on a missing parasitics file and on the shift constraints read as the functional mode
+paths-cases: $(PATHS_DIR)/signoff.sha256
+	@rm -rf $(PATHS_DIR)/cases; \
+	failed=0; \
+	for entry in "missing_spef:func:$(FUNC_SDC):$(PATHS_DIR)/cases/none.spef:cannot read the parasitics" \
+	    "wrong_mode:func:$(SHIFT_SDC):$(PATHS_SIGNOFF)/parasitics/slow_1p08V_125C.spef:FAILED: no path matches"; do \
+	    IFS=: read -r name mode sdc spef expected <<< "$$entry"; \
+	    out=$(PATHS_DIR)/cases/$$name; mkdir -p $$out; \
+	    echo "paths cases: $$name"; \
+	    if PATHS_DEF=$(PATHS_LAYOUT) PATHS_SPEF=$$spef PATHS_SDC=$$sdc PATHS_MODE=$$mode PATHS_CORNER=slow_1p08V_125C \
+	        PATHS_CHECKS=max PATHS_OUT=$$out PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(PATHS_TIMER) scripts/path_classes.tcl > $$out/classes.log 2>&1; then \
+	        echo "paths cases: $$name passed, but must fail"; failed=$$((failed + 1)); \
+	    elif grep -q -F "$$expected" $$out/classes.log; then \
+	        grep -m 3 -F "$$expected" $$out/classes.log; echo "paths cases: $$name failed as it must"; \
+	    else \
+	        tail -3 $$out/classes.log; echo "paths cases: $$name failed without '$$expected'"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	test $$failed -eq 0
