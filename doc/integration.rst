@@ -58,10 +58,12 @@ written, about 20 cycles of ``clk`` with the sequence above.
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-``make own-targets`` measures the insertion delay of each clock from its pin
-to every register and SRAM clock pin, on the routed layout with the router's
-extracted parasitics. The skew is the spread of those arrivals. The figures
-are from run r10.
+``make paths`` measures the insertion delay of each clock from its pin to
+every register and SRAM clock pin, on the routed layout with the parasitics
+that the sign-off extracts for each corner (slow with 1.12 times the
+extracted capacitance, fast with 0.88 times). The skew is the spread of the
+late arrivals. The figures are from run r11, and revision B, whose one new
+flop sits on an existing leaf, has the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -73,27 +75,26 @@ are from run r10.
      - skew (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 4187
-     - 1.392 to 1.544 (mean 1.488)
-     - 0.152
+     - 4187 (10 SRAMs)
+     - 1.473 to 1.627 (mean 1.564), SRAMs 1.473 to 1.548
+     - 0.154
    * - ``clk``
      - fast, 1.32 V, -40 C
      - 4187
-     - 0.600 to 0.659 (mean 0.637)
-     - 0.059
+     - 0.621 to 0.672 (mean 0.653), SRAMs 0.621 to 0.642
+     - 0.051
    * - ``fab_clk``
      - slow, 1.08 V, 125 C
      - 316
-     - 0.788 to 0.810 (mean 0.800)
-     - 0.022
+     - 0.820 to 0.839 (mean 0.830)
+     - 0.019
    * - ``fab_clk``
      - fast, 1.32 V, -40 C
      - 316
-     - 0.339 to 0.347 (mean 0.343)
-     - 0.008
+     - 0.349 to 0.363 (mean 0.356)
+     - 0.014
 
-Both corners read the same parasitics file, so the fast figures do not use
-minimum wire resistance and capacitance.
+The shift mode gives the same figures, because it times the same trees.
 
 Port timing
 -----------
