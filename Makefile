@@ -27,6 +27,7 @@ endif
 include tools/tools.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+include flow/eco.mk
 endif
 include scripts/paths.mk
 
