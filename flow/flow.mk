@@ -249,7 +249,8 @@ antenna-strict: $(ANTENNA_GDS)
 	    || { echo "antenna: the kit's deck changed, the stricter edit no longer applies"; exit 1; }
 	rm -f $(ANTENNA_DIR)/antenna.lyrdb
 	/usr/bin/time -f "antenna: deck took %e s, %M kB" klayout -b -r $(ANTENNA_DIR)/strict.drc \
-	    -rd input=$(ANTENNA_GDS) -rd topcell=dmx_top -rd report=$(ANTENNA_DIR)/antenna.lyrdb -rd threads=4 \
+	    -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=dmx_top -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb \
+	    -rd threads=4 \
 	    > $(ANTENNA_DIR)/antenna.log 2>&1 || true
 	python3 $(FLOW_DIR)/antenna_report.py --report $(ANTENNA_DIR)/antenna.lyrdb \
 	    --log $(ANTENNA_DIR)/antenna.log --summary $(ANTENNA_DIR)/summary.txt
@@ -266,6 +267,8 @@ antenna-case: $(PNR_DIR)/dmx_top.final.gds
 	if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_CASE_DIR)/no_diodes.gds \
 	    ANTENNA_DIR=$(ANTENNA_CASE_DIR); then \
 	    echo "antenna case: FAIL, the check passed a layout without its SRAM diodes"; exit 1; \
-	else \
+	elif grep -q '^antenna violations [1-9]' $(ANTENNA_CASE_DIR)/summary.txt 2> /dev/null; then \
 	    echo "antenna case: PASS, the check failed the layout without its SRAM diodes"; \
+	else \
+	    echo "antenna case: FAIL, the check failed without counting a violation"; exit 1; \
 	fi
