@@ -241,7 +241,8 @@ ANTENNA_DIR ?= $(PNR_DIR)/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 .PHONY: antenna-strict antenna-case
-antenna-strict: $(ANTENNA_GDS)
+antenna-strict:
+	@test -s $(ANTENNA_GDS) || { echo "antenna: no GDS $(ANTENNA_GDS)"; exit 1; }
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
@@ -257,7 +258,7 @@ antenna-strict: $(ANTENNA_GDS)
 
 # The check must fail on the layout without its SRAM diodes
 ANTENNA_CASE_DIR := build/antenna_case
-antenna-case: $(PNR_DIR)/dmx_top.final.gds
+antenna-case:
 	@mkdir -p $(ANTENNA_CASE_DIR)
 	python3 tests/own/strip_diodes.py --def $(PNR_DIR)/dmx_top.final.def --out $(ANTENNA_CASE_DIR)/no_diodes.def
 	klayout -zz -r $(FLOW_DIR)/gds.py \
