@@ -17,9 +17,11 @@ REVISION ?= A
 ifeq ($(REVISION),A)
 DESIGN := design.json
 REV_BUILD := $(BUILD)
+SIGNOFF_CONFIG := signoff/$(TOP).toml
 else ifeq ($(REVISION),B)
 DESIGN := designs/$(TOP)_eco.json
 REV_BUILD := $(BUILD)/rev_b
+SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 else
 $(error REVISION is A or B, not $(REVISION))
 endif
@@ -187,12 +189,15 @@ SIGNOFF_ARGS ?=
 
 # The command runs in a make of its own, so that make -n only prints it.
 .PHONY: signoff signoff-command
-signoff-command: synth pnr-gds bench
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-command: synth pnr-gds $(if $(filter B,$(REVISION)),eco) handoff bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# The latency target compares the workload runs of both revisions
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
+	$(MAKE) --no-print-directory bench REVISION=A || status=1; \
+	$(MAKE) --no-print-directory bench REVISION=B || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
@@ -207,17 +212,18 @@ clean:
 FORCE:
 
 # Own checks: scan shift, unknown control outputs, layout targets and supply feed points
-OWN_DIR := $(BUILD)/own
-FINAL_DEF := $(PNR_DIR)/dmx_top.final.def
-FINAL_NETLIST := $(PNR_DIR)/dmx_top.final.v
-FINAL_SPEF := $(PNR_DIR)/dmx_top.final.spef
+OWN_DIR := $(REV_BUILD)/own
+FINAL_DIR := $(if $(filter B,$(REVISION)),$(ECO_DIR),$(PNR_DIR))
+FINAL_DEF := $(FINAL_DIR)/dmx_top.final.def
+FINAL_NETLIST := $(FINAL_DIR)/dmx_top.final.v
+FINAL_SPEF := $(FINAL_DIR)/dmx_top.final.spef
 OWN_ROUTED := $(wildcard $(FINAL_DEF))
 OWN_LAYOUT ?= $(if $(OWN_ROUTED),$(FINAL_DEF),$(PNR_DIR)/6_dplace.def)
 OWN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PNR_DIR)/6_dplace.v)
 OWN_SPEF ?= $(if $(OWN_ROUTED),$(wildcard $(FINAL_SPEF)),none)
 OWN_FINAL_DEF ?= $(FINAL_DEF)
-OWN_BENCH_LOG ?= $(BENCH_DIR)/run1.log
-OWN_REVISION_B_LOG ?=
+OWN_BENCH_LOG ?= $(BUILD)/bench/run1.log
+OWN_REVISION_B_LOG ?= $(BUILD)/rev_b/bench/run1.log
 OWN_SCAN_DIR ?= $(OWN_DIR)/scan
 OWN_XCHECK_DIR ?= $(OWN_DIR)/xcheck
 OWN_XCHECK_NETLIST ?= $(SYN_NETLIST)
@@ -285,10 +291,10 @@ own-targets:
 
 # Write the sign-off feed points from the final layout, or check that they match it
 own-power-sources:
-	python3 scripts/power_sources.py --def $(OWN_FINAL_DEF) --config signoff/$(TOP).toml
+	python3 scripts/power_sources.py --def $(OWN_FINAL_DEF) --config $(SIGNOFF_CONFIG)
 
 own-power-check:
-	python3 scripts/power_sources.py --def $(OWN_FINAL_DEF) --config signoff/$(TOP).toml --check
+	python3 scripts/power_sources.py --def $(OWN_FINAL_DEF) --config $(SIGNOFF_CONFIG) --check
 
 # Each own check must fail on its bad inputs
 own-cases:
