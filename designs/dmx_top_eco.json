@@ -65,7 +65,8 @@
       "+test=settings",
       "+test=main_reset",
       "+test=fab_reset",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=deferred"
     ]
   },
   "spec": "doc/specification.rst",
