@@ -44,7 +44,7 @@ its RTL was written.
        in-flight flag, which the commit write sets at once, lasts until the
        load in both revisions.
      - ``commit`` (status read in the next transfer, shadow write and second
-       commit at every offset); revision B: open until the ECO exists
+       commit at every offset), in both revisions
    * - DR-3
      - In revision B, with ``frame_sync`` stopped, a commit would wait
        forever, every shadow write would be refused, and after a main reset
@@ -52,8 +52,8 @@ its RTL was written.
      - medium
      - Revision B defers the load to the next frame start of the free-running
        counter, which a sync realigns but does not create.
-     - open until the ECO exists (revision B bench run with ``frame_sync``
-       held low)
+     - ``deferred`` of revision B (commits with ``frame_sync`` held low, also
+       after a main reset)
    * - DR-4
      - Software writes an enable off and then on 40 ns later. The second write
        lands while the first request is high, so the main domain keeps "off"
@@ -148,8 +148,8 @@ its RTL was written.
      - Revision B clears the pending flop and blocks ``coef_load`` in every
        cycle in which the synchronized request is low, and holds the
        acknowledge clear at that level, so the reset cancels the commit.
-     - open until the ECO exists (revision B test plan in ``tb/README.rst``:
-       a fabric reset while the load is pending, then a new set written)
+     - ``deferred`` of revision B (fabric resets at ten offsets from the
+       frame start, each followed by a new set written)
    * - DR-14
      - In revision B, with ``LOAD_PENDING`` taken from the main domain's
        pending flop through a two-flop synchronizer, a ``STATUS`` read in the
@@ -161,8 +161,8 @@ its RTL was written.
      - ``LOAD_PENDING`` is the fabric's own commit request flop, set by the
        commit write and cleared by the synchronized acknowledge, which
        follows the last load.
-     - open until the ECO exists (revision B test plan in ``tb/README.rst``:
-       ``LOAD_PENDING`` read right after the commit and until the load)
+     - ``commit`` of revision B (``STATUS`` read in every transfer from the
+       one right after each of 31 commits until after the load)
    * - DR-15
      - ``fab_rst_n`` rises, and the slave stays in reset for two more
        ``fab_clk`` edges. A NONSEQ write to this block at the first of them,
@@ -187,8 +187,9 @@ its RTL was written.
      - high
      - The in-flight flag falls with the synchronized request, and the
        acknowledge is set only while the request is high.
-     - open until the revision B bench commits a new set after each
-       cancelled commit
+     - ``deferred`` of revision B (a commit pending at each of ten fabric
+       resets, each after the one that the previous reset cancelled, and a
+       last commit that loads)
    * - DR-17
      - ``coef_load`` kept as a flop behind the frame-start compare loads one
        word late, so the new set starts at the word of position 1. Every
@@ -198,8 +199,9 @@ its RTL was written.
      - ``coef_load`` is the combination of the pending flop, the
        synchronized request and the counter's frame-start compare, so the
        word of position 0 is the first with the new set.
-     - open until the revision B bench accepts the switch only at a
-       position-0 word
+     - ``commit`` of revision B (the switch must be the frame start of line
+       768 in both vector cases, and the scoreboard accepts a switch only at a
+       frame start)
    * - DR-18
      - A realigning sync while the load waits puts a word at position 0 that
        no register predicts, so the load comes at the counter's next wrap,
@@ -212,7 +214,9 @@ its RTL was written.
        load point, says that a realignment restarts the wait and that
        syncs which keep realigning hold the load back, and that a fabric
        reset cancels such a commit.
-     - open until the revision B bench realigns the counter during a wait
+     - ``deferred`` of revision B (a sync 60 cycles ahead of the frame start
+       that a load waits for moves the load 196 cycles); ``frame_sync`` held
+       high is not run
    * - DR-19
      - A take in the same cycle as the counter's frame start could load at
        once or 256 cycles later, and the rule did not say which.
@@ -220,15 +224,18 @@ its RTL was written.
      - The frame start in the take's own cycle does not load. The load comes
        1 to 256 cycles after the take, and ``LOAD_PENDING`` falls at most
        about 2 us after the commit write.
-     - open until the revision B bench places a take at the frame start
+     - the model's self-test (a take at the frame start loads 256 cycles
+       later); the bench accepts either frame start when the take is within
+       32 samples of one, as ``tb/README.rst`` lists
    * - DR-20
      - A main reset drops a waiting commit. ``LOAD_PENDING`` falls, which the
        interface defined as a finished load, while the active bank is zero.
      - low
      - The interface says that the first read that shows the bit cleared then
        has ``MAIN_RESET`` set, with the active bank zero.
-     - open until the revision B bench reads ``STATUS`` and ``ACTIVE``
-       after a main reset during a wait
+     - ``deferred`` of revision B (main resets 150, 2 and 0 cycles before the
+       frame start, with ``STATUS`` and ``ACTIVE`` read from the first
+       transfer after each)
    * - DR-21
      - The layout notes still planned two synchronizer flops for the pending
        bit, the design that DR-14 rejected.
@@ -242,5 +249,5 @@ its RTL was written.
      - low
      - The specification gives 50 ns, still short of the earliest shadow
        write after the reset (100 ns).
-     - open until the revision B bench sweeps the fabric reset across the
-       cycles before a frame start
+     - ``deferred`` of revision B (fabric resets 200, 40, 6, 5, 4, 3, 2, 1
+       and 0 cycles before the frame start and 2 cycles after it)
