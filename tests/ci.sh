@@ -34,6 +34,11 @@ step "unit tests" tests/unit/run_unit.sh
 step "lint" make lint
 step "sign-off function" signoff run signoff/$top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
+# Check revision B's patched sources and its bench
+step "revision B sources" make sources REVISION=B
+step "revision B lint" make lint REVISION=B
+step "revision B sign-off function" signoff run signoff/${top}_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+
 # Take the design through placement and hold it to its targets
 step "synthesis" make synth
 step "placement" make pnr-place
