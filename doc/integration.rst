@@ -290,8 +290,8 @@ Deliverables
 
 Each revision is delivered as one set of views of ``dmx_top``. Revision A is
 the base design. Revision B is the coefficient-commit change described in the
-specification, with the same pins, keep-out, SRAM placement, clock tree and
-latency.
+specification, made as a change on revision A's routed layout, with the same
+pins, pin order, keep-out, SRAM placement, clock tree and latency.
 
 .. list-table::
    :header-rows: 1
@@ -308,23 +308,72 @@ latency.
        ``dmx_top_fast.lib``)
      - timing views at slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
        (1.32 V, -40 C), each written in a session with only its own
-       corner's libraries loaded
+       corner's libraries and parasitics loaded
    * - netlist (``dmx_top.v``)
      - the routed gate-level Verilog, with scan and without fill cells
-   * - SPEF (``dmx_top.spef``)
-     - the block's extracted parasitics
+   * - SPEF (``dmx_top_slow.spef``, ``dmx_top_typ.spef``,
+       ``dmx_top_fast.spef``)
+     - the block's extracted parasitics at each corner
    * - SDC (``sdc/``)
      - the functional and shift constraints of the block's sign-off
 
-``make handoff`` writes them from the routed layout into ``build/handoff``,
-with a list of their hashes in ``views.sha256``. The timing views are
-written from the functional constraints without the input driving cell, so
-that your own driver is not counted twice. They leave out path exceptions
-given with ``-through`` or ``-to``, which only makes them tighter. The
-extraction rules of the kit have one corner, so the SPEF and every timing
-view use the same parasitics.
+``make handoff`` writes revision A's views from its routed layout into
+``build/handoff/A`` and revision B's from the ECO's layout into
+``build/handoff/B``, each with the SHA-256 sums of all its views in
+``views.sha256``. The LEF, Liberty and constraints of both revisions, and
+their ``views.sha256``, are also kept in the repository under ``views/A``
+and ``views/B`` (``make handoff-commit`` copies them), and each sign-off
+configuration proves them equal to a fresh build. The netlists, GDS and SPEF
+are not kept in the repository, and their sums in ``views.sha256`` identify
+them.
+
+The timing views are written from the functional constraints without the
+input driving cell, so that your own driver is not counted twice. They leave
+out path exceptions given with ``-through`` or ``-to``, which only makes them
+tighter. The kit has one set of extraction rules, so the slow and fast SPEF
+are the extracted parasitics with the capacitance scaled by 1.12 and 0.88, as
+the sign-off's corners scale it.
 
 The measured latency from ADC input to frame-buffer write is 10 cycles of
-``clk`` (2 x ``SECTIONS`` + 4 at three sections) in revision A, from the
-testbench. Revision B does not exist yet, so its figure is still to be
-measured. It must be the same.
+``clk`` (2 x ``SECTIONS`` + 4 at three sections) in both revisions, from the
+``workload`` runs of the two testbenches.
+
+Revision B
+----------
+
+Revision B changes only the coefficient commit. Its pins, ports, timing
+views' port budgets, keep-out, supply and scan chains are those of revision
+A. The scan chains keep their lengths, because the new pending flop takes the
+place of revision A's ``coef_load`` flop in chain 3.
+
+Software sees these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - revision A
+     - revision B
+   * - load of the active bank after a commit write
+     - within about 100 ns
+     - at the next frame start of the frame counter, 1 to 256 cycles of
+       ``clk`` after the request is taken (up to about 1.9 us)
+   * - ``STATUS`` bit 1, ``LOAD_PENDING``
+     - reads 0
+     - reads 1 from the transfer after the commit write until the load has
+       finished
+   * - shadow writes and a second commit
+     - refused for about 150 ns after the commit write
+     - refused until the deferred load has finished
+   * - fabric reset while the load waits
+     - (no wait)
+     - cancels the commit, and the active bank stays all old
+   * - sync that realigns the frame counter while the load waits
+     - (no wait)
+     - restarts the wait, so the load comes 256 words after that sync;
+       syncs that keep realigning hold it back
+
+Software that polls ``LOAD_PENDING`` after a commit in revision B can take
+2 us as its time-out with regular syncs or none. A main reset during the wait
+drops the commit and clears the active bank, and the first ``STATUS`` read
+that shows ``LOAD_PENDING`` cleared then also shows ``MAIN_RESET``.
