@@ -48,15 +48,19 @@ if missing:
 # Count the violations and take the ratio that each one carries
 counts = collections.Counter()
 worst = {}
+gates = set()
 for item in root.iter("item"):
     rule = item.findtext("category", "").strip("'")
     counts[rule] += 1
     for value in item.iter("value"):
+        if (value.text or "").startswith("polygon"):
+            gates.add(value.text)
         for number in re.findall(r"ratio\w*\D+?([0-9]+\.?[0-9]*)", value.text or ""):
             worst[rule] = max(worst.get(rule, 0.0), float(number))
 
 lines = [f"{rule:<16} {counts[rule]:>6}  {worst.get(rule, '')}" for rule in RULES if counts[rule]]
 total = sum(counts.values())
+lines.append(f"gates over a limit {len(gates)}")
 lines.append(f"antenna violations {total}")
 args.summary.write_text("\n".join(lines) + "\n")
 print("\n".join(lines))
