@@ -198,6 +198,7 @@ $(HANDOFF_DIR)/dmx_top.lef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff.tc
 $(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/dmx_top_%.spef \
 	$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc $(FLOW_DIR)/handoff.tcl
 	$(call handoff_session,$*)
+	sed -i '1s|^/\* generated-by: .* \*/$$|/* dmx_top timing view at the $* corner, written by make handoff */|' $@
 	@grep -E '^worst slack' $(HANDOFF_DIR)/logs/$*.log
 
 # Committed copies of the text views: LEF, Liberty and constraints

@@ -58,6 +58,9 @@ def main():
     opened = set()
     for line in lines:
         stripped = line.strip()
+        if stripped.startswith("# generated-by:"):
+            output.append("# dmx_top abstract, written by make handoff")
+            continue
         if stripped == "OBS":
             in_obs = True
         elif in_obs and stripped == "END":

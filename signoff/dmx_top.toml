@@ -14,6 +14,23 @@ figure = "bench_latency_cycles"
 min = 10
 max = 10
 
+# Committed hand-off views, equal to those that make handoff writes
+[[rebuilt]]
+committed = "views/A/*.lef"
+built = "build/handoff/A/*.lef"
+
+[[rebuilt]]
+committed = "views/A/*.lib"
+built = "build/handoff/A/*.lib"
+
+[[rebuilt]]
+committed = "views/A/sdc/*.sdc"
+built = "build/handoff/A/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/A/views.sha256"
+built = "build/handoff/A/views.sha256"
+
 # Modes
 [[mode]]
 name = "func"

@@ -35,6 +35,23 @@ figure = "cells_added_and_moved"
 value = "cells_added + cells_moved"
 max = 217
 
+# Committed hand-off views, equal to those that make handoff writes
+[[rebuilt]]
+committed = "views/B/*.lef"
+built = "build/handoff/B/*.lef"
+
+[[rebuilt]]
+committed = "views/B/*.lib"
+built = "build/handoff/B/*.lib"
+
+[[rebuilt]]
+committed = "views/B/sdc/*.sdc"
+built = "build/handoff/B/sdc/*.sdc"
+
+[[rebuilt]]
+committed = "views/B/views.sha256"
+built = "build/handoff/B/views.sha256"
+
 # Modes
 [[mode]]
 name = "func"
