@@ -16,8 +16,8 @@ max = 10
 
 # Committed hand-off views, equal to those that make handoff writes
 [[rebuilt]]
-committed = "views/A/*.lef"
-built = "build/handoff/A/*.lef"
+committed = "views/A/dmx_top.lef"
+built = "build/handoff/A/dmx_top.lef"
 
 [[rebuilt]]
 committed = "views/A/*.lib"

@@ -37,8 +37,8 @@ max = 217
 
 # Committed hand-off views, equal to those that make handoff writes
 [[rebuilt]]
-committed = "views/B/*.lef"
-built = "build/handoff/B/*.lef"
+committed = "views/B/dmx_top.lef"
+built = "build/handoff/B/dmx_top.lef"
 
 [[rebuilt]]
 committed = "views/B/*.lib"
