@@ -120,6 +120,26 @@ completeness. Each run with a record below decided something.
      - 0
      - 1,251,319 (60% of the core)
      - `r10 <r10_reset_release.rst>`_
+   * - r11
+     - f15008f
+     - worst paths by class on the sign-off's parasitics
+     - +0.484 (sign-off; loop +1.03)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - the r10 layout
+     - `r11 <r11_path_classes.rst>`_
+   * - r12
+     - b993890
+     - GDS, whole sign-off with the outline goal, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0, antennas 0 with the stricter deck
+     - 1,251,319 (60% of the core)
+     - `r12 <r12_base_closure.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6
