@@ -18,3 +18,23 @@ dmx_top,setup_slack_ns,0.484318
 dmx_top,synth_cells,36106
 dmx_top,timed_endpoints,27789
 dmx_top,wire_length_um,1.91192e+06
+dmx_top_eco,bench_in_samples_per_cycle,8
+dmx_top_eco,bench_latency_cycles,10
+dmx_top_eco,bench_out_samples_per_cycle,3
+dmx_top_eco,bench_sections,3
+dmx_top_eco,bench_snapshot_latency_cycles,10
+dmx_top_eco,cell_area_um2,671059
+dmx_top_eco,cells_added_and_moved,22
+dmx_top_eco,core_area_um2,2.10247e+06
+dmx_top_eco,die_area_um2,2.16735e+06
+dmx_top_eco,excepted_endpoints,13814
+dmx_top_eco,exceptions,18
+dmx_top_eco,hold_slack_ns,0.04797
+dmx_top_eco,latency_margin_cycles,2
+dmx_top_eco,max_delays_ns,7
+dmx_top_eco,period_ns,7.142
+dmx_top_eco,power_mw,56.3412
+dmx_top_eco,setup_slack_ns,0.484323
+dmx_top_eco,synth_cells,36221
+dmx_top_eco,timed_endpoints,27789
+dmx_top_eco,wire_length_um,1.91379e+06
