@@ -140,6 +140,16 @@ completeness. Each run with a record below decided something.
      - 0, antennas 0 with the stricter deck
      - 1,251,319 (60% of the core)
      - `r12 <r12_base_closure.rst>`_
+   * - r13
+     - 3d73dc0
+     - revision B, ECO on the r12 layout, whole sign-off, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0, antennas 0 with the stricter deck
+     - 22 cells added, 0 moved, 13 removed
+     - `r13 <r13_revision_b.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6
