@@ -150,6 +150,26 @@ completeness. Each run with a record below decided something.
      - 0, antennas 0 with the stricter deck
      - 22 cells added, 0 moved, 13 removed
      - `r13 <r13_revision_b.rst>`_
+   * - r14
+     - ace2949
+     - release 1.0 of revision B, from a clean checkout, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r13
+     - `r14 <r14_release_1_0.rst>`_
+   * - r15
+     - ace2949
+     - release 1.0 of revision A, from a clean checkout, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r12
+     - `r14 <r14_release_1_0.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6
