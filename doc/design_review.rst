@@ -105,7 +105,8 @@ its RTL was written.
      - The base tree keeps at least two free slots on those leaves.
      - the clock-tree stage's leaf check (the 15 leaves that clock
        ``u_coef_ctrl`` and the status synchronizers drive at most 5 sinks
-       each, and the check fails with a limit of 4), runs r04 to r09
+       each, and the check fails with a limit of 4), runs r04 to r09; the
+       revision B flop joined a leaf of 4 sinks in r13 (commit 3d73dc0)
    * - DR-10
      - An AHB-Lite slave reads IDLE like BUSY and NONSEQ like SEQ, so
        ``htrans[0]`` is never read and the structure check fails, unless logic
@@ -124,7 +125,7 @@ its RTL was written.
        corner, below the keep-out, which frees the south edge. The floorplan
        script checks each gap and channel against the nets that cross it.
      - floorplan script gap checks, the CI floorplan check, and global
-       routing with no overflow in runs r04 to r09
+       routing with no overflow in runs r04 to r09, and r12 (commit b993890)
    * - DR-12
      - Built plainly, the section loop adds up to about 6.1 ns at the slow
        corner (Booth select, four carry-save levels, a 26-bit adder,
@@ -136,7 +137,8 @@ its RTL was written.
        the adder's carries, and the select registers are replicated to a
        fanout of 8 at most.
      - the loop's worst slack after each attempt in ``runs/`` (r02, r03
-       +0.82 ns placed, r09 +1.08 ns extracted)
+       +0.82 ns placed, r09 +1.08 ns extracted, r11 +1.03 ns on the
+       sign-off's parasitics of the r12 layout, commit f15008f)
    * - DR-13
      - In revision B, software commits just after a frame start, so the load
        waits up to 256 cycles (1.8 us), and a fabric reset of 100 ns follows.
