@@ -10,7 +10,8 @@ that says "open" has no covering run yet. DR-13 to DR-15 came from a second
 reading of the architecture and the requirements, after the base revision was
 built. DR-15 was a fault of the built design and was fixed in the RTL. DR-16 to
 DR-22 came from a review of revision B, its rules and its test plan, before
-its RTL was written.
+its RTL was written. DR-23 to DR-33 came from a review of the plan of the
+160 MHz grade (``doc/grade_160.rst``), before its RTL was changed.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +254,87 @@ its RTL was written.
        write after the reset (100 ns).
      - ``deferred`` of revision B (fabric resets 200, 40, 6, 5, 4, 3, 2, 1
        and 0 cycles before the frame start and 2 cycles after it)
+   * - DR-23
+     - The grade's budget subtracted 0.892 ns from the r11 classes and
+       predicted -0.408 ns for the snapshot read. The unchanged RTL,
+       synthesized and laid out at 6.25 ns, already met setup at sign-off
+       (+0.104 ns, first stage). The snapshot output net had no buffer.
+     - medium
+     - The plan starts from attempt 0's classes, and each change answers the
+       class that limits the layout before it.
+     - r16 (attempt 0)
+   * - DR-24
+     - A copy of ``select_first`` on the free-running clock would load the
+       shadow coefficient at every edge. The first stage would mix old and
+       new digits, and the commit rule of each section would break.
+     - high
+     - The copy ``select_first_high`` is clocked by ``clk_first``, behind the
+       same gate and reset as ``select_first``.
+     - ``commit``, ``settings`` and ``fab_reset`` at 6.25 ns; the sign-off's
+       crossings check of the grade
+   * - DR-25
+     - A folder under ``rtl/`` breaks the stamp of revision B's sources,
+       which hashes every entry of ``rtl/``.
+     - high
+     - The grade's setting is the file ``rtl/dmx_grade_160.sv``.
+     - CI's revision B steps
+   * - DR-26
+     - Nothing showed that revision A's netlist stays byte-identical. New
+       ports, a renamed register or a generate block around revision A's
+       code would change it.
+     - medium
+     - The grade's logic stands only in new ``if (dmx_grade::FAST)`` blocks.
+       No port or register of revision A changes.
+     - ``make base-synth-check`` in CI; ``make base-repeat``
+   * - DR-27
+     - The planned copies added 73 flops a section where the changes named
+       add 43, and the floorplan check holds the utilization to 53%, which a
+       grade in revision A's fixed outline cannot keep.
+     - medium
+     - The grade adds one copy of the first-stage digits, 15 flops a section
+       and 315 in all. With ``fixed_core_rows`` the check holds the core to
+       those rows.
+     - ``make pnr-check GRADE=160``; the grade's layout targets
+   * - DR-28
+     - Moving the products by 181 into the transform's first stage adds a
+       multiply and a 24-bit add to a stage with about 0.33 ns left, and
+       changes what its registers hold.
+     - medium
+     - The transform is left as it is. It keeps more than 0.2 ns at 6.25 ns.
+     - r16 and r17 (transform class)
+   * - DR-29
+     - The path from ``u_commutator.previous`` into the first section's
+       first stage is not helped by a copy of ``y``.
+     - low
+     - The digit copy serves it, since its rows are the same.
+     - r17 (first-stage class)
+   * - DR-30
+     - Moving an SRAM clock pin up the tree gives about 0.12 ns, not 0.1 to
+       0.2 ns, because the parent's edge is slower and the access time grows
+       with the clock slew. The SRAM's input hold grows with that slew, and
+       ``A_CLK`` allows at most 0.595 ns (slow) and 0.38 ns (fast).
+     - medium
+     - The SRAM hold repair runs after the move, and the electrical check
+       holds the clock pins to their limits.
+     - r18 (attempt 2); the sign-off's slack and electrical checks
+   * - DR-31
+     - The fallback's cost named the sub-band outputs, which the read
+       registers do not drive.
+     - low
+     - The plan states the paths out of the read registers.
+     - ``doc/grade_160.rst``
+   * - DR-32
+     - The budget left out the shift-mode bounds of the functional ports,
+       the ``rst_n`` functional bound and the clock-gate shift bound.
+     - low
+     - The grade's class table lists every class in both modes.
+     - r16 (``make paths``)
+   * - DR-33
+     - An integrator would lack the grade's timing views, its clock
+       insertion, its power at 160 MHz, and the latency in time (62.5 ns
+       against 71.4 ns).
+     - medium
+     - ``make handoff GRADE=160`` writes the views, committed in
+       ``views/160``. The integration notes give the grade's clock, power and
+       latency.
+     - ``[[rebuilt]]`` of the grade; ``doc/integration.rst``
