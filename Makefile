@@ -13,8 +13,29 @@ MACROS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # Revision A is the frozen base design. Revision B builds from a patched copy
 # of rtl/ and tb/ with its own design description and build folders.
+# GRADE=160 builds the 160 MHz speed grade of revision A, from the same
+# sources with its own design description, constraints and build folders.
 REVISION ?= A
-ifeq ($(REVISION),A)
+GRADE ?=
+SDC_STEM := constraints/$(TOP)
+ifneq ($(GRADE),)
+ifneq ($(GRADE),160)
+$(error GRADE is empty or 160, not $(GRADE))
+endif
+ifneq ($(REVISION),A)
+$(error the 160 MHz grade is a grade of revision A, so REVISION must stay A)
+endif
+DESIGN := designs/$(TOP)_160.json
+REV_BUILD := $(BUILD)/g160
+SIGNOFF_CONFIG := signoff/$(TOP)_160.toml
+SDC_STEM := constraints/$(TOP)_160
+PNR_DIR := $(REV_BUILD)/pnr
+PNR_NETLIST := $(REV_BUILD)/syn/$(TOP).synth.v
+PNR_SDC_FILES := $(SDC_STEM).func.sdc $(SDC_STEM).common.sdc
+PNR_SHIFT_SDC := $(SDC_STEM).shift.sdc
+PNR_GRADE_SETTINGS := flow/settings_160.tcl
+PATHS_DIR := $(REV_BUILD)/paths
+else ifeq ($(REVISION),A)
 DESIGN := design.json
 REV_BUILD := $(BUILD)
 SIGNOFF_CONFIG := signoff/$(TOP).toml
@@ -43,9 +64,9 @@ ifeq ($(RTL_FILES),)
 $(error $(DESIGN) names no RTL files)
 endif
 
-FUNC_SDC := constraints/$(TOP).func.sdc
-SHIFT_SDC := constraints/$(TOP).shift.sdc
-COMMON_SDC := constraints/$(TOP).common.sdc
+FUNC_SDC := $(SDC_STEM).func.sdc
+SHIFT_SDC := $(SDC_STEM).shift.sdc
+COMMON_SDC := $(SDC_STEM).common.sdc
 
 # Kit models for simulation and lint
 SRAM_MODELS := $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
@@ -198,6 +219,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory bench REVISION=A || status=1; \
 	$(MAKE) --no-print-directory bench REVISION=B || status=1; \
+	$(if $(GRADE),$(MAKE) --no-print-directory bench GRADE=$(GRADE) || status=1;) \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: FAILED"; fi; \
 	exit $$status
@@ -222,8 +244,16 @@ OWN_LAYOUT ?= $(if $(OWN_ROUTED),$(FINAL_DEF),$(PNR_DIR)/6_dplace.def)
 OWN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PNR_DIR)/6_dplace.v)
 OWN_SPEF ?= $(if $(OWN_ROUTED),$(wildcard $(FINAL_SPEF)),none)
 OWN_FINAL_DEF ?= $(FINAL_DEF)
+# A grade's latency is compared with revision A's, revision A's with revision B's
+ifneq ($(GRADE),)
+OWN_BENCH_LOG ?= $(REV_BUILD)/bench/run1.log
+OWN_REVISION_B_LOG ?= $(BUILD)/bench/run1.log
+OWN_NAMES := --bench-name "the $(GRADE) MHz grade" --other-name "revision A"
+else
 OWN_BENCH_LOG ?= $(BUILD)/bench/run1.log
 OWN_REVISION_B_LOG ?= $(BUILD)/rev_b/bench/run1.log
+OWN_NAMES :=
+endif
 OWN_SCAN_DIR ?= $(OWN_DIR)/scan
 OWN_XCHECK_DIR ?= $(OWN_DIR)/xcheck
 OWN_XCHECK_NETLIST ?= $(SYN_NETLIST)
@@ -284,10 +314,10 @@ own-targets:
 	        $(PNR_TOOL) scripts/clock_report.tcl > $(OWN_TARGETS_DIR)/clocks_$$corner.log 2>&1 \
 	        || { rm -f $(OWN_TARGETS_DIR)/clocks_$$corner.txt; tail -3 $(OWN_TARGETS_DIR)/clocks_$$corner.log; }; \
 	done
-	python3 scripts/measure_targets.py --settings flow/settings.tcl --floorplan $(PNR_DIR)/1_floorplan.def \
+	python3 scripts/measure_targets.py --settings flow/settings.tcl $(PNR_GRADE_SETTINGS) --floorplan $(PNR_DIR)/1_floorplan.def \
 	    --layout $(OWN_LAYOUT) --lef $(OWN_LEF) --floorplan-check flow/check_floorplan.py \
 	    --clock-reports $(foreach pair,$(OWN_CORNERS),$(OWN_TARGETS_DIR)/clocks_$(firstword $(subst :, ,$(pair))).txt) \
-	    --bench-log $(OWN_BENCH_LOG) $(if $(OWN_REVISION_B_LOG),--revision-b-log $(OWN_REVISION_B_LOG))
+	    --bench-log $(OWN_BENCH_LOG) $(if $(OWN_REVISION_B_LOG),--revision-b-log $(OWN_REVISION_B_LOG)) $(OWN_NAMES)
 
 # Write the sign-off feed points from the final layout, or check that they match it
 own-power-sources:

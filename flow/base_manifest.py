@@ -54,6 +54,7 @@ parser.add_argument("action", choices=["write", "check"])
 parser.add_argument("--manifest", required=True, type=pathlib.Path)
 parser.add_argument("--title", default="the given files")
 parser.add_argument("--target", default="a make target")
+parser.add_argument("--subset", action="store_true", help="check only the labels given")
 parser.add_argument("files", nargs="+", help="LABEL=PATH")
 args = parser.parse_args()
 files = parse_files(args.files)
@@ -69,6 +70,8 @@ if args.action == "write":
 
 # Compare the given files with the manifest
 sums = read_manifest(args.manifest)
+if args.subset and set(files) <= set(sums):
+    sums = {label: sums[label] for label in files}
 if set(sums) != set(files):
     fail(f"the manifest lists {sorted(sums)}, the build gives {sorted(files)}")
 differ = 0

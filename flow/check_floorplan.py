@@ -398,7 +398,9 @@ def edge_of(design, pin):
 
 
 def check(arguments):
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     masters = read_lef(arguments.lef)
     floorplan = read_def(arguments.floorplan, placed=False)
     placed = read_def(arguments.placed)
@@ -413,13 +415,18 @@ def check(arguments):
     report.result("outline", abs(die_width / die_height - aspect) < 0.001,
                   f"die {die_width:.2f} x {die_height:.2f} um, width over height {die_width / die_height:.4f}")
 
-    # Utilization: cells and SRAMs over the core
+    # Utilization: cells and SRAMs over the core, or the fixed rows of a speed grade
     target = number(settings, "utilization")
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = area_of(floorplan, masters, lambda master: True) / core_area
-    report.result("utilization", abs(start - target) <= 0.005,
-                  f"{100 * start:.2f} % at the floorplan, target {100 * target:.0f} %")
+    if "fixed_core_rows" in settings:
+        rows = round((core[3] - core[1]) / row_height(floorplan))
+        report.result("core rows", rows == int(number(settings, "fixed_core_rows")),
+                      f"{rows} rows, fixed at {settings['fixed_core_rows']}, {100 * start:.2f} % at the floorplan")
+    else:
+        report.result("utilization", abs(start - target) <= 0.005,
+                      f"{100 * start:.2f} % at the floorplan, target {100 * target:.0f} %")
     placed_core = core_box(placed)
     now = area_of(placed, masters, lambda master: True) / (
         (placed_core[2] - placed_core[0]) * (placed_core[3] - placed_core[1]))
@@ -644,7 +651,7 @@ def check(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef", nargs="+", required=True)

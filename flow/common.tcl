@@ -1,6 +1,11 @@
 # Common layout steps
 
 source [file join [file dirname [info script]] settings.tcl]
+
+# Read a speed grade's own settings last, so that they replace these
+if {[info exists ::env(PNR_GRADE_SETTINGS)] && $::env(PNR_GRADE_SETTINGS) ne ""} {
+  source $::env(PNR_GRADE_SETTINGS)
+}
 set_thread_count $threads
 
 set out_dir $::env(PNR_OUT)

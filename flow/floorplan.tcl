@@ -63,6 +63,11 @@ set b [expr {2 * $aspect * $core_margin_y + 2 * $core_margin_x}]
 set c [expr {4 * $core_margin_x * $core_margin_y - $core_target}]
 set height [expr {($b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set rows [expr {round(($height - 2 * $core_margin_y) / $row_height)}]
+# A speed grade keeps the outline of revision A, whatever its cell area
+if {[info exists fixed_core_rows]} {
+  puts "Core rows fixed at $fixed_core_rows, against $rows from the utilization"
+  set rows $fixed_core_rows
+}
 set die_height_dbu [expr {[dbu [expr {$rows * $row_height}]] + 2 * [dbu $core_margin_y]}]
 set die_width_dbu [expr {round($aspect * $die_height_dbu)}]
 set die_width [um $die_width_dbu]

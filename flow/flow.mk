@@ -16,7 +16,9 @@ PNR_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 PNR_KIT := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/setRC.tcl \
 	$(foreach sram,$(PNR_SRAMS),$(SRAM_DIR)/lef/$(sram).lef $(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
-PNR_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(PNR_KIT) $(PNR_SDC_FILES)
+# A speed grade adds a settings file of its own, read after settings.tcl
+PNR_GRADE_SETTINGS ?=
+PNR_COMMON := $(FLOW_DIR)/common.tcl $(FLOW_DIR)/settings.tcl $(PNR_GRADE_SETTINGS) $(PNR_KIT) $(PNR_SDC_FILES)
 PNR_FAST_KIT := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(foreach sram,$(PNR_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
 PNR_ROUTE_COMMON := $(PNR_COMMON) $(PNR_HOOKS) $(PNR_SHIFT_SDC) $(PNR_FAST_KIT) $(PLATFORM_DIR)/IHP_rcx_patterns.rules
@@ -29,7 +31,7 @@ define pnr_stage
 	@mkdir -p $(PNR_DIR)/logs
 	@echo "pnr: $(2)"
 	PNR_OUT=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_SHIFT_SDC=$(PNR_SHIFT_SDC) PNR_HOOKS=$(PNR_HOOKS) \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    PNR_GRADE_SETTINGS=$(PNR_GRADE_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    /usr/bin/time -f "pnr: $(2) took %e s, %M kB" $(PNR_TOOL) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(2).log
 endef
 
@@ -96,7 +98,7 @@ $(PNR_DIR)/dmx_top.final.gds: $(PNR_DIR)/gds.inputs
 
 # Hold the placed design to the floorplan and scan targets
 pnr-check: $(PNR_DIR)/6_dplace.odb
-	python3 $(FLOW_DIR)/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl \
+	python3 $(FLOW_DIR)/check_floorplan.py --settings $(FLOW_DIR)/settings.tcl $(PNR_GRADE_SETTINGS) \
 	    --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_dplace.def \
 	    --lef $(filter %.lef,$(PNR_KIT))
 	python3 tests/flow/run_cases.py --placed $(PNR_DIR)/6_dplace.def --floorplan $(PNR_DIR)/1_floorplan.def \
@@ -141,7 +143,7 @@ ECO_DIR ?= build/eco
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_VIEWS := $(HANDOFF_DIR)/dmx_top.gds $(HANDOFF_DIR)/dmx_top.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/dmx_top_$(corner).lib $(HANDOFF_DIR)/dmx_top_$(corner).spef) \
-	$(HANDOFF_DIR)/dmx_top.v $(foreach mode,func shift common,$(HANDOFF_DIR)/sdc/dmx_top.$(mode).sdc)
+	$(HANDOFF_DIR)/dmx_top.v $(foreach mode,func shift common,$(HANDOFF_DIR)/sdc/$(notdir $(SDC_STEM)).$(mode).sdc)
 
 # The sign-off corners scale the extracted capacitance by these factors
 HANDOFF_CAP_slow := 1.12
@@ -150,8 +152,12 @@ HANDOFF_CAP_fast := 0.88
 
 .PHONY: handoff handoff-views
 handoff:
+ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/A HANDOFF_FROM=$(PNR_DIR)
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/B HANDOFF_FROM=$(ECO_DIR)
+else
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/$(GRADE) HANDOFF_FROM=$(PNR_DIR)
+endif
 
 handoff-views: $(HANDOFF_VIEWS)
 	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(HANDOFF_DIR)/views.sha256 \
@@ -162,7 +168,7 @@ handoff-views: $(HANDOFF_VIEWS)
 define handoff_session
 	@mkdir -p $(HANDOFF_DIR)/logs
 	PNR_OUT=$(HANDOFF_DIR) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) HANDOFF_VIEW=$(1) HANDOFF_OUT=$(HANDOFF_DIR) \
-	    HANDOFF_ODB=$(HANDOFF_FROM)/10_finish.odb HANDOFF_SDC=$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc \
+	    HANDOFF_ODB=$(HANDOFF_FROM)/10_finish.odb HANDOFF_SDC=$(HANDOFF_DIR)/views_sdc/$(notdir $(SDC_STEM)).func.sdc \
 	    HANDOFF_SPEF=$(HANDOFF_DIR)/dmx_top_$(1).spef \
 	    $(PNR_TOOL) $(FLOW_DIR)/handoff.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	    || { tail -5 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
@@ -183,11 +189,11 @@ $(HANDOFF_DIR)/sdc/%.sdc: constraints/%.sdc
 
 # The views' constraints leave out the driving cell, which the timing
 # model would otherwise count into every input arc
-$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc: $(PNR_SDC_FILES)
+$(HANDOFF_DIR)/views_sdc/$(notdir $(SDC_STEM)).func.sdc: $(PNR_SDC_FILES)
 	@mkdir -p $(@D)
 	cp $(PNR_SDC) $@
-	grep -v '^set_driving_cell' constraints/dmx_top.common.sdc > $(@D)/dmx_top.common.sdc
-	@test $$(grep -c '^set_driving_cell' constraints/dmx_top.common.sdc) -eq 1 \
+	grep -v '^set_driving_cell' $(SDC_STEM).common.sdc > $(@D)/$(notdir $(SDC_STEM)).common.sdc
+	@test $$(grep -c '^set_driving_cell' $(SDC_STEM).common.sdc) -eq 1 \
 	    || { echo "handoff: expected one set_driving_cell line to leave out"; exit 1; }
 
 $(HANDOFF_DIR)/dmx_top.lef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff.tcl $(FLOW_DIR)/handoff_lef.py
@@ -196,7 +202,7 @@ $(HANDOFF_DIR)/dmx_top.lef: $(HANDOFF_FROM)/10_finish.odb $(FLOW_DIR)/handoff.tc
 	    --keepout $(HANDOFF_DIR)/dmx_top.keepout.txt --out $@
 
 $(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/dmx_top_%.spef \
-	$(HANDOFF_DIR)/views_sdc/dmx_top.func.sdc $(FLOW_DIR)/handoff.tcl
+	$(HANDOFF_DIR)/views_sdc/$(notdir $(SDC_STEM)).func.sdc $(FLOW_DIR)/handoff.tcl
 	$(call handoff_session,$*)
 	sed -i '1s|^/\* generated-by: .* \*/$$|/* dmx_top timing view at the $* corner, written by make handoff */|' $@
 	@grep -E '^worst slack' $(HANDOFF_DIR)/logs/$*.log
@@ -205,7 +211,7 @@ $(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/dmx_t
 HANDOFF_COMMITTED := views
 .PHONY: handoff-commit
 handoff-commit: handoff
-	for revision in A B; do \
+	for revision in $(if $(GRADE),$(GRADE),A B); do \
 	    mkdir -p $(HANDOFF_COMMITTED)/$$revision/sdc; \
 	    cp $(HANDOFF_ROOT)/$$revision/dmx_top.lef $(HANDOFF_ROOT)/$$revision/dmx_top_*.lib \
 	        $(HANDOFF_ROOT)/$$revision/views.sha256 $(HANDOFF_COMMITTED)/$$revision/; \
@@ -218,7 +224,7 @@ REPEAT_DIR := build/repeat
 base_files = synth=$(1)/syn/dmx_top.synth.v routed=$(1)/pnr/dmx_top.final.v \
 	def=$(1)/pnr/dmx_top.final.def gds=$(1)/pnr/dmx_top.final.gds
 
-.PHONY: base-manifest base-check base-repeat
+.PHONY: base-manifest base-check base-synth-check base-repeat
 base-manifest: $(PNR_DIR)/dmx_top.final.gds
 	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(BASE_MANIFEST) \
 	    --title "the signed-off revision A layout, the start of the revision B ECO" --target "make base-manifest" \
@@ -226,6 +232,10 @@ base-manifest: $(PNR_DIR)/dmx_top.final.gds
 
 base-check:
 	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,build)
+
+# The synthesized base alone, which CI can afford
+base-synth-check:
+	python3 $(FLOW_DIR)/base_manifest.py check --subset --manifest $(BASE_MANIFEST) synth=build/syn/dmx_top.synth.v
 
 # Rebuild revision A from nothing in a folder of its own and compare
 base-repeat:

@@ -185,7 +185,7 @@ def bits(base, width, descending=False):
 # Checks
 
 def floorplan_check(arguments, report):
-    command = [sys.executable, arguments.floorplan_check, "--settings", arguments.settings,
+    command = [sys.executable, arguments.floorplan_check, "--settings", *arguments.settings,
                "--floorplan", arguments.floorplan, "--placed", arguments.layout, "--lef"] + arguments.lef
     say("running the floorplan check on " + arguments.layout)
     try:
@@ -425,7 +425,7 @@ def latency(arguments, report):
         return
     limit = 9 + base["sections"]
     report.result("latency", base["latency_cycles"] <= limit,
-                  f"{base['latency_cycles']:.0f} cycles in the base revision, limit {limit:.0f}")
+                  f"{base['latency_cycles']:.0f} cycles in {arguments.bench_name}, limit {limit:.0f}")
     if not arguments.revision_b_log:
         report.result("latency in both revisions", False, "revision B does not exist yet, so only the base figure stands")
         return
@@ -434,12 +434,13 @@ def latency(arguments, report):
         report.result("latency in both revisions", False, f"{arguments.revision_b_log} gives no latency_cycles figure")
         return
     report.result("latency in both revisions", other["latency_cycles"] == base["latency_cycles"],
-                  f"base {base['latency_cycles']:.0f}, revision B {other['latency_cycles']:.0f} cycles")
+                  f"{arguments.bench_name} {base['latency_cycles']:.0f}, {arguments.other_name} "
+                  f"{other['latency_cycles']:.0f} cycles")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
@@ -447,11 +448,15 @@ def main():
     parser.add_argument("--clock-reports", nargs="*", default=[])
     parser.add_argument("--bench-log", required=True)
     parser.add_argument("--revision-b-log")
+    parser.add_argument("--bench-name", default="the base revision")
+    parser.add_argument("--other-name", default="revision B")
     arguments = parser.parse_args()
     report = Report()
 
     try:
-        settings = read_settings(arguments.settings)
+        settings = {}
+        for path in arguments.settings:
+            settings.update(read_settings(path))
         sizes, classes = read_lef_sizes(arguments.lef)
         floorplan_check(arguments, report)
 

@@ -6,6 +6,7 @@ PATHS_LAYOUT := $(PATHS_SIGNOFF)/layout/final.def
 PATHS_MODES = func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 PATHS_COUNT ?= 3
 PATHS_JOBS ?= 4
+PATHS_LIMITS = $(shell sed -n 's/^include = "\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG))
 
 # Cell corner, SRAM corner and the check reported there: setup at slow, hold at fast
 PATHS_CORNERS := slow_1p08V_125C:slow_1p08V_125C:max fast_1p32V_m40C:fast_1p32V_m55C:min
@@ -19,11 +20,11 @@ PATHS_TIMER ?= openroad -no_splash -no_init -threads $(TOOL_THREADS) -exit
 # Time the routed layout with the sign-off command, which writes its own parasitics for each corner.
 # Its verdict is printed but does not stop the class reports, which matter most when it fails.
 $(PATHS_DIR)/signoff_inputs.sha256: FORCE
-	$(call stamp,$@,$(PNR_DIR)/$(TOP).final.def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) signoff/$(TOP).toml signoff/$(TOP).limits.toml,echo slack)
+	$(call stamp,$@,$(PNR_DIR)/$(TOP).final.def $(FUNC_SDC) $(SHIFT_SDC) $(COMMON_SDC) $(SIGNOFF_CONFIG) $(PATHS_LIMITS),echo slack)
 
 $(PATHS_DIR)/signoff.sha256: $(PATHS_DIR)/signoff_inputs.sha256
 	@echo "paths: sign-off slack run into $(PATHS_SIGNOFF)"
-	signoff run signoff/$(TOP).toml --only slack --out $(PATHS_SIGNOFF) -j $(PATHS_JOBS) > $(PATHS_DIR)/signoff.log 2>&1 || true
+	signoff run $(SIGNOFF_CONFIG) --only slack --out $(PATHS_SIGNOFF) -j $(PATHS_JOBS) > $(PATHS_DIR)/signoff.log 2>&1 || true
 	@grep -E '^(PASS|FAIL|figures|SIGNOFF)' $(PATHS_DIR)/signoff.log || { tail -5 $(PATHS_DIR)/signoff.log; exit 1; }
 	@for entry in $(PATHS_CORNERS); do \
 	    corner=$${entry%%:*}; \
@@ -88,3 +89,15 @@ paths-cases: $(PATHS_DIR)/signoff.sha256
 	    fi; \
 	done; \
 	test $$failed -eq 0
+
+# Quick setup classes of a layout on the router's own parasitics, to compare attempts before sign-off
+PATHS_QUICK_DIR ?= $(PNR_DIR)/classes
+.PHONY: paths-quick
+paths-quick: $(PNR_DIR)/$(TOP).final.def
+	@rm -rf $(PATHS_QUICK_DIR); mkdir -p $(PATHS_QUICK_DIR)
+	PATHS_DEF=$(PNR_DIR)/$(TOP).final.def PATHS_SPEF=$(PNR_DIR)/$(TOP).final.spef PATHS_SDC=$(FUNC_SDC) PATHS_MODE=func \
+	    PATHS_CORNER=slow_1p08V_125C PATHS_SRAM_CORNER=slow_1p08V_125C PATHS_CHECKS=max PATHS_OUT=$(PATHS_QUICK_DIR) \
+	    PATHS_COUNT=$(PATHS_COUNT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(PATHS_TIMER) scripts/path_classes.tcl > $(PATHS_QUICK_DIR)/classes.log 2>&1 \
+	    || { tail -5 $(PATHS_QUICK_DIR)/classes.log; exit 1; }
+	@grep -E '^paths: class' $(PATHS_QUICK_DIR)/classes.log
