@@ -2,6 +2,7 @@
   "top": "dmx_top",
   "files": [
     "rtl/dmx_pkg.sv",
+    "rtl/dmx_grade.sv",
     "rtl/clock_gate.sv",
     "rtl/sync_bit.sv",
     "rtl/reset_sync.sv",

@@ -2,6 +2,7 @@
   "top": "dmx_top",
   "files": [
     "build/rev_b/src/rtl/dmx_pkg.sv",
+    "build/rev_b/src/rtl/dmx_grade.sv",
     "build/rev_b/src/rtl/clock_gate.sv",
     "build/rev_b/src/rtl/sync_bit.sv",
     "build/rev_b/src/rtl/reset_sync.sv",

@@ -122,6 +122,7 @@ module apf_section
   logic                      clk_first;
   logic                      clk_second;
   booth_t [DIGITS-1:0]       select_first;
+  booth_t [DIGITS-1:0]       select_first_high;
   booth_t [COPIES-1:0][DIGITS-1:0] select_second;
 
   logic [STATE_W-1:0]        x_previous;
@@ -163,6 +164,22 @@ module apf_section
         select_first[i] <= booth_digit(coef_shadow, i);
       end
     end
+  end
+
+  // Store the first-stage digits twice in the fast grade, behind the same
+  // gate, so that each copy drives half of every row as in the second stage.
+  if (dmx_grade::FAST) begin : g_first_high
+    always_ff @(posedge clk_first or negedge rst_n) begin
+      if (!rst_n) begin
+        select_first_high <= '0;
+      end else begin
+        for (int i = 0; i < DIGITS; i++) begin
+          select_first_high[i] <= booth_digit(coef_shadow, i);
+        end
+      end
+    end
+  end else begin : g_first_shared
+    assign select_first_high = select_first;
   end
 
   // Store the negated digits twice, so that no select line drives more
@@ -210,7 +227,11 @@ module apf_section
 
     for (int i = 0; i < DIGITS; i++) begin
       for (int bit_index = 0; bit_index < ROW_W; bit_index++) begin
-        row[bit_index] = select_bit(select_first[i], single[bit_index], double[bit_index]);
+        if (dmx_grade::FAST && bit_index >= SPLIT) begin
+          row[bit_index] = select_bit(select_first_high[i], single[bit_index], double[bit_index]);
+        end else begin
+          row[bit_index] = select_bit(select_first[i], single[bit_index], double[bit_index]);
+        end
       end
       rows[i] = place_row(row, i);
     end
