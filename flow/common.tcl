@@ -573,6 +573,43 @@ proc build_clock_trees {} {
     -sink_clustering_size $cts_leaf_size -sink_clustering_max_diameter $cts_leaf_diameter
 }
 
+# Move each SRAM's clock pin from its own leaf buffer to the net that drives
+# that buffer, so that the SRAM sees the clock one buffer earlier than the
+# flops around it. Its read path gains what the buffer took, and its input
+# paths have the setup slack to give. A leaf left without sinks goes.
+proc hang_srams_up_the_tree {levels} {
+  set block [ord::get_db_block]
+  foreach inst [macro_instances] {
+    set clock_pin [$inst findITerm A_CLK]
+    for {set level 0} {$level < $levels} {incr level} {
+      set leaf [$clock_pin getNet]
+      set driver ""
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        fatal "the clock of [$inst getName] comes from no tree buffer"
+      }
+      set parent [[$driver findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $parent
+      set sinks 0
+      foreach iterm [$leaf getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr sinks
+        }
+      }
+      puts "SRAM clock: [$inst getName] from [$leaf getName] to [$parent getName]"
+      if {$sinks == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $leaf
+      }
+    }
+  }
+}
+
 if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
   source $::env(PNR_HOOKS)
 }

@@ -61,6 +61,9 @@ detailed_placement
 estimate_parasitics -placement
 build_clock_trees
 report_cts
+if {$sram_clock_levels_up > 0} {
+  hang_srams_up_the_tree $sram_clock_levels_up
+}
 
 # Time against the tree: port budgets now follow the mean clock arrival
 set ::clock_tree_built 1

@@ -29,8 +29,8 @@ set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slo
 # RC took up to 0.08 ns of it after routing.
 global_route -start_incremental
 repair_design_free
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0
+if {$setup < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin
 }
 repair_timing -hold -hold_margin 0
 pad_sram_hold $sram_hold_margin

@@ -26,8 +26,8 @@ report_scene_slacks $report
 set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slow max]]
 global_route -start_incremental
 repair_design_free
-if {$setup < 0} {
-  repair_timing -setup -setup_margin 0
+if {$setup < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin
 pad_sram_hold $sram_hold_margin
