@@ -70,6 +70,9 @@ set classes {
   clock_gate "clock gate enables" {func {max min} shift {max min}} {
     {list -to [matched "clock gate enables" [get_pins -of_objects [get_cells -hierarchical -filter "is_clock_gate == 1"] -filter "lib_pin_name == GATE"]]}
   }
+  main_clock "every path of the main clock" {func {max min} shift {max min}} {
+    {list -from [matched "main clock" [get_clocks clk]] -to [matched "main clock" [get_clocks clk]]}
+  }
   scan_shift "scan shift" {shift {max min}} {
     {list -from [all_registers -clock_pins] -to [matched "scan data inputs" [get_pins -hierarchical */SCD]]}
   }
