@@ -39,8 +39,13 @@ step "revision B sources" make sources REVISION=B
 step "revision B lint" make lint REVISION=B
 step "revision B sign-off function" signoff run signoff/${top}_eco.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
+# Check the 160 MHz grade's sources and revision A's bench at its period
+step "grade lint" make lint GRADE=160
+step "grade sign-off function" signoff run signoff/${top}_160.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci_160
+
 # Take the design through placement and hold it to its targets
 step "synthesis" make synth
+step "base synthesis unchanged" make base-synth-check
 step "placement" make pnr-place
 step "floorplan check" make pnr-check
 step "equivalence of the placed netlist" make equiv NETLIST=build/pnr/6_dplace.v
