@@ -61,3 +61,15 @@ $(ECO_DIR)/dmx_top.final.gds: $(ECO_DIR)/gds.inputs
 eco-clean:
 	rm -rf $(ECO_DIR)/*.odb $(ECO_DIR)/*.def $(ECO_DIR)/*.v $(ECO_DIR)/*.inputs $(ECO_DIR)/*.rpt \
 	    $(ECO_DIR)/*.gds $(ECO_DIR)/*.spef $(ECO_DIR)/*.txt $(ECO_DIR)/patch.tcl $(ECO_DIR)/logs
+
+# Manifest of revision B's layout as released, and the check that a rebuild repeats it
+ECO_MANIFEST := eco/revision_b.sha256
+eco_files = routed=$(ECO_DIR)/dmx_top.final.v def=$(ECO_DIR)/dmx_top.final.def gds=$(ECO_DIR)/dmx_top.final.gds
+
+.PHONY: eco-manifest eco-check
+eco-manifest: $(ECO_DIR)/dmx_top.final.gds
+	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(ECO_MANIFEST) \
+	    --title "the revision B layout of release 1.0" --target "make eco-manifest" $(eco_files)
+
+eco-check:
+	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(ECO_MANIFEST) $(eco_files)
