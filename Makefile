@@ -153,6 +153,20 @@ $(EQ_DIR)/proved.sha256: $(EQ_DIR)/inputs.sha256
 
 equiv: $(EQ_DIR)/proved.sha256
 
+# Prove a grade's netlist against revision A's RTL, with the grade's register
+# copies merged into the registers that they copy
+BASE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+GRADE_COPY := select_first_high
+GRADE_ORIGINAL := select_first
+
+.PHONY: equiv-base
+equiv-base: $(SYN_NETLIST)
+	@test -n "$(GRADE)" || { echo "equiv-base: only a grade is proved against revision A"; exit 1; }
+	mkdir -p $(REV_BUILD)/eq_base
+	python3 scripts/merge_register_copies.py --netlist $(SYN_NETLIST) --copy $(GRADE_COPY) \
+	    --original $(GRADE_ORIGINAL) --out $(REV_BUILD)/eq_base/merged.v
+	$(call prove_equal,$(REV_BUILD)/eq_base/merged.v,$(REV_BUILD)/eq_base/run,$(SYN_DIR)/stages,$(BASE_RTL_FILES))
+
 # Lint: the synthesis tool's rules, then Verilator's warnings on the RTL alone
 LINT_DIR := $(REV_BUILD)/lint
 
