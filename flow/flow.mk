@@ -102,7 +102,7 @@ pnr-check: $(PNR_DIR)/6_dplace.odb
 	    --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/6_dplace.def \
 	    --lef $(filter %.lef,$(PNR_KIT))
 	python3 tests/flow/run_cases.py --placed $(PNR_DIR)/6_dplace.def --floorplan $(PNR_DIR)/1_floorplan.def \
-	    --lef $(filter %.lef,$(PNR_KIT))
+	    --lef $(filter %.lef,$(PNR_KIT)) --settings $(FLOW_DIR)/settings.tcl $(PNR_GRADE_SETTINGS)
 
 # Draw the placed layout with the open OpenROAD
 pnr-picture: $(PNR_PICTURE)

@@ -204,6 +204,11 @@ def floorplan_check(arguments, report):
     taken = {"outline": "outline", "utilization": "starting utilization", "keep-out": "keep-out size and centre",
              "keep-out cells": "keep-out cells", "keep-out layers": "keep-out blockages",
              "pin sides": "pin sides", "adc pin order": "adc pin order"}
+
+    # A grade with fixed core rows is held to those rows in place of the utilization
+    if "core rows" in lines:
+        del taken["utilization"]
+        taken["core rows"] = "core rows"
     for name, label in taken.items():
         if name not in lines:
             report.result(label, False, f"the floorplan check printed no line '{name}'")

@@ -54,18 +54,24 @@ def main():
     parser.add_argument("--placed", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", nargs="+", default=[str(SETTINGS)])
     arguments = parser.parse_args()
 
     cases = json.loads(CASES.read_text())
     placed_text = Path(arguments.placed).read_text()
-    settings_text = SETTINGS.read_text()
+    settings_text = "\n".join(Path(path).read_text() for path in arguments.settings)
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
         for case in cases:
             placed, settings = placed_text, settings_text
+            if case.get("unless") and re.search(r"^set %s " % case["unless"], settings, re.M):
+                print(f"case {case['name']}: not run, since the settings set {case['unless']}", flush=True)
+                continue
             change = case.get("change")
             if change and change["kind"] == "setting":
                 settings = change_settings(settings, change)
+            elif change and change["kind"] == "added_setting":
+                settings += f"\nset {change['name']} {change['value']}\n"
             elif change:
                 placed = change_def(placed, change)
                 if placed == placed_text:
