@@ -231,8 +231,8 @@ signoff-command: synth pnr-gds $(if $(filter B,$(REVISION)),eco) handoff bench
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
-	$(MAKE) --no-print-directory bench REVISION=A || status=1; \
-	$(MAKE) --no-print-directory bench REVISION=B || status=1; \
+	$(MAKE) --no-print-directory bench REVISION=A GRADE= || status=1; \
+	$(MAKE) --no-print-directory bench REVISION=B GRADE= || status=1; \
 	$(if $(GRADE),$(MAKE) --no-print-directory bench GRADE=$(GRADE) || status=1;) \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: command and own checks passed"; else echo "signoff: FAILED"; fi; \
