@@ -1,23 +1,22 @@
 160 MHz speed grade
 ===================
 
-The 160 MHz grade is revision A's channelizer run from a 1,280 MS/s ADC:
-eight samples in and three sub-band samples out per clock at a main clock of
+The 160 MHz grade is revision A's channelizer for a 1,280 MS/s ADC: eight
+samples in and three sub-band samples out per clock, with a main clock of
 6.25 ns. It takes revision A's place in the same chip slot, with the same
-function, ports, latency and register map, so that you can mix the grade and
-revision A on one payload. This page is the grade's plan. The results are
-added to it as the runs in ``runs/`` record them.
+function, ports, latency in cycles and register map, so that you can use the
+grade wherever revision A fits. This page gives what differs, why, and how
+the grade was closed. The integration notes give what you need at chip level.
 
-What stays
-----------
+What differs
+------------
 
-The grade is built from the sources of revision A. Every difference in the
-RTL is chosen by the package parameter ``dmx_speed::FAST``, which is 0 in
-``rtl/dmx_speed.sv`` and 1 in ``rtl/grade_160/dmx_speed.sv``. The grade's
-design description (``designs/dmx_top_160.json``) names the second file, and
-``make ... GRADE=160`` builds from it into ``build/g160``. Revisions A and B
-name the first file, and must build the same netlists as at release 1.0,
-which ``make base-repeat`` and revision B's recorded DEF sum prove.
+The grade is built from revision A's sources. Every difference in the RTL is
+chosen by the package parameter ``dmx_grade::FAST``, which is 0 in
+``rtl/dmx_grade.sv`` (revisions A and B) and 1 in ``rtl/dmx_grade_160.sv``
+(the grade). The grade's design description ``designs/dmx_top_160.json``
+names the second file, and ``GRADE=160`` on any make target builds from it
+into ``build/g160``.
 
 .. list-table::
    :header-rows: 1
@@ -28,233 +27,185 @@ which ``make base-repeat`` and revision B's recorded DEF sum prove.
    * - ``clk`` in the functional mode
      - 6.25 ns
      - 7.142 ns
-   * - ``fab_clk``
-     - 20 ns
-     - 20 ns
-   * - both clocks in the shift mode
-     - 40 ns
-     - 40 ns
-   * - uncertainty, setup and hold
-     - 0.2 and 0.05 ns
-     - 0.2 and 0.05 ns
-   * - derates, late and early
-     - 1.05 and 0.95
-     - 1.05 and 0.95
-   * - bound on crossings and asynchronous inputs
+   * - ``fab_clk``, and both clocks in the shift mode
+     - 20 ns, and 40 ns
+     - the same
+   * - uncertainty (setup, hold) and derates (late, early)
+     - 0.2 and 0.05 ns, 1.05 and 0.95
+     - the same
+   * - bound on crossings, resets and unbudgeted ports
      - 6.0 ns
      - 7.0 ns
    * - port budgets
-     - the same absolute figures
      - ADC 3.2, frame sync 3.9, sub-bands 2.9, AHB 10.0 ns
+     - the same
    * - latency to the frame-buffer write
-     - 10 cycles
-     - 10 cycles
-   * - outline, keep-out, pins and pin order
+     - 10 cycles (62.5 ns)
+     - 10 cycles (71.4 ns)
+   * - registers
+     - 4,808 (a second copy of each section's first-stage digits)
+     - 4,493
+   * - outline, keep-out, pins, pin order, SRAM places, supply straps
      - revision A's
      - 1803.06 x 1202.04 um
+   * - SRAM clock pins
+     - one tree level earlier than the flops around them
+     - balanced with the flops
 
-The layout flow reads ``flow/settings_160.tcl`` after ``flow/settings.tcl``.
-It fixes the core at revision A's 312 rows, so that the die, the keep-out,
-the pins, the SRAM places, the supply straps and the feed points come out as
-revision A's whatever the grade's cell area.
+Revisions A and B build exactly the netlists and layouts of release 1.0.
+``make base-synth-check`` compares revision A's netlist with
+``eco/base.sha256`` in CI, ``make base-check`` its whole layout, and
+``make eco-check`` revision B's layout with ``eco/revision_b.sha256``.
 
-Budget per path class
----------------------
+Closure
+-------
 
-At 6.25 ns every path of the main clock has 0.892 ns less than at 7.142 ns.
-The table starts from the class slacks of r11, on sign-off parasitics of the
-routed revision A, and subtracts that figure where the period enters the
-check. Bounds drop by 1.0 ns with ``max_delay_ns``. Hold, removal and the
-shift mode do not depend on the main clock's period.
+The plan started from r11 and subtracted 0.892 ns from every class, which
+predicted five failing classes. Synthesis at the new period recovered most of
+that, and each change below answers the class that limited the layout before
+it. ``runs/r16_grade_160.rst`` records every attempt.
 
-.. list-table::
+.. list-table:: Setup slack at sign-off, slow corner (ns)
    :header-rows: 1
 
    * - class
-     - r11 setup at 7.142 ns
-     - expected at 6.25 ns
-     - limited by
-   * - snapshot SRAM read
-     - +0.484
-     - -0.408
-     - 5.553 ns access, a buffer on the output net, a slow edge at the flop
-   * - transform
-     - +0.665
-     - -0.227
-     - the product by 181, the sum and the rounding in the second stage
-   * - section first stage
-     - +0.799
-     - -0.093
-     - two buffers on ``y`` of the section before, digit fanout
+     - r11, revision A at 7.142 ns
+     - attempt 0, revision A's RTL at 6.25 ns
+     - attempt 3, the grade
    * - section loop
      - +1.030
-     - +0.138
-     - 28 cells of selection, compression, add and saturation
-   * - frame-buffer SRAM read
-     - +1.207
-     - +0.315
-     - 5.42 ns access
-   * - frame sync (north)
+     - +0.560
+     - +0.709
+   * - section first stage
+     - +0.799
+     - +0.104
+     - +0.378
+   * - transform
+     - +0.665
+     - +0.222
+     - +0.352
+   * - SRAM read
+     - +0.484
+     - +0.134
+     - +0.252
+   * - frame sync
      - +2.177
-     - +1.285
-     - the 3.9 ns budget
+     - +1.316
+     - +1.418
+   * - ADC inputs
+     - +2.911
+     - +2.035
+     - +1.859
    * - reset recovery
      - +2.889
-     - +1.997
-     - the reset tree, 3.26 ns
-   * - ADC inputs (west)
-     - +2.911
-     - +2.019
-     - the 3.2 ns budget
-   * - clock gate enables
-     - +3.003
-     - +2.111
-     - the reset term of the gate enables
-   * - sub-band outputs (east)
+     - +2.418
+     - +1.929
+   * - sub-band outputs
      - +3.200
-     - +2.308
-     - the 2.9 ns budget
-   * - SRAM address and control
-     - +4.245
-     - +3.353
-     - hold at the fast corner, not setup
+     - +2.337
+     - +2.293
    * - crossings (bound)
      - +4.402
-     - +3.402
-     - the digit encoding of the shadow coefficients
-   * - SRAM write data
-     - +5.110
-     - +4.218
-     - hold at the fast corner
-   * - AHB inputs, shift bound
+     - +3.276
+     - +3.302
+   * - SRAM address and control
+     - +4.245
+     - +3.469
+     - +3.358
+   * - AHB inputs, shift-mode bound
      - +2.178
-     - +1.178
-     - the read multiplexer against the functional ports' bound
-   * - reset inputs, shift bound
+     - +1.134
+     - +1.175
+   * - reset inputs, shift-mode bound
      - +2.887
-     - +1.887
-     - ``rst_n`` through the bypass and the reset tree
-   * - scan ports, functional bound
-     - +5.154
-     - +4.154
-     - the chain's last flop to ``scan_out``
+     - +1.845
+     - +1.510
 
-The AHB slave runs on ``fab_clk`` and keeps its r11 figures, apart from the
-shift-mode bound above. Five classes fall short or come close. A first
-layout of the unchanged RTL, synthesized at 6.25 ns, was built to see how
-much synthesis alone recovers before any RTL change (attempt 0 in
-``runs/``).
+The changes, in the order they were made:
 
-SRAM access
------------
+* The first stage's digits are stored twice (``select_first_high``), so that
+  each copy drives half of every Booth row, as the second stage's already
+  were. The copy is clocked by ``clk_first``, behind the same gate and reset
+  as ``select_first``, so it loads at exactly the same edges. This took the
+  first stage from +0.104 to about +0.37 ns.
+* Each SRAM's clock pin is moved from its own leaf buffer to the net that
+  drives that buffer (``sram_clock_levels_up`` in the layout settings). The
+  snapshot read, whose 256x48 SRAM needs 5.56 ns from its clock to its
+  output at the slow corner, gained 0.12 ns.
+* The timing repairs after the tree and on the global routes keep 0.2 ns of
+  setup, so that no long net is left on a weak driver while its path still
+  has some slack.
 
-The kit's views give the access time from ``A_CLK`` to ``A_DOUT`` at the slow
-corner (1.08 V, 125 C) as 5.553 ns for the 256x48 snapshot SRAM and 5.42 ns
-for the 256x32 frame-buffer SRAM. With 0.2 ns of uncertainty and the 5% late
-derate on the net, a 256x48 read leaves about 0.5 ns for the wire, the
-capture flop's setup and any clock skew between the SRAM and the flop. In
-r11 a capacitance buffer on the output net took 0.398 ns and the slow edge
-cost 0.452 ns of setup. Both SRAM reads go straight into a register, so no
-RTL change can shorten them. They are fixed in the layout:
+The register copies and the product move that r11 proposed elsewhere (a
+second ``y_feedback`` and ``y``, and the products by 181 in the transform's
+first stage) were not needed, because the loop and the transform keep more
+than 0.35 ns.
 
-* The SRAM clock pins are taken one level up the tree. Each SRAM has a leaf
-  buffer of its own today. After the tree is built, its clock pin moves to the
-  net that drives that buffer, and the buffer goes. The SRAM then sees the
-  clock one buffer earlier than the flops around it, about 0.1 to 0.2 ns at
-  the slow corner.
-* The read registers (``u_snapshot.read_stage`` and the frame buffers'
-  ``read_data``) are placed beside the SRAM output pins, so that no buffer is
-  needed on the output nets and the edge at the flop stays fast.
-
-Both keep the cycle behaviour at every port. The snapshot read is the only
-read that matters here, since the frame-buffer read has +0.315 ns left.
-
-Hold on skewed paths
+SRAM clocks and hold
 --------------------
 
-Only the SRAM clock pins move, by an amount δ, and no flop's clock changes.
+Only the SRAM clock pins are skewed on purpose. At sign-off the SRAMs are
+clocked 1.253 to 1.414 ns after the ``clk`` pin at the slow corner and 0.524
+to 0.582 ns at the fast one, against 1.440 to 1.653 ns and 0.600 to 0.688 ns
+for the flops. The paths that this moves:
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - setup
-     - hold
-   * - flop to SRAM address, control and write data
-     - loses δ from +3.35 and +4.22 ns
-     - gains δ, from +0.068 and +0.048 ns
-   * - SRAM output to its read register
-     - gains δ
-     - loses δ from +1.742 ns at the fast corner
-   * - flop to flop, scan shift included
-     - unchanged
-     - unchanged
+     - setup at sign-off
+     - hold at sign-off
+   * - flops to the SRAM address and controls
+     - +3.358 (loses the skew)
+     - +0.079 (gains it, against +0.068 in r11)
+   * - flops to the SRAM write data
+     - +4.479
+     - +0.078 (against +0.048)
+   * - SRAM outputs to their read registers
+     - +0.252 (gains the skew)
+     - +1.670 (against +1.742)
 
-At the fast corner δ is about half its slow value, because the buffer is
-faster, so the read paths keep more than 1.5 ns of hold. No SRAM is on a scan
-chain. If the layout needs more than one level, the register side is delayed
-instead, by a delay cell on the clock of the read registers' leaves. That
-costs δ on the paths out of those registers (at least +2.3 ns to the
-sub-band outputs and +1 ns into the frame-buffer multiplexer) and δ of hold on
-the scan paths into them, which hold repair covers.
+No SRAM is on a scan chain, so the shift paths do not change. The SRAM hold
+repair runs after the move. The earlier clock pin sees the slower edge of
+the parent net, which raises the SRAM's access time and hold requirement a
+little, and the sign-off's electrical check holds ``A_CLK`` to its own slew
+limit.
 
-Datapath
+Scan, resets and crossings
+--------------------------
+
+The shift mode is revision A's: both clocks at 40 ns with the same port
+budgets. Every ``set_max_delay`` of the functional and shift constraints drops
+from 7.0 to 6.0 ns, below one main-clock period, which the crossings' schemes
+assume. The reset synchronizers, the crossing list and the ends of the scan
+chains are revision A's. The 315 new flops are scan flops on chains 0 to 6,
+which hold 641 or 642 flops each, and chain 7 keeps its 316 fabric flops.
+
+Latency and function
+--------------------
+
+No register stage is added or removed between the ADC and the frame-buffer
+write, so the latency stays 10 cycles at three sections. Every run of
+revision A's testbench passes on the grade at ``+period_ns=6.25`` with the same
+vectors, and the workload run measures 10 cycles. The latency in time is
+62.5 ns, against 71.4 ns in revision A at 140 MHz.
+
+Equivalence
+-----------
+
+The sign-off proves the grade's routed netlist equal to the grade's RTL. A
+second proof compares the grade with revision A: ``make equiv-base GRADE=160``
+merges each copy into the register that it copies, after checking that the
+two are the same cell function on the same clock, data and reset nets, and
+proves the result equal to revision A's RTL. No change moves logic across a
+register, so every register of the grade corresponds to one of revision A.
+
+Sign-off
 --------
 
-The loop and the first stage of each section, and the second stage of the
-transform, are restructured in the RTL without changing what any port sees
-in any cycle:
-
-* The loop gets two copies of ``y_feedback``, each driving half of the Booth
-  rows, as the select lines already have. This removes the fanout buffer of
-  0.27 ns that r11 shows on every bit.
-* Each section gets a second copy of ``y``. One copy drives the low Booth rows
-  of the next section's first stage, the other its high rows and its
-  ``x_previous``. This removes the two buffers (0.40 ns) between ``y`` and
-  the rows.
-* The first-stage digits are stored twice, split by bit position, as the
-  second stage's are.
-* The transform's products by 181 move into its first stage, which stores
-  ``r (d1 - d3)`` and ``r (d1 + d3)`` in place of ``d1 - d3`` and
-  ``d1 + d3``. The products are exact, so the second stage still forms
-  ``256 d0 + r (d1 - d3)`` and the other bins exactly, and rounds and
-  saturates as before. The transform keeps two stages.
-
-The copies add 14 x 2 + 15 x 3 flops per section, about 1,500 in all, and
-the product registers 16 more flops. All are plain registers on ``clk`` with
-the main reset, so they join the scan chains, and the chain lengths stay
-within one flop of each other.
-
-Scan, reset and crossings
--------------------------
-
-The shift mode is unchanged: both clocks at 40 ns, with the same port
-budgets. Every ``set_max_delay`` drops from 7.0 to 6.0 ns, in both modes: the
-crossings in both directions, ``rst_n`` and ``fab_rst_n``, the scan ports in
-the functional mode and the functional ports in the shift mode. Each still
-sits below one main-clock period, which is what the crossings' schemes
-assume. The reset synchronizers, the crossing list and the scan chains' ends
-are those of revision A. Recovery keeps about 2 ns and removal does not
-depend on the period.
-
-Latency
--------
-
-No register stage is added or removed on the way from the ADC to the
-frame-buffer write. The copies sit beside the registers that they copy, and
-the transform keeps its two stages, so the latency stays 10 cycles at three
-sections (``2 x SECTIONS + 4``). Each bench run measures it, and the locked
-limits hold it to exactly 10.
-
-Order of the attempts
----------------------
-
-1. Attempt 0: the unchanged RTL, synthesized and laid out at 6.25 ns.
-2. Attempt 1: the RTL changes above.
-3. Attempt 2: the SRAM clock pins one level up the tree.
-4. Attempt 3: the read registers beside the SRAM pins, if still needed.
-
-Each attempt is judged at global route, and the worst slack of every class
-is recorded on the router's parasitics, with the loop's in particular. If
-160 MHz is still missed after three well-founded attempts, the best period
-and its limit are recorded, and the grade is listed as pending.
+The whole sign-off of the grade (run r20) printed
+``SIGNOFF PASS dmx_top_160: 30 passed; not applicable: frozen, levels, faults,
+record``, with setup +0.252 ns and hold +0.048 ns, no DRC violation with the
+extra rules, a clean LVS, 100% line and branch coverage, 28 of 30 mutants
+and 16 of 20 in control caught, and 0.058% of IR drop. The project's own
+checks and the stricter antenna deck passed on the same layout.

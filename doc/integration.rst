@@ -253,6 +253,66 @@ the TopMetal2 straps over the block, is not part of it. Your chip budget must
 therefore allow for the block's 36 mV on top of the drop in your own grid, or
 agree a smaller share for the block with its owner.
 
+Workload power
+~~~~~~~~~~~~~~
+
+The sign-off gives the power of the ``workload`` run of the testbench at the
+typical corner (1.2 V, 25 C), from its activity on the routed netlist,
+averaged over the whole run with the reset. ``scripts/power_groups.py``
+splits it by group. The clock network is every buffer, inverter and clock
+gate on a net traced from ``clk`` or ``fab_clk``. A combinational cell is
+counted in the section array when every register, clock gate and SRAM input
+that it reaches belongs to the 21 all-pass sections.
+
+.. list-table:: Workload power in mW
+   :header-rows: 1
+
+   * - group
+     - revision A, 140 MHz (r12)
+     - revision B, 140 MHz (r13)
+     - 160 MHz grade (r20)
+   * - clock network (``clk`` and ``fab_clk``)
+     - 9.000
+     - 9.001
+     - 10.341
+   * - SRAMs
+     - 11.374
+     - 10.366
+     - 12.699
+   * - registers outside the section array
+     - 14.193
+     - 14.019
+     - 16.047
+   * - combinational logic outside the section array
+     - 3.404
+     - 3.257
+     - 3.783
+   * - section array, registers
+     - 11.737
+     - 11.523
+     - 13.248
+   * - section array, combinational logic
+     - 8.628
+     - 8.175
+     - 9.607
+   * - total
+     - 58.337
+     - 56.341
+     - 65.725
+
+Leakage is 0.010 mW in all three. Revision B reads 2.0 mW below revision A
+although it does the same work. Its testbench waits about 174 more cycles of
+``clk`` for the deferred load, with the ADC idle, so the same workload is
+averaged over a run that is 5.6% longer (23,390 ns against 22,147 ns). The
+section array's combinational logic uses the same energy in both runs (191.1
+and 191.2 nJ), and the run as a whole uses 2% more energy in revision B
+(1,317.8 against 1,292.0 nJ). The SRAMs fall by more than the run length,
+because their clock power depends on the duty cycles of their enables, which
+the longer idle wait lowers. You should compare revisions by the energy of
+the run, not by this average. The grade runs the same vectors at 6.25 ns and
+uses the same energy as revision A (1,292.3 against 1,292.0 nJ), so its
+higher figure comes from the shorter run (19,663 ns against 22,147 ns).
+
 Scan
 ----
 
@@ -319,10 +379,11 @@ pins, pin order, keep-out, SRAM placement, clock tree and latency.
 
 ``make handoff`` writes revision A's views from its routed layout into
 ``build/handoff/A`` and revision B's from the ECO's layout into
-``build/handoff/B``, each with the SHA-256 sums of all its views in
-``views.sha256``. The LEF, Liberty and constraints of both revisions, and
-their ``views.sha256``, are also kept in the repository under ``views/A``
-and ``views/B`` (``make handoff-commit`` copies them), and each sign-off
+``build/handoff/B``, and ``make handoff GRADE=160`` the 160 MHz grade's into
+``build/handoff/160``, each with the SHA-256 sums of all its views in
+``views.sha256``. The LEF, Liberty and constraints of each, and
+their ``views.sha256``, are also kept in the repository under ``views/A``,
+``views/B`` and ``views/160`` (``make handoff-commit`` copies them), and each sign-off
 configuration proves them equal to a fresh build. The netlists, GDS and SPEF
 are not kept in the repository, and their sums in ``views.sha256`` identify
 them.
@@ -377,3 +438,66 @@ Software that polls ``LOAD_PENDING`` after a commit in revision B can take
 2 us as its time-out with regular syncs or none. A main reset during the wait
 drops the commit and clears the active bank, and the first ``STATUS`` read
 that shows ``LOAD_PENDING`` cleared then also shows ``MAIN_RESET``.
+
+160 MHz grade
+-------------
+
+The 160 MHz grade is revision A's function with ``clk`` at 6.25 ns, for an
+ADC of 1,280 MS/s. It fits the slot of revisions A and B: the same outline,
+keep-out, pins and pin order, layers, supply straps and feed points, the same
+scan chains' ports and the same register map. Its views are in
+``views/160`` and ``build/handoff/160``, written by ``make handoff GRADE=160``,
+and its constraints are ``dmx_top_160.func.sdc``, ``dmx_top_160.shift.sdc``
+and ``dmx_top_160.common.sdc``. ``doc/grade_160.rst`` describes how it was
+closed.
+
+What differs from revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 160 MHz grade
+     - revision A
+   * - ``clk`` in the functional mode
+     - 160 MHz (6.25 ns)
+     - 140 MHz (7.142 ns)
+   * - bound on crossings, resets and unbudgeted ports
+     - 6.0 ns
+     - 7.0 ns
+   * - ``clk`` insertion, slow corner
+     - 1.253 to 1.653 ns (mean 1.543), flops 1.440 to 1.653, SRAMs 1.253 to
+       1.414
+     - 1.473 to 1.627 ns (mean 1.564)
+   * - ``clk`` insertion, fast corner
+     - 0.524 to 0.688 ns (mean 0.645), flops 0.600 to 0.688, SRAMs 0.524 to
+       0.582
+     - 0.621 to 0.672 ns (mean 0.653)
+   * - ``clk`` skew, slow and fast
+     - 0.400 and 0.164 ns (flops alone 0.212 and 0.089)
+     - 0.154 and 0.051 ns
+   * - ``fab_clk`` insertion and skew
+     - 0.764 to 0.789 ns, 0.025 ns slow; 0.329 to 0.340 ns, 0.011 ns fast
+     - 0.820 to 0.839 ns, 0.019 ns slow; 0.349 to 0.363 ns, 0.014 ns fast
+   * - latency to the frame-buffer write
+     - 10 cycles, 62.5 ns
+     - 10 cycles, 71.4 ns
+   * - workload power, typical corner
+     - 65.7 mW
+     - 58.3 mW
+   * - registers, scan flops on chains 0 to 6
+     - 4,808, chains of 641 and 642
+     - 4,493, chains of 596 and 597
+
+The clock figures come from ``make paths GRADE=160`` on the sign-off's
+parasitics (run r19). The SRAMs are clocked about 0.2 ns before the flops on
+purpose, because their access time sets the snapshot read at 6.25 ns. The
+port budgets are revision A's absolute figures, and they count from the mean
+arrival at the registers, as in revision A, which is 1.543 ns at the slow
+corner. Timing a chip with the grade therefore needs its own Liberty views,
+not revision A's. The views of the grade give the port timing at 6.25 ns.
+
+What does not differ: the reset behaviour and the two-flop synchronizers, the
+shift mode at 40 ns on both clocks, the crossing schemes, the supply and the
+IR-drop feed points, the keep-out, and the software interface. Revision B's
+commit change is not in the grade.

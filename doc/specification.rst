@@ -372,6 +372,11 @@ Clocks
 In the shift mode both clocks run at 25 MHz. The two clocks are asynchronous.
 No path inside one clock has a multicycle or false-path exception.
 
+The 160 MHz speed grade runs ``clk`` at 6.25 ns (1,280 MS/s), with the same
+function, ports and latency of 10 cycles, in the same outline. The document
+"160 MHz speed grade" describes its layout and the one register copy that it
+adds.
+
 Floorplan
 ---------
 

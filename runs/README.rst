@@ -170,6 +170,56 @@ completeness. Each run with a record below decided something.
      - 0
      - as r12
      - `r14 <r14_release_1_0.rst>`_
+   * - r16
+     - 4cf66fe RTL
+     - 160 MHz grade, attempt 0: revision A's RTL synthesized and laid out at 6.25 ns, GDS
+     - +0.104 (sign-off; loop +0.560)
+     - 0
+     - +0.055 (sign-off)
+     - 0
+     - 0
+     - 53.17% of the core at the floorplan
+     - `r16 <r16_grade_160.rst>`_
+   * - r17
+     - 670be7f RTL
+     - grade, attempt 1: second copy of the first-stage digits, GDS
+     - +0.140 (router; loop +0.693)
+     - 0
+     - +0.050 (router)
+     - 0
+     - 0
+     - 53.81% at the floorplan (315 flops more)
+     - `r16 <r16_grade_160.rst>`_
+   * - r18
+     - 50b9b53 without the repair margin
+     - grade, attempt 2: SRAM clocks one tree level up, GDS
+     - +0.146 (sign-off; loop +0.628)
+     - 0
+     - +0.042 (sign-off)
+     - 0
+     - 0
+     - as r17
+     - `r16 <r16_grade_160.rst>`_
+   * - r19
+     - 50b9b53
+     - grade, attempt 3: 0.2 ns repair margin, GDS, worst paths by class
+     - +0.252 (sign-off; loop +0.709)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - 692,985 cells and 580,331 SRAM (60.56% of the core)
+     - `r16 <r16_grade_160.rst>`_
+   * - r20
+     - a721923
+     - grade, whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.252 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0 with the extra rules, antennas 0 with the stricter deck
+     - as r19
+     - `r16 <r16_grade_160.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -18,6 +18,24 @@ dmx_top,setup_slack_ns,0.484318
 dmx_top,synth_cells,36106
 dmx_top,timed_endpoints,27789
 dmx_top,wire_length_um,1.91192e+06
+dmx_top_160,bench_in_samples_per_cycle,8
+dmx_top_160,bench_latency_cycles,10
+dmx_top_160,bench_out_samples_per_cycle,3
+dmx_top_160,bench_sections,3
+dmx_top_160,bench_snapshot_latency_cycles,10
+dmx_top_160,cell_area_um2,692985
+dmx_top_160,core_area_um2,2.10247e+06
+dmx_top_160,die_area_um2,2.16735e+06
+dmx_top_160,excepted_endpoints,15702
+dmx_top_160,exceptions,18
+dmx_top_160,hold_slack_ns,0.048413
+dmx_top_160,max_delays_ns,6
+dmx_top_160,period_ns,6.25
+dmx_top_160,power_mw,65.725
+dmx_top_160,setup_slack_ns,0.251544
+dmx_top_160,synth_cells,36435
+dmx_top_160,timed_endpoints,29678
+dmx_top_160,wire_length_um,1.95706e+06
 dmx_top_eco,bench_in_samples_per_cycle,8
 dmx_top_eco,bench_latency_cycles,10
 dmx_top_eco,bench_out_samples_per_cycle,3
