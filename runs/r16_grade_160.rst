@@ -239,8 +239,12 @@ and B did not run inside that ``make signoff``, because the grade setting
 passed down to them. The Makefile now clears it, and both benches were run
 on their own and passed.
 
-The two new control survivors of the mutant draw (90 and 105, both in
-``coef_ctrl``'s busy flag) are discussed in ``tb/README.rst``.
+The draw holds two control survivors that are new against revision A's
+(90 and 105, both in ``coef_ctrl``'s busy flag). A port can show them, and
+the ``commit`` run catches them at 7.142 ns but not at 6.25 ns, where its one
+measured commit falls at a fabric-clock phase that hides them. The bench is
+locked for the grade, so the better test is listed in ``signoff/pending`` and
+described in ``tb/README.rst``.
 
 Unchecked
 ---------

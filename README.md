@@ -94,7 +94,13 @@ revision B with a rebuild that repeats both exactly, the worst paths by class
 three, the hand-off views of all three with committed text views, and the
 project's own checks (scan shift through every chain, unknown control
 outputs in a four-state simulation, the layout targets with the latency, and
-the supply feed points). `signoff/pending` lists nothing.
+the supply feed points). `signoff/pending` lists one open item, below.
+
+Open: the bench is locked for the grade, and at 6.25 ns its one measured
+commit hides two faults of `coef_ctrl`'s busy flag that a port can show (the
+mutant survivors 90 and 105 of r20; the same run catches them at 7.142 ns).
+The better test waits for the lock to lift, and `signoff/pending` lists it
+([tb/README.rst](tb/README.rst)).
 
 Known limits, none of them a failed check: the revision B bench accepts
 either of two frame starts when a commit falls within 32 samples of one, and
