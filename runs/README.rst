@@ -220,6 +220,36 @@ completeness. Each run with a record below decided something.
      - 0 with the extra rules, antennas 0 with the stricter deck
      - as r19
      - `r16 <r16_grade_160.rst>`_
+   * - r21
+     - 76a7d94
+     - release 1.1 of the grade, from a clean checkout, SIGNOFF PASS
+     - +0.252 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r19
+     - `r21 <r21_release_1_1.rst>`_
+   * - r22
+     - 76a7d94
+     - release 1.1 of revision B, from a clean checkout, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r13
+     - `r21 <r21_release_1_1.rst>`_
+   * - r23
+     - 76a7d94
+     - release 1.1 of revision A, from a clean checkout, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r12
+     - `r21 <r21_release_1_1.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6
