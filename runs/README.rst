@@ -222,7 +222,7 @@ completeness. Each run with a record below decided something.
      - `r16 <r16_grade_160.rst>`_
    * - r21
      - 76a7d94
-     - release 1.1 of the grade, from a clean checkout, SIGNOFF PASS
+     - first making of release 1.1 of the grade, from a clean checkout, SIGNOFF PASS
      - +0.252 (sign-off)
      - 0
      - +0.048 (sign-off)
@@ -232,7 +232,7 @@ completeness. Each run with a record below decided something.
      - `r21 <r21_release_1_1.rst>`_
    * - r22
      - 76a7d94
-     - release 1.1 of revision B, from a clean checkout, SIGNOFF PASS
+     - first making of release 1.1 of revision B, SIGNOFF PASS
      - +0.484 (sign-off)
      - 0
      - +0.048 (sign-off)
@@ -242,7 +242,37 @@ completeness. Each run with a record below decided something.
      - `r21 <r21_release_1_1.rst>`_
    * - r23
      - 76a7d94
-     - release 1.1 of revision A, from a clean checkout, SIGNOFF PASS
+     - first making of release 1.1 of revision A, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r12
+     - `r21 <r21_release_1_1.rst>`_
+   * - r24
+     - 43f611e
+     - release 1.1 of the grade, made again after the CI fix, SIGNOFF PASS
+     - +0.252 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r19
+     - `r21 <r21_release_1_1.rst>`_
+   * - r25
+     - 43f611e
+     - release 1.1 of revision B, SIGNOFF PASS
+     - +0.484 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 0
+     - 0
+     - as r13
+     - `r21 <r21_release_1_1.rst>`_
+   * - r26
+     - 43f611e
+     - release 1.1 of revision A, SIGNOFF PASS
      - +0.484 (sign-off)
      - 0
      - +0.048 (sign-off)

@@ -19,14 +19,16 @@ the dark square, which only Metal4 and above cross. The 160 MHz grade's
 layout (run r19, [doc/layout_routed_160.png](doc/layout_routed_160.png)) has
 the same floorplan.
 
-**Release 1.1** is commit 76a7d94. It adds the 160 MHz grade and keeps both
+**Release 1.1** is commit 43f611e. It adds the 160 MHz grade and keeps both
 revisions exactly as released in 1.0. From a clean checkout of that commit,
 `make signoff GRADE=160 SIGNOFF_ARGS=--release` printed
-`SIGNOFF PASS dmx_top_160` (run r21),
+`SIGNOFF PASS dmx_top_160` (run r24),
 `make signoff REVISION=B SIGNOFF_ARGS=--release` printed
-`SIGNOFF PASS dmx_top_eco` (run r22) and `make signoff SIGNOFF_ARGS=--release`
-printed `SIGNOFF PASS dmx_top` (run r23), with the own checks passed on all three
-layouts. One item stays open, listed below.
+`SIGNOFF PASS dmx_top_eco` (run r25) and `make signoff SIGNOFF_ARGS=--release`
+printed `SIGNOFF PASS dmx_top` (run r26), with the own checks passed on all
+three layouts. A first making of the release from 76a7d94 (runs r21 to r23)
+passed too, but the CI of that commit failed its unit tests, which 43f611e
+mended. One item stays open, listed below.
 
 **Release 1.0** is commit ace2949. Both revisions are signed off: from a
 clean checkout of that commit, `make signoff REVISION=B SIGNOFF_ARGS=--release`
@@ -51,8 +53,8 @@ the netlists and layouts of release 1.0.
 
 Revision A's figures come from run r12 on commit b993890 and revision B's
 from run r13 on commit 3d73dc0, each a whole run of the sign-off command that
-printed SIGNOFF PASS. The release runs r14 and r15 on commit ace2949, and r21 to r23
-on commit 76a7d94, repeated every figure within the record's 2%. The grade's figures come from runs r19
+printed SIGNOFF PASS. The release runs r14 and r15 on commit ace2949, and r24 to r26
+on commit 43f611e, repeated every figure within the record's 2%. The grade's figures come from runs r19
 (`make paths GRADE=160`) and r20 (the whole sign-off, `--record`) on commit
 a721923. The run names point into `runs/`.
 
@@ -84,8 +86,8 @@ a721923. The run names point into `runs/`.
 
 Both revisions are signed off and released as 1.0 (runs r14 and r15). The
 160 MHz grade is signed off by the whole run r20 (`SIGNOFF PASS dmx_top_160: 30 passed; not applicable: frozen, levels, faults, record`), with the own
-checks passed on its layout. All three are released as 1.1 (runs r21 to
-r23). The release runs leave out the kit's extra DRC rules, as the
+checks passed on its layout. All three are released as 1.1 (runs r24 to
+r26). The release runs leave out the kit's extra DRC rules, as the
 sign-off command does for a release of over 10,000 cells; r12, r13 and r20
 ran them on the same layouts with 0 violations.
 
