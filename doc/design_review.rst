@@ -11,7 +11,9 @@ reading of the architecture and the requirements, after the base revision was
 built. DR-15 was a fault of the built design and was fixed in the RTL. DR-16 to
 DR-22 came from a review of revision B, its rules and its test plan, before
 its RTL was written. DR-23 to DR-33 came from a review of the plan of the
-160 MHz grade (``doc/grade_160.rst``), before its RTL was changed.
+160 MHz grade (``doc/grade_160.rst``), before its RTL was changed. DR-34 to
+DR-42 came from a review of the plan for spare cells and the metal-only
+revision B (``doc/spares.rst``), before the flow was changed.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,78 @@ its RTL was written. DR-23 to DR-33 came from a review of the plan of the
        ``views/160``. The integration notes give the grade's clock, power and
        latency.
      - ``[[rebuilt]]`` of the grade; ``doc/integration.rst``
+   * - DR-34
+     - Revision B maps onto 28 to 31 spare gates, not about 25, and the plan
+       used two reaches (100 and 200 um). Within 150 um of the change's
+       centre (897, 520) the six ring clusters and one grid cluster give 14
+       ``inv`` and 7 ``a21oi``, short of twice the need (18 and 8).
+     - high
+     - One reach of 200 um. The ring grows to 10 clusters at 70 um, which
+       alone give 20 of each simple gate, 10 of each complex gate and 5
+       ``clk`` flops. The plan tables the need by type.
+     - the change's spare assignment report (spares in reach of each gate)
+   * - DR-35
+     - Every grid flop was on ``clk``, so a fix needing a flop among the
+       AHB read data registers (22 of 32 lie over 200 um from the ring, up
+       to 361 um) would find no ``fab_clk`` spare flop in reach.
+     - medium
+     - Each grid, gap and unit cluster clocks its flop from the domain of
+       the nearest register, and one cluster sits at the centre of the read
+       data registers.
+     - the spare step's report (clock of each cluster's flop)
+   * - DR-36
+     - A typical fix (one flop, ten gates) needs two clusters. Frame timing,
+       frame-buffer control 1 and the read data registers had one cluster
+       within 150 um, and the plan checked only ``coef_ctrl``.
+     - low
+     - One cluster at the centre of the registers of each control unit.
+       The spare report counts the spares of each type within reach of each
+       unit.
+     - ``flow/spare_report.py``
+   * - DR-37
+     - The change repaired antennas with ``repair_antennas`` and diode
+       cells, which a metal-only change cannot add. Rerouted nets run up to
+       about 276 um (``_32296_`` to the ring), not within 100 um.
+     - medium
+     - The change repairs antennas with metal jumps alone, and each cluster
+       holds a spare diode that a metal change can attach. The timing
+       estimate uses the real lengths.
+     - the change's antenna check; the stricter antenna deck on revision B
+   * - DR-38
+     - The tie table put 30 inputs low on three ``tielo`` cells, which carry
+       24 at the fanout limit of 8.
+     - low
+     - The table gives the level of each tie: 8 pins on the ``tiehi``, 23 on
+       three ``tielo``.
+     - the spare step (stops when a tie net has no room)
+   * - DR-39
+     - The placement gave 51 clusters (918 cells, 2.11 % of the base's
+       instances) and 53.65 % starting utilization, above the plan's
+       figures and the 1 to 2 % asked for.
+     - low
+     - A coarser grid kept only near logic: 45 clusters, 855 cells (1.9 %).
+       The figures are quoted from the step's own count.
+     - the spare step's report; ``flow/spare_report.py``
+   * - DR-40
+     - The spare flops' clock power is about 3.5 uW each (0.17 mW), not
+       0.05 mW in all, and the power split books flop clock pins under the
+       register groups.
+     - low
+     - The plan gives 3.5 uW a flop. The power split gives the spares a
+       group of their own.
+     - ``scripts/power_groups.py``
+   * - DR-41
+     - The spare clock gate's clock is tied, so any use of it adds sinks to
+       the clock tree, which the plan's own argument against tied flops
+       rejects.
+     - low
+     - The plan states that a fix using the spare clock gate needs a clock
+       tree exception.
+     - ``doc/spares.rst``
+   * - DR-42
+     - Two grid clusters below the frame-buffer SRAMs had no register
+       within 134 um, so their flops would need leaves and scan hops of
+       their own.
+     - low
+     - A grid or gap point with no register within 60 um gets no cluster.
+     - the spare step's report

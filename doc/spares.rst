@@ -17,7 +17,7 @@ and keep-out of revisions A and B and of the grade do not change.
 Spare clusters
 --------------
 
-Spares are placed in clusters of 18 cells. Every cluster holds the same
+Spares are placed in clusters of 19 cells. Every cluster holds the same
 cells:
 
 .. list-table::
@@ -25,105 +25,123 @@ cells:
 
    * - cell
      - count
-     - inputs tied
+     - inputs
      - use
    * - ``sg13g2_sdfrbpq_1``
      - 1
-     - ``D`` low, ``RESET_B`` high
-     - a scan flop with reset, clocked and in a scan chain
+     - ``D`` low, ``RESET_B`` high; clocked, in a scan chain
+     - a scan flop with reset
    * - ``sg13g2_slgcp_1``
      - 1
-     - ``GATE``, ``SCE`` and ``CLK`` low
+     - all tied
      - a clock gate with test enable
-   * - ``sg13g2_nand2_1``
-     - 2
-     - low
-     -
-   * - ``sg13g2_nor2_1``
-     - 2
-     - low
-     -
-   * - ``sg13g2_inv_1``
-     - 2
-     - low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - tied
      -
    * - ``sg13g2_buf_4``
      - 1
-     - low
+     - tied
      - also for timing repair of new paths
-   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``
+   * - ``sg13g2_a21oi_1``, ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
      - 1 each
-     - low
-     - AOI
-   * - ``sg13g2_o21ai_1``
-     - 1
-     - low
-     - OAI
-   * - ``sg13g2_mux2_1``
-     - 1
-     - low
+     - tied
+     - AOI and OAI
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - tied
      -
-   * - ``sg13g2_xor2_1``
+   * - ``sg13g2_antennanp``
      - 1
-     - low
-     -
-   * - ``sg13g2_tielo``
-     - 3
-     -
-     - 24 tied inputs, 8 on each
+     - tied
+     - a diode that a metal change can attach to a net
    * - ``sg13g2_tiehi``
      - 1
      -
-     - 7 tied inputs; 1 free place
+     - 8 pins: the flop's ``RESET_B`` and the first 7 other inputs
+   * - ``sg13g2_tielo``
+     - 3
+     -
+     - 23 pins, at most 8 on each
 
-The 14 logic cells have 31 inputs, and each tie cell drives at most 8 of
-them, the fanout limit of the library. A spare input may be tied to either
-level, because the spare drives nothing. Each cluster covers 239 um2 of
-rows.
+The cluster has 31 tied inputs, and each tie cell drives at most 8 pins, the
+fanout limit of the library. A spare input may be tied to either level,
+because the spare drives nothing. A cluster covers three rows and 22.08 um,
+or 250 um2 of cells.
 
-A typical late fix in a control unit is taken as one flop and about ten
-gates. Revision B's change (below) needs one flop and about 25 gates once it
-is mapped onto the spare types, all of them within 100 um of ``coef_ctrl``
-and the AHB read multiplexer of ``ahb_regs``.
+Revision B's change needs one flop and 28 gates once it is mapped onto the
+spare types (7 ``nand2``, 7 ``inv``, 4 ``nor2``, 5 ``a21oi``, 3 ``a22oi``
+and 2 ``o21ai``), between ``coef_ctrl`` and the AHB read multiplexer of
+``ahb_regs``. A typical late fix in a control unit is taken as one flop and
+about ten gates, which two clusters hold.
 
 Spread
 ------
 
-The spare step places the clusters on two patterns:
+A spare is within reach of a gate when it lies within 200 um of the gate's
+target point (the mean of the pins that it connects). The step places the
+clusters in four groups:
 
-* A grid of 240 um by 200 um over the core. Each grid point moves to the
-  nearest free place in the rows within its own grid cell, so that the
-  channels between SRAMs are served, and points are added where a row lies
-  further than 165 um from every cluster.
-* A group of six clusters on a ring of 60 um around the centre of the
-  registers of ``coef_ctrl`` and ``ahb_regs``, found by query after global
-  placement. Three of their flops are clocked by ``fab_clk``, for a fix in
-  ``ahb_regs``, and three by ``clk``.
+.. list-table::
+   :header-rows: 1
 
-Estimated on revision A's floorplan, this gives about 48 clusters, 864
-cells. That is 2.0 % of revision A's 43,569 instances without fill, and
-about 11,500 um2, or 0.55 % of the core. The starting utilization of the
-core goes from 53 % to about 53.5 %. The outline is fixed, so the spares
-take free row area.
+   * - group
+     - clusters
+     - place
+     - flop clock
+   * - ring
+     - 10
+     - a ring of 70 um around the centre of the registers of ``coef_ctrl``
+       and ``ahb_regs``
+     - ``clk`` and ``fab_clk`` alternately
+   * - control units
+     - 6
+     - the centre of the registers of frame timing, each of the three
+       frame-buffer controls, the snapshot unit, and the AHB read data
+       registers
+     - the clock of the nearest register
+   * - grid
+     - about 25
+     - a grid of 300 um by 250 um, each point moved to the nearest free
+       place in the rows within its own grid cell, and kept only where a
+       register lies within 60 um
+     - the clock of the nearest register
+   * - gaps
+     - about 4
+     - where a row point near logic is still more than 210 um from every
+       cluster
+     - the clock of the nearest register
 
-The step reports, for each spare type, the largest distance from any point
-of the rows (outside the keep-out) to the nearest spare of that type, and the
-number of spares of each type within 150 um of the centre of ``coef_ctrl``,
-of ``ahb_regs``, and of each section's coefficient clock gates. The grid
-keeps the largest distance near 165 um for every type.
+Rows with no register within 60 um, below and between the SRAMs, get no
+cluster, because a spare flop there would need a clock leaf and a long scan
+hop of its own. On revision A's global placement this gives 45 clusters and
+855 cells, 1.9 % of the base's instances and 0.9 % of its cell area.
+
+Within 200 um of the change's centre there are at least the 10 ring
+clusters, so revision B finds at least 20 ``nand2``, ``nor2`` and ``inv``,
+10 of each complex gate, and 5 ``clk`` flops, against its need of at most 7
+and 5 of a type and one flop. The stage itself counts the spares of each
+type within reach of each gate and reports them.
+
+``flow/spare_report.py`` reports on the routed layout the count by type, the
+share of instances and cell area, the utilization with and without spares,
+the largest distance from any row point outside the keep-out to the nearest
+spare of each type, and the spares of each type within 200 um of each
+control unit and of the sections' coefficient clock gates.
 
 Placement and protection
 ------------------------
 
 The spare step runs after global placement and before the scan chains are
-stitched (``4_spares``). Each cluster is packed into three rows beside its
-point, on legal sites clear of macros, their halos and the keep-out. The
-spares are then fixed, and the detailed placer moves the logic around them.
+stitched (``4_spares``), so that the clusters can be placed by the
+registers that they serve. Each cluster is packed into three rows on legal
+sites, clear of macros, their halos, the keep-out and other clusters. The
+spares are fixed, and the detailed placer moves the logic around them.
 Every spare and every tie net of a cluster is marked don't-touch, so the
 repairs of the later stages cannot resize, move, buffer or remove them. The
-tree builder must connect the spare flops to clock leaves, and it stops on a
-don't-touch flop, so the clock tree stage lifts the mark from the spare
-flops for the tree and sets it again before any repair. Spares are named
+stitch and the tree builder must connect the spare flops, and both stop on
+a don't-touch flop, so those two stages lift the mark from the spare flops
+and set it again before any repair. Spares are named
 ``spare_<cluster>_<type>_<n>``.
 
 Spare flops
@@ -141,53 +159,52 @@ clock edge and drives only the next flop's scan input.
      - clocked and in a chain (chosen)
      - clock tied, out of the chains
    * - clock tree
-     - 48 more sinks (1 % of the flops); the tree builder balances them
-       like any other sink, so the skew does not change by more than the
-       run-to-run noise
+     - about 45 more sinks (1 % of the flops); the tree builder balances
+       them like any other sink
      - unchanged in the base; revision B adds a sink to a leaf, which
        changes that leaf's delay after it was balanced
    * - clock power
-     - about 1 % more clock-pin power at the flops, roughly 0.05 mW of the
-       9 mW clock network
+     - about 3.5 uW a flop at 140 MHz (the typical Liberty's clock pin
+       energy and pin load), about 0.16 mW in all; ``scripts/power_groups.py``
+       gives the spares a group of their own
      - none
    * - scan chains
-     - 48 flops more, split over the chains of both domains
+     - about 45 flops more, split over the chains of both domains
      - revision B must cut a chain and splice the new flop in
    * - the sign-off's ``frozen`` check of revision B
      - the pending flop is already on its leaf and in its chain, so the
        clock tree is unchanged and needs no exception
      - the clock tree's sinks change, so the pending flop needs an
        exception
-   * - the ECO
+   * - the change
      - rewires ``D`` and ``RESET_B`` only
      - rewires ``CLK``, ``SCD`` and the next flop's ``SCD`` too
 
-A spare flop joins the chain at its place in the serpentine order, and the
-chain rules hold for it: a spare flop's data input is constant, so the
-stitch treats it like a synchronizer's first stage and keeps it off the end
-of a chain.
+A spare flop's data input is constant, so the stitch treats it like a
+synchronizer's first stage and keeps it off the end of a chain.
+
+The spare clock gate's clock input is tied. A fix that uses it hangs flops
+on a new gated branch, which changes the clock tree's sinks, so such a fix
+needs an exception on the clock tree in the ``frozen`` check.
 
 Tie-offs
 --------
 
 No spare input floats. Every input is on the net of a tie cell of its own
-cluster, and every tie cell drives at most 8 pins. The spare gates' outputs
-are left open. In the four-state simulation every spare output is known
-from reset on, because its inputs are constants, and the spare flops are
-known after their first clock edge. The tie nets are don't-touch, so no
-repair buffers them. The electrical checks see each tie net with at most 8
-short loads.
+cluster. The spare gates' outputs are left open. In the four-state
+simulation every spare output is known from reset on, because its inputs
+are constants, and the spare flops are known after their first clock edge.
+The tie nets are don't-touch, so no repair buffers them.
 
 Antennas
 --------
 
-A metal-only change cannot add a diode. The nets that revision B reroutes
-are short (within 100 um), and the router fixes an antenna on them by a
-layer change, which takes no cell. If a rerouted net still breaks the
-antenna rule, the change fails and is not released: there is no spare diode
-in the clusters, because the base already holds a diode beside every SRAM
-pin and every diode that the base's antenna repair placed, and those sit on
-their own nets.
+A metal-only change cannot add a diode. Some nets that revision B reroutes
+are long: the AHB read multiplexer's inputs run up to about 280 um to the
+ring. The change repairs an antenna by metal alone, with
+``repair_antennas -jumper_only`` (a jump to a higher layer near the gate)
+and, where that is not enough, by attaching the nearest free spare diode.
+The stricter antenna deck is run on revision B's GDS.
 
 Equivalence
 -----------
@@ -196,12 +213,11 @@ Spares drive nothing. The sign-off's ``equiv`` and ``rtl`` checks compare
 the final netlist register by register with the synthesized netlist and the
 RTL, so the spare flops are registers that neither of them has. They are
 constant from the first clock edge and drive nothing in the functional mode,
-in which scan enable is 0. Before the rest is built, ``--only equiv,rtl``
-is run on a placed netlist with spares, to see how the checks take them. A
-check that fails on spares alone, where the spares are proved to drive
-nothing, is listed as a fault of the check; the design is not changed for
-it. The project's own equivalence run (``make equiv``) proves the routed
-netlist against the RTL with the scan outputs taken off, in the same way.
+in which scan enable is 0. ``--only equiv,rtl`` on revision A's routed
+layout with spares passed both checks (6 of 6 items each), so no exception
+is needed. The project's own equivalence run (``make equiv``) proves the
+routed netlist against the RTL with the scan outputs taken off, in the same
+way.
 
 Revision B on the spares
 ------------------------
@@ -217,20 +233,21 @@ Revision B on the spares
    signal in the base.
 3. Gives each mapped gate a target point, the mean of the pins that it
    connects, and takes the nearest free spare of its type, the gates with
-   the fewest candidates first. If no spare of a type lies within 200 um of
-   the target, the stage stops and names the type.
+   the fewest spares in reach first. If no spare of a type lies within
+   200 um of the target, the stage stops and names the type.
 4. Moves each input of a chosen spare from its tie net to its signal, and
    connects its output. The pending flop is the spare ``clk`` flop nearest
    to its target, and keeps its clock leaf and its place in the chain; only
    ``D`` and ``RESET_B`` are rewired.
-5. Ties off the gates that revision B no longer uses. Each keeps its place
-   and its output is left open; each input moves to a free place on a tie
-   net within reach. The ``coef_load`` flop stays on its clock leaf and in
-   its chain, with ``D`` tied low.
+5. Ties off the gates that revision B no longer uses. Each keeps its place,
+   an output net left with no load is taken away, and each input moves to
+   the nearest tie net with a free place. The ``coef_load`` flop stays on
+   its clock leaf and in its chain, with ``D`` tied.
 6. Routes again only the nets whose pins changed. No fill cell is removed
    or added, and no cell moves.
-7. Times the result in both modes at both corners. A new path that misses
-   is repaired only with spare buffers.
+7. Repairs antennas by metal alone, and times the result in both modes at
+   both corners. A new path that misses is repaired only with spare
+   buffers.
 
 The configuration ``signoff/dmx_top_eco.toml`` keeps ``base_layers``
 together with the ports, pins, pin order, outline, clock tree and
@@ -244,10 +261,11 @@ Timing
 ------
 
 The new paths run through spare cells of size 1 and the wires to them. In
-release 1.1 revision B's worst new path kept more than 1 ns of setup slack
-at 7.142 ns with gates placed at will; a spare up to 100 um away adds about
-0.3 ns of wire at the slow corner. Hold on the new paths is kept by the
-base's own delays, or by a spare buffer.
+release 1.1 revision B's worst new path kept 2.07 ns of setup slack at
+7.142 ns with gates placed at will. The spare mapping adds about one gate
+to a path, and the read multiplexer's inputs up to about 280 um of wire,
+about 0.5 ns at the slow corner. Hold on the new paths only gains from the
+longer wires.
 
 Checks
 ------
