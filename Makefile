@@ -48,6 +48,7 @@ $(error REVISION is A or B, not $(REVISION))
 endif
 
 include tools/tools.mk
+include tools/spares.mk
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 include flow/eco.mk

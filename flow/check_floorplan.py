@@ -432,6 +432,25 @@ def check(arguments):
         (placed_core[2] - placed_core[0]) * (placed_core[3] - placed_core[1]))
     report.result("placed utilization", now < 1.0, f"{100 * now:.2f} % after placement")
 
+    # Spares: fixed, and every cluster with the full mix
+    mix = {}
+    for kind, master, count in re.findall(r"(\w+) \{(sg13g2_\w+) (\d+)\}", " ".join(settings.get("spare_cluster", []))):
+        mix[kind] = (master, int(count))
+    clusters = {}
+    loose = []
+    for name, component in placed["components"].items():
+        match = re.match(r"^spare_(\d+)_([a-z0-9_]+?)_(\d+)$", name)
+        if not match:
+            continue
+        clusters.setdefault(match.group(1), {}).setdefault(match.group(2), []).append(component["master"])
+        if component["status"] not in ("FIXED", "FIRM"):
+            loose.append(name)
+    short = [cluster for cluster, kinds in clusters.items()
+             if any(kinds.get(kind, []) != [master] * count for kind, (master, count) in mix.items())]
+    report.result("spares", bool(mix) and bool(clusters) and not loose and not short,
+                  f"{len(clusters)} clusters of {sum(count for _, count in mix.values())} cells and their ties, "
+                  f"{len(loose)} spares not fixed, {len(short)} clusters short of the mix")
+
     # Keep-out
     hard = [blockage for blockage in placed["blockages"]
             if blockage["kind"] == "PLACEMENT" and not blockage["soft"]]

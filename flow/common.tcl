@@ -154,6 +154,17 @@ proc macro_instances {} {
   return $macros
 }
 
+# Spare cells are named spare_<cluster>_<type>_<number>
+proc spare_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
 proc keepout_box {} {
   set boxes {}
   foreach blockage [[ord::get_db_block] getBlockages] {

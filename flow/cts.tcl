@@ -10,6 +10,13 @@ set dbu [$block getDbUnitsPerMicron]
 set report $out_dir/7_cts_timing.rpt
 file delete $report
 
+# Free the spare flops while the port buffers and the trees take their
+# clock pins, because a don't-touch flop stops the tree builder
+set spare_flops [spare_flops]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
+
 # Put a buffer at every port
 estimate_parasitics -placement
 buffer_all_ports
@@ -63,6 +70,9 @@ build_clock_trees
 report_cts
 if {$sram_clock_levels_up > 0} {
   hang_srams_up_the_tree $sram_clock_levels_up
+}
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 # Time against the tree: port budgets now follow the mean clock arrival

@@ -35,11 +35,12 @@ define pnr_stage
 	    /usr/bin/time -f "pnr: $(2) took %e s, %M kB" $(PNR_TOOL) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(2).log
 endef
 
-.PHONY: pnr-floorplan pnr-gplace pnr-place pnr-cts pnr-groute pnr-route pnr-gds pnr-check pnr-picture \
+.PHONY: pnr-floorplan pnr-gplace pnr-spares pnr-place pnr-cts pnr-groute pnr-route pnr-gds pnr-check pnr-picture \
 	pnr-final-picture pnr-loop pnr-clean
 
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-gplace: $(PNR_DIR)/4_gplace.odb
+pnr-spares: $(PNR_DIR)/4_spares.odb
 pnr-place: $(PNR_DIR)/6_dplace.odb
 pnr-cts: $(PNR_DIR)/7_cts.odb
 pnr-groute: $(PNR_DIR)/8_groute.odb
@@ -55,7 +56,8 @@ $(PNR_DIR)/1_floorplan.inputs: $(FLOW_DIR)/floorplan.tcl $(PNR_COMMON) $(PNR_NET
 $(PNR_DIR)/2_scan.inputs: $(FLOW_DIR)/scan_swap.tcl $(PNR_COMMON) $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_pdn.inputs: $(FLOW_DIR)/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/2_scan.odb
 $(PNR_DIR)/4_gplace.inputs: $(FLOW_DIR)/global_place.tcl $(PNR_COMMON) $(PNR_DIR)/3_pdn.odb
-$(PNR_DIR)/5_stitch.inputs: $(FLOW_DIR)/scan_stitch.tcl $(PNR_COMMON) $(PNR_DIR)/4_gplace.odb
+$(PNR_DIR)/4_spares.inputs: $(FLOW_DIR)/spares.tcl $(PNR_COMMON) $(PNR_DIR)/4_gplace.odb
+$(PNR_DIR)/5_stitch.inputs: $(FLOW_DIR)/scan_stitch.tcl $(PNR_COMMON) $(PNR_DIR)/4_spares.odb
 $(PNR_DIR)/6_dplace.inputs: $(FLOW_DIR)/detail_place.tcl $(PNR_COMMON) $(PNR_DIR)/5_stitch.odb
 $(PNR_DIR)/7_cts.inputs: $(FLOW_DIR)/cts.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/6_dplace.odb
 $(PNR_DIR)/8_groute.inputs: $(FLOW_DIR)/global_route.tcl $(PNR_ROUTE_COMMON) $(PNR_DIR)/7_cts.odb
@@ -72,6 +74,8 @@ $(PNR_DIR)/3_pdn.odb: $(PNR_DIR)/3_pdn.inputs
 	$(call pnr_stage,$(FLOW_DIR)/pdn.tcl,3_pdn)
 $(PNR_DIR)/4_gplace.odb: $(PNR_DIR)/4_gplace.inputs
 	$(call pnr_stage,$(FLOW_DIR)/global_place.tcl,4_gplace)
+$(PNR_DIR)/4_spares.odb: $(PNR_DIR)/4_spares.inputs
+	$(call pnr_stage,$(FLOW_DIR)/spares.tcl,4_spares)
 $(PNR_DIR)/5_stitch.odb: $(PNR_DIR)/5_stitch.inputs
 	$(call pnr_stage,$(FLOW_DIR)/scan_stitch.tcl,5_stitch)
 $(PNR_DIR)/6_dplace.odb: $(PNR_DIR)/6_dplace.inputs
@@ -103,6 +107,12 @@ pnr-check: $(PNR_DIR)/6_dplace.odb
 	    --lef $(filter %.lef,$(PNR_KIT))
 	python3 tests/flow/run_cases.py --placed $(PNR_DIR)/6_dplace.def --floorplan $(PNR_DIR)/1_floorplan.def \
 	    --lef $(filter %.lef,$(PNR_KIT)) --settings $(FLOW_DIR)/settings.tcl $(PNR_GRADE_SETTINGS)
+
+# Spare cells of the routed layout: count, share, spread and supply near the control units
+.PHONY: spare-report
+spare-report: $(PNR_DIR)/10_finish.odb
+	python3 $(FLOW_DIR)/spare_report.py --def $(PNR_DIR)/dmx_top.final.def --lef $(filter %.lef,$(PNR_KIT)) \
+	    --report $(PNR_DIR)/spare_report.txt
 
 # Draw the placed layout with the open OpenROAD
 pnr-picture: $(PNR_PICTURE)

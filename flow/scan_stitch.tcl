@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 source [file join [file dirname [info script]] common.tcl]
-load_stage 4_gplace
+load_stage 4_spares
 read_constraints
 
 set block [ord::get_db_block]
@@ -157,6 +157,12 @@ proc port_net {name} {
   return $net
 }
 
+# Free the spare flops for their scan inputs
+set spare_flops [spare_flops]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
+}
+
 set report [open $out_dir/scan_chains.rpt w]
 set index 0
 foreach entry $chains {
@@ -203,6 +209,10 @@ foreach entry $chains {
 }
 if {$stitched != [llength $flops]} {
   fatal "stitched $stitched of [llength $flops] scan flops"
+}
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
 }
 
 check_endpoints

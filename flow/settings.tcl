@@ -60,6 +60,43 @@ set sync_first_stage_register first_stage
 set place_density 0.60
 set report_paths 10
 
+# Spares: one cluster's cells by type (master, count), its rows, the
+# grid that spreads the clusters where logic is, a ring of clusters
+# around the coefficient and AHB control, and one cluster at each control
+# unit's registers
+set spare_cluster {
+  flop {sg13g2_sdfrbpq_1 1}
+  clock_gate {sg13g2_slgcp_1 1}
+  nand2 {sg13g2_nand2_1 2}
+  nor2 {sg13g2_nor2_1 2}
+  inv {sg13g2_inv_1 2}
+  buf {sg13g2_buf_4 1}
+  aoi21 {sg13g2_a21oi_1 1}
+  aoi22 {sg13g2_a22oi_1 1}
+  oai21 {sg13g2_o21ai_1 1}
+  mux2 {sg13g2_mux2_1 1}
+  xor2 {sg13g2_xor2_1 1}
+  diode {sg13g2_antennanp 1}
+}
+set spare_tie_low sg13g2_tielo
+set spare_tie_high sg13g2_tiehi
+set spare_tie_fanout 8
+set spare_cluster_rows 3
+set spare_pitch {300 250}
+set spare_gap_limit 210
+set spare_logic_distance 60
+set spare_focus {u_coef_ctrl.* u_ahb_regs.*}
+set spare_focus_radius 70
+set spare_focus_clocks {clk fab_clk clk fab_clk clk fab_clk clk fab_clk clk fab_clk}
+set spare_units {
+  u_frame_timing.*
+  {g_subband?\[0?\].u_frame_buffer.*}
+  {g_subband?\[1?\].u_frame_buffer.*}
+  {g_subband?\[2?\].u_frame_buffer.*}
+  u_snapshot.*
+  {u_ahb_regs.hrdata*}
+}
+
 # Timing corners: cell views, then SRAM views
 set corner_views {
   slow {slow_1p08V_125C slow_1p08V_125C}

@@ -334,6 +334,8 @@ def main():
         ("  section array", lambda name, kind: kind == "logic" and name in in_section),
         ("  rest of the block", lambda name, kind: kind == "logic" and name not in in_section),
         ("    tie, antenna and fill", lambda name, kind: kind == "logic" and (name in support or name not in instances)),
+        ("  spare cells, in the above", lambda name, kind: name.startswith("spare_")),
+        ("    spare flops", lambda name, kind: name.startswith("spare_") and kind == "register"),
     ]
     sums = [[0, 0.0, 0.0, 0.0, 0.0] for _ in lines]
     table_sum = [0.0] * 4

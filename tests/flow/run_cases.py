@@ -39,6 +39,8 @@ def change_def(text, change):
             lambda match: match.group(1) + f"{first.group(2)} {first.group(3)}" + match.group(4), text)
     if kind == "pin_to_south":
         return pin_pattern(change["pin"]).sub(lambda match: match.group(1) + f"{match.group(2)} 360" + match.group(4), text)
+    if kind == "free_spare":
+        return re.sub(r"(\n    - spare_\S+ \S+ \+ )FIXED", r"\g<1>PLACED", text, count=1)
     raise ValueError(f"unknown change {kind}")
 
 
