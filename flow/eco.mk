@@ -24,20 +24,39 @@ endif
 $(ECO_DIR)/%.inputs: FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(firstword $(PNR_TOOL)) --version 2>&1 || true)
 
-$(ECO_DIR)/patch.inputs: $(ECO_SCRIPT_DIR)/find_changes.py scripts/gate_netlist.py $(ECO_BASE_NETLIST) \
+$(ECO_DIR)/cone.inputs: $(ECO_SCRIPT_DIR)/find_changes.py scripts/gate_netlist.py $(ECO_BASE_NETLIST) \
 	$(ECO_REVISED_NETLIST) $(ECO_BASE_DIR)/dmx_top.final.v $(ECO_LIBERTY)
-$(ECO_DIR)/10_finish.inputs: $(ECO_SCRIPT_DIR)/eco.tcl $(ECO_SCRIPT_DIR)/netlist_edit.tcl $(PNR_ROUTE_COMMON) \
+$(ECO_DIR)/mapped.inputs: $(TOOLS_DIR)/spare_map.tcl $(TOOLS_DIR)/spares.mk $(FLOW_DIR)/settings.tcl $(ECO_DIR)/cone.json $(ECO_LIBERTY)
+$(ECO_DIR)/patch.inputs: $(ECO_SCRIPT_DIR)/spare_patch.py scripts/gate_netlist.py $(ECO_DIR)/mapped.v $(ECO_DIR)/cone.json
+$(ECO_DIR)/10_finish.inputs: $(ECO_SCRIPT_DIR)/eco.tcl $(ECO_SCRIPT_DIR)/netlist_edit.tcl $(ECO_SCRIPT_DIR)/spare_edit.tcl $(PNR_ROUTE_COMMON) \
 	$(ECO_DIR)/patch.tcl $(ECO_BASE_DIR)/10_finish.odb
 $(ECO_DIR)/gds.inputs: $(FLOW_DIR)/gds.py $(PNR_GDS_KIT) $(ECO_DIR)/10_finish.odb
 
-# Compare the revisions register by register and write the patch
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
+# Spare logic types, read from the cluster in the layout settings
+ECO_SPARE_TYPES = $(shell sed -n '/^set spare_cluster {/,/^}/p' $(FLOW_DIR)/settings.tcl \
+	| grep -v -e flop -e clock_gate | grep -o 'sg13g2_[a-z0-9_]*')
+
+# Compare the revisions register by register and write the copied cones
+$(ECO_DIR)/cone.json: $(ECO_DIR)/cone.inputs
 	@mkdir -p $(ECO_DIR)/logs
 	python3 $(ECO_SCRIPT_DIR)/find_changes.py --base $(ECO_BASE_NETLIST) --revised $(ECO_REVISED_NETLIST) \
 	    --base-registers $(dir $(ECO_BASE_NETLIST))registers.tsv \
 	    --revised-registers $(dir $(ECO_REVISED_NETLIST))registers.tsv \
 	    --layout $(ECO_BASE_DIR)/dmx_top.final.v --liberty $(ECO_LIBERTY) \
-	    --patch $@ --report $(ECO_DIR)/changes.txt 2>&1 | tee $(ECO_DIR)/logs/patch.log
+	    --patch $(ECO_DIR)/copied.tcl --report $(ECO_DIR)/changes.txt --cone $(ECO_DIR)/cone \
+	    2>&1 | tee $(ECO_DIR)/logs/patch.log
+
+# Map the cones onto the spare types alone
+$(ECO_DIR)/mapped.v: $(ECO_DIR)/mapped.inputs
+	@test -n "$(ECO_SPARE_TYPES)" || { echo "eco.mk: no spare types in the layout settings"; exit 1; }
+	$(call map_to_spares,$(firstword $(ECO_LIBERTY)),$(ECO_DIR)/cone.v,$@,$(ECO_SPARE_TYPES))
+
+# Write the patch on spare types
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
+	python3 $(ECO_SCRIPT_DIR)/spare_patch.py --cone $(ECO_DIR)/cone.json --mapped $(ECO_DIR)/mapped.v \
+	    --liberty $(ECO_LIBERTY) --allowed $(ECO_SPARE_TYPES) --patch $@ --report $(ECO_DIR)/spare_changes.txt \
+	    2>&1 | tee -a $(ECO_DIR)/logs/patch.log
+	@test -s $@ || { echo "eco.mk: no patch written"; exit 1; }
 
 # Edit, place and route the change on the base database
 $(ECO_DIR)/10_finish.odb: $(ECO_DIR)/10_finish.inputs
@@ -60,7 +79,7 @@ $(ECO_DIR)/dmx_top.final.gds: $(ECO_DIR)/gds.inputs
 
 eco-clean:
 	rm -rf $(ECO_DIR)/*.odb $(ECO_DIR)/*.def $(ECO_DIR)/*.v $(ECO_DIR)/*.inputs $(ECO_DIR)/*.rpt \
-	    $(ECO_DIR)/*.gds $(ECO_DIR)/*.spef $(ECO_DIR)/*.txt $(ECO_DIR)/patch.tcl $(ECO_DIR)/logs
+	    $(ECO_DIR)/*.gds $(ECO_DIR)/*.spef $(ECO_DIR)/*.txt $(ECO_DIR)/*.tcl $(ECO_DIR)/*.json $(ECO_DIR)/logs
 
 # Manifest of revision B's layout as released, and the check that a rebuild repeats it
 ECO_MANIFEST := eco/revision_b.sha256
@@ -69,7 +88,7 @@ eco_files = routed=$(ECO_DIR)/dmx_top.final.v def=$(ECO_DIR)/dmx_top.final.def g
 .PHONY: eco-manifest eco-check
 eco-manifest: $(ECO_DIR)/dmx_top.final.gds
 	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(ECO_MANIFEST) \
-	    --title "the revision B layout of release 1.0" --target "make eco-manifest" $(eco_files)
+	    --title "the metal-only revision B layout" --target "make eco-manifest" $(eco_files)
 
 eco-check:
 	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(ECO_MANIFEST) $(eco_files)

@@ -14,26 +14,20 @@ figure = "bench_latency_cycles"
 min = 10
 max = 10
 
-# The ECO starts from the signed-off base and changes only what revision B needs
+# Revision B is a metal-only change on the signed-off base: the same cells
+# in the same places, fill included, with new wires to spare cells
 [frozen]
 start = "build/pnr/dmx_top.final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_32012_", "_32614_", "_32629_", "_32633_", "_32634_", "_32635_", "_32636_", "_32649_", "_63509_", "_63516_", "_63517_", "rebuffer6488", "u_coef_ctrl.coef_load$_DFF_PP0_", "u_coef_ctrl.pending$_DFF_PP0_"]
-reason = "revision B adds the pending flop on an existing clock leaf, and removes the coef_load flop and the gates that only revision A used"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "revision B connects spare cells and ties off the cells that only revision A used, by metal and vias alone"
 
-# At most 0.5% of the base's 43,569 instances added or moved
 [[goal]]
 figure = "cells_added"
-max = 217
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 217
-
-[[goal]]
-figure = "cells_added_and_moved"
-value = "cells_added + cells_moved"
-max = 217
+max = 0
 
 # Committed hand-off views, equal to those that make handoff writes
 [[rebuilt]]

@@ -1,11 +1,12 @@
-# Revision B layout change
+# Revision B as a metal-only change
 
 source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] netlist_edit.tcl]
+source [file join [file dirname [info script]] spare_edit.tcl]
 
 set base_dir $::env(ECO_BASE)
-set max_change_fraction 0.005
 set max_fanout 8
+set spare_reach 200
 set report_file $out_dir/eco_report.txt
 
 read_corner_libraries
@@ -21,67 +22,63 @@ source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]
 
-# Record the base placement without fill
+# Record the base placement, fill included
 set base_places [dict create]
-set base_status [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_cells} {
-    continue
-  }
-  dict set base_places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
-  dict set base_status [$inst getName] [$inst getPlacementStatus]
+  dict set base_places [$inst getName] [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
-set base_count [dict size $base_places]
-set change_limit [expr {int(floor($base_count * $max_change_fraction))}]
-puts "Base: $base_count instances without fill, at most $change_limit added or moved"
-
-# Note the scan chains and clock roots before any edit
+puts "Base: [dict size $base_places] instances with fill"
 set chains_before [trace_scan_chains]
-set flop_roots [clock_roots]
 
-remove_fillers
 global_route -start_incremental
+mark_spares 0
 
-# Copy the cones of revision B
-create_patch_cells $eco_cells
-puts "Created [llength $::eco_new_insts] cells"
-
-# Give the changed endpoints their new drivers, then sweep what is dead
+# Give the changed endpoints their new nets
 reconnect_endpoints $eco_endpoints
-set swept [sweep_dead]
-remove_registers $eco_removed
-incr swept [sweep_dead]
-puts "Swept $swept cells that drive nothing"
 
-# Place the new cells at their neighbours, then pick the buffered copy of
-# each signal that is nearest and has room under the fanout limit
-estimate_locations 30
+# Choose a spare for every patch cell and connect it
+set targets [patch_targets $eco_cells 20]
+set assigned [assign_spares $eco_cells $targets $eco_clocks $spare_reach]
+foreach line $eco_assigned {
+  puts "Spare: $line"
+}
+connect_spares $eco_cells $assigned
+
+# Move each input on an existing signal to its nearest copy with room
 retap_inputs $max_fanout
 
-# Clock each new register from a leaf of its own clock, and splice it into
-# a scan chain of that clock next to the nearest flop
-set clock_joins {}
-set scan_joins {}
-foreach entry $eco_clocks {
-  lassign $entry name clock_pin kind root
-  set inst [find_instance $name]
-  lappend clock_joins [join_clock_leaf $inst $clock_pin $kind $root $flop_roots $max_fanout]
-  lappend scan_joins [splice_scan $inst $flop_roots $kind $root $max_fanout]
+# Tie off what revision B no longer uses
+set tied [tie_dead $max_fanout]
+tie_registers $eco_removed $max_fanout
+incr tied [tie_dead $max_fanout]
+puts "Tied off $tied cells that drive nothing"
+mark_spares 1
+
+# Hold the change to wires only
+set added {}
+set moved {}
+set removed {}
+set present [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set present $name 1
+  if {![dict exists $base_places $name]} {
+    lappend added $name
+  } elseif {[dict get $base_places $name] ne [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    lappend moved $name
+  }
 }
-estimate_locations 10
-
-# Legalize the new cells with every other instance locked
-lock_base_and_place $base_status
-check_placement -verbose
-
-# Count the change against the base
-lassign [count_changes $base_places] added moved removed
-puts "Added [llength $added], moved [llength $moved], removed [llength $removed], limit $change_limit on added and moved"
-if {[llength $added] + [llength $moved] > $change_limit} {
-  fatal "[llength $added] added and [llength $moved] moved instances exceed $change_limit"
+dict for {name place} $base_places {
+  if {![dict exists $present $name]} {
+    lappend removed $name
+  }
+}
+puts "Added [llength $added], moved or resized [llength $moved], removed [llength $removed]"
+if {[llength $added] || [llength $moved] || [llength $removed]} {
+  fatal "the change is not metal-only: [lrange [concat $added $moved $removed] 0 9]"
 }
 
-# Route the nets that changed
+# Route the nets whose pins changed
 set touched [touched_nets]
 foreach net $touched {
   odb::dbWire_destroy [$net getWire]
@@ -91,32 +88,22 @@ global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rp
 detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 \
   -top_routing_layer TopMetal1 -verbose 1
 
-# Cure antennas of the rerouted nets
+# Cure antennas of the rerouted nets with metal jumps alone
 for {set round 1} {$round <= 3} {incr round} {
   set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
   puts "Antenna violations after route $round: $antennas"
   if {!$antennas} {
     break
   }
-  global_route -start_incremental
-  repair_antennas $diode_cell -ratio_margin 10
-  lock_base_and_place $base_status
-  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
+  repair_antennas -jumper_only
   detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer TopMetal1 -verbose 1
 }
 
-# Fill, check and count again with the diodes
-filler_placement $fill_cells
 global_connect
 check_placement -verbose
 check_macros
 check_supplies 1
-lassign [count_changes $base_places] added moved removed
-if {[llength $added] + [llength $moved] > $change_limit} {
-  fatal "[llength $added] added and [llength $moved] moved instances exceed $change_limit"
-}
-
 drt::check_drc -output_file $out_dir/eco_drc.rpt
 set violations [router_violations $out_dir/eco_drc.rpt]
 set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
@@ -138,7 +125,6 @@ file delete $timing
 puts "Extracted"
 report_scene_slacks $timing
 report_clocks $out_dir/eco_clock.rpt
-check_eco_leaves $out_dir/eco_clock.rpt $max_fanout
 set electrical [report_electrical $out_dir/eco_electrical.rpt]
 tee -file $timing -append -quiet [list report_tns]
 tee -file $timing -append -quiet [list report_checks -path_delay max -scenes func_slow -group_path_count $report_paths \
@@ -148,12 +134,41 @@ tee -file $timing -append -quiet [list report_checks -path_delay min -scenes fun
 set eco_paths $out_dir/eco_paths.rpt
 report_eco_paths $eco_paths
 
-write_frozen_table $out_dir/frozen.toml $added $moved $removed
-write_eco_report $report_file $base_count $change_limit $added $moved $removed $clock_joins $scan_joins \
-  $chains_before $chains_after $violations $antennas $electrical $timing
+# Report the change
+set out [open $report_file w]
+puts $out "Revision B as a metal-only change on $base_dir/10_finish.odb"
+puts $out ""
+puts $out "instances added 0, moved 0, resized 0, removed 0"
+puts $out "nets routed again [llength $touched]"
+puts $out ""
+puts $out "Spares used: patch cell, type, spare, distance from its target, spares of the type in reach"
+foreach line $eco_assigned {
+  puts $out "  $line"
+}
+puts $out ""
+puts $out "Tied off: [llength $eco_dead]"
+foreach name [lsort $eco_dead] {
+  puts $out "  [string map {\\ {}} $name] [[[$block findInst $name] getMaster] getName]"
+}
+puts $out ""
+foreach before $chains_before after $chains_after {
+  puts $out [format "chain %d: %d flops before, %d after, ends at %s" [lindex $after 0] \
+    [llength [lindex $before 2]] [llength [lindex $after 2]] [lindex $after 1]]
+}
+puts $out ""
+puts $out "Routing: router violations $violations, antenna violations $antennas"
+puts $out "Slew, load and fanout violations: $electrical"
+puts $out ""
+puts $out "Worst slack in ns, extracted, base then change"
+foreach base_line [split [exec head -4 $base_dir/10_finish_timing.rpt] "\n"] eco_line [split [exec head -4 $timing] "\n"] {
+  puts $out "  base $base_line"
+  puts $out "  eco  $eco_line"
+}
+close $out
 puts [exec cat $report_file]
+
 if {$violations || $antennas} {
-  fatal "the ECO layout has $violations router and $antennas antenna violations"
+  fatal "the change has $violations router and $antennas antenna violations"
 }
 set misses {}
 foreach scene {func_slow func_fast shift_slow shift_fast} {
@@ -164,8 +179,8 @@ foreach scene {func_slow func_fast shift_slow shift_fast} {
   }
 }
 if {[llength $misses]} {
-  fatal "negative slack after the ECO: [join $misses {, }]"
+  fatal "negative slack after the change: [join $misses {, }]"
 }
 if {$electrical} {
-  fatal "the ECO layout has $electrical slew, load or fanout violations"
+  fatal "the change has $electrical slew, load or fanout violations"
 }

@@ -3,6 +3,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import random
 import re
@@ -381,6 +382,63 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
+def verilog_function(text, wires):
+    """A Liberty function as a Verilog expression over the given wire names."""
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b[A-Za-z_][A-Za-z0-9_]*\b", lambda match: wires[match.group(0)], expression)
+    return re.sub(r"\b([01])\b", r"1'b\1", expression)
+
+
+def write_cone(prefix, entries, lines, net_count):
+    """Write the copied gates as one module, and the table that maps its ports back to the patch."""
+    driven = set()
+    for entry in entries:
+        if not entry["register"]:
+            driven.update(ref for pin, ref in entry["connections"] if pin in entry["function"])
+    used_outside = set()
+    inputs = {}
+    for entry in entries:
+        for pin, ref in entry["connections"]:
+            if entry["register"] and pin not in entry["function"]:
+                used_outside.add(ref)
+            elif not entry["register"] and pin not in entry["function"] and ref not in driven:
+                inputs.setdefault(ref, f"i{len(inputs)}")
+    endpoint_lines = [line for line in lines if line.startswith("  {pin ") or line.startswith("  {port ")]
+    for line in endpoint_lines:
+        for ref in re.findall(r"\{new \d+\}", line):
+            used_outside.add(ref)
+    names = dict(inputs)
+    outputs = {}
+    for ref in sorted(driven, key=lambda text: int(text.split()[1].rstrip("}"))):
+        names[ref] = f"n{ref.split()[1].rstrip('}')}"
+        if ref in used_outside:
+            outputs[ref] = names[ref]
+    body = ["// Copied cones of revision B, written by flow/eco/find_changes.py", "",
+            "module eco_cone ("]
+    ports = [f"  input {name}" for name in inputs.values()] + [f"  output {name}" for name in outputs.values()]
+    body.append(",\n".join(ports))
+    body.append(");")
+    for ref, name in names.items():
+        if ref in driven and ref not in outputs:
+            body.append(f"  wire {name};")
+    for entry in entries:
+        if entry["register"]:
+            continue
+        wires = {pin: names[ref] for pin, ref in entry["connections"]}
+        for pin, function in entry["function"].items():
+            body.append(f"  assign {wires[pin]} = {verilog_function(function, wires)};")
+    body.append("endmodule")
+    with open(prefix + ".v", "w") as out:
+        out.write("\n".join(body) + "\n")
+    table = {"net_count": net_count, "inputs": {name: ref for ref, name in inputs.items()},
+             "outputs": {name: ref for ref, name in outputs.items()},
+             "registers": [entry for entry in entries if entry["register"]],
+             "tail": [line for line in lines[lines.index("}") + 2:]]}
+    with open(prefix + ".json", "w") as out:
+        json.dump(table, out, indent=1)
+    say(f"wrote {prefix}.v with {len(inputs)} inputs and {len(outputs)} outputs")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="synthesized netlist of revision A")
@@ -392,6 +450,7 @@ def main():
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--patch", required=True, help="Tcl file of the changes")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--cone", help="prefix of the copied cones as a Verilog module and its table (.v, .json)")
     arguments = parser.parse_args()
 
     try:
@@ -563,6 +622,7 @@ def main():
         lines.append("set eco_cells {")
         gate_number = 0
         names = {}
+        entries = []
         for instance in copied + new_registers:
             cell, pins = revised.netlist.instances[instance]
             is_register = instance in new_registers
@@ -581,10 +641,14 @@ def main():
                 if "'" in net:
                     raise ChangeError(f"{instance}/{pin} is tied to a bare constant")
                 if directions[cell][pin] == "output":
-                    connections.append(f"{pin} {{new {new_nets[revised.netlist.net(net)]}}}")
+                    connections.append((pin, f"{{new {new_nets[revised.netlist.net(net)]}}}"))
                 else:
-                    connections.append(f"{pin} {reference(net)}")
-            lines.append(f"  {{{tcl_word(name)} {cell} {int(is_register)} {{{' '.join(connections)}}}}}")
+                    connections.append((pin, reference(net)))
+            entries.append({"name": name, "cell": cell, "register": is_register, "connections": connections,
+                            "function": {pin: cells[cell]["functions"].get(pin) for pin, _ in connections
+                                         if directions[cell][pin] == "output"}})
+            text = " ".join(f"{pin} {ref}" for pin, ref in connections)
+            lines.append(f"  {{{tcl_word(name)} {cell} {int(is_register)} {{{text}}}}}")
         lines.append("}")
         lines.append("")
 
@@ -632,6 +696,8 @@ def main():
     os.makedirs(os.path.dirname(os.path.abspath(arguments.patch)), exist_ok=True)
     with open(arguments.patch, "w") as out:
         out.write("\n".join(lines) + "\n")
+    if arguments.cone:
+        write_cone(arguments.cone, entries, lines, counter)
 
     # Summary of the comparison
     summary = [f"changed endpoints {len(changed)}"]

@@ -1,0 +1,379 @@
+# Spare cell edits for the metal-only change
+
+set eco_dead {}
+set eco_assigned {}
+
+proc is_tie_net {net} {
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || [is_port $driver]} {
+    return 0
+  }
+  return [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]
+}
+
+# Lift or set the don't-touch mark of every spare and tie net
+proc mark_spares {value} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setDoNotTouch $value
+    }
+  }
+  foreach net [$block getNets] {
+    if {[is_tie_net $net]} {
+      $net setDoNotTouch $value
+    }
+  }
+}
+
+# Free spares by master: every signal input on a tie net and no load on
+# any output; a spare flop only needs its data input tied
+proc free_spares {} {
+  set pool [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match spare_*_tie_* $name]} {
+      continue
+    }
+    set free 1
+    if {[string match spare_*_flop_* $name]} {
+      set free [is_tie_net [[$inst findITerm D] getNet]]
+    } else {
+      foreach iterm [signal_iterms $inst input] {
+        if {![is_tie_net [$iterm getNet]]} {
+          set free 0
+        }
+      }
+      foreach iterm [signal_iterms $inst output] {
+        if {[$iterm getNet] ne "NULL" && [llength [net_loads [$iterm getNet]]]} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      dict lappend pool [[$inst getMaster] getName] $inst
+    }
+  }
+  return $pool
+}
+
+# Points that a patch connection pulls its cell towards
+proc ref_points {ref} {
+  global eco_nets
+  lassign $ref kind first second
+  switch $kind {
+    pin {
+      return [list [inst_xy [find_instance $first]]]
+    }
+    port {
+      set driver [net_driver [port_signal $first]]
+      return [list [object_xy $driver]]
+    }
+    new {
+      set points {}
+      if {[dict exists $eco_nets $first]} {
+        foreach object [concat [[dict get $eco_nets $first] getITerms] [[dict get $eco_nets $first] getBTerms]] {
+          lappend points [object_xy $object]
+        }
+      }
+      return $points
+    }
+  }
+  return {}
+}
+
+# Estimate where each patch cell belongs from its fixed connections and
+# its neighbours in the patch
+proc patch_targets {cells rounds} {
+  set fixed [dict create]
+  set users [dict create]
+  foreach entry $cells {
+    lassign $entry name master is_register connections
+    set points {}
+    foreach {pin ref} $connections {
+      set ref_points [ref_points $ref]
+      if {[llength $ref_points]} {
+        lappend points [list [mean [lmap point $ref_points {lindex $point 0}]] \
+          [mean [lmap point $ref_points {lindex $point 1}]]]
+      }
+      if {[lindex $ref 0] eq "new"} {
+        dict lappend users [lindex $ref 1] $name
+      }
+    }
+    dict set fixed $name $points
+  }
+  set targets [dict create]
+  foreach entry $cells {
+    set name [lindex $entry 0]
+    set points [dict get $fixed $name]
+    if {[llength $points]} {
+      dict set targets $name [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+    }
+  }
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach entry $cells {
+      lassign $entry name master is_register connections
+      set points [dict get $fixed $name]
+      foreach {pin ref} $connections {
+        if {[lindex $ref 0] ne "new"} {
+          continue
+        }
+        foreach other [dict get $users [lindex $ref 1]] {
+          if {$other ne $name && [dict exists $targets $other]} {
+            lappend points [dict get $targets $other]
+          }
+        }
+      }
+      if {[llength $points]} {
+        dict set targets $name [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+      }
+    }
+  }
+  foreach entry $cells {
+    if {![dict exists $targets [lindex $entry 0]]} {
+      fatal "patch cell [lindex $entry 0] has no connection to place it by"
+    }
+  }
+  return $targets
+}
+
+# Spare master of a patch cell: registers take the scan twin
+proc spare_master {master is_register} {
+  global scan_map
+  if {$is_register} {
+    if {![dict exists $scan_map $master]} {
+      fatal "register master $master has no scan twin"
+    }
+    return [dict get $scan_map $master]
+  }
+  return $master
+}
+
+# Choose a spare for each patch cell, the cells with the fewest spares in
+# reach first, each the nearest free one of its type (and of its clock)
+proc assign_spares {cells targets clocks reach} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+  set pool [free_spares]
+  set roots [clock_roots]
+  set clock_of [dict create]
+  foreach entry $clocks {
+    lassign $entry name clock_pin kind root
+    dict set clock_of $name [list $kind $root]
+  }
+  set order {}
+  foreach entry $cells {
+    lassign $entry name master is_register
+    set spare_master [spare_master $master $is_register]
+    set within 0
+    if {[dict exists $pool $spare_master]} {
+      foreach inst [dict get $pool $spare_master] {
+        if {[distance [dict get $targets $name] [inst_xy $inst]] <= $limit} {
+          incr within
+        }
+      }
+    }
+    lappend order [list $within $name $entry]
+  }
+  set assigned [dict create]
+  set report {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $order]] {
+    lassign $item within name entry
+    lassign $entry name master is_register
+    set spare_master [spare_master $master $is_register]
+    set best ""
+    set best_distance ""
+    if {[dict exists $pool $spare_master]} {
+      foreach inst [dict get $pool $spare_master] {
+        if {$is_register} {
+          if {![dict exists $roots [$inst getName]] || ![dict exists $clock_of $name]
+              || ![root_matches [dict get $roots [$inst getName]] {*}[dict get $clock_of $name]]} {
+            continue
+          }
+        }
+        set far [distance [dict get $targets $name] [inst_xy $inst]]
+        if {$best eq "" || $far < $best_distance} {
+          set best $inst
+          set best_distance $far
+        }
+      }
+    }
+    if {$best eq "" || $best_distance > $limit} {
+      fatal "no free spare $spare_master within $reach um of [db_name $name]"
+    }
+    dict set pool $spare_master [lsearch -all -inline -not -exact [dict get $pool $spare_master] $best]
+    dict set assigned $name $best
+    lappend report [format "%-36s %-18s %-28s %6.1f um, %d in reach" [db_name $name] $spare_master \
+      [$best getName] [expr {$best_distance / double($dbu)}] $within]
+  }
+  set ::eco_assigned $report
+  return $assigned
+}
+
+# Move a pin from its tie net to a signal
+proc untie_and_connect {iterm net} {
+  connect_pin $iterm $net
+}
+
+# Connect the chosen spares as the patch says. A spare flop keeps its
+# clock, scan input and output net; the patch's net for its output is
+# folded into that net.
+proc connect_spares {cells assigned} {
+  global eco_nets
+  foreach entry $cells {
+    lassign $entry name master is_register connections
+    if {!$is_register} {
+      continue
+    }
+    set inst [dict get $assigned $name]
+    set output [[$inst findITerm Q] getNet]
+    foreach {pin ref} $connections {
+      if {$pin ne "Q"} {
+        continue
+      }
+      set number [lindex $ref 1]
+      if {[dict exists $eco_nets $number]} {
+        set old [dict get $eco_nets $number]
+        foreach iterm [$old getITerms] {
+          connect_pin $iterm $output
+        }
+        odb::dbNet_destroy $old
+      }
+      dict set eco_nets $number $output
+      mark_touched $output
+    }
+  }
+  foreach entry $cells {
+    lassign $entry name master is_register connections
+    set inst [dict get $assigned $name]
+    lappend ::eco_new_insts $inst
+    foreach {pin ref} $connections {
+      if {$is_register && $pin eq "Q"} {
+        continue
+      }
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL"} {
+        fatal "[$inst getName] has no pin $pin"
+      }
+      connect_pin $iterm [resolve_ref $ref]
+      if {[lindex $ref 0] ne "new" && [$iterm isInputSignal]} {
+        lappend ::eco_taps $iterm
+      }
+    }
+  }
+}
+
+# Tie an input to the nearest tie net with room under the fanout limit
+proc tie_off {iterm max_fanout} {
+  set here [inst_xy [$iterm getInst]]
+  set best ""
+  set best_distance ""
+  foreach net [[ord::get_db_block] getNets] {
+    if {![is_tie_net $net] || [llength [net_loads $net]] >= $max_fanout} {
+      continue
+    }
+    set far [distance $here [object_xy [net_driver $net]]]
+    if {$best eq "" || $far < $best_distance} {
+      set best $net
+      set best_distance $far
+    }
+  }
+  if {$best eq ""} {
+    fatal "no tie net has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  connect_pin $iterm $best
+  return $best_distance
+}
+
+# Tie off the cells that drive nothing any more, back through their cones.
+# Each keeps its place; its inputs go to tie nets and an output net left
+# with no load is taken away.
+proc tie_dead {max_fanout} {
+  global fill_cells
+  set block [ord::get_db_block]
+  set count 0
+  set work $::eco_swept
+  while {[llength $work]} {
+    set name [lindex $work end]
+    set work [lrange $work 0 end-1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [lsearch -exact $::eco_dead $name] >= 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [sequential_master $master] || [is_diode $inst]
+        || [$master getName] in $fill_cells || [string match sg13g2_tie* [$master getName]]} {
+      continue
+    }
+    set alive 0
+    foreach iterm [signal_iterms $inst output] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ([llength [net_loads $net]] || [$net getSigType] eq "CLOCK")} {
+        set alive 1
+      }
+    }
+    if {$alive} {
+      continue
+    }
+    foreach iterm [signal_iterms $inst input] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [is_tie_net $net]} {
+        continue
+      }
+      set driver [net_driver $net]
+      tie_off $iterm $max_fanout
+      if {$driver ne "" && ![is_port $driver]} {
+        lappend work [[$driver getInst] getName]
+      }
+    }
+    foreach iterm [signal_iterms $inst output] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        $iterm disconnect
+        dict unset ::eco_touched [$net getName]
+        odb::dbNet_destroy $net
+      }
+    }
+    lappend ::eco_dead $name
+    incr count
+  }
+  set ::eco_swept {}
+  return $count
+}
+
+# Tie the data input of each register that revision B drops. It stays on
+# its clock leaf and in its scan chain.
+proc tie_registers {names max_fanout} {
+  foreach name $names {
+    set inst [find_instance $name]
+    set output [[$inst findITerm Q] getNet]
+    if {$output ne "NULL"} {
+      foreach load [net_loads $output] {
+        if {![is_port $load] && [[$load getMTerm] getName] ne "SCD"
+            && [repeater_kind [[$load getInst] getMaster]] eq ""} {
+          fatal "register $name still drives [[$load getInst] getName]/[[$load getMTerm] getName]"
+        }
+        if {![is_port $load] && [[$load getMTerm] getName] ne "SCD"} {
+          lappend ::eco_swept [[$load getInst] getName]
+        }
+      }
+    }
+    set data [$inst findITerm D]
+    set driver [net_driver [$data getNet]]
+    tie_off $data $max_fanout
+    if {$driver ne "" && ![is_port $driver]} {
+      lappend ::eco_swept [[$driver getInst] getName]
+    }
+    lappend ::eco_dead $name
+    puts "Tied the data input of $name"
+  }
+}
+
+# A repeater tree of the base that carries the complement of a new
+# signal would need an inverter, which only a spare can give
+proc complement_net {net} {
+  fatal "a repeater tree carries the complement of [$net getName]; map that inverter onto a spare in the patch"
+}
