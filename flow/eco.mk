@@ -92,3 +92,10 @@ eco-manifest: $(ECO_DIR)/dmx_top.final.gds
 
 eco-check:
 	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(ECO_MANIFEST) $(eco_files)
+
+# Layers that revision B's GDS changes against revision A's: the masks of a respin
+.PHONY: eco-masks
+eco-masks: $(ECO_DIR)/dmx_top.final.gds
+	klayout -zz -r scripts/compare_gds.py -rd first=$(ECO_BASE_DIR)/dmx_top.final.gds \
+	    -rd second=$(ECO_DIR)/dmx_top.final.gds -rd layer_names=$(PLATFORM_DIR)/sg13g2.lyp \
+	    -rd report=$(ECO_DIR)/masks.txt
