@@ -21,7 +21,7 @@
    // Register map
    localparam int A_ID = 'h0000;
    localparam int A_CTRL = 'h0004;
-@@ -309,7 +314,6 @@
+@@ -314,7 +319,6 @@
    // Case playback, owned by the main-clock process
    bit [99:0] vin [MAXT];
    bit [103:0] vout [MAXT];
@@ -29,7 +29,7 @@
    bit case_request = 1'b0;
    bit case_on = 1'b0;
    bit case_done = 1'b0;
-@@ -319,8 +323,6 @@
+@@ -324,8 +328,6 @@
    int case_len = 0;
    int case_tc = -1;
    string case_name = "";
@@ -38,7 +38,7 @@
  
    // Drive the word that edge e captures
    function automatic void drive_word(int e);
-@@ -375,6 +377,12 @@
+@@ -380,6 +382,12 @@
    bit w_mark [RING];
    int frame_pos = 0;
    bit pos_known = 1'b0;
@@ -51,7 +51,7 @@
    bit locked = 1'b0;
    int sync_error_edge = -1;
    int sync_missed_edge = -1;
-@@ -394,6 +402,7 @@
+@@ -399,6 +407,7 @@
    int lane_switch [NL];
    int lane_first [NL];
    int lane_last [NL];
@@ -59,7 +59,7 @@
    int lx [NL][8][4];
    int ly [NL][8][4];
    bit [31:0] lsmp [NL][3][RING];
-@@ -498,9 +507,15 @@
+@@ -503,9 +512,15 @@
          wr_addr[k] = -1;
          for (int b = 0; b < 3; b++) lsmp[0][b][k] = '0;
        end
@@ -76,7 +76,7 @@
        lane_count = 1;
        for (int n = 0; n < 8; n++)
          for (int s = 0; s < 4; s++) begin
-@@ -626,6 +641,7 @@
+@@ -631,6 +646,7 @@
        lane_alive[survivor] = 1'b0;
        lane_alive[0] = 1'b1;
        lane_switch[0] = -1;
@@ -84,7 +84,7 @@
      end else if (commit_outcome == 0) begin
        commit_outcome = 1;
      end
-@@ -743,6 +759,24 @@
+@@ -748,6 +764,24 @@
      w_valid[slot] = valid;
      w_mark[slot] = mark;
  
@@ -109,7 +109,7 @@
      // Filter and transform
      for (int l = 0; l < lane_limit; l++) begin
        if (!lane_alive[l]) continue;
-@@ -879,22 +913,8 @@
+@@ -884,22 +918,8 @@
                               port_diff(vout[line], predict_ports(n, 0, t))));
              end
          end
@@ -134,7 +134,7 @@
        end
      end
      if (line >= case_len - 1) begin
-@@ -1416,28 +1436,38 @@
+@@ -1421,28 +1441,38 @@
      commit_outcome = 0;
    endfunction
  
@@ -178,7 +178,7 @@
      commit_switch_lo = -1;
      commit_switch_hi = -1;
    endfunction
-@@ -1453,13 +1483,13 @@
+@@ -1458,13 +1488,13 @@
                       limit, lane_count));
    endtask
  
@@ -194,7 +194,7 @@
      bus_go();
      do_wait_status(COMMIT_BUSY, 1'b0);
    endtask
-@@ -1550,7 +1580,6 @@
+@@ -1555,7 +1585,6 @@
    // Load the files of one case; a missing or short file fails the run
    function automatic bit load_case(string name, bit commit);
      int lines;
@@ -202,7 +202,7 @@
      if (!need_file({case_folder, "/sections.hex"})) return 1'b0;
      vsections[0] = 4'hF;
      $readmemh({case_folder, "/sections.hex"}, vsections);
-@@ -1594,17 +1623,6 @@
+@@ -1599,17 +1628,6 @@
          fail($sformatf("case %s: coef2.hex or sw.hex unreadable", name));
          return 1'b0;
        end
@@ -220,7 +220,7 @@
      end
      case_name = name;
      for (int b = 0; b < 3; b++) case_delay[b] = int'(vset[b + 1]);
-@@ -1655,23 +1673,15 @@
+@@ -1660,23 +1678,15 @@
      wait_main(2);
  
      if (commit) begin
@@ -251,35 +251,17 @@
      end
      if (errors == errors_before) note($sformatf("case %s: every line matches", name));
      else note($sformatf("case %s: %0d mismatches", name, errors - errors_before));
-@@ -2162,97 +2172,209 @@
+@@ -2180,141 +2190,245 @@
+     repeat (step) @(negedge fab_clk);
    endtask
  
- 
--  task automatic test_commit();
--    int busy_len;
--    int m;
--    int n1;
--    int s1;
--    int poison;
--    int expect_resp;
--    int clear_at;
--    int old_value;
--    int new_value;
--    start_run();
--    run_case("commit_dc", 1'b1);
--    run_case("commit_random", 1'b1);
 +  // The counter's next frame start at or after the given edge; a word held in reset keeps position 0
 +  function automatic int next_wrap_edge(int after);
 +    int edge_at = last_model_edge + count_held + 256 - count_pos;
 +    while (edge_at < after) edge_at += 256;
 +    return edge_at;
 +  endfunction
- 
--    // Measure how long COMMIT_BUSY stays high; the read right after the commit write must see it. A main reset
--    // first clears the filter state, so that with no input every coefficient set gives the same ports.
--    traffic(TR_IDLE);
--    main_reset();
--    wait_main(8);
++
 +  // STATUS and ACTIVE reads of one deferred load, judged once the ports have placed the load
 +  localparam int PQ = 512;
 +  localparam int ACK_CROSS = 12;
@@ -310,12 +292,14 @@
 +  endfunction
 +
 +  // LOAD_PENDING reads 1 in every read sampled before the last load edge, with COMMIT_BUSY, and 0 once the
-+  // acknowledge has crossed back. An ACTIVE read that ends before the switch sample returns the old value, and
-+  // one that starts after the last load edge the new value.
++  // acknowledge has crossed back. COMMIT_BUSY falls once. An ACTIVE read that ends before the switch sample returns
++  // the old value, and one that starts after the last load edge the new value.
 +  function automatic void judge_pending(string what);
 +    int load_end = commit_switch_lo - 1 + 2 * S;
 +    int ones = 0;
++    int rises = 0;
 +    bit fell = 1'b0;
++    bit busy_fell = 1'b0;
 +    if (commit_outcome != 2) begin
 +      fail($sformatf("%s: the ports show no load", what));
 +      return;
@@ -334,6 +318,8 @@
 +                         pq_accept[q], pq_accept[q] - load_end));
 +        if (fell && pending === 1'b1) fail($sformatf("%s: LOAD_PENDING rose again at cycle %0d", what, pq_accept[q]));
 +        if (pending === 1'b0) fell = 1'b1;
++        if (busy_fell && pq_data[q][COMMIT_BUSY] === 1'b1 && pq_data[q - 1][COMMIT_BUSY] !== 1'b1) rises++;
++        if (pq_data[q][COMMIT_BUSY] === 1'b0) busy_fell = 1'b1;
 +      end else begin
 +        int n = (pq_addr[q] - A_ACTIVE) / 16 + 1;
 +        int s = ((pq_addr[q] - A_ACTIVE) % 16) / 4;
@@ -346,112 +332,57 @@
 +                         value, coef_old[n][s]));
 +      end
 +    end
++    if (rises > 0) fail($sformatf("%s: COMMIT_BUSY rose again %0d times with no commit", what, rises));
 +    note($sformatf("%s: load at sample %0d, %0d cycles after the commit write; LOAD_PENDING read 1 %0d times", what,
 +                   commit_switch_lo, commit_switch_lo - commit_written, ones));
 +  endfunction
 +
 +  // Commit a new random set with the counter's frame start lead cycles after the write starts, read STATUS in
-+  // every transfer until well after the load and ACTIVE now and then, and judge them by the load at the ports
-+  task automatic pending_commit(int lead, string what);
++  // every transfer until well after the load and ACTIVE now and then, and judge them by the load at the ports. With
++  // a phase step, the write then waits for that fab_clk phase, which brings the frame start closer.
++  task automatic pending_commit(int lead, string what, int step = -1);
 +    int m;
 +    int frame;
 +    int reads = (lead + 300) * 5 / 14;
-     random_set(0, -512, 511);
-     write_shadow(0);
++    random_set(0, -512, 511);
++    write_shadow(0);
 +    coef_before = coef_old;
 +    frame = next_wrap_edge(main_edge + lead + 4);
 +    wait_until_edge(frame - lead);
-     sb_commit_start(1'b0);
-     bus_clear();
-     m = bus_add(A_COMMIT, 1'b1, 32'h1);
--    for (int n = 0; n < 80; n++) m = bus_add(A_STATUS, 1'b0);
--    bus_go();
--    busy_len = -1;
--    for (int n = 0; n < 80; n++) begin
--      if (busy_len < 0 && bx_rdata[n + 1][COMMIT_BUSY] !== 1'b1) busy_len = n;
--      else if (busy_len >= 0 && bx_rdata[n + 1][COMMIT_BUSY] === 1'b1) fail("COMMIT_BUSY rose again with no commit");
--    end
--    if (busy_len == 0) fail("the STATUS read in the transfer after a commit write shows COMMIT_BUSY = 0");
--    if (busy_len < 0) begin
--      fail("COMMIT_BUSY stayed high for 80 reads");
--      wait_status(COMMIT_BUSY, 1'b0);
--      busy_len = 80;
++    if (step >= 0) begin
++      wait_fab_phase(step);
++      lead = frame - main_edge;
++    end
++    sb_commit_start(1'b0);
++    bus_clear();
++    m = bus_add(A_COMMIT, 1'b1, 32'h1);
 +    for (int n = 0; n < reads; n++) begin
 +      if (n % 16 == 8) m = bus_add(coef_addr(A_ACTIVE, 1 + n % 7, n % S), 1'b0, 0, OKAY, 0, 32'hFFFF_FC00, 1, HS_WAITS);
 +      m = bus_add(A_STATUS, 1'b0);
-     end
--    note($sformatf("commit: COMMIT_BUSY reads 1 in %0d back-to-back STATUS reads", busy_len));
++    end
 +    bus_go();
 +    commit_written = bx_end[0];
 +    pending_log(1, bx_n - 1);
 +    wait_status(COMMIT_BUSY, 1'b0);
-     wait_commit_resolved();
++    wait_commit_resolved();
 +    judge_pending($sformatf("%s, frame start %0d cycles behind the write", what, lead));
 +    if (commit_outcome == 2 && commit_switch_lo - 1 > commit_written + REQUEST_SYNC + 256)
 +      fail($sformatf("%s: the load came %0d cycles after the request was synchronized", what,
 +                     commit_switch_lo - 1 - commit_written - REQUEST_SYNC));
 +    if (commit_outcome == 2 && commit_switch_lo - 1 - commit_written - REQUEST_SYNC > load_wait_most)
 +      load_wait_most = commit_switch_lo - 1 - commit_written - REQUEST_SYNC;
-     read_active();
--    if (!read_equals_shadow()) fail("ACTIVE differs from the committed shadow bank");
++    read_active();
 +    if (!read_equals_shadow()) fail($sformatf("%s: ACTIVE after the load differs from the committed set", what));
 +  endtask
- 
--    // A shadow write at every offset inside the handshake is refused and changes nothing
--    for (int o = 0; o <= busy_len + 3; o++) begin
--      n1 = 1 + o % 7;
--      s1 = o % S;
--      expect_resp = o <= busy_len - 2 ? ERROR : (o >= busy_len + 2 ? OKAY : EITHER);
--      random_set(0, -512, 511);
--      write_shadow(0);
--      poison = coef_value(10'(shadow[n1][s1] ^ 'h155));
--      sb_commit_start(1'b0);
--      bus_clear();
--      m = bus_add(A_COMMIT, 1'b1, 32'h1);
--      m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, expect_resp, 0, 0, 0, 0, o);
--      for (int n = 0; n < busy_len + 6; n++) m = bus_add(A_STATUS, 1'b0);
--      bus_go();
--      if (!bx_err[1]) shadow[n1][s1] = poison;
--      wait_status(COMMIT_BUSY, 1'b0);
--      wait_commit_resolved();
--      read_active();
--      for (int n = 1; n < 8; n++)
--        for (int s = 0; s < S; s++)
--          if (set_read[n][s] != set_a[n][s])
--            fail($sformatf("commit with a shadow write %0d cycles later: ACTIVE[%0d][%0d] reads %0d, committed %0d",
--                           o, n, s + 1, set_read[n][s], set_a[n][s]));
--      check_shadow();
--    end
++
 +  // A shadow write or a second commit o transfers after the commit write, with STATUS read in between. It is refused
 +  // while the load is still to come, and taken once a STATUS read before it shows COMMIT_BUSY clear.
 +  localparam int OFFSET_LEAD = 40;
- 
--    // A second commit at every offset inside the handshake is refused and starts nothing
--    for (int o = 0; o <= busy_len + 3; o++) begin
--      expect_resp = o <= busy_len - 2 ? ERROR : EITHER;
--      random_set(0, -512, 511);
--      write_shadow(0);
--      sb_commit_start(1'b0);
--      bus_clear();
--      m = bus_add(A_COMMIT, 1'b1, 32'h1);
--      m = bus_add(A_COMMIT, 1'b1, 32'h1, expect_resp, 0, 0, 0, 0, o);
--      for (int n = 0; n < busy_len + 10; n++) m = bus_add(A_STATUS, 1'b0);
--      bus_go();
--      clear_at = -1;
--      for (int n = 0; n < busy_len + 10; n++)
--        if (clear_at < 0 && bx_rdata[n + 2][COMMIT_BUSY] !== 1'b1) clear_at = n;
--      if (bx_err[1] && clear_at >= 0 && clear_at + o + 2 > busy_len + 3)
--        fail($sformatf("a refused second commit %0d cycles after the first kept COMMIT_BUSY high %0d reads longer",
--                       o, clear_at + o + 2 - busy_len));
--      if (!bx_err[1] && bx_rdata[2][COMMIT_BUSY] !== 1'b1)
--        fail($sformatf("a second commit taken %0d cycles after the first: the next STATUS read shows COMMIT_BUSY = 0", o));
--      wait_status(COMMIT_BUSY, 1'b0);
--      wait_commit_resolved();
--      read_active();
--      if (!read_equals_shadow()) fail($sformatf("commit with a second commit %0d cycles later: ACTIVE differs", o));
++
 +  task automatic offset_commit(bit second, int o, output bit taken);
 +    int m;
 +    int w;
++    int late = -1;
 +    int frame;
 +    int load_end;
 +    int n1 = 1 + o % 7;
@@ -472,7 +403,11 @@
 +    for (int n = 0; n < o; n++) m = bus_add(A_STATUS, 1'b0);
 +    if (second) w = bus_add(A_COMMIT, 1'b1, 32'h1, EITHER);
 +    else w = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, EITHER);
-+    for (int n = 0; n < 40; n++) m = bus_add(A_STATUS, 1'b0);
++    if (second) late = w + 2 + o % 2;
++    for (int n = w + 1; n <= w + 40; n++) begin
++      if (n == late) m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, EITHER);
++      else m = bus_add(A_STATUS, 1'b0);
++    end
 +    bus_go();
 +    taken = !bx_err[w];
 +    commit_written = bx_end[0];
@@ -481,6 +416,7 @@
 +    if (second && taken && bx_rdata[w + 1][LOAD_PENDING] !== 1'b1)
 +      fail($sformatf("a second commit taken %0d transfers after the first: the next STATUS read shows LOAD_PENDING = 0", o));
 +    if (!second && taken) shadow[n1][s1] = poison;
++    if (late >= 0 && !bx_err[late]) shadow[n1][s1] = poison;
 +    wait_commit_resolved();
 +    load_end = commit_switch_lo - 1 + 2 * S;
 +    judge_pending($sformatf("%s %0d transfers after a commit", what, o));
@@ -496,6 +432,22 @@
 +    if (!second && taken && o > 0 && bx_rdata[w - 1][COMMIT_BUSY] === 1'b1 && bx_rdata[w + 1][COMMIT_BUSY] === 1'b1)
 +      fail($sformatf("shadow write %0d transfers after a commit: taken between two STATUS reads with COMMIT_BUSY set", o));
 +
++    // Judge the shadow write behind a second commit. A second commit that was taken waits for the next frame start,
++    // so the shadow write must be refused.
++    if (late >= 0) begin
++      what = $sformatf("shadow write %0d transfers after a second commit %0d transfers after the first", late - w, o);
++      response = "ERROR";
++      if (!bx_err[late]) response = "OKAY";
++      note($sformatf("%s: %s", what, response));
++      if (taken && !bx_err[late]) fail($sformatf("%s: taken while the second commit waits for its load", what));
++      if (!bx_err[late] && bx_accept[late] + 3 <= load_end)
++        fail($sformatf("%s: taken at cycle %0d, before the load ends at cycle %0d", what, bx_accept[late], load_end));
++      if (!taken && bx_err[late] && bx_rdata[late - 1][COMMIT_BUSY] === 1'b0)
++        fail($sformatf("%s: refused after a STATUS read showed COMMIT_BUSY clear", what));
++      if (!bx_err[late] && bx_rdata[late - 1][COMMIT_BUSY] === 1'b1 && bx_rdata[late + 1][COMMIT_BUSY] === 1'b1)
++        fail($sformatf("%s: taken between two STATUS reads with COMMIT_BUSY set", what));
++    end
++
 +    // The active bank holds the committed set, and the shadow bank what was taken
 +    wait_status(COMMIT_BUSY, 1'b0);
 +    wait_commit_resolved();
@@ -503,29 +455,125 @@
 +    reg_read(coef_addr(A_COEF, n1, s1), 32'(shadow[n1][s1]) & 32'h3FF, 32'hFFFF_FFFF);
 +  endtask
 +
-+  task automatic test_commit();
-+    int m;
+   task automatic test_commit();
+-    int busy_len;
+-    int busy_min;
+-    int busy_max;
+-    int rises;
+     int m;
+-    int late;
 +    int frame;
-+    int n1;
-+    int s1;
-+    int old_value;
-+    int new_value;
+     int n1;
+     int s1;
+-    int poison;
+-    int expect_resp;
+-    int clear_at;
+     int old_value;
+     int new_value;
 +    int taken_run;
 +    bit taken;
 +    int leads [6] = '{30, 40, 60, 120, 200, 250};
-+    start_run();
-+    run_case("commit_dc", 1'b1);
-+    run_case("commit_random", 1'b1);
-+
+     start_run();
+     run_case("commit_dc", 1'b1);
+     run_case("commit_random", 1'b1);
+ 
+-    // Measure how long COMMIT_BUSY stays high, with the commit write placed at five successive fab_clk phases. The
+-    // read right after the write must see it, and it must fall once. A main reset first clears the filter state, so
+-    // that with no input every coefficient set gives the same ports.
+-    traffic(TR_IDLE);
+-    main_reset();
+-    wait_main(8);
+-    busy_min = 80;
+-    busy_max = 0;
+-    for (int step = 0; step < 5; step++) begin
+-      random_set(0, -512, 511);
+-      write_shadow(0);
+-      wait_fab_phase(step);
+-      sb_commit_start(1'b0);
+-      bus_clear();
+-      m = bus_add(A_COMMIT, 1'b1, 32'h1);
+-      for (int n = 0; n < 80; n++) m = bus_add(A_STATUS, 1'b0);
+-      bus_go();
+-      busy_len = -1;
+-      rises = 0;
+-      for (int n = 0; n < 80; n++) begin
+-        if (busy_len < 0 && bx_rdata[n + 1][COMMIT_BUSY] !== 1'b1) busy_len = n;
+-        else if (busy_len >= 0 && bx_rdata[n + 1][COMMIT_BUSY] === 1'b1 && bx_rdata[n][COMMIT_BUSY] !== 1'b1) rises++;
+-      end
+-      if (rises > 0)
+-        fail($sformatf("COMMIT_BUSY rose again %0d times with no commit (write at phase %0d)", rises, step));
+-      if (busy_len == 0) fail("the STATUS read in the transfer after a commit write shows COMMIT_BUSY = 0");
+-      if (busy_len < 0) begin
+-        fail("COMMIT_BUSY stayed high for 80 reads");
+-        wait_status(COMMIT_BUSY, 1'b0);
+-        busy_len = 80;
+-      end
+-      note($sformatf("commit: COMMIT_BUSY reads 1 in %0d back-to-back STATUS reads (write at phase %0d)", busy_len,
+-                     step));
+-      if (busy_len < busy_min) busy_min = busy_len;
+-      if (busy_len > busy_max) busy_max = busy_len;
+-      wait_commit_resolved();
+-      read_active();
+-      if (!read_equals_shadow())
+-        fail($sformatf("ACTIVE differs from the committed shadow bank (write at phase %0d)", step));
+-    end
+-
+-    // A shadow write at every offset inside the handshake is refused and changes nothing
+-    for (int o = 0; o <= busy_max + 3; o++) begin
+-      n1 = 1 + o % 7;
+-      s1 = o % S;
+-      expect_resp = o <= busy_min - 2 ? ERROR : (o >= busy_max + 2 ? OKAY : EITHER);
+-      random_set(0, -512, 511);
+-      write_shadow(0);
+-      poison = coef_value(10'(shadow[n1][s1] ^ 'h155));
+-      sb_commit_start(1'b0);
+-      bus_clear();
+-      m = bus_add(A_COMMIT, 1'b1, 32'h1);
+-      m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, expect_resp, 0, 0, 0, 0, o);
+-      for (int n = 0; n < busy_max + 6; n++) m = bus_add(A_STATUS, 1'b0);
+-      bus_go();
+-      if (!bx_err[1]) shadow[n1][s1] = poison;
+-      wait_status(COMMIT_BUSY, 1'b0);
+-      wait_commit_resolved();
+-      read_active();
+-      for (int n = 1; n < 8; n++)
+-        for (int s = 0; s < S; s++)
+-          if (set_read[n][s] != set_a[n][s])
+-            fail($sformatf("commit with a shadow write %0d cycles later: ACTIVE[%0d][%0d] reads %0d, committed %0d",
+-                           o, n, s + 1, set_read[n][s], set_a[n][s]));
+-      check_shadow();
+-    end
 +    // Traffic on every sub-band, so that the ports place each load
 +    start_traffic(3'b111, 0, 1, 2);
 +    wait_settled();
-+
+ 
+-    // A second commit at every offset inside the handshake is refused and starts nothing. A shadow write two or
+-    // three transfers behind it must be refused after a second commit that was taken, and between two STATUS reads
+-    // with COMMIT_BUSY set.
+-    for (int o = 0; o <= busy_max + 3; o++) begin
+-      n1 = 1 + o % 7;
+-      s1 = o % S;
+-      expect_resp = o <= busy_min - 2 ? ERROR : EITHER;
+-      random_set(0, -512, 511);
+-      write_shadow(0);
+-      poison = coef_value(10'(shadow[n1][s1] ^ 'h2AA));
+-      sb_commit_start(1'b0);
+-      bus_clear();
+-      m = bus_add(A_COMMIT, 1'b1, 32'h1);
+-      m = bus_add(A_COMMIT, 1'b1, 32'h1, expect_resp, 0, 0, 0, 0, o);
+-      late = 3 + o % 2;
+-      for (int n = 2; n < busy_max + 12; n++) begin
+-        if (n == late) m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, EITHER);
+-        else m = bus_add(A_STATUS, 1'b0);
 +    // LOAD_PENDING with the frame start at every distance from 0 to 24 cycles behind the write, across the
 +    // synchronization of the request, and at longer distances
 +    note("commit: LOAD_PENDING from the commit write to the load");
 +    for (int lead = 0; lead <= 24; lead++) pending_commit(lead, "commit");
 +    foreach (leads[n]) pending_commit(leads[n], "commit");
++
++    // The same with the write at five successive fab_clk phases
++    note("commit: COMMIT_BUSY and LOAD_PENDING with the write at five fab_clk phases");
++    for (int step = 0; step < 5; step++) pending_commit(70, $sformatf("commit at phase %0d", step), step);
 +    note($sformatf("commit: every load came at most %0d cycles after the synchronized request", load_wait_most));
 +
 +    // A shadow write and a second commit at every offset, until three in a row are taken
@@ -536,12 +584,43 @@
 +      for (int o = 0; o < 60 && taken_run < 3 && !finished; o++) begin
 +        offset_commit(kind == 1, o, taken);
 +        taken_run = taken ? taken_run + 1 : 0;
-+      end
+       end
+-      bus_go();
+-      if (!bx_err[late]) shadow[n1][s1] = poison;
+-
+-      // Judge the second commit by the STATUS reads behind it
+-      clear_at = -1;
+-      for (int n = 0; n < busy_max + 10; n++)
+-        if (clear_at < 0 && n + 2 != late && bx_rdata[n + 2][COMMIT_BUSY] !== 1'b1) clear_at = n;
+-      if (bx_err[1] && clear_at >= 0 && clear_at + o + 2 > busy_max + 3)
+-        fail($sformatf("a refused second commit %0d cycles after the first kept COMMIT_BUSY high %0d reads longer",
+-                       o, clear_at + o + 2 - busy_max));
+-      if (!bx_err[1] && bx_rdata[2][COMMIT_BUSY] !== 1'b1)
+-        fail($sformatf("a second commit taken %0d cycles after the first: the next STATUS read shows COMMIT_BUSY = 0", o));
+-
+-      // Judge the shadow write
+-      if (!bx_err[1] && !bx_err[late])
+-        fail($sformatf("second commit taken %0d cycles after the first: a shadow write %0d transfers later is taken",
+-                       o, late - 1));
+-      if (!bx_err[late] && bx_rdata[late - 1][COMMIT_BUSY] === 1'b1 && bx_rdata[late + 1][COMMIT_BUSY] === 1'b1)
+-        fail($sformatf("second commit %0d cycles after the first: a shadow write between two busy STATUS reads is taken",
+-                       o));
+-
+-      // The active bank holds the committed set, and the shadow bank what was taken
+-      wait_status(COMMIT_BUSY, 1'b0);
+-      wait_commit_resolved();
+-      read_active();
+-      for (int n = 1; n < 8; n++)
+-        for (int s = 0; s < S; s++)
+-          if (set_read[n][s] != set_a[n][s])
+-            fail($sformatf("commit with a second commit %0d cycles later: ACTIVE[%0d][%0d] reads %0d, committed %0d",
+-                           o, n, s + 1, set_read[n][s], set_a[n][s]));
+-      check_shadow();
 +      if (taken_run < 3) fail("commit: writes were still refused 60 transfers after the commit");
      end
  
      // A commit write with bit 0 clear does nothing
-@@ -2260,40 +2382,306 @@
+@@ -2322,40 +2436,306 @@
      write_shadow(0);
      bus_clear();
      m = bus_add(A_COMMIT, 1'b1, 32'hFFFF_FFFE);
@@ -858,7 +937,7 @@
    task automatic register_map();
      int m;
      int unmapped [12] = '{'h0018, 'h001C, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
-@@ -3083,7 +3471,7 @@
+@@ -3145,7 +3525,7 @@
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
      case (test_name)
@@ -867,7 +946,7 @@
        default: watchdog_ns = 2.0e6;
      endcase
      #1.0;
-@@ -3100,6 +3488,7 @@
+@@ -3162,6 +3542,7 @@
        "main_reset": test_main_reset();
        "fab_reset": test_fab_reset();
        "snapshot": test_snapshot();

@@ -81,7 +81,12 @@ module dmx_tb;
     end
   end
 
-  always @(posedge clk) main_edge++;
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk) begin
+    main_edge++;
+    clk_rise_ns = $realtime;
+  end
 
   // Design under test
   logic rst_n = 1'b0;
@@ -2162,9 +2167,26 @@ module dmx_tb;
   endtask
 
 
+  // Return at a fab_clk falling edge from which bus_go places its first address phase at phase step of five. The
+  // phases are successive fab_clk edges after one that lies in the first fifth of a clk period, so steps 0 to 4
+  // cover the whole period at any clk period.
+  task automatic wait_fab_phase(int step);
+    real offset;
+    do begin
+      @(negedge fab_clk);
+      offset = $realtime + 1.5 * fab_period_ns - clk_rise_ns;
+      offset -= period_ns * $floor(offset / period_ns);
+    end while (offset >= period_ns / 5.0 && !finished);
+    repeat (step) @(negedge fab_clk);
+  endtask
+
   task automatic test_commit();
     int busy_len;
+    int busy_min;
+    int busy_max;
+    int rises;
     int m;
+    int late;
     int n1;
     int s1;
     int poison;
@@ -2176,39 +2198,52 @@ module dmx_tb;
     run_case("commit_dc", 1'b1);
     run_case("commit_random", 1'b1);
 
-    // Measure how long COMMIT_BUSY stays high; the read right after the commit write must see it. A main reset
-    // first clears the filter state, so that with no input every coefficient set gives the same ports.
+    // Measure how long COMMIT_BUSY stays high, with the commit write placed at five successive fab_clk phases. The
+    // read right after the write must see it, and it must fall once. A main reset first clears the filter state, so
+    // that with no input every coefficient set gives the same ports.
     traffic(TR_IDLE);
     main_reset();
     wait_main(8);
-    random_set(0, -512, 511);
-    write_shadow(0);
-    sb_commit_start(1'b0);
-    bus_clear();
-    m = bus_add(A_COMMIT, 1'b1, 32'h1);
-    for (int n = 0; n < 80; n++) m = bus_add(A_STATUS, 1'b0);
-    bus_go();
-    busy_len = -1;
-    for (int n = 0; n < 80; n++) begin
-      if (busy_len < 0 && bx_rdata[n + 1][COMMIT_BUSY] !== 1'b1) busy_len = n;
-      else if (busy_len >= 0 && bx_rdata[n + 1][COMMIT_BUSY] === 1'b1) fail("COMMIT_BUSY rose again with no commit");
+    busy_min = 80;
+    busy_max = 0;
+    for (int step = 0; step < 5; step++) begin
+      random_set(0, -512, 511);
+      write_shadow(0);
+      wait_fab_phase(step);
+      sb_commit_start(1'b0);
+      bus_clear();
+      m = bus_add(A_COMMIT, 1'b1, 32'h1);
+      for (int n = 0; n < 80; n++) m = bus_add(A_STATUS, 1'b0);
+      bus_go();
+      busy_len = -1;
+      rises = 0;
+      for (int n = 0; n < 80; n++) begin
+        if (busy_len < 0 && bx_rdata[n + 1][COMMIT_BUSY] !== 1'b1) busy_len = n;
+        else if (busy_len >= 0 && bx_rdata[n + 1][COMMIT_BUSY] === 1'b1 && bx_rdata[n][COMMIT_BUSY] !== 1'b1) rises++;
+      end
+      if (rises > 0)
+        fail($sformatf("COMMIT_BUSY rose again %0d times with no commit (write at phase %0d)", rises, step));
+      if (busy_len == 0) fail("the STATUS read in the transfer after a commit write shows COMMIT_BUSY = 0");
+      if (busy_len < 0) begin
+        fail("COMMIT_BUSY stayed high for 80 reads");
+        wait_status(COMMIT_BUSY, 1'b0);
+        busy_len = 80;
+      end
+      note($sformatf("commit: COMMIT_BUSY reads 1 in %0d back-to-back STATUS reads (write at phase %0d)", busy_len,
+                     step));
+      if (busy_len < busy_min) busy_min = busy_len;
+      if (busy_len > busy_max) busy_max = busy_len;
+      wait_commit_resolved();
+      read_active();
+      if (!read_equals_shadow())
+        fail($sformatf("ACTIVE differs from the committed shadow bank (write at phase %0d)", step));
     end
-    if (busy_len == 0) fail("the STATUS read in the transfer after a commit write shows COMMIT_BUSY = 0");
-    if (busy_len < 0) begin
-      fail("COMMIT_BUSY stayed high for 80 reads");
-      wait_status(COMMIT_BUSY, 1'b0);
-      busy_len = 80;
-    end
-    note($sformatf("commit: COMMIT_BUSY reads 1 in %0d back-to-back STATUS reads", busy_len));
-    wait_commit_resolved();
-    read_active();
-    if (!read_equals_shadow()) fail("ACTIVE differs from the committed shadow bank");
 
     // A shadow write at every offset inside the handshake is refused and changes nothing
-    for (int o = 0; o <= busy_len + 3; o++) begin
+    for (int o = 0; o <= busy_max + 3; o++) begin
       n1 = 1 + o % 7;
       s1 = o % S;
-      expect_resp = o <= busy_len - 2 ? ERROR : (o >= busy_len + 2 ? OKAY : EITHER);
+      expect_resp = o <= busy_min - 2 ? ERROR : (o >= busy_max + 2 ? OKAY : EITHER);
       random_set(0, -512, 511);
       write_shadow(0);
       poison = coef_value(10'(shadow[n1][s1] ^ 'h155));
@@ -2216,7 +2251,7 @@ module dmx_tb;
       bus_clear();
       m = bus_add(A_COMMIT, 1'b1, 32'h1);
       m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, expect_resp, 0, 0, 0, 0, o);
-      for (int n = 0; n < busy_len + 6; n++) m = bus_add(A_STATUS, 1'b0);
+      for (int n = 0; n < busy_max + 6; n++) m = bus_add(A_STATUS, 1'b0);
       bus_go();
       if (!bx_err[1]) shadow[n1][s1] = poison;
       wait_status(COMMIT_BUSY, 1'b0);
@@ -2230,29 +2265,56 @@ module dmx_tb;
       check_shadow();
     end
 
-    // A second commit at every offset inside the handshake is refused and starts nothing
-    for (int o = 0; o <= busy_len + 3; o++) begin
-      expect_resp = o <= busy_len - 2 ? ERROR : EITHER;
+    // A second commit at every offset inside the handshake is refused and starts nothing. A shadow write two or
+    // three transfers behind it must be refused after a second commit that was taken, and between two STATUS reads
+    // with COMMIT_BUSY set.
+    for (int o = 0; o <= busy_max + 3; o++) begin
+      n1 = 1 + o % 7;
+      s1 = o % S;
+      expect_resp = o <= busy_min - 2 ? ERROR : EITHER;
       random_set(0, -512, 511);
       write_shadow(0);
+      poison = coef_value(10'(shadow[n1][s1] ^ 'h2AA));
       sb_commit_start(1'b0);
       bus_clear();
       m = bus_add(A_COMMIT, 1'b1, 32'h1);
       m = bus_add(A_COMMIT, 1'b1, 32'h1, expect_resp, 0, 0, 0, 0, o);
-      for (int n = 0; n < busy_len + 10; n++) m = bus_add(A_STATUS, 1'b0);
+      late = 3 + o % 2;
+      for (int n = 2; n < busy_max + 12; n++) begin
+        if (n == late) m = bus_add(coef_addr(A_COEF, n1, s1), 1'b1, 32'(poison) & 32'h3FF, EITHER);
+        else m = bus_add(A_STATUS, 1'b0);
+      end
       bus_go();
+      if (!bx_err[late]) shadow[n1][s1] = poison;
+
+      // Judge the second commit by the STATUS reads behind it
       clear_at = -1;
-      for (int n = 0; n < busy_len + 10; n++)
-        if (clear_at < 0 && bx_rdata[n + 2][COMMIT_BUSY] !== 1'b1) clear_at = n;
-      if (bx_err[1] && clear_at >= 0 && clear_at + o + 2 > busy_len + 3)
+      for (int n = 0; n < busy_max + 10; n++)
+        if (clear_at < 0 && n + 2 != late && bx_rdata[n + 2][COMMIT_BUSY] !== 1'b1) clear_at = n;
+      if (bx_err[1] && clear_at >= 0 && clear_at + o + 2 > busy_max + 3)
         fail($sformatf("a refused second commit %0d cycles after the first kept COMMIT_BUSY high %0d reads longer",
-                       o, clear_at + o + 2 - busy_len));
+                       o, clear_at + o + 2 - busy_max));
       if (!bx_err[1] && bx_rdata[2][COMMIT_BUSY] !== 1'b1)
         fail($sformatf("a second commit taken %0d cycles after the first: the next STATUS read shows COMMIT_BUSY = 0", o));
+
+      // Judge the shadow write
+      if (!bx_err[1] && !bx_err[late])
+        fail($sformatf("second commit taken %0d cycles after the first: a shadow write %0d transfers later is taken",
+                       o, late - 1));
+      if (!bx_err[late] && bx_rdata[late - 1][COMMIT_BUSY] === 1'b1 && bx_rdata[late + 1][COMMIT_BUSY] === 1'b1)
+        fail($sformatf("second commit %0d cycles after the first: a shadow write between two busy STATUS reads is taken",
+                       o));
+
+      // The active bank holds the committed set, and the shadow bank what was taken
       wait_status(COMMIT_BUSY, 1'b0);
       wait_commit_resolved();
       read_active();
-      if (!read_equals_shadow()) fail($sformatf("commit with a second commit %0d cycles later: ACTIVE differs", o));
+      for (int n = 1; n < 8; n++)
+        for (int s = 0; s < S; s++)
+          if (set_read[n][s] != set_a[n][s])
+            fail($sformatf("commit with a second commit %0d cycles later: ACTIVE[%0d][%0d] reads %0d, committed %0d",
+                           o, n, s + 1, set_read[n][s], set_a[n][s]));
+      check_shadow();
     end
 
     // A commit write with bit 0 clear does nothing
