@@ -588,7 +588,55 @@ proc build_clock_trees {} {
 # that buffer, so that the SRAM sees the clock one buffer earlier than the
 # flops around it. Its read path gains what the buffer took, and its input
 # paths have the setup slack to give. A leaf left without sinks goes.
+# The SRAM's access time grows with its clock slew, so the buffer that
+# takes an SRAM clock pin gets at least the size set for it
+proc upsize_sram_clock_driver {net} {
+  global cts_buffers sram_clock_driver
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set have [lsearch -exact $cts_buffers $master]
+    set want [lsearch -exact $cts_buffers $sram_clock_driver]
+    if {$have >= 0 && $have < $want} {
+      $inst swapMaster [[ord::get_db] findMaster $sram_clock_driver]
+      puts "SRAM clock: [$inst getName] from $master to $sram_clock_driver"
+    }
+  }
+}
+
+# The design repair meets an SRAM output's load limit with the smallest
+# buffer, which then drives the long read net alone. The SRAM read is the
+# worst setup class, so those buffers get the size set for them.
+proc size_sram_output_buffers {} {
+  global sram_output_buffer
+  set master [[ord::get_db] findMaster $sram_output_buffer]
+  set width [$master getWidth]
+  set resized 0
+  foreach inst [macro_instances] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        set buffer [$load getInst]
+        set name [[$buffer getMaster] getName]
+        if {[$load isInputSignal] && [string match sg13g2_buf_* $name]
+            && [[$buffer getMaster] getWidth] < $width} {
+          $buffer swapMaster $master
+          incr resized
+        }
+      }
+    }
+  }
+  puts "SRAM output buffers resized to $sram_output_buffer: $resized"
+}
+
 proc hang_srams_up_the_tree {levels} {
+  global clock_fanout_limit
   set block [ord::get_db_block]
   foreach inst [macro_instances] {
     set clock_pin [$inst findITerm A_CLK]
@@ -604,20 +652,33 @@ proc hang_srams_up_the_tree {levels} {
         fatal "the clock of [$inst getName] comes from no tree buffer"
       }
       set parent [[$driver findITerm A] getNet]
-      $clock_pin disconnect
-      $clock_pin connect $parent
       set sinks 0
       foreach iterm [$leaf getITerms] {
         if {[$iterm isInputSignal]} {
           incr sinks
         }
       }
+      set parent_sinks 0
+      foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr parent_sinks
+        }
+      }
+
+      # Stop where the parent has no free slot under the fanout limit
+      if {$parent_sinks + ($sinks > 1) > $clock_fanout_limit} {
+        puts "SRAM clock: [$inst getName] stays on [$leaf getName], [$parent getName] is full"
+        break
+      }
+      $clock_pin disconnect
+      $clock_pin connect $parent
       puts "SRAM clock: [$inst getName] from [$leaf getName] to [$parent getName]"
-      if {$sinks == 0} {
+      if {$sinks == 1} {
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $leaf
       }
     }
+    upsize_sram_clock_driver [$clock_pin getNet]
   }
 }
 

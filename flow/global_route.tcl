@@ -26,6 +26,7 @@ report_scene_slacks $report
 set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slow max]]
 global_route -start_incremental
 repair_design_free
+size_sram_output_buffers
 if {$setup < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }
@@ -44,6 +45,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   global_route -start_incremental
   repair_design_free
+  size_sram_output_buffers
   detailed_placement
   global_route -end_incremental -congestion_report_file $out_dir/8_groute_congestion.rpt
 }

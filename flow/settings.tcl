@@ -110,7 +110,9 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_leaf_size 6
 set cts_leaf_diameter 60
 set cts_max_skew 0.15
+set clock_fanout_limit 8
 set sram_clock_levels_up 0
+set sram_clock_driver sg13g2_buf_8
 set eco_leaf_flops {u_coef_ctrl.* u_commit_request_sync.* u_ahb_regs.u_*_sync.* u_ahb_regs.commit_request}
 set eco_leaf_fanout 6
 set budget_inputs {adc_data[*] adc_valid frame_sync hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
@@ -122,9 +124,10 @@ set slew_margin 20
 set cap_margin 10
 set setup_margin 0.05
 set route_setup_margin 0
-set hold_margin 0.05
+set hold_margin 0.065
 set sram_hold_margin 0.1
 set hold_delay_cell sg13g2_dlygate4sd3_1
+set sram_output_buffer sg13g2_buf_4
 set diode_cell sg13g2_antennanp
 
 # Routing

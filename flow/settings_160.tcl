@@ -7,7 +7,7 @@ set fixed_core_rows 312
 
 # Clock tree: take each SRAM's clock one tree level earlier, because the
 # SRAM access time sets the snapshot read at 6.25 ns
-set sram_clock_levels_up 1
+set sram_clock_levels_up 2
 
 # Timing repair: keep 0.2 ns of setup after the tree and on the global
 # routes, so that no long net is left on a weak driver because it still
