@@ -131,7 +131,11 @@ The changes, in the order they were made:
 * Each SRAM's clock pin is moved from its own leaf buffer to the net that
   drives that buffer (``sram_clock_levels_up`` in the layout settings). The
   snapshot read, whose 256x48 SRAM needs 5.56 ns from its clock to its
-  output at the slow corner, gained 0.12 ns.
+  output at the slow corner, gained 0.12 ns. From release 1.2 on, with the
+  spare flops among the sinks, a pin moves up a second level where that
+  net has a free slot under the fanout limit, and the buffer that drives an
+  SRAM clock pin is at least ``sg13g2_buf_8``, because the access time grows
+  with the clock slew (``runs/r27_spares.rst``).
 * The timing repairs after the tree and on the global routes keep 0.2 ns of
   setup, so that no long net is left on a weak driver while its path still
   has some slack.

@@ -326,15 +326,19 @@ from ``scan_in[i]`` to ``scan_out[i]`` without inversion.
    * - chain
      - clock
      - flops
-   * - 0 to 4
+   * - 0
      - ``clk``
-     - 597 each
-   * - 5 and 6
+     - 603
+   * - 1 to 6
      - ``clk``
-     - 596 each
+     - 602 each
    * - 7
      - ``fab_clk``
-     - 316
+     - 323
+
+The chains hold the 45 spare flops (38 on ``clk`` and 7 on ``fab_clk``).
+The 160 MHz grade's chains hold 648, 648, 647, 647, 647, 647, 647 and 322
+flops.
 
 ``make own-scan`` traces the chains from the routed netlist and shifts a
 random pattern through all eight in simulation. To
@@ -404,8 +408,43 @@ Revision B
 
 Revision B changes only the coefficient commit. Its pins, ports, timing
 views' port budgets, keep-out, supply and scan chains are those of revision
-A. The scan chains keep their lengths, because the new pending flop takes the
-place of revision A's ``coef_load`` flop in chain 3.
+A. From release 1.2 on, revision B is a metal-only change on revision A's
+layout: it connects spare cells that revision A already holds and ties off
+the cells that only revision A used, so every cell of revision A stays where
+it is, and the scan chains and clock tree are revision A's. The pending flop
+is a spare scan flop that sits on a clock leaf and in a chain in revision A.
+
+A chip whose base layers were made for revision A can therefore be turned
+into revision B by remaking only these masks, as the layer-by-layer
+comparison of the two GDS files gives them (``make eco-masks``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - masks
+     - revision B against revision A
+   * - Activ, GatPoly, Cont, NWell, pSD and the other base layers
+     - unchanged
+   * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
+     - changed
+   * - TopVia1, TopMetal1
+     - changed (one long net of the change runs on TopMetal1)
+
+Metal1 changes only where a ``Via1`` lands on it. Releases 1.0 and 1.1 made
+revision B with 22 new cells, so their revision B needs a full mask set; it
+stays buildable from their commits.
+
+Spare cells
+~~~~~~~~~~~
+
+Revision A and the 160 MHz grade carry 45 clusters of spare cells, 900 cells
+in all (``doc/spares.rst``). They are fixed, powered and tied, drive
+nothing, and are named ``spare_<cluster>_<type>_<n>``. The 45 spare flops
+are clocked and sit in the scan chains (chain lengths below), so the chains
+are 45 flops longer in all than in release 1.1. A spare flop has no reset,
+so it is unknown after reset until the first clock edge loads its 0.
+A later change that needs a gated clock uses a spare clock gate, whose clock
+input is tied, so such a change alters the clock tree.
 
 Software sees these differences:
 

@@ -17,7 +17,7 @@ and keep-out of revisions A and B and of the grade do not change.
 Spare clusters
 --------------
 
-Spares are placed in clusters of 19 cells. Every cluster holds the same
+Spares are placed in clusters of 20 cells. Every cluster holds the same
 cells:
 
 .. list-table::
@@ -60,14 +60,15 @@ cells:
      -
      - 8 pins: the flop's ``RESET_B`` and the first 7 other inputs
    * - ``sg13g2_tielo``
-     - 3
+     - 4
      -
-     - 23 pins, at most 8 on each
+     - 24 pins on three, 8 on each; the fourth is free for a change to tie
+       off the inputs of cells that it no longer uses
 
-The cluster has 31 tied inputs, and each tie cell drives at most 8 pins, the
-fanout limit of the library. A spare input may be tied to either level,
-because the spare drives nothing. A cluster covers three rows and 22.08 um,
-or 250 um2 of cells.
+The cluster has 32 tied inputs (the clock gate's clock pin among them), and
+each tie cell drives at most 8 pins, the fanout limit of the library. A spare input may be tied to either level,
+because the spare drives nothing. A cluster covers three rows and 23.04 um,
+or 252 um2 of cells.
 
 Revision B's change needs one flop and 28 gates once it is mapped onto the
 spare types (7 ``nand2``, 7 ``inv``, 4 ``nor2``, 5 ``a21oi``, 3 ``a22oi``
@@ -114,8 +115,9 @@ clusters in four groups:
 
 Rows with no register within 60 um, below and between the SRAMs, get no
 cluster, because a spare flop there would need a clock leaf and a long scan
-hop of its own. On revision A's global placement this gives 45 clusters and
-855 cells, 1.9 % of the base's instances and 0.9 % of its cell area.
+hop of its own. On revision A this gives 45 clusters and 900 cells, 2.0 % of
+the routed layout's instances without fill and 1.7 % of its standard-cell
+area (run r28).
 
 Within 200 um of the change's centre there are at least the 10 ring
 clusters, so revision B finds at least 20 ``nand2``, ``nor2`` and ``inv``,
