@@ -242,7 +242,27 @@ set sta_gated_clock_checks_enabled 1
 # Read the parasitics again, so that no net keeps a reduced model from before the constraints set the port loads
 read_spef $spef
 
-# Accept missing parasitics only on ports that drive nothing
+# Accept missing parasitics only on ports and cell outputs that drive
+# nothing, such as the outputs of unused spare cells
+proc drives_nothing {name} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $name]
+  if {$term ne "NULL"} {
+    return [expr {[$term getNet] eq "NULL" || ![llength [[$term getNet] getITerms]]}]
+  }
+  set cut [string last / $name]
+  set inst [$block findInst [string map {[ \\[ ] \\]} [string range $name 0 [expr {$cut - 1}]]]]
+  if {$cut < 0 || $inst eq "NULL"} {
+    return 0
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    return 0
+  }
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])}]
+}
+
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set loaded {}
@@ -254,8 +274,7 @@ foreach line [split $text \n] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set term [[ord::get_db_block] findBTerm $name]
-  if {$term eq "NULL" || [$term getNet] eq "NULL" || [llength [[$term getNet] getITerms]]} {
+  if {![drives_nothing $name]} {
     lappend loaded $name
   }
 }
