@@ -280,6 +280,46 @@ completeness. Each run with a record below decided something.
      - 0
      - as r12
      - `r21 <r21_release_1_1.rst>`_
+   * - r27
+     - d9fc260
+     - the spare step on revision A's global placement (five versions)
+     - not timed
+     - \-
+     - \-
+     - \-
+     - \-
+     - 855 to 1,064 spare cells
+     - `r27 <r27_spares.rst>`_
+   * - r28
+     - 4029bf7
+     - revision A with spares, GDS (three attempts)
+     - +0.535, +0.445, +0.739 (sign-off)
+     - 0
+     - +0.037, +0.051, +0.051 (sign-off)
+     - 0
+     - 0
+     - 900 spare cells, 60.09% of the core routed
+     - `r27 <r27_spares.rst>`_
+   * - r29
+     - 74bca9a
+     - revision B as a metal-only change on r28
+     - +0.770 (router), new paths +1.662
+     - 0
+     - +0.050 (router)
+     - 0
+     - 0
+     - 0 cells added, moved, resized or removed
+     - `r27 <r27_spares.rst>`_
+   * - r30
+     - 4029bf7
+     - the grade with spares, GDS (six attempts)
+     - +0.169 to +0.247 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 900 spare cells
+     - `r27 <r27_spares.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

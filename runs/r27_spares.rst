@@ -250,6 +250,203 @@ second level was full. It is 5 ps short of r20's, and the hold is 6 ps
 better, both within the spread that the tree gives from one build to the
 next. The grade's layout is attempt 6.
 
+Paths by class
+--------------
+
+``make paths`` and ``make paths GRADE=160`` on the final layouts of r28 and
+r30, against r11 (revision A in release 1.0 and 1.1) and r19 (the grade in
+release 1.1). Setup is the functional mode at the slow corner and hold the
+functional mode at the fast corner, in ns.
+
+.. list-table:: Revision A
+   :header-rows: 1
+
+   * - class
+     - setup, r11
+     - setup, r28
+     - hold, r11
+     - hold, r28
+   * - section loop
+     - +1.030
+     - +1.026
+     - +0.503
+     - +0.501
+   * - section first stage
+     - +0.799
+     - +0.865
+     - +0.248
+     - +0.261
+   * - transform
+     - +0.665
+     - +0.923
+     - +0.153
+     - +0.139
+   * - SRAM read
+     - +0.484
+     - +0.739
+     - +1.742
+     - +1.741
+   * - SRAM address and control
+     - +4.245
+     - +4.604
+     - +0.068
+     - +0.089
+   * - SRAM write data
+     - +5.110
+     - +5.267
+     - +0.048
+     - +0.054
+   * - ADC inputs
+     - +2.911
+     - +2.880
+     - +0.048
+     - +0.051
+   * - frame sync
+     - +2.177
+     - +2.180
+     - +0.089
+     - +0.099
+   * - sub-band outputs
+     - +3.200
+     - +3.173
+     - +0.156
+     - +0.151
+   * - AHB inputs
+     - +4.899
+     - +4.930
+     - +0.137
+     - +0.139
+   * - AHB outputs
+     - +7.986
+     - +7.894
+     - +0.204
+     - +0.204
+   * - clock crossings
+     - +4.402
+     - +4.467
+     - \-
+     - \-
+   * - reset recovery and removal
+     - +2.889
+     - +3.240
+     - +0.255
+     - +0.316
+   * - clock gate enables
+     - +3.003
+     - +3.048
+     - +0.439
+     - +0.450
+
+.. list-table:: 160 MHz grade
+   :header-rows: 1
+
+   * - class
+     - setup, r19
+     - setup, r30
+     - hold, r19
+     - hold, r30
+   * - SRAM read
+     - +0.252
+     - +0.247
+     - +1.670
+     - +1.619
+   * - transform
+     - +0.352
+     - +0.446
+     - (not listed)
+     - (not listed)
+   * - section first stage
+     - +0.378
+     - +0.422
+     - (not listed)
+     - (not listed)
+   * - section loop
+     - +0.709
+     - +0.607
+     - (not listed)
+     - (not listed)
+   * - frame sync
+     - +1.418
+     - +1.374
+     - (not listed)
+     - (not listed)
+   * - ADC inputs
+     - +1.859
+     - +1.860
+     - +0.048
+     - +0.054
+   * - reset recovery
+     - +1.929
+     - +2.182
+     - (not listed)
+     - (not listed)
+   * - sub-band outputs
+     - +2.293
+     - +2.264
+     - (not listed)
+     - (not listed)
+   * - clock gate enables
+     - +2.620
+     - +2.758
+     - (not listed)
+     - (not listed)
+   * - clock crossings (6.0 ns bound)
+     - +3.302
+     - +2.995
+     - (not listed)
+     - (not listed)
+   * - SRAM address and control
+     - +3.358
+     - +3.341
+     - +0.079
+     - +0.073
+   * - SRAM write data
+     - +4.479
+     - +4.390
+     - +0.078
+     - +0.066
+   * - AHB inputs
+     - +4.906
+     - +4.881
+     - (not listed)
+     - (not listed)
+   * - AHB outputs
+     - +8.358
+     - +8.354
+     - (not listed)
+     - (not listed)
+
+Revision A's snapshot read gained 0.26 ns from the SRAM output buffers. The
+transform gained 0.26 ns too, with no change made for it, so it moved with
+the new placement. In the grade the loop lost 0.10 ns and
+the crossings 0.31 ns against r19, both far above the classes that limit it.
+The grade's crossings (1,352 endpoints) are bounded by ``set_max_delay``
+6.0 ns.
+
+Clock insertion on the sign-off's parasitics (``make paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - revision A, r28
+     - grade, r30
+   * - ``clk``, slow
+     - flops 1.371 to 1.516 (skew 0.145), SRAMs 1.351 to 1.422
+     - flops 1.425 to 1.581 (skew 0.156), SRAMs 1.091 to 1.297
+   * - ``clk``, fast
+     - flops 0.575 to 0.634 (skew 0.060), SRAMs 0.570 to 0.597
+     - flops 0.601 to 0.667 (skew 0.066), SRAMs 0.467 to 0.554
+   * - ``fab_clk``, slow
+     - 0.810 to 0.825 (skew 0.015)
+     - 0.794 to 0.815 (skew 0.021)
+   * - ``fab_clk``, fast
+     - 0.346 to 0.355 (skew 0.009)
+     - 0.336 to 0.346 (skew 0.011)
+
+The stricter antenna deck (``make antenna-strict``) found 0 gates over a
+limit on revision A, revision B and the grade.
+
 Unchecked
 ---------
 
