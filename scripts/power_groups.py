@@ -263,9 +263,12 @@ def main():
                     if out not in seen:
                         seen.add(out)
                         pending.append(out)
-    gates = sum(1 for cell, _ in instances.values() if cells[cell]["gate"])
+    # Spare clock gates have their clock input tied, so no tree reaches them
+    spare_gates = sum(1 for name, (cell, _) in instances.items() if cells[cell]["gate"] and name.startswith("spare_"))
+    gates = sum(1 for name, (cell, _) in instances.items() if cells[cell]["gate"] and not name.startswith("spare_"))
     traced_gates = sum(1 for name in clock_of if cells[instances[name][0]]["gate"])
-    say(f"{len(clock_of)} cells on the clock trees, {traced_gates} of the {gates} clock gates")
+    say(f"{len(clock_of)} cells on the clock trees, {traced_gates} of the {gates} clock gates, "
+        f"{spare_gates} spare clock gates left out")
     if traced_gates != gates:
         raise PowerError(f"{gates - traced_gates} clock gates are not reached from a clock port")
     for name, pin in sorted(stray):
