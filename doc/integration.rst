@@ -62,8 +62,9 @@ Clock insertion
 every register and SRAM clock pin, on the routed layout with the parasitics
 that the sign-off extracts for each corner (slow with 1.12 times the
 extracted capacitance, fast with 0.88 times). The skew is the spread of the
-late arrivals. The figures are from run r11, and revision B, whose one new
-flop sits on an existing leaf, has the same tree.
+late arrivals. The figures are from run r28 on revision A's layout with
+spares. Revision B, a metal-only change whose pending flop is a spare flop
+that is already on its leaf, has the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -75,24 +76,24 @@ flop sits on an existing leaf, has the same tree.
      - skew (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 4187 (10 SRAMs)
-     - 1.473 to 1.627 (mean 1.564), SRAMs 1.473 to 1.548
-     - 0.154
+     - 4225 (10 SRAMs)
+     - 1.351 to 1.516 (mean 1.441), SRAMs 1.351 to 1.422
+     - 0.165 (flops alone 0.145)
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 4187
-     - 0.621 to 0.672 (mean 0.653), SRAMs 0.621 to 0.642
-     - 0.051
+     - 4225
+     - 0.570 to 0.634 (mean 0.607), SRAMs 0.570 to 0.597
+     - 0.064 (flops alone 0.060)
    * - ``fab_clk``
      - slow, 1.08 V, 125 C
-     - 316
-     - 0.820 to 0.839 (mean 0.830)
-     - 0.019
+     - 323
+     - 0.810 to 0.825 (mean 0.817)
+     - 0.015
    * - ``fab_clk``
      - fast, 1.32 V, -40 C
-     - 316
-     - 0.349 to 0.363 (mean 0.356)
-     - 0.014
+     - 323
+     - 0.346 to 0.355 (mean 0.350)
+     - 0.009
 
 The shift mode gives the same figures, because it times the same trees.
 

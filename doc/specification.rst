@@ -448,7 +448,9 @@ computed with the new set, so with regular syncs the new set starts exactly
 at a marked word. A frame start in the cycle of the take itself does not
 load. The load therefore comes 1 to 256 cycles after the take, and
 2 x ``SECTIONS`` - 1 cycles later the last section has switched. The
-latency is unchanged.
+latency is unchanged. Revision B is built as a metal-only change on
+revision A's layout, from spare cells that revision A carries
+(``doc/spares.rst``).
 
 Only the counter's own count predicts a frame start, because ``frame_sync``
 is registered before it is used. A word that a realigning sync puts at
