@@ -506,35 +506,35 @@ What differs from revision A:
      - 6.0 ns
      - 7.0 ns
    * - ``clk`` insertion, slow corner
-     - 1.253 to 1.653 ns (mean 1.543), flops 1.440 to 1.653, SRAMs 1.253 to
-       1.414
-     - 1.473 to 1.627 ns (mean 1.564)
+     - 1.091 to 1.581 ns (mean 1.494), flops 1.425 to 1.581, SRAMs 1.091 to
+       1.297
+     - 1.351 to 1.516 ns (mean 1.441)
    * - ``clk`` insertion, fast corner
-     - 0.524 to 0.688 ns (mean 0.645), flops 0.600 to 0.688, SRAMs 0.524 to
-       0.582
-     - 0.621 to 0.672 ns (mean 0.653)
+     - 0.467 to 0.667 ns (mean 0.630), flops 0.601 to 0.667, SRAMs 0.467 to
+       0.554
+     - 0.570 to 0.634 ns (mean 0.607)
    * - ``clk`` skew, slow and fast
-     - 0.400 and 0.164 ns (flops alone 0.212 and 0.089)
-     - 0.154 and 0.051 ns
+     - 0.490 and 0.200 ns (flops alone 0.156 and 0.066)
+     - 0.165 and 0.064 ns (flops alone 0.145 and 0.060)
    * - ``fab_clk`` insertion and skew
-     - 0.764 to 0.789 ns, 0.025 ns slow; 0.329 to 0.340 ns, 0.011 ns fast
-     - 0.820 to 0.839 ns, 0.019 ns slow; 0.349 to 0.363 ns, 0.014 ns fast
+     - 0.794 to 0.815 ns, 0.021 ns slow; 0.336 to 0.346 ns, 0.011 ns fast
+     - 0.810 to 0.825 ns, 0.015 ns slow; 0.346 to 0.355 ns, 0.009 ns fast
    * - latency to the frame-buffer write
      - 10 cycles, 62.5 ns
      - 10 cycles, 71.4 ns
    * - workload power, typical corner
      - 65.7 mW
      - 58.3 mW
-   * - registers, scan flops on chains 0 to 6
-     - 4,808, chains of 641 and 642
-     - 4,493, chains of 596 and 597
+   * - registers, and scan flops on chains 0 to 6 with the spares
+     - 4,808, chains of 647 and 648
+     - 4,493, chains of 602 and 603
 
-The clock figures come from ``make paths GRADE=160`` on the sign-off's
-parasitics (run r19). The SRAMs are clocked about 0.2 ns before the flops on
-purpose, because their access time sets the snapshot read at 6.25 ns. The
-port budgets are revision A's absolute figures, and they count from the mean
-arrival at the registers, as in revision A, which is 1.543 ns at the slow
-corner. Timing a chip with the grade therefore needs its own Liberty views,
+The clock figures come from ``make paths GRADE=160`` and ``make paths`` on
+the sign-off's parasitics (runs r30 and r28). The SRAMs are clocked 0.1 to
+0.3 ns before the flops on purpose, because their access time sets the
+snapshot read at 6.25 ns. The port budgets are revision A's absolute
+figures, and they count from the mean arrival at the registers, as in
+revision A, which is 1.494 ns at the slow corner. Timing a chip with the grade therefore needs its own Liberty views,
 not revision A's. The views of the grade give the port timing at 6.25 ns.
 
 What does not differ: the reset behaviour and the two-flop synchronizers, the
