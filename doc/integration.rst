@@ -269,49 +269,55 @@ that it reaches belongs to the 21 all-pass sections.
    :header-rows: 1
 
    * - group
-     - revision A, 140 MHz (r12)
-     - revision B, 140 MHz (r13)
-     - 160 MHz grade (r20)
+     - revision A, 140 MHz (r31)
+     - revision B, 140 MHz (r32)
+     - 160 MHz grade (r33)
    * - clock network (``clk`` and ``fab_clk``)
-     - 9.000
-     - 9.001
-     - 10.341
+     - 9.170
+     - 9.170
+     - 10.776
    * - SRAMs
-     - 11.374
+     - 11.375
      - 10.366
      - 12.699
    * - registers outside the section array
-     - 14.193
-     - 14.019
-     - 16.047
+     - 14.451
+     - 14.277
+     - 16.349
    * - combinational logic outside the section array
-     - 3.404
+     - 3.403
      - 3.257
-     - 3.783
+     - 3.766
    * - section array, registers
-     - 11.737
-     - 11.523
-     - 13.248
+     - 11.715
+     - 11.502
+     - 13.246
    * - section array, combinational logic
-     - 8.628
-     - 8.175
-     - 9.607
+     - 8.620
+     - 8.167
+     - 9.610
    * - total
-     - 58.337
-     - 56.341
-     - 65.725
+     - 58.734
+     - 56.740
+     - 66.448
+   * - of which spare cells (the spare flops' clock pins)
+     - 0.265
+     - 0.264
+     - 0.302
 
-Leakage is 0.010 mW in all three. Revision B reads 2.0 mW below revision A
+Leakage is 0.010 mW in all three, of which the spares take 1.3 %. Against
+release 1.1 the spares add about 0.27 mW at the spare flops and 0.17 mW in
+the clock leaves that drive them. Revision B reads 2.0 mW below revision A
 although it does the same work. Its testbench waits about 174 more cycles of
 ``clk`` for the deferred load, with the ADC idle, so the same workload is
 averaged over a run that is 5.6% longer (23,390 ns against 22,147 ns). The
-section array's combinational logic uses the same energy in both runs (191.1
-and 191.2 nJ), and the run as a whole uses 2% more energy in revision B
-(1,317.8 against 1,292.0 nJ). The SRAMs fall by more than the run length,
+section array's combinational logic uses the same energy in both runs (190.9
+and 191.0 nJ), and the run as a whole uses 2% more energy in revision B
+(1,327.1 against 1,300.8 nJ, r32 and r31). The SRAMs fall by more than the run length,
 because their clock power depends on the duty cycles of their enables, which
 the longer idle wait lowers. You should compare revisions by the energy of
 the run, not by this average. The grade runs the same vectors at 6.25 ns and
-uses the same energy as revision A (1,292.3 against 1,292.0 nJ), so its
+uses 0.4 % more energy than revision A (1,306.6 against 1,300.8 nJ), so its
 higher figure comes from the shorter run (19,663 ns against 22,147 ns).
 
 Scan

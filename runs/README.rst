@@ -320,6 +320,36 @@ completeness. Each run with a record below decided something.
      - 0
      - 900 spare cells
      - `r27 <r27_spares.rst>`_
+   * - r31
+     - ac66903
+     - whole sign-off of revision A with spares, ``--record``, SIGNOFF PASS
+     - +0.739 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - 683,074 cells, 580,331 SRAM
+     - `r31 <r31_signoff_spares.rst>`_
+   * - r32
+     - ac66903
+     - whole sign-off of the metal-only revision B, ``--record``, SIGNOFF PASS
+     - +0.739 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - as r31 (0 cells added, moved, resized or removed)
+     - `r31 <r31_signoff_spares.rst>`_
+   * - r33
+     - ac66903
+     - whole sign-off of the grade with spares, ``--record``, SIGNOFF PASS
+     - +0.247 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - 702,982 cells, 580,331 SRAM
+     - `r31 <r31_signoff_spares.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

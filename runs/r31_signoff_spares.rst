@@ -150,3 +150,63 @@ chains; revision B's latency 10 cycles).
 changed layout's netlist equal to the patched RTL (EQUIVALENT, exit 0), with
 the 924 cells that only load a net (the unused spares among them) let off by
 the checker.
+
+r33: the 160 MHz grade
+----------------------
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 3 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    7 of 7 items passed, 43 s
+    PASS  bench        15 of 15 items passed, 60 s
+    PASS  placement    3 of 3 items passed, 62 s
+    PASS  grid         7 of 7 items passed, 104 s
+    PASS  crossings    7 of 7 items passed, 107 s
+    PASS  antenna      1 of 1 items passed, 112 s
+    PASS  coverage     3 of 3 items passed, 116 s
+    PASS  parasitics   3 of 3 items passed, 167 s
+    PASS  electrical   19 of 19 items passed, 169 s
+    PASS  slack        39 of 39 items passed, 174 s
+    PASS  equiv        6 of 6 items passed, 176 s
+    PASS  corners      12 of 12 items passed, 178 s
+    PASS  macros       11 of 11 items passed, 181 s
+    PASS  gatesim      22 of 22 items passed, 237 s
+    PASS  clocks       16 of 16 items passed, 358 s
+    PASS  exceptions   3 of 3 items passed, 359 s
+    PASS  constrained  19 of 19 items passed, 359 s
+    PASS  sdc          23 of 23 items passed, 361 s
+    PASS  power        4 of 4 items passed, 485 s
+    PASS  routing      6 of 6 items passed, 571 s
+    PASS  mutants      2 of 2 items passed, 593 s
+    PASS  rtl          7 of 7 items passed, 665 s
+    PASS  ir           2 of 2 items passed, 775 s
+    PASS  lvs          11 of 11 items passed, 1064 s
+    PASS  drc          3 of 3 items passed, 4928 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS dmx_top_160: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r20 (release 1.1)
+     - r33
+   * - setup, hold (sign-off)
+     - +0.252, +0.048 ns
+     - +0.247, +0.054 ns
+   * - workload power
+     - 65.725 mW
+     - 66.448 mW (spares 0.302 mW)
+   * - static IR drop, VDD and VSS
+     - 0.058 %, 0.045 %
+     - 0.063 %, 0.050 %
+   * - coverage; mutants, all and control
+     - 100 %, 100 %; 28 of 30, 16 of 20
+     - 100 %, 100 %; 28 of 30, 18 of 20
+
+The control mutants rose from 16 to 18 of 20 because the commit run now
+measures at five fabric-clock phases and catches the two busy-flag faults
+that release 1.1 left open.

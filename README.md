@@ -7,17 +7,32 @@ all-pass sections, forms bins 1 to 3 of an 8-point transform and delivers
 three complex sub-bands, each through a ping-pong frame buffer with a
 programmable alignment delay. A snapshot unit captures 256 cycles for ground
 diagnostics, and an AHB-Lite slave on a separate fabric clock holds the
-coefficients and settings. The block has ten SRAMs and about 36,000 cells.
-A 160 MHz speed grade of the same block (1,280 MS/s) fits the same chip slot.
+coefficients and settings. The block has ten SRAMs and about 36,000 cells,
+and its layout carries 900 spare cells, so that its second revision can be
+made by changing the metal and via masks alone. A 160 MHz speed grade of the
+same block (1,280 MS/s) fits the same chip slot.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout (run r12, the same in both revisions): frame-buffer SRAM
-pairs on the east edge with the sub-band pins at their channels, the snapshot
-column in the south-west corner, and the keep-out for the chip's monitor as
-the dark square, which only Metal4 and above cross. The 160 MHz grade's
-layout (run r19, [doc/layout_routed_160.png](doc/layout_routed_160.png)) has
-the same floorplan.
+The routed layout (run r28, the same cells in both revisions): frame-buffer
+SRAM pairs on the east edge with the sub-band pins at their channels, the
+snapshot column in the south-west corner, and the keep-out for the chip's
+monitor as the dark square, which only Metal4 and above cross. The 160 MHz
+grade's layout (run r30, [doc/layout_routed_160.png](doc/layout_routed_160.png))
+has the same floorplan.
+
+**The layouts with spares** (release 1.2 in preparation) are signed off by
+whole runs with `--record` from a clean checkout of commit ac66903:
+`make signoff SIGNOFF_ARGS=--record` printed `SIGNOFF PASS dmx_top` (run
+r31), `make signoff REVISION=B SIGNOFF_ARGS=--record` printed
+`SIGNOFF PASS dmx_top_eco` (run r32) and `make signoff GRADE=160
+SIGNOFF_ARGS=--record` printed `SIGNOFF PASS dmx_top_160` (run r33), each
+with the own checks passed. Since release 1.1, revision A and the grade
+carry 900 spare cells, revision B is a metal-only change on revision A's
+layout that adds, moves, resizes and removes no cell, and the commit test of
+the bench catches the two busy-flag faults that 1.1 left open. The release
+runs of 1.2 (`--release` from a clean checkout of one commit) are not made
+yet.
 
 **Release 1.1** is commit 43f611e. It adds the 160 MHz grade and keeps both
 revisions exactly as released in 1.0. From a clean checkout of that commit,
@@ -28,7 +43,7 @@ revisions exactly as released in 1.0. From a clean checkout of that commit,
 printed `SIGNOFF PASS dmx_top` (run r26), with the own checks passed on all
 three layouts. A first making of the release from 76a7d94 (runs r21 to r23)
 passed too, but the CI of that commit failed its unit tests, which 43f611e
-mended. One item stays open, listed below.
+mended. Its one open item, a bench test of the grade, is closed since.
 
 **Release 1.0** is commit ace2949. Both revisions are signed off: from a
 clean checkout of that commit, `make signoff REVISION=B SIGNOFF_ARGS=--release`
@@ -39,79 +54,84 @@ printed `SIGNOFF PASS dmx_top_eco` (run r14) and
 The block comes in two revisions built from the same sources. Revision A is
 the base design. Revision B defers the load of the active coefficient bank to
 the next frame start and shows a pending bit over the bus. It is made as a
-scripted change on revision A's routed layout (`make eco`), from the RTL and
-bench patches in `eco/`, chosen by `REVISION=B`.
+scripted, metal-only change on revision A's routed layout (`make eco`), from
+the RTL and bench patches in `eco/`, chosen by `REVISION=B`: it connects
+spare cells that revision A carries ([doc/spares.rst](doc/spares.rst)), so
+a chip whose base layers were made for revision A becomes revision B with
+new metal and via masks alone.
 
 The 160 MHz grade is revision A's function with `clk` at 6.25 ns, laid out
 anew in revision A's outline with the same pins, keep-out and supply straps
 (`GRADE=160`, [doc/grade_160.rst](doc/grade_160.rst)). Its only RTL
 difference, a second copy of each section's first-stage digits, is chosen by
 the package parameter `dmx_grade::FAST`, so revisions A and B build exactly
-the netlists and layouts of release 1.0.
+the synthesized netlists of release 1.0.
 
 ## Targets and results
 
-Revision A's figures come from run r12 on commit b993890 and revision B's
-from run r13 on commit 3d73dc0, each a whole run of the sign-off command that
-printed SIGNOFF PASS. The release runs r14 and r15 on commit ace2949, and r24 to r26
-on commit 43f611e, repeated every figure within the record's 2%. The grade's figures come from runs r19
-(`make paths GRADE=160`) and r20 (the whole sign-off, `--record`) on commit
-a721923. The run names point into `runs/`.
+The figures come from the whole sign-off runs with `--record` on commit
+ac66903: r31 (revision A), r32 (revision B) and r33 (the grade), each of
+which printed SIGNOFF PASS, and from `make paths` on the same layouts (r28
+for revision A, r30 for the grade). Release 1.1's figures stand beside them
+where they moved, from r12 (revision A), r13 (revision B) and r20 (the
+grade). The run names point into `runs/`.
 
 | target | specification | revision A | revision B | 160 MHz grade | run |
 |---|---|---|---|---|---|
-| main clock | 140 MHz (7.142 ns), 160 MHz (6.25 ns) for the grade; slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.484 ns, section loop +1.03 ns | setup slack +0.484 ns | setup slack +0.252 ns, section loop +0.709 ns | r11, r12, r13, r19, r20 |
-| hold | 50 ps uncertainty, slow and fast | +0.048 ns over both modes and corners | +0.048 ns | +0.048 ns | r12, r13, r20 |
-| clock insertion, `clk` | (no limit) | 1.473 to 1.627 ns slow, 0.621 to 0.672 ns fast | the same tree | 1.253 to 1.653 ns slow, 0.524 to 0.688 ns fast, SRAMs first | r11, r19 |
-| clock skew, `clk` | (no limit) | 0.154 ns slow, 0.051 ns fast | the same tree | 0.400 ns slow, 0.164 ns fast (flops alone 0.212 and 0.089 ns) | r11, r19 |
-| clock insertion and skew, `fab_clk` | (no limit) | 0.820 to 0.839 ns, skew 0.019 ns slow; 0.349 to 0.363 ns, skew 0.014 ns fast | the same tree | 0.764 to 0.789 ns, skew 0.025 ns slow; 0.329 to 0.340 ns, skew 0.011 ns fast | r11, r19 |
+| main clock | 140 MHz (7.142 ns), 160 MHz (6.25 ns) for the grade; slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.739 ns (+0.484 in 1.1), section loop +1.026 ns | setup slack +0.739 ns (+0.484 in 1.1) | setup slack +0.247 ns (+0.252 in 1.1), section loop +0.607 ns | r28, r30, r31 to r33 |
+| hold | 50 ps uncertainty, slow and fast | +0.051 ns over both modes and corners (+0.048 in 1.1) | +0.051 ns | +0.054 ns (+0.048 in 1.1) | r31 to r33 |
+| clock insertion, `clk` | (no limit) | 1.351 to 1.516 ns slow, 0.570 to 0.634 ns fast | the same tree | 1.091 to 1.581 ns slow, 0.467 to 0.667 ns fast, SRAMs first | r28, r30 |
+| clock skew, `clk` | (no limit) | 0.165 ns slow, 0.064 ns fast (flops alone 0.145 and 0.060) | the same tree | 0.490 ns slow, 0.200 ns fast (flops alone 0.156 and 0.066) | r28, r30 |
+| clock insertion and skew, `fab_clk` | (no limit) | 0.810 to 0.825 ns, skew 0.015 ns slow; 0.346 to 0.355 ns, skew 0.009 ns fast | the same tree | 0.794 to 0.815 ns, skew 0.021 ns slow; 0.336 to 0.346 ns, skew 0.011 ns fast | r28, r30 |
 | input rate | 8 samples per clock | 8.0 | 8.0 | 8.0 | bench `workload` |
 | output rate | 3 sub-band samples per clock | 3.0 | 3.0 | 3.0 | bench `workload` |
-| latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles, equal in both revisions; exactly 10 for the grade (locked goal) | 10 cycles (2 x `SECTIONS` + 4) | 10 cycles | 10 cycles (62.5 ns) | benches `workload`, r12, r13, r20 |
-| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,106 cells at synthesis) | 3 (36,221 cells at synthesis) | 3 (36,435 cells at synthesis) | r01, r12, r20 |
-| cells | at most 64,000 (locked limit) | 36,106 at synthesis | 36,221 at synthesis | 36,435 at synthesis, 4,808 registers | r12, r13, r20 |
-| ECO change | at most 0.5% of instances added or moved, SRAMs and clock tree frozen | | 22 added, 0 moved, 13 removed of 43,569 (limit 217) | | r13 |
-| starting utilization | 53% | 53.07% at the floorplan, 60% routed | the same | 53.81% in revision A's 312 rows, 60.56% routed | r03, r12, r19 |
-| outline | width 1.5 x height, 2,160,000 to 2,170,000 um2 (locked goal) | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | r12, r13, r20 |
+| latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles, equal in both revisions; exactly 10 for the grade (locked goal) | 10 cycles (2 x `SECTIONS` + 4) | 10 cycles | 10 cycles (62.5 ns) | benches `workload`, r31 to r33 |
+| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,106 cells at synthesis) | 3 (36,221 cells at synthesis) | 3 (36,435 cells at synthesis) | r01, r31 to r33 |
+| cells | at most 64,000 (locked limit) | 36,106 at synthesis, 44,556 placed without fill | 36,221 at synthesis | 36,435 at synthesis, 4,808 registers | r31 to r33 |
+| spare cells | revision B buildable from spares in reach, twice its need of each type; a typical fix in each control unit; 1 to 2% of the instances | 900 in 45 clusters (2.02% of the instances, 1.66% of the cell area); nearest spare of each type at most 199 to 211 um from any row; 0.265 mW of the workload power (the spare flops' clock pins), 1.3% of the leakage | 29 of them used | 900 in 45 clusters | r27, r28, r31 |
+| ECO change | metal-only on revision A's base layers: no cell added, moved, resized or removed (goals of 0) | | 0 added, 0 moved, 0 resized, 0 removed; 28 spare gates and 1 spare flop connected, 12 cells tied off, 119 nets rerouted; new metal and via masks only | | r29, r32 |
+| starting utilization | 53% | 53.07% at the floorplan (53.61% with the spares), 60.09% routed | the same | 53.81% in revision A's 312 rows, 61.04% routed | r03, r28, r30 |
+| outline | width 1.5 x height, 2,160,000 to 2,170,000 um2 (locked goal) | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | r31 to r33 |
 | keep-out | 7% of the die, centred 1/3 from west and 1/4 from north, no cells, no Metal1 to Metal3 | 389.76 um square, 7.00%, centre (600.96, 901.53) um, clear | the same | the same, clear | own targets |
-| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | the same | the same | r12, r13, r20 |
-| antennas | no ratio over the kit's limit | 0 with the stricter deck (22 gates, worst 422 against 200, without the SRAM diodes) | 0 with the stricter deck | 0 with the stricter deck | r12, r19 |
-| power | (no limit) | 58.3 mW in the workload | 56.3 mW (a testbench run 5.6% longer, with 2% more energy) | 65.7 mW | r12, r13, r20 |
-| static IR drop | 3% of 1.2 V per rail | 0.086% on VDD, 0.041% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | 0.086% on VDD, 0.040% on VSS | 0.058% on VDD, 0.045% on VSS | r12, r13, r20 |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | r12, r13, r20 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 28 of 30, 16 of 20 | r12, r13, r20 |
-| equivalence | routed netlist equal to its RTL | equivalent | equivalent (the ECO netlist against the patched RTL) | equivalent, and equivalent to revision A's RTL with the digit copies merged | r12, r13, r20 |
+| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | the same | the same | r31 to r33 |
+| antennas | no ratio over the kit's limit | 0 with the stricter deck | 0 with the stricter deck, no new diode | 0 with the stricter deck | r28 to r30 |
+| power | (no limit) | 58.7 mW in the workload (58.3 in 1.1) | 56.7 mW (a testbench run 5.6% longer, with 2% more energy) | 66.4 mW (65.7 in 1.1) | r31 to r33 |
+| static IR drop | 3% of 1.2 V per rail | 0.059% on VDD, 0.049% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | 0.058% on VDD, 0.048% on VSS | 0.063% on VDD, 0.050% on VSS | r31 to r33 |
+| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | r31 to r33 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 (16 of 20 in 1.1) | r31 to r33 |
+| equivalence | routed netlist equal to its RTL | equivalent | equivalent (the changed layout against the patched RTL, in the sign-off and in `make equiv REVISION=B`) | equivalent, and equivalent to revision A's RTL with the digit copies merged | r31 to r33 |
 
 ## Status
 
-Both revisions are signed off and released as 1.0 (runs r14 and r15). The
-160 MHz grade is signed off by the whole run r20 (`SIGNOFF PASS dmx_top_160: 30 passed; not applicable: frozen, levels, faults, record`), with the own
-checks passed on its layout. All three are released as 1.1 (runs r24 to
-r26). The release runs leave out the kit's extra DRC rules, as the
-sign-off command does for a release of over 10,000 cells; r12, r13 and r20
-ran them on the same layouts with 0 violations.
+Revision A and the 160 MHz grade with spares, and revision B as a
+metal-only change, are signed off by the whole runs r31 to r33 (`SIGNOFF
+PASS dmx_top: 30 passed`, `SIGNOFF PASS dmx_top_eco: 31 passed`,
+`SIGNOFF PASS dmx_top_160: 30 passed`), each with the kit's extra DRC
+rules and with the own checks passed on its layout. Releases 1.0 and 1.1 stay
+as they were, with their revision B of 22 added cells buildable from their
+commits (tags `release-1.0` and `release-1.1`).
 
 Closed: the specification, the reference model of both revisions and its
 vectors, the RTL at three sections, revision B as patches of the RTL and the
 bench (`eco/`), the two self-checking benches (eleven runs of revision A and
 twelve of revision B, all passing, and revision A's eleven at 6.25 ns on the
-grade), synthesis, the designed floorplan, scan, both clock trees, routing,
-fill and the GDS, the revision B change on the routed base (22 cells added,
-none moved), the 160 MHz grade in revision A's outline (r16 to r19),
-equivalence of every routed netlist with its RTL and of the grade with
-revision A's RTL, the stricter antenna deck, the manifests of revision A and
-revision B with a rebuild that repeats both exactly, the worst paths by class
-(r11 for revision A, r19 for the grade), the workload power by group of all
-three, the hand-off views of all three with committed text views, and the
-project's own checks (scan shift through every chain, unknown control
-outputs in a four-state simulation, the layout targets with the latency, and
-the supply feed points). `signoff/pending` lists one open item, below.
+grade), the commit test at five fabric-clock phases, which catches the two
+busy-flag faults that release 1.1 left open at both periods, synthesis, the
+designed floorplan, the spare cells and their review (DR-34 to DR-42), scan,
+both clock trees, routing, fill and the GDS, revision B as a metal-only
+change on the routed base (no cell added, moved, resized or removed), the
+160 MHz grade in revision A's outline, equivalence of every routed netlist
+with its RTL and of the grade with revision A's RTL, the stricter antenna
+deck, the manifests of revision A and revision B with a rebuild that repeats
+both exactly (`make base-repeat`, `make eco-check`, and the clean checkout of
+r31 to r33), the worst paths by class against release 1.1, the workload
+power by group of all three, the hand-off views of all three with committed
+text views, and the project's own checks (scan shift through every chain,
+unknown control outputs in a four-state simulation, the layout targets with
+the latency, and the supply feed points). `signoff/pending` lists nothing.
 
-Open: the bench is locked for the grade, and at 6.25 ns its one measured
-commit hides two faults of `coef_ctrl`'s busy flag that a port can show (the
-mutant survivors 90 and 105 of r20; the same run catches them at 7.142 ns).
-The better test waits for the lock to lift, and `signoff/pending` lists it
-([tb/README.rst](tb/README.rst)).
+Open: release 1.2, the three sign-off runs with `--release` from a clean
+checkout of one commit, is not made yet.
 
 Known limits, none of them a failed check: the revision B bench accepts
 either of two frame starts when a commit falls within 32 samples of one, and
@@ -126,6 +146,17 @@ transfer lost while the fabric reset was releasing (DR-15 in
 [doc/design_review.rst](doc/design_review.rst)), and at 670be7f, for the
 grade's digit copy, which revisions A and B do not build.
 
+Known limits of the spares: within 200 um of the registers of frame-buffer
+control 0 lie one or two spares of each type, one cluster's worth, so a late
+fix there must map onto one cluster's mix
+([doc/spares.rst](doc/spares.rst)). A fix that uses the spare clock gate
+changes the clock tree, whose clock input is tied in the base. The revision
+B bench's new commit checks (the five phases and the refused shadow write)
+have not been seen to fail on a faulty revision B, whose busy flag has no
+fault that a port shows ([tb/README.rst](tb/README.rst)). The grade's setup
+slack is 5 ps below release 1.1's, on the read of the one snapshot SRAM whose
+clock could not move up a second level ([runs/r27_spares.rst](runs/r27_spares.rst)).
+
 ## Using the repository
 
 | command | does |
@@ -136,7 +167,9 @@ grade's digit copy, which revisions A and B do not build.
 | `make pnr-check`, `make pnr-loop` | the floorplan and scan check, and the section loop's slack |
 | `make bench` | every testbench run in Verilator |
 | `make equiv NETLIST=...` | proves a netlist equal to the RTL |
-| `make eco` | revision B as a change on the routed revision A layout, into `build/eco` |
+| `make eco` | revision B as a metal-only change on the routed revision A layout, into `build/eco` |
+| `make eco-masks` | the layers of revision B's GDS that differ from revision A's, the masks of a respin |
+| `make spare-report` | the spare cells of the routed layout: count, share, distance to each type and supply near each control unit |
 | `REVISION=B` | with `synth`, `equiv`, `lint`, `bench`, `own-checks` or `signoff`: the same for revision B, from the patched sources in `build/rev_b/src` |
 | `GRADE=160` | with `synth`, `pnr-*`, `equiv`, `lint`, `bench`, `handoff`, `paths`, `own-checks` or `signoff`: the same for the 160 MHz grade, into `build/g160` |
 | `make equiv-base GRADE=160` | proves the grade's netlist against revision A's RTL, with the digit copies merged |
@@ -175,6 +208,8 @@ stage is redone when the content of its inputs changes.
   for both revisions and the grade
 - [doc/grade_160.rst](doc/grade_160.rst): the 160 MHz grade, what differs and
   how it was closed
+- [doc/spares.rst](doc/spares.rst): the spare cells and revision B as a
+  metal-only change
 - [flow/README.rst](flow/README.rst): the layout flow and the floorplan's
   derivation, and [flow/eco/README.rst](flow/eco/README.rst): the revision B
   change
