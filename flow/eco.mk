@@ -21,6 +21,13 @@ $(ECO_REVISED_NETLIST): FORCE
 	$(MAKE) --no-print-directory synth REVISION=B
 endif
 
+# Revision B's own make builds the base the same way, so that it can start
+# from a clean checkout
+ifeq ($(REVISION),B)
+$(ECO_BASE_NETLIST): FORCE
+	$(MAKE) --no-print-directory synth REVISION=A
+endif
+
 $(ECO_DIR)/%.inputs: FORCE
 	$(call stamp,$@,$(filter-out FORCE,$^),$(firstword $(PNR_TOOL)) --version 2>&1 || true)
 
