@@ -350,6 +350,56 @@ completeness. Each run with a record below decided something.
      - 0
      - 702,982 cells, 580,331 SRAM
      - `r31 <r31_signoff_spares.rst>`_
+   * - r34
+     - 2671796
+     - first making of release 1.2 of the grade, from a clean checkout, SIGNOFF PASS
+     - +0.247 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - as r33
+     - `r34 <r34_release_1_2.rst>`_
+   * - r35
+     - 2671796
+     - first making of release 1.2 of revision B, stopped by make, which had no rule for revision A's netlist
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - none
+     - none
+     - `r34 <r34_release_1_2.rst>`_
+   * - r36
+     - 776f066
+     - release 1.2 of revision B, from a clean checkout, SIGNOFF PASS
+     - +0.739 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - as r32
+     - `r34 <r34_release_1_2.rst>`_
+   * - r37
+     - 776f066
+     - release 1.2 of revision A, SIGNOFF PASS
+     - +0.739 (sign-off)
+     - 0
+     - +0.051 (sign-off)
+     - 0
+     - 0
+     - as r31
+     - `r34 <r34_release_1_2.rst>`_
+   * - r38
+     - 776f066
+     - release 1.2 of the grade, SIGNOFF PASS
+     - +0.247 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 0
+     - 0
+     - as r33
+     - `r34 <r34_release_1_2.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

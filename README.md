@@ -21,18 +21,20 @@ monitor as the dark square, which only Metal4 and above cross. The 160 MHz
 grade's layout (run r30, [doc/layout_routed_160.png](doc/layout_routed_160.png))
 has the same floorplan.
 
-**The layouts with spares** (release 1.2 in preparation) are signed off by
-whole runs with `--record` from a clean checkout of commit ac66903:
-`make signoff SIGNOFF_ARGS=--record` printed `SIGNOFF PASS dmx_top` (run
-r31), `make signoff REVISION=B SIGNOFF_ARGS=--record` printed
-`SIGNOFF PASS dmx_top_eco` (run r32) and `make signoff GRADE=160
-SIGNOFF_ARGS=--record` printed `SIGNOFF PASS dmx_top_160` (run r33), each
-with the own checks passed. Since release 1.1, revision A and the grade
-carry 900 spare cells, revision B is a metal-only change on revision A's
-layout that adds, moves, resizes and removes no cell, and the commit test of
-the bench catches the two busy-flag faults that 1.1 left open. The release
-runs of 1.2 (`--release` from a clean checkout of one commit) are not made
-yet.
+**Release 1.2** is commit 776f066. From a clean checkout of that commit,
+`make signoff REVISION=B SIGNOFF_ARGS=--release` printed
+`SIGNOFF PASS dmx_top_eco` (run r36), `make signoff SIGNOFF_ARGS=--release`
+printed `SIGNOFF PASS dmx_top` (run r37) and
+`make signoff GRADE=160 SIGNOFF_ARGS=--release` printed
+`SIGNOFF PASS dmx_top_160` (run r38), with the own checks passed on all
+three layouts. Since release 1.1, revision A and the grade carry 900 spare
+cells, revision B is a metal-only change on revision A's layout that adds,
+moves, resizes and removes no cell, and the commit test of the bench
+catches the two busy-flag faults that 1.1 left open. The whole runs with
+`--record` and the kit's extra DRC rules (r31 to r33, from commit ac66903)
+passed on the same layouts. A first making of the release from 2671796
+(runs r34 and r35) stopped at revision B, whose make could not yet build
+revision A's base from a clean checkout. 776f066 mended that.
 
 **Release 1.1** is commit 43f611e. It adds the 160 MHz grade and keeps both
 revisions exactly as released in 1.0. From a clean checkout of that commit,
@@ -74,7 +76,8 @@ ac66903: r31 (revision A), r32 (revision B) and r33 (the grade), each of
 which printed SIGNOFF PASS, and from `make paths` on the same layouts (r28
 for revision A, r30 for the grade). Release 1.1's figures stand beside them
 where they moved, from r12 (revision A), r13 (revision B) and r20 (the
-grade). The run names point into `runs/`.
+grade). The release runs r36 to r38 on commit 776f066 gave the same
+figures. The run names point into `runs/`.
 
 | target | specification | revision A | revision B | 160 MHz grade | run |
 |---|---|---|---|---|---|
@@ -107,7 +110,8 @@ Revision A and the 160 MHz grade with spares, and revision B as a
 metal-only change, are signed off by the whole runs r31 to r33 (`SIGNOFF
 PASS dmx_top: 30 passed`, `SIGNOFF PASS dmx_top_eco: 31 passed`,
 `SIGNOFF PASS dmx_top_160: 30 passed`), each with the kit's extra DRC
-rules and with the own checks passed on its layout. Releases 1.0 and 1.1 stay
+rules and with the own checks passed on its layout, and released as 1.2 by
+the runs r36 to r38 with `--release`. Releases 1.0 and 1.1 stay
 as they were, with their revision B of 22 added cells buildable from their
 commits (tags `release-1.0` and `release-1.1`).
 
@@ -123,15 +127,14 @@ change on the routed base (no cell added, moved, resized or removed), the
 160 MHz grade in revision A's outline, equivalence of every routed netlist
 with its RTL and of the grade with revision A's RTL, the stricter antenna
 deck, the manifests of revision A and revision B with a rebuild that repeats
-both exactly (`make base-repeat`, `make eco-check`, and the clean checkout of
-r31 to r33), the worst paths by class against release 1.1, the workload
+both exactly (`make base-repeat`, `make eco-check`, and the clean checkouts of
+r31 to r33 and r36 to r38), the worst paths by class against release 1.1, the workload
 power by group of all three, the hand-off views of all three with committed
 text views, and the project's own checks (scan shift through every chain,
 unknown control outputs in a four-state simulation, the layout targets with
 the latency, and the supply feed points). `signoff/pending` lists nothing.
 
-Open: release 1.2, the three sign-off runs with `--release` from a clean
-checkout of one commit, is not made yet.
+Open: nothing. Release 1.2 (runs r36 to r38) is made from commit 776f066.
 
 Known limits, none of them a failed check: the revision B bench accepts
 either of two frame starts when a commit falls within 32 samples of one, and
