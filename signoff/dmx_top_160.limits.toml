@@ -112,3 +112,9 @@ max = 10
 figure = "die_area_um2"
 min = 2160000
 max = 2170000
+
+# Workload power at the typical corner, at least 10% below the 66.4 mW of
+# release 1.2, with the same bench and the same latency.
+[[goal]]
+figure = "power_mw"
+max = 59.8
