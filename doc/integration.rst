@@ -320,6 +320,196 @@ the run, not by this average. The grade runs the same vectors at 6.25 ns and
 uses 0.4 % more energy than revision A (1,306.6 against 1,300.8 nJ), so its
 higher figure comes from the shorter run (19,663 ns against 22,147 ns).
 
+Workload power by unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_units.py`` splits the same power table by unit. Registers,
+SRAMs and clock gates are booked by their hierarchical names. A
+combinational cell belongs to the unit whose registers, macros, clock gates
+or output ports its forward cone reaches, and a cell whose cone reaches
+several units is counted as shared. Each clock buffer is split over the
+units by the clock sinks below it. The last column is the share of the
+rising clock edges at a unit's flops that leave the flop's value unchanged,
+from the toggle rates of the sign-off's activity file. The table is revision
+A of release 1.2, from the release run r37 (58.734 mW, 22,147 ns,
+1,300.8 nJ).
+
+.. list-table:: Workload power of release 1.2, revision A, by unit, mW (r37)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - SRAMs
+     - logic
+     - clock tree share
+     - total
+     - flops
+     - edges held
+   * - all-pass sections (21)
+     - 11.715
+     -
+     - 8.620
+     - 3.849
+     - 24.184
+     - 2,352
+     - 70.4%
+   * - commutator
+     - 0.713
+     -
+     - 0.005
+     - 0.218
+     - 0.936
+     - 84
+     - 67.9%
+   * - ADC capture
+     - 0.795
+     -
+     - 0.096
+     - 0.236
+     - 1.127
+     - 97
+     - 68.2%
+   * - branch-0 delay
+     - 0.876
+     -
+     - 0.040
+     - 0.264
+     - 1.180
+     - 108
+     - 67.9%
+   * - DFT
+     - 1.594
+     -
+     - 0.815
+     - 0.452
+     - 2.861
+     - 190
+     - 67.4%
+   * - frame buffer 0 with its two SRAMs
+     - 1.709
+     - 3.430
+     - 0.364
+     - 0.582
+     - 6.085
+     - 235
+     - 79.6%
+   * - frame buffer 1 with its two SRAMs
+     - 1.673
+     - 3.419
+     - 0.300
+     - 0.602
+     - 5.994
+     - 235
+     - 80.8%
+   * - frame buffer 2 with its two SRAMs
+     - 1.665
+     - 3.440
+     - 0.306
+     - 0.579
+     - 5.990
+     - 235
+     - 81.6%
+   * - snapshot with its four SRAMs
+     - 3.733
+     - 1.085
+     - 1.123
+     - 1.397
+     - 7.338
+     - 507
+     - 81.4%
+   * - frame timing
+     - 0.197
+     -
+     - 0.005
+     - 0.081
+     - 0.283
+     - 33
+     - 93.8%
+   * - coef_ctrl
+     - 0.048
+     -
+     - 0.000
+     - 0.021
+     - 0.069
+     - 8
+     - 99.9%
+   * - AHB registers (``fab_clk``)
+     - 0.633
+     -
+     - 0.051
+     - 0.509
+     - 1.193
+     - 314
+     - 99.7%
+   * - handshakes, resets and settings at the top level
+     - 0.549
+     -
+     - 0.017
+     - 0.255
+     - 0.821
+     - 95
+     - 99.8%
+   * - spare cells
+     - 0.265
+     -
+     - 0.000
+     - 0.127
+     - 0.392
+     - 45
+     - 100%
+   * - logic shared by several units
+     -
+     -
+     - 0.282
+     -
+     - 0.282
+     -
+     -
+
+The AHB registers see 0.357 of the ``clk`` edges (``fab_clk`` at 50 MHz) and
+the section registers 0.602, because their coefficient registers are gated.
+Every other unit runs on the full clock. Note that a data flop with random
+data holds on about half of its edges, so a figure near 70% in the datapath
+does not mean that its clock is wasted. The figures that point at waste are
+the snapshot unit, which never captures in the workload, and the registers
+that hold on more than 99% of their edges.
+
+.. list-table:: Clock trees of release 1.2, revision A, by subtree, mW (r37)
+   :header-rows: 1
+
+   * - subtree
+     - cells
+     - power
+   * - ``clk`` trunk, above leaves of several units
+     - 375
+     - 4.190
+   * - ``clk`` leaves and branches of the sections
+     - 607
+     - 2.290
+   * - ``clk`` clock gates of the sections
+     - 42
+     - 0.090
+   * - ``clk`` leaves and branches of the three frame buffers
+     - 157
+     - 1.105
+   * - ``clk`` leaves and branches of the snapshot unit
+     - 83
+     - 0.587
+   * - ``clk`` leaves and branches of the DFT, commutator, ADC capture and
+       branch-0 delay
+     - 49
+     - 0.306
+   * - ``clk`` leaves of frame timing, the top level and the spares
+     - 15
+     - 0.077
+   * - ``fab_clk`` trunk
+     - 19
+     - 0.201
+   * - ``fab_clk`` leaves and branches of the AHB registers
+     - 60
+     - 0.324
+
+
 Scan
 ----
 
