@@ -13,7 +13,9 @@ DR-22 came from a review of revision B, its rules and its test plan, before
 its RTL was written. DR-23 to DR-33 came from a review of the plan of the
 160 MHz grade (``doc/grade_160.rst``), before its RTL was changed. DR-34 to
 DR-42 came from a review of the plan for spare cells and the metal-only
-revision B (``doc/spares.rst``), before the flow was changed.
+revision B (``doc/spares.rst``), before the flow was changed. DR-43 to DR-50
+came from a review of the power recovery plan of release 1.3
+(``doc/power_plan.rst``), after its RTL was written and before the layout.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +417,74 @@ revision B (``doc/spares.rst``), before the flow was changed.
      - low
      - A grid or gap point with no register within 60 um gets no cluster.
      - the spare step's report
+   * - DR-43
+     - The plan opened every gate of registers with a reset while the main
+       reset was asserted, which would take a main-domain signal into the
+       enable of a ``fab_clk`` gate, and its release could meet a
+       ``fab_clk`` edge at the gate's latch.
+     - medium
+     - Each gate opens on the synchronized reset of its own domain. The AHB
+       read-data gate takes the fabric reset, which is released on
+       ``fab_clk``, and the shadow, held-setting and address gates take no
+       reset.
+     - unit test ``ahb_regs`` (fabric resets alone, with a transfer in the
+       first cycle after); the sign-off's ``crossings``
+   * - DR-44
+     - The plan counted 17 gates and scaled the ``fab_clk`` savings with the
+       grade's clock, and its margins left out the gates' own power and the
+       trunk above each gate.
+     - low
+     - 16 gates; P5 to P7 do not scale; margins restated at 50.4 mW and
+       57.0 mW. The routed layout measured 50.973 mW in revision A.
+     - run r39
+   * - DR-45
+     - The snapshot SRAM gate (P3) saves about 0.05 mW and puts a gate
+       between the macros' clock and ``read_stage``, whose own gate is
+       another, so the read path's clocks share less of their tree.
+     - low
+     - Kept, because idle SRAMs are not to be clocked. The read path from
+       the snapshot macros is timed in the sign-off on both gated clocks.
+     - unit test ``snapshot``; the sign-off's ``slack``
+   * - DR-46
+     - ``at_threshold`` in the frame-buffer enable (P4) seemed redundant.
+       It is not: when the sub-band is disabled in the cycle before the
+       outputs turn valid, that cycle has ``enable_last`` low,
+       ``at_threshold`` high and ``out_valid`` low, and the outputs must
+       load that edge.
+     - none
+     - No change. The unit test disables a sub-band in that cycle and fails
+       when the term is removed.
+     - unit test ``frame_buffer`` and its fault list
+   * - DR-47
+     - The gated registers hold values that release 1.2 would replace (the
+       snapshot stages outside a capture, the read path of a disabled
+       sub-band), so a check of register contents against 1.2 fails.
+     - medium
+     - The unit tests compare what the rest of the block uses: the unit
+       outputs in every cycle, and the snapshot's read data in the cycle of
+       ``read_done``.
+     - unit tests ``snapshot``, ``frame_buffer``, ``ahb_regs``
+   * - DR-48
+     - Revision B was missing from the plan. A pending flop on a leaf behind
+       a new gate would not set during the bus set-up.
+     - medium
+     - Revision B is made again as a metal-only change on the new base. Its
+       pending flop is a spare, and the spares are clocked from ``clk`` and
+       ``fab_clk`` directly, never from a new gate.
+     - the revision B bench ``commit``; the revision B sign-off
+   * - DR-49
+     - An access in the first cycle after each reset was not in the plan's
+       checks: a shadow write whose address phase is the first ``fab_clk``
+       cycle after the fabric reset, and an ARM in the first main cycle
+       after the main reset.
+     - low
+     - Both are in the unit tests.
+     - unit tests ``ahb_regs`` and ``snapshot``
+   * - DR-50
+     - The plan downsized cells after routing but judged the change at
+       placement, while the figure comes from the routed netlist.
+     - low
+     - Power recovery runs after the clock tree, before routing, with the
+       hold repair after it, and is judged on the sign-off's power of the
+       routed layout.
+     - runs r39 to r41

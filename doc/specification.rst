@@ -21,7 +21,12 @@ the main clock.
 The RTL was frozen at commit ff30031. From then on an RTL change needs a
 reason from a report, a review or a failing test, and its own run record.
 One change has followed: the AHB slave records an address phase during the
-release of its reset (DR-15 of the design review, run r10).
+release of its reset (DR-15 of the design review, run r10). Release 1.3 then
+changed the RTL for power, because release 1.2 burned 58.7 mW in the
+workload, against the limit of 52.8 mW that came with release 1.3. It gates
+the clocks of registers that hold (see "Clock gating" below, and the power
+recovery plan), and changes nothing that the ports or registers show. The
+RTL is frozen again at that change, under the same rule.
 
 The Python model in ``model/`` is the reference. The RTL is bit-exact and
 cycle-exact to it at the ports. Every figure in this document that depends on
@@ -376,6 +381,54 @@ The 160 MHz speed grade runs ``clk`` at 6.25 ns (1,280 MS/s), with the same
 function, ports and latency of 10 cycles, in the same outline. The document
 "160 MHz speed grade" describes its layout and the one register copy that it
 adds.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold for long stretches sit behind clock gates, each an
+instance of ``clock_gate`` with ``scan_en`` on its test enable. A gate opens
+in the cycle before every edge at which its registers may load, so the
+registers behave as if the clock ran and an enable held them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open while
+   * - section coefficient gates (two in each section)
+     - first- and second-stage digit registers
+     - their load line, or the main reset
+   * - ``u_snapshot.u_gate_stage``
+     - ``adc_stage``, ``subband_delay``, ``subband_stage``
+     - an arm, or ``CAPTURE_BUSY`` (``busy``), or the main reset
+   * - ``u_snapshot.u_gate_read``
+     - ``read_stage``
+     - the cycle in which the macros deliver a read (``read_pending[1]``),
+       or the main reset
+   * - ``u_snapshot.u_gate_sram``
+     - the four snapshot SRAMs
+     - the registered macro enable (``sram_enable``)
+   * - ``u_frame_buffer.u_gate_read`` of each sub-band
+     - the read path, from ``read_select`` to the output registers
+     - the sub-band enabled (``enable_last``), ``at_threshold``, the output
+       valid, or the main reset
+   * - ``u_ahb_regs.g_shadow[N].u_gate``
+     - shadow words of branch N + 1
+     - a coefficient write to that branch
+   * - ``u_ahb_regs.u_gate_held``
+     - held enable, delay and command
+     - a settings write
+   * - ``u_ahb_regs.u_gate_address``
+     - the recorded address phase
+     - an address phase taken (``accept`` and not waiting)
+   * - ``u_ahb_regs.u_gate_read_data``
+     - ``hrdata``
+     - a read answer, or the fabric reset
+
+A disabled sub-band keeps its write address, clean count and write data
+running, so its alignment and the snapshot's sub-band samples do not depend
+on the enable.
 
 Floorplan
 ---------

@@ -5,6 +5,7 @@ module ahb_regs
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 scan_en,
   input  logic                                 hsel,
   input  logic [13:2]                          haddr,
   input  logic                                 transfer,
@@ -110,6 +111,9 @@ module ahb_regs
   logic        load_result;
   logic        start_read;
   logic        stop_read;
+  logic        clk_address;
+  logic        clk_held;
+  logic        clk_read_data;
 
   // synchronize the main-domain state
   sync_bit u_settings_done_sync (.clk(clk), .rst_n(rst_n), .d(settings_acknowledge), .q(settings_done));
@@ -269,7 +273,6 @@ module ahb_regs
     if (!rst_n) begin
       ready <= 1'b1;
       hresp <= 1'b0;
-      hrdata <= '0;
       op <= OP_NONE;
       settings_request <= 1'b0;
       commit_request <= 1'b0;
@@ -280,11 +283,6 @@ module ahb_regs
       ready <= next_ready;
       hresp <= next_resp;
       op <= next_op;
-      if (load_plain) begin
-        hrdata <= bypass ? written_value : plain_value;
-      end else if (load_result) begin
-        hrdata <= read_result;
-      end
 
       // An abandoned request drops at once. The main domain, once out of
       // reset, waits until it sees every request low.
@@ -298,11 +296,39 @@ module ahb_regs
     end
   end
 
+  // load the read data only when a read answers
+  clock_gate u_gate_read_data (
+    .clk(clk),
+    .enable(load_plain | load_result | ~rst_n),
+    .test_enable(scan_en),
+    .gated_clk(clk_read_data)
+  );
+
+  always_ff @(posedge clk_read_data or negedge rst_n) begin
+    if (!rst_n) begin
+      hrdata <= '0;
+    end else if (load_plain) begin
+      hrdata <= bypass ? written_value : plain_value;
+    end else if (load_result) begin
+      hrdata <= read_result;
+    end
+  end
+
   // Record every address phase, in reset too, so that one taken in the two
   // edges before the reset synchronizer releases is not lost.
   always_ff @(posedge clk) begin
     parked_first <= accept & ~rst_n;
     parked_second <= parked_first & ~rst_n;
+  end
+
+  clock_gate u_gate_address (
+    .clk(clk),
+    .enable(accept & ~waiting),
+    .test_enable(scan_en),
+    .gated_clk(clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
     if (accept && !waiting) begin
       read_address <= haddr;
       address_write <= hwrite;
@@ -310,17 +336,40 @@ module ahb_regs
   end
 
   // Keep the shadow bank and the held settings out of reset, so that a fabric
-  // reset cannot change what the main domain is loading.
-  always_ff @(posedge clk) begin
-    if (write_coef) begin
-      for (int branch = 0; branch < 7; branch++) begin
+  // reset cannot change what the main domain is loading. Their gates open
+  // only for a write, never for a reset.
+  for (genvar branch = 0; branch < 7; branch++) begin : g_shadow
+    logic                              clk_branch;
+    logic [SECTIONS-1:0][COEF_W-1:0]   words;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(write_coef & (read_address[4:2] == 3'(branch))),
+      .test_enable(scan_en),
+      .gated_clk(clk_branch)
+    );
+
+    always_ff @(posedge clk_branch) begin
+      if (write_coef) begin
         for (int section = 0; section < SECTIONS; section++) begin
           if (int'(read_address[4:2]) == branch && int'(read_address[1:0]) == section) begin
-            coef_shadow[branch][section] <= hwdata[COEF_W-1:0];
+            words[section] <= hwdata[COEF_W-1:0];
           end
         end
       end
     end
+
+    assign coef_shadow[branch] = words;
+  end
+
+  clock_gate u_gate_held (
+    .clk(clk),
+    .enable(write_held),
+    .test_enable(scan_en),
+    .gated_clk(clk_held)
+  );
+
+  always_ff @(posedge clk_held) begin
     if (write_held) begin
       held_command <= '0;
       case (op)

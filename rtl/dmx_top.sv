@@ -136,6 +136,7 @@ module dmx_top
   ahb_regs u_ahb_regs (
     .clk(fab_clk),
     .rst_n(fabric_rst_n),
+    .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr[13:2]),
     .transfer(htrans[1]),
@@ -335,6 +336,7 @@ module dmx_top
     frame_buffer u_frame_buffer (
       .clk(clk),
       .rst_n(main_rst_n),
+      .scan_en(scan_en),
       .enable(active_enable[band]),
       .delay(active_delay[band]),
       .sample_i(bin_i[band]),
@@ -366,6 +368,7 @@ module dmx_top
   snapshot u_snapshot (
     .clk(clk),
     .rst_n(main_rst_n),
+    .scan_en(scan_en),
     .arm(settings_apply & settings_command[ARM]),
     .marker(marker),
     .word(word),

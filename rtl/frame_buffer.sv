@@ -5,6 +5,7 @@ module frame_buffer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic [7:0]         delay,
   input  logic [OUT_W-1:0]   sample_i,
@@ -53,6 +54,8 @@ module frame_buffer
   logic               extra_start;
   logic [WORD_W-1:0]  path_word;
   logic               path_start;
+  logic               in_reset;
+  logic               clk_read;
 
   // Clear the clean count on a new enable or delay. The copies taken below
   // are the settings in force inside the buffer from the next edge on.
@@ -133,10 +136,24 @@ module frame_buffer
     end
   end
 
+  // Stop the read path of a disabled sub-band once its outputs are zero. It
+  // runs again from the edge after the enable returns, at least 257 edges
+  // before the outputs are valid. The gate opens in reset, so that the
+  // registers behind it reach their reset value in a simulation that starts
+  // from a random state.
+  assign in_reset = ~rst_n;
+
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(enable_last | at_threshold | out_valid | in_reset),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
   // Register each macro output directly, since little of the cycle is left
   // after the access. The select and the start flag follow two edges behind,
   // and the read goes to macro 0 when the write goes to macro 1.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       read_select <= 1'b0;
       read_start <= 1'b0;
@@ -155,7 +172,7 @@ module frame_buffer
   assign word = read_data[data_select];
 
   // delay once more for even d
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       extra <= '0;
       extra_start <= 1'b0;
@@ -169,7 +186,7 @@ module frame_buffer
   assign path_start = odd ? data_start : extra_start;
 
   // drive the ports, zero while not valid
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_read or negedge rst_n) begin
     if (!rst_n) begin
       out_i <= '0;
       out_q <= '0;

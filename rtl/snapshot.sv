@@ -5,6 +5,7 @@ module snapshot
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      arm,
   input  logic                      marker,
   input  logic [LANES*SAMPLE_W-1:0] word,
@@ -40,11 +41,47 @@ module snapshot
   logic [7:0]                sram_address;
   logic [3:0][HALF_W-1:0]    sram_read;
   logic [3:0][HALF_W-1:0]    read_stage;
+  logic                      in_reset;
+  logic                      clk_stage;
+  logic                      clk_read;
+  logic                      clk_sram;
+
+  // Open the register gates while the reset is asserted, so that the
+  // registers behind them reach their reset value in a simulation that
+  // starts from a random state.
+  assign in_reset = ~rst_n;
+
+  // Run the staging registers from an arm to the end of its capture. The
+  // first write after a marker takes the word loaded one edge before and the
+  // samples loaded through the two edges before, and arm or busy is high in
+  // the cycles before both.
+  clock_gate u_gate_stage (
+    .clk(clk),
+    .enable(arm | busy | in_reset),
+    .test_enable(scan_en),
+    .gated_clk(clk_stage)
+  );
+
+  // load the read stage only when the macros deliver a read
+  clock_gate u_gate_read (
+    .clk(clk),
+    .enable(read_pending[1] | in_reset),
+    .test_enable(scan_en),
+    .gated_clk(clk_read)
+  );
+
+  // clock the macros only at an edge that samples their enable high
+  clock_gate u_gate_sram (
+    .clk(clk),
+    .enable(sram_enable),
+    .test_enable(scan_en),
+    .gated_clk(clk_sram)
+  );
 
   // Delay the samples one edge more than the word. Entry i holds the word
   // captured at edge c + i and the samples written at edge c + i, and the
   // samples arrive one edge earlier.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_stage or negedge rst_n) begin
     if (!rst_n) begin
       adc_stage <= '0;
       subband_delay <= '0;
@@ -104,7 +141,7 @@ module snapshot
     end
 
     sram_256x48 u_sram (
-      .clk(clk),
+      .clk(clk_sram),
       .enable(sram_enable),
       .write(sram_write),
       .address(sram_address),
@@ -113,18 +150,25 @@ module snapshot
     );
   end
 
-  // take the macro outputs straight into registers
+  // track the reads
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 2'b00;
-      read_stage <= '0;
       read_done <= 1'b0;
       read_error <= 1'b0;
     end else begin
       read_pending <= {read_pending[0], read_go};
-      read_stage <= sram_read;
       read_done <= read_pending[1] | (read_request & busy);
       read_error <= read_request & busy;
+    end
+  end
+
+  // take the macro outputs straight into registers
+  always_ff @(posedge clk_read or negedge rst_n) begin
+    if (!rst_n) begin
+      read_stage <= '0;
+    end else begin
+      read_stage <= sram_read;
     end
   end
 

@@ -31,6 +31,7 @@ step() {
 # Check the sources
 step "model self-test" python3 tests/model/test_model.py
 step "unit tests" tests/unit/run_unit.sh
+step "unit test faults" tests/unit/run_unit.sh --faults
 step "lint" make lint
 step "sign-off function" signoff run signoff/$top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 

@@ -1,0 +1,508 @@
+// Bus register gating test
+
+module ahb_regs_tb;
+
+  import dmx_pkg::SECTIONS, dmx_pkg::COEF_W;
+
+  localparam longint CYCLES = 1_500_000;
+  localparam longint REPORT_EVERY = 250_000;
+  localparam longint MISMATCH_LIMIT = 10;
+
+  // word addresses
+  localparam logic [11:0] CTRL_WORD = 12'h001;
+  localparam logic [11:0] DELAY_WORD = 12'h002;
+  localparam logic [11:0] CAPTURE_WORD = 12'h003;
+  localparam logic [11:0] COMMIT_WORD = 12'h004;
+  localparam logic [11:0] STATUS_WORD = 12'h005;
+  localparam logic [6:0]  COEF_BLOCK = 7'h02;
+  localparam logic [6:0]  ACTIVE_BLOCK = 7'h04;
+
+  logic                                 clk = 1'b0;
+  logic                                 rst_n = 1'b0;
+  logic                                 scan_en = 1'b0;
+  logic                                 hsel = 1'b0;
+  logic [13:2]                          haddr = '0;
+  logic                                 transfer = 1'b0;
+  logic                                 hwrite = 1'b0;
+  logic [23:0]                          hwdata = '0;
+  logic                                 hready;
+  logic                                 settings_acknowledge = 1'b0;
+  logic                                 commit_acknowledge = 1'b0;
+  logic                                 read_acknowledge = 1'b0;
+  logic [31:0]                          read_result = '0;
+  logic                                 read_error = 1'b0;
+  logic                                 main_running = 1'b0;
+  logic                                 capture_busy = 1'b0;
+  logic                                 capture_done = 1'b0;
+  logic                                 sync_error = 1'b0;
+  logic                                 sync_missed = 1'b0;
+
+  // gated outputs
+  logic                                 hreadyout;
+  logic                                 hresp;
+  logic [31:0]                          hrdata;
+  logic [6:0][SECTIONS-1:0][COEF_W-1:0] coef_shadow;
+  logic [2:0]                           held_enable;
+  logic [2:0][7:0]                      held_delay;
+  logic [2:0]                           held_command;
+  logic [11:0]                          read_address;
+  logic                                 settings_request;
+  logic                                 commit_request;
+  logic                                 read_request;
+  logic                                 fabric_running;
+
+  // released outputs
+  logic                                 released_hreadyout;
+  logic                                 released_hresp;
+  logic [31:0]                          released_hrdata;
+  logic [6:0][SECTIONS-1:0][COEF_W-1:0] released_coef_shadow;
+  logic [2:0]                           released_held_enable;
+  logic [2:0][7:0]                      released_held_delay;
+  logic [2:0]                           released_held_command;
+  logic [11:0]                          released_read_address;
+  logic                                 released_settings_request;
+  logic                                 released_commit_request;
+  logic                                 released_read_request;
+  logic                                 released_fabric_running;
+
+  ahb_regs dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .hsel(hsel),
+    .haddr(haddr),
+    .transfer(transfer),
+    .hwrite(hwrite),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(hreadyout),
+    .hresp(hresp),
+    .hrdata(hrdata),
+    .coef_shadow(coef_shadow),
+    .held_enable(held_enable),
+    .held_delay(held_delay),
+    .held_command(held_command),
+    .read_address(read_address),
+    .settings_request(settings_request),
+    .commit_request(commit_request),
+    .read_request(read_request),
+    .fabric_running(fabric_running),
+    .settings_acknowledge(settings_acknowledge),
+    .commit_acknowledge(commit_acknowledge),
+    .read_acknowledge(read_acknowledge),
+    .read_result(read_result),
+    .read_error(read_error),
+    .main_running(main_running),
+    .capture_busy(capture_busy),
+    .capture_done(capture_done),
+    .sync_error(sync_error),
+    .sync_missed(sync_missed)
+  );
+
+  ahb_regs_ungated reference (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hsel(hsel),
+    .haddr(haddr),
+    .transfer(transfer),
+    .hwrite(hwrite),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(released_hreadyout),
+    .hresp(released_hresp),
+    .hrdata(released_hrdata),
+    .coef_shadow(released_coef_shadow),
+    .held_enable(released_held_enable),
+    .held_delay(released_held_delay),
+    .held_command(released_held_command),
+    .read_address(released_read_address),
+    .settings_request(released_settings_request),
+    .commit_request(released_commit_request),
+    .read_request(released_read_request),
+    .fabric_running(released_fabric_running),
+    .settings_acknowledge(settings_acknowledge),
+    .commit_acknowledge(commit_acknowledge),
+    .read_acknowledge(read_acknowledge),
+    .read_result(read_result),
+    .read_error(read_error),
+    .main_running(main_running),
+    .capture_busy(capture_busy),
+    .capture_done(capture_done),
+    .sync_error(sync_error),
+    .sync_missed(sync_missed)
+  );
+
+  always #5 clk = ~clk;
+
+  // data phase owner
+  typedef enum int {
+    OWNER_NONE,
+    OWNER_SLAVE,
+    OWNER_OTHER
+  } owner_t;
+
+  // completed transfer kinds
+  typedef enum int {
+    DONE_COEF_WRITE,
+    DONE_HELD_WRITE,
+    DONE_COMMIT_WRITE,
+    DONE_PLAIN_READ,
+    DONE_COEF_READ,
+    DONE_HANDSHAKE_READ,
+    DONE_ERROR,
+    KINDS
+  } kind_t;
+
+  // take the slave's hreadyout as the bus ready in its own data phase
+  owner_t owner;
+  logic   other_ready;
+  assign hready = (owner == OWNER_SLAVE) ? released_hreadyout : (owner == OWNER_OTHER) ? other_ready : 1'b1;
+
+  longint cycle;
+  longint checks;
+  longint mismatches;
+  longint completed [KINDS];
+  longint back_to_back_writes;
+  longint stalled_by_other;
+  longint resets;
+  longint resets_in_write;
+  longint accesses_after_reset;
+  longint parked_phases;
+  longint main_resets;
+
+  bit          ready_seen;
+  bit          first_after_reset;
+  bit          data_write;
+  logic [11:0] data_address;
+  logic [11:0] last_address;
+  int          density;
+  int          reset_wait;
+  bit          reset_in_write;
+  bit          main_up;
+  int          main_down_wait;
+  int          main_reset_wait;
+  int          settings_wait;
+  int          commit_wait;
+  int          read_wait;
+
+  task automatic check(string name, logic [255:0] seen, logic [255:0] wanted);
+    checks++;
+    if (seen !== wanted) begin
+      mismatches++;
+      $display("ahb_regs_tb: MISMATCH in cycle %0d: %s is %h, release 1.2 gives %h", cycle, name, seen, wanted);
+      if (mismatches >= MISMATCH_LIMIT) begin
+        $display("ahb_regs_tb: FAIL, stopped after %0d mismatches", mismatches);
+        $fatal(1, "mismatch");
+      end
+    end
+  endtask
+
+  task automatic compare_outputs();
+    check("hreadyout", 256'(hreadyout), 256'(released_hreadyout));
+    check("hresp", 256'(hresp), 256'(released_hresp));
+    check("hrdata", 256'(hrdata), 256'(released_hrdata));
+    check("coef_shadow", 256'(coef_shadow), 256'(released_coef_shadow));
+    check("held_enable", 256'(held_enable), 256'(released_held_enable));
+    check("held_delay", 256'(held_delay), 256'(released_held_delay));
+    check("held_command", 256'(held_command), 256'(released_held_command));
+    check("read_address", 256'(read_address), 256'(released_read_address));
+    check("settings_request", 256'(settings_request), 256'(released_settings_request));
+    check("commit_request", 256'(commit_request), 256'(released_commit_request));
+    check("read_request", 256'(read_request), 256'(released_read_request));
+    check("fabric_running", 256'(fabric_running), 256'(released_fabric_running));
+  endtask
+
+  function automatic bit in_coef_block(logic [11:0] address);
+    return address[11:5] == COEF_BLOCK && address[4:2] != 3'd7 && int'(address[1:0]) < SECTIONS;
+  endfunction
+
+  // Tally a transfer that completed at the last edge.
+  function automatic void tally(logic [11:0] address, bit write, bit error);
+    if (error) begin
+      completed[DONE_ERROR]++;
+    end else if (write && in_coef_block(address)) begin
+      completed[DONE_COEF_WRITE]++;
+    end else if (write && (address == CTRL_WORD || address == DELAY_WORD || address == CAPTURE_WORD || address == STATUS_WORD)) begin
+      completed[DONE_HELD_WRITE]++;
+    end else if (write && address == COMMIT_WORD) begin
+      completed[DONE_COMMIT_WRITE]++;
+    end else if (!write && in_coef_block(address)) begin
+      completed[DONE_COEF_READ]++;
+    end else if (!write && (address[11] || address[11:5] == ACTIVE_BLOCK)) begin
+      completed[DONE_HANDSHAKE_READ]++;
+    end else if (!write) begin
+      completed[DONE_PLAIN_READ]++;
+    end
+  endfunction
+
+  function automatic logic [11:0] random_address();
+    logic [2:0] branch;
+    logic [1:0] section;
+    branch = 3'($urandom_range(6));
+    section = 2'($urandom_range(SECTIONS - 1));
+    case ($urandom_range(15))
+      0, 1: return 12'($urandom_range(5));
+      2: return 12'($urandom_range(6, 31));
+      3, 4, 5, 6: return {COEF_BLOCK, branch, section};
+      7: return {COEF_BLOCK, ($urandom_range(1) == 0) ? 3'd7 : branch, 2'd3};
+      8, 9: return {ACTIVE_BLOCK, branch, section};
+      10: return {1'b1, 11'($urandom())};
+      11: return 12'($urandom());
+      default: return 12'($urandom_range(1, 5));
+    endcase
+  endfunction
+
+  // Put a new address phase on the bus.
+  task automatic new_address_phase();
+    transfer = $urandom_range(99) < density;
+    if (transfer && $urandom_range(4) == 0) begin
+      hsel = 1'b0;
+      haddr = 12'($urandom());
+      hwrite = 1'($urandom());
+      return;
+    end
+    hsel = transfer ? 1'b1 : 1'($urandom());
+
+    // Repeat the last address in the other direction now and then, so that
+    // a write is often read back at once.
+    if ($urandom_range(3) == 0) begin
+      haddr = last_address;
+      hwrite = ~hwrite;
+    end else begin
+      haddr = random_address();
+      hwrite = 1'($urandom());
+    end
+    if (transfer && hsel) begin
+      last_address = haddr;
+    end
+  endtask
+
+  // Move the bus on by the edge that has just passed.
+  task automatic advance_bus();
+    if (ready_seen) begin
+      if (owner == OWNER_SLAVE && data_write && transfer && hsel && hwrite) begin
+        back_to_back_writes++;
+      end
+      if (owner == OWNER_SLAVE) begin
+        tally(data_address, data_write, released_hresp);
+      end
+      owner = !transfer ? OWNER_NONE : hsel ? OWNER_SLAVE : OWNER_OTHER;
+      data_write = hwrite;
+      data_address = haddr;
+      hwdata = 24'($urandom());
+      other_ready = $urandom_range(2) != 0;
+      if ($urandom_range(5000) == 0) begin
+        density = $urandom_range(3) == 0 ? 10 : $urandom_range(3) == 0 ? 50 : 90;
+      end
+      new_address_phase();
+    end else begin
+      if (owner == OWNER_OTHER) begin
+        stalled_by_other++;
+        other_ready = $urandom_range(2) != 0;
+      end
+
+      // Drop the next transfer now and then in the first cycle of an error
+      // response, as a master may.
+      if (owner == OWNER_SLAVE && released_hresp && !released_hreadyout && $urandom_range(1) == 0) begin
+        transfer = 1'b0;
+      end
+    end
+  endtask
+
+  // Answer each request as the main domain does, with an acknowledge that
+  // follows the request after a few cycles.
+  task automatic answer_main();
+    if (!main_up) begin
+      settings_acknowledge = 1'b0;
+      commit_acknowledge = 1'b0;
+      read_acknowledge = 1'b0;
+      capture_busy = 1'b0;
+      capture_done = 1'b0;
+      sync_error = 1'b0;
+      sync_missed = 1'b0;
+      if (main_down_wait > 0) begin
+        main_down_wait--;
+      end else if (!released_settings_request && !released_commit_request && !released_read_request) begin
+        main_up = 1'b1;
+        main_reset_wait = $urandom_range(2000, 20_000);
+      end
+      main_running = main_up;
+      return;
+    end
+
+    if (released_settings_request == settings_acknowledge) begin
+      settings_wait = $urandom_range(1, 8);
+    end else if (settings_wait > 0) begin
+      settings_wait--;
+    end else begin
+      settings_acknowledge = released_settings_request;
+    end
+
+    if (released_commit_request == commit_acknowledge) begin
+      commit_wait = ($urandom_range(3) == 0) ? $urandom_range(10, 60) : $urandom_range(1, 6);
+    end else if (commit_wait > 0) begin
+      commit_wait--;
+    end else begin
+      commit_acknowledge = released_commit_request;
+    end
+
+    // hold the result from one rising acknowledge to the next
+    if (released_read_request == read_acknowledge) begin
+      read_wait = $urandom_range(1, 10);
+    end else if (read_wait > 0) begin
+      read_wait--;
+    end else begin
+      if (released_read_request) begin
+        read_result = $urandom();
+        read_error = $urandom_range(5) == 0;
+      end
+      read_acknowledge = released_read_request;
+    end
+
+    if ($urandom_range(300) == 0) capture_busy = ~capture_busy;
+    if ($urandom_range(300) == 0) capture_done = ~capture_done;
+    if ($urandom_range(500) == 0) sync_error = ~sync_error;
+    if ($urandom_range(500) == 0) sync_missed = ~sync_missed;
+
+    // take the main domain through a reset now and then
+    if (main_reset_wait > 0) begin
+      main_reset_wait--;
+    end else begin
+      main_up = 1'b0;
+      main_down_wait = $urandom_range(5, 60);
+      main_resets++;
+    end
+    main_running = main_up;
+  endtask
+
+  // Assert the fabric reset alone in mid-cycle, with the bus running on.
+  task automatic apply_reset();
+    int length;
+    length = $urandom_range(1, 4);
+    #2;
+    rst_n = 1'b0;
+    resets++;
+    if (owner == OWNER_SLAVE && data_write) begin
+      resets_in_write++;
+    end
+    repeat (length) begin
+      @(negedge clk);
+      ready_seen = hready;
+      if (reference.parked_first) begin
+        parked_phases++;
+      end
+      @(posedge clk);
+      #1;
+      cycle++;
+      compare_outputs();
+      advance_bus();
+      answer_main();
+    end
+
+    // Release it, and start a transfer to the slave in the first cycle after
+    // it when the bus allows a new address phase.
+    #2;
+    rst_n = 1'b1;
+    first_after_reset = 1'b1;
+    if (ready_seen && $urandom_range(1) == 0) begin
+      transfer = 1'b1;
+      hsel = 1'b1;
+      haddr = random_address();
+      hwrite = 1'($urandom());
+      last_address = haddr;
+    end
+  endtask
+
+  initial begin
+    cycle = 0;
+    checks = 0;
+    mismatches = 0;
+    foreach (completed[kind]) completed[kind] = 0;
+    back_to_back_writes = 0;
+    stalled_by_other = 0;
+    resets = 0;
+    resets_in_write = 0;
+    accesses_after_reset = 0;
+    parked_phases = 0;
+    main_resets = 0;
+    owner = OWNER_NONE;
+    other_ready = 1'b1;
+    ready_seen = 1'b0;
+    first_after_reset = 1'b0;
+    data_write = 1'b0;
+    data_address = '0;
+    last_address = CTRL_WORD;
+    density = 90;
+    reset_wait = $urandom_range(500, 6000);
+    reset_in_write = 1'b0;
+    main_up = 1'b1;
+    main_down_wait = 0;
+    main_reset_wait = $urandom_range(2000, 20_000);
+    settings_wait = 0;
+    commit_wait = 0;
+    read_wait = 0;
+
+    $display("ahb_regs_tb: reset");
+    main_running = 1'b1;
+    repeat (3) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+
+    $display("ahb_regs_tb: %0d random cycles", CYCLES);
+    while (cycle < CYCLES) begin
+      @(negedge clk);
+      ready_seen = hready;
+      if (first_after_reset && transfer && hsel && hready) begin
+        accesses_after_reset++;
+      end
+      first_after_reset = 1'b0;
+
+      @(posedge clk);
+      #1;
+      cycle++;
+      compare_outputs();
+      advance_bus();
+      answer_main();
+
+      // Reset at a random time or in the data phase of a write to the slave.
+      if (reset_wait > 0) begin
+        reset_wait--;
+      end else if (!reset_in_write || (owner == OWNER_SLAVE && data_write)) begin
+        apply_reset();
+        reset_wait = $urandom_range(500, 6000);
+        reset_in_write = $urandom_range(1) == 0;
+      end
+
+      if (cycle % REPORT_EVERY == 0) begin
+        $display("ahb_regs_tb: cycle %0d, %0d coefficient and %0d held writes, %0d reads, %0d resets, %0d mismatches",
+                 cycle, completed[DONE_COEF_WRITE], completed[DONE_HELD_WRITE],
+                 completed[DONE_PLAIN_READ] + completed[DONE_COEF_READ] + completed[DONE_HANDSHAKE_READ], resets, mismatches);
+      end
+    end
+
+    $display("ahb_regs_tb: %0d checks, writes completed: %0d coefficient, %0d held, %0d commit, %0d back to back",
+             checks, completed[DONE_COEF_WRITE], completed[DONE_HELD_WRITE], completed[DONE_COMMIT_WRITE], back_to_back_writes);
+    $display("ahb_regs_tb: reads completed: %0d plain, %0d coefficient, %0d by handshake, %0d error responses",
+             completed[DONE_PLAIN_READ], completed[DONE_COEF_READ], completed[DONE_HANDSHAKE_READ], completed[DONE_ERROR]);
+    $display("ahb_regs_tb: %0d fabric resets, %0d in a write data phase, %0d with a transfer in the first cycle after, %0d address phases parked",
+             resets, resets_in_write, accesses_after_reset, parked_phases);
+    $display("ahb_regs_tb: %0d cycles stalled by another slave, %0d main resets", stalled_by_other, main_resets);
+    foreach (completed[kind]) begin
+      if (completed[kind] == 0) begin
+        $display("ahb_regs_tb: FAIL, no transfer of kind %0d completed", kind);
+        $fatal(1, "coverage");
+      end
+    end
+    if (back_to_back_writes == 0 || resets_in_write == 0 || accesses_after_reset == 0 || parked_phases == 0 || main_resets == 0) begin
+      $display("ahb_regs_tb: FAIL, stimulus did not reach every case");
+      $fatal(1, "coverage");
+    end
+    if (mismatches != 0) begin
+      $display("ahb_regs_tb: FAIL, %0d mismatches", mismatches);
+      $fatal(1, "mismatch");
+    end
+    $display("ahb_regs_tb: PASS");
+    $finish;
+  end
+
+endmodule

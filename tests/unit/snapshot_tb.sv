@@ -1,0 +1,377 @@
+// Snapshot gating test
+
+module snapshot_tb;
+
+  import dmx_pkg::LANES, dmx_pkg::SAMPLE_W, dmx_pkg::OUT_W;
+
+  localparam longint CYCLES = 1_500_000;
+  localparam longint REPORT_EVERY = 250_000;
+  localparam longint MISMATCH_LIMIT = 10;
+
+  logic                      clk = 1'b0;
+  logic                      rst_n = 1'b0;
+  logic                      scan_en = 1'b0;
+  logic                      arm = 1'b0;
+  logic                      marker = 1'b0;
+  logic [LANES*SAMPLE_W-1:0] word = '0;
+  logic [2:0][2*OUT_W-1:0]   subband_data = '0;
+  logic                      read_request = 1'b0;
+  logic [7:0]                read_entry = '0;
+  logic [2:0]                read_word = '0;
+
+  logic [31:0]               read_data;
+  logic                      read_done;
+  logic                      read_error;
+  logic                      busy;
+  logic                      done;
+
+  logic [31:0]               released_read_data;
+  logic                      released_read_done;
+  logic                      released_read_error;
+  logic                      released_busy;
+  logic                      released_done;
+
+  snapshot dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .arm(arm),
+    .marker(marker),
+    .word(word),
+    .subband_data(subband_data),
+    .read_request(read_request),
+    .read_entry(read_entry),
+    .read_word(read_word),
+    .read_data(read_data),
+    .read_done(read_done),
+    .read_error(read_error),
+    .busy(busy),
+    .done(done)
+  );
+
+  snapshot_ungated reference (
+    .clk(clk),
+    .rst_n(rst_n),
+    .arm(arm),
+    .marker(marker),
+    .word(word),
+    .subband_data(subband_data),
+    .read_request(read_request),
+    .read_entry(read_entry),
+    .read_word(read_word),
+    .read_data(released_read_data),
+    .read_done(released_read_done),
+    .read_error(released_read_error),
+    .busy(released_busy),
+    .done(released_done)
+  );
+
+  always #5 clk = ~clk;
+
+  // stimulus modes
+  typedef enum int {
+    ARM_AFTER_GAP,
+    ARM_BACK_TO_BACK,
+    ARM_IN_CAPTURE,
+    ARM_ON_FINAL_WRITE,
+    ARM_ON_LAST,
+    ARM_AFTER_END,
+    ARM_MODES
+  } arm_mode_t;
+
+  typedef enum int {
+    MARKER_HALF,
+    MARKER_EIGHTH,
+    MARKER_RARE,
+    MARKER_FRAME
+  } marker_mode_t;
+
+  longint     cycle;
+  longint     checks;
+  longint     mismatches;
+  longint     arms [ARM_MODES];
+  longint     captures;
+  longint     quick_starts;
+  longint     reads_compared;
+  longint     reads_refused;
+  longint     first_entry_subband_reads;
+  longint     resets;
+  longint     accesses_after_reset;
+
+  arm_mode_t    arm_mode;
+  marker_mode_t marker_mode;
+  int           arm_wait;
+  int           arm_timeout;
+  int           capture_wait;
+  int           read_gap;
+  int           read_age;
+  bit           read_open;
+  int           reset_wait;
+  bit           arm_last_cycle;
+  bit           start_after_arm;
+
+  // Compare one output and stop the run once enough mismatches are shown.
+  task automatic check(string name, logic [31:0] seen, logic [31:0] wanted);
+    checks++;
+    if (seen !== wanted) begin
+      mismatches++;
+      $display("snapshot_tb: MISMATCH in cycle %0d: %s is %h, release 1.2 gives %h", cycle, name, seen, wanted);
+      if (mismatches >= MISMATCH_LIMIT) begin
+        $display("snapshot_tb: FAIL, stopped after %0d mismatches", mismatches);
+        $fatal(1, "mismatch");
+      end
+    end
+  endtask
+
+  task automatic compare_outputs();
+    check("busy", 32'(busy), 32'(released_busy));
+    check("done", 32'(done), 32'(released_done));
+    check("read_done", 32'(read_done), 32'(released_read_done));
+    check("read_error", 32'(read_error), 32'(released_read_error));
+
+    // compare read_data only where the top level takes it
+    if (released_read_done && !released_read_error) begin
+      check("read_data", read_data, released_read_data);
+      reads_compared++;
+      if (read_entry == 8'd0 && read_word >= 3'd3 && read_word <= 3'd5) begin
+        first_entry_subband_reads++;
+      end
+    end
+    if (released_read_done && released_read_error) begin
+      reads_refused++;
+    end
+  endtask
+
+  function automatic logic [95:0] random_96();
+    return {$urandom(), $urandom(), $urandom()};
+  endfunction
+
+  function automatic int random_gap();
+    case ($urandom_range(3))
+      0: return $urandom_range(20, 300);
+      1: return $urandom_range(300, 3000);
+      default: return $urandom_range(2, 20);
+    endcase
+  endfunction
+
+  // Favour the first and last entries, where the staging edges matter.
+  function automatic logic [7:0] random_entry();
+    case ($urandom_range(7))
+      0, 1: return 8'd0;
+      2: return 8'd1;
+      3: return 8'd255;
+      4: return 8'd254;
+      default: return 8'($urandom());
+    endcase
+  endfunction
+
+  function automatic logic marker_now();
+    case (marker_mode)
+      MARKER_HALF: return $urandom_range(1) == 0;
+      MARKER_EIGHTH: return $urandom_range(7) == 0;
+      MARKER_RARE: return $urandom_range(299) == 0;
+      default: return cycle % 256 == 0;
+    endcase
+  endfunction
+
+  function automatic void choose_arm_mode();
+    arm_mode = arm_mode_t'($urandom_range(ARM_MODES - 1));
+    arm_wait = random_gap();
+    capture_wait = $urandom_range(250);
+    arm_timeout = 6000;
+  endfunction
+
+  // Decide whether this cycle arms, as the chosen mode asks.
+  function automatic bit arm_due();
+    if (arm_timeout > 0) begin
+      arm_timeout--;
+    end
+    case (arm_mode)
+      ARM_AFTER_GAP: begin
+        if (arm_wait > 0) begin
+          arm_wait--;
+          return 1'b0;
+        end
+        return 1'b1;
+      end
+      ARM_BACK_TO_BACK: return arm_last_cycle ? 1'b0 : 1'b1;
+      ARM_IN_CAPTURE: begin
+        if (reference.capturing && capture_wait > 0) begin
+          capture_wait--;
+          return 1'b0;
+        end
+        return reference.capturing || arm_timeout == 0;
+      end
+      ARM_ON_FINAL_WRITE: return (reference.capturing && reference.count == 8'd255) || arm_timeout == 0;
+      ARM_ON_LAST: return reference.last || arm_timeout == 0;
+      default: return (reference.done && !reference.busy && !arm_last_cycle) || arm_timeout == 0;
+    endcase
+  endfunction
+
+  // Drive the inputs of the next cycle.
+  task automatic drive();
+    bit arm_next;
+
+    word = random_96();
+    subband_data = random_96();
+    if (cycle % 50_000 == 0) begin
+      marker_mode = marker_mode_t'($urandom_range(3));
+    end
+    marker = marker_now();
+
+    arm_next = 1'b0;
+    if (rst_n && arm_due()) begin
+      arm_next = 1'b1;
+      arms[arm_mode]++;
+      choose_arm_mode();
+    end
+
+    // count captures that start in the cycle right after an idle arm
+    if (start_after_arm && marker && !arm_next) begin
+      quick_starts++;
+    end
+    start_after_arm = arm_next && !released_busy;
+    arm_last_cycle = arm_next;
+    arm = arm_next;
+
+    // Hold the entry and word of a read from its request until read_done.
+    read_request = 1'b0;
+    if (read_open) begin
+      read_age++;
+      if (released_read_done) begin
+        read_open = 1'b0;
+        read_gap = ($urandom_range(3) == 0) ? $urandom_range(20, 200) : $urandom_range(1, 3);
+      end else if (read_age > 6) begin
+        $display("snapshot_tb: FAIL, no read_done %0d cycles after a read request", read_age);
+        $fatal(1, "read");
+      end
+    end
+    if (!read_open && rst_n) begin
+      if (read_gap > 0) begin
+        read_gap--;
+      end else begin
+        read_request = 1'b1;
+        read_entry = random_entry();
+        read_word = 3'($urandom());
+        read_open = 1'b1;
+        read_age = 0;
+      end
+    end
+  endtask
+
+  // Assert the reset alone in mid-cycle, and access the first cycle after it.
+  task automatic apply_reset();
+    int length;
+    length = $urandom_range(1, 5);
+    #2;
+    rst_n = 1'b0;
+    arm = 1'b0;
+    read_request = 1'b0;
+    read_open = 1'b0;
+    arm_last_cycle = 1'b0;
+    start_after_arm = 1'b0;
+    resets++;
+    repeat (length) begin
+      @(posedge clk);
+      #1;
+      cycle++;
+      compare_outputs();
+      word = random_96();
+      subband_data = random_96();
+      marker = marker_now();
+    end
+    #2;
+    rst_n = 1'b1;
+    case ($urandom_range(2))
+      0: begin
+        arm = 1'b1;
+        arm_last_cycle = 1'b1;
+        accesses_after_reset++;
+      end
+      1: begin
+        read_request = 1'b1;
+        read_entry = random_entry();
+        read_word = 3'($urandom());
+        read_open = 1'b1;
+        read_age = 0;
+        accesses_after_reset++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    cycle = 0;
+    checks = 0;
+    mismatches = 0;
+    captures = 0;
+    quick_starts = 0;
+    reads_compared = 0;
+    reads_refused = 0;
+    first_entry_subband_reads = 0;
+    resets = 0;
+    accesses_after_reset = 0;
+    foreach (arms[mode]) arms[mode] = 0;
+    read_gap = 10;
+    read_open = 1'b0;
+    arm_last_cycle = 1'b0;
+    start_after_arm = 1'b0;
+    marker_mode = MARKER_HALF;
+    choose_arm_mode();
+    reset_wait = $urandom_range(20_000, 80_000);
+
+    $display("snapshot_tb: reset");
+    repeat (3) @(posedge clk);
+    #2;
+    rst_n = 1'b1;
+
+    $display("snapshot_tb: %0d random cycles", CYCLES);
+    while (cycle < CYCLES) begin
+      @(posedge clk);
+      #1;
+      cycle++;
+      compare_outputs();
+      if (reference.last) begin
+        captures++;
+      end
+      drive();
+
+      // reset at random times, in or out of a capture or read
+      if (reset_wait > 0) begin
+        reset_wait--;
+      end else begin
+        apply_reset();
+        reset_wait = $urandom_range(20_000, 80_000);
+      end
+
+      if (cycle % REPORT_EVERY == 0) begin
+        $display("snapshot_tb: cycle %0d, %0d captures, %0d reads compared, %0d resets, %0d mismatches",
+                 cycle, captures, reads_compared, resets, mismatches);
+      end
+    end
+
+    $display("snapshot_tb: %0d checks, %0d captures (%0d starting right after an idle arm), %0d reads compared (%0d of entry 0 samples), %0d reads refused",
+             checks, captures, quick_starts, reads_compared, first_entry_subband_reads, reads_refused);
+    $display("snapshot_tb: arms after a gap %0d, back to back %0d, in a capture %0d, on the final write %0d, on last %0d, after the end %0d",
+             arms[ARM_AFTER_GAP], arms[ARM_BACK_TO_BACK], arms[ARM_IN_CAPTURE], arms[ARM_ON_FINAL_WRITE],
+             arms[ARM_ON_LAST], arms[ARM_AFTER_END]);
+    $display("snapshot_tb: %0d resets, %0d with an access in the first cycle after", resets, accesses_after_reset);
+    foreach (arms[mode]) begin
+      if (arms[mode] == 0) begin
+        $display("snapshot_tb: FAIL, arm mode %0d never used", mode);
+        $fatal(1, "coverage");
+      end
+    end
+    if (captures == 0 || quick_starts == 0 || first_entry_subband_reads == 0 || reads_refused == 0 || accesses_after_reset == 0) begin
+      $display("snapshot_tb: FAIL, stimulus did not reach every case");
+      $fatal(1, "coverage");
+    end
+    if (mismatches != 0) begin
+      $display("snapshot_tb: FAIL, %0d mismatches", mismatches);
+      $fatal(1, "mismatch");
+    end
+    $display("snapshot_tb: PASS");
+    $finish;
+  end
+
+endmodule
