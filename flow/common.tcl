@@ -648,6 +648,11 @@ proc hang_srams_up_the_tree {levels} {
           set driver [$iterm getInst]
         }
       }
+      # Keep an SRAM below its own clock gate
+      if {$driver ne "" && [string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+        puts "SRAM clock: [$inst getName] stays on [$leaf getName], below its clock gate"
+        break
+      }
       if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         fatal "the clock of [$inst getName] comes from no tree buffer"
       }

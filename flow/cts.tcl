@@ -85,6 +85,12 @@ report_scene_slacks $report
 # Repair setup at the slow corner and hold at both, in both modes
 repair_timing -setup -setup_margin $setup_margin
 repair_design_free
+
+# Downsize cells whose paths keep setup slack beyond the margin, for power
+if {$power_recovery_percent > 0} {
+  repair_timing -recover_power $power_recovery_percent -setup_margin $power_recovery_margin
+  repair_design_free
+}
 repair_timing -hold -hold_margin $hold_margin
 pad_sram_hold $sram_hold_margin
 detailed_placement

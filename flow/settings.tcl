@@ -107,18 +107,23 @@ set timing_modes {func shift}
 # Clock tree
 set cts_root_buffer sg13g2_buf_16
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_leaf_size 6
+# Leaves take up to the fanout limit, since revision B takes its flop from
+# the spares and needs no free slot on a leaf
+set cts_leaf_size 8
 set cts_leaf_diameter 60
 set cts_max_skew 0.15
 set clock_fanout_limit 8
 set sram_clock_levels_up 0
 set sram_clock_driver sg13g2_buf_8
 set eco_leaf_flops {u_coef_ctrl.* u_commit_request_sync.* u_ahb_regs.u_*_sync.* u_ahb_regs.commit_request}
-set eco_leaf_fanout 6
+set eco_leaf_fanout 8
 set budget_inputs {adc_data[*] adc_valid frame_sync hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
 set budget_outputs {sb0_* sb1_* sb2_* hreadyout hresp hrdata[*]}
 
-# Timing repair
+# Timing repair. After the clock tree, paths with more than 0.3 ns of setup
+# slack give cells back for power.
+set power_recovery_percent 100
+set power_recovery_margin 0.3
 set port_buffer sg13g2_buf_4
 set slew_margin 20
 set cap_margin 10
