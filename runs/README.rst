@@ -404,3 +404,63 @@ completeness. Each run with a record below decided something.
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6
 held them. r09 is the first layout rebuilt entirely from committed files.
+   * - r39
+     - 37914ec
+     - revision A with 16 new clock gates, GDS; workload 50.973 mW
+     - +0.52
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 16 more clock gates
+     - `r39 <r39_power_recovery.rst>`_
+   * - r40
+     - 37914ec
+     - as r39 with leaves of up to 8 sinks; workload 50.874 mW
+     - +0.74
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 16 more clock gates
+     - `r39 <r39_power_recovery.rst>`_
+   * - r41
+     - 37914ec
+     - as r40 with power recovery to 0.05 ns of slack; workload 50.612 mW
+     - +0.20
+     - 0
+     - +0.09
+     - 0
+     - 0
+     - 16 more clock gates
+     - `r39 <r39_power_recovery.rst>`_
+   * - r42
+     - 37914ec
+     - as r40 with power recovery to 0.3 ns of slack; workload 50.701 mW
+     - +0.41
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 16 more clock gates
+     - `r39 <r39_power_recovery.rst>`_
+   * - r43
+     - 37914ec
+     - the grade with 16 new clock gates, GDS; workload 57.744 mW
+     - +0.30
+     - 0
+     - +0.08
+     - 0
+     - 0
+     - 16 more clock gates
+     - `r39 <r39_power_recovery.rst>`_
+   * - r44
+     - 37914ec
+     - the grade with the flow of r42; workload 57.279 mW
+     - +0.33
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 16 more clock gates
+     - `r39 <r39_power_recovery.rst>`_
