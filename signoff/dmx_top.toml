@@ -65,7 +65,7 @@ reason = "the main domain's acknowledges, reset state and status flags, each a l
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_regs.held_command", "u_ahb_regs.held_enable", "u_ahb_regs.held_delay", "u_ahb_regs.read_address", "u_ahb_regs.g_shadow"]
+from = ["u_ahb_regs.held_command", "u_ahb_regs.held_enable", "u_ahb_regs.held_delay", "u_ahb_regs.read_address", "u_ahb_regs.g_shadow[*].words"]
 reason = "held settings, read address and shadow bank, stable while their request is high and loaded only after the synchronized request"
 
 [[crossing]]
