@@ -62,9 +62,9 @@ Clock insertion
 every register and SRAM clock pin, on the routed layout with the parasitics
 that the sign-off extracts for each corner (slow with 1.12 times the
 extracted capacitance, fast with 0.88 times). The skew is the spread of the
-late arrivals. The figures are from run r28 on revision A's layout with
-spares. Revision B, a metal-only change whose pending flop is a spare flop
-that is already on its leaf, has the same tree.
+late arrivals. The figures are from ``make paths`` on revision A's layout of
+release 1.3 (run r42). Revision B, a metal-only change whose pending flop is
+a spare flop that is already on its leaf, has the same tree.
 
 .. list-table::
    :header-rows: 1
@@ -76,24 +76,30 @@ that is already on its leaf, has the same tree.
      - skew (ns)
    * - ``clk``
      - slow, 1.08 V, 125 C
-     - 4225 (10 SRAMs)
-     - 1.351 to 1.516 (mean 1.441), SRAMs 1.351 to 1.422
-     - 0.165 (flops alone 0.145)
+     - 4226 (10 SRAMs)
+     - 1.668 to 1.931 (mean 1.811), SRAMs 1.668 to 1.788
+     - 0.264 (flops alone 0.226)
    * - ``clk``
      - fast, 1.32 V, -40 C
-     - 4225
-     - 0.570 to 0.634 (mean 0.607), SRAMs 0.570 to 0.597
-     - 0.064 (flops alone 0.060)
+     - 4226
+     - 0.700 to 0.790 (mean 0.747), SRAMs 0.700 to 0.737
+     - 0.090 (flops alone 0.082)
    * - ``fab_clk``
      - slow, 1.08 V, 125 C
-     - 323
-     - 0.810 to 0.825 (mean 0.817)
-     - 0.015
+     - 322
+     - 1.018 to 1.071 (mean 1.037)
+     - 0.053
    * - ``fab_clk``
      - fast, 1.32 V, -40 C
-     - 323
-     - 0.346 to 0.355 (mean 0.350)
-     - 0.009
+     - 322
+     - 0.428 to 0.452 (mean 0.441)
+     - 0.024
+
+Release 1.2 had 1.351 to 1.516 ns on ``clk`` at the slow corner, with a skew
+of 0.165 ns. The new clock gates sit five to seven levels below the root,
+and the tree builder balances the registers behind them against the rest,
+so the whole tree is about 0.37 ns later. The port budgets count from the
+mean arrival, so the ports' timing moves with it.
 
 The shift mode gives the same figures, because it times the same trees.
 
@@ -263,62 +269,97 @@ averaged over the whole run with the reset. ``scripts/power_groups.py``
 splits it by group. The clock network is every buffer, inverter and clock
 gate on a net traced from ``clk`` or ``fab_clk``. A combinational cell is
 counted in the section array when every register, clock gate and SRAM input
-that it reaches belongs to the 21 all-pass sections.
+that it reaches belongs to the 21 all-pass sections. Release 1.3 gates the
+clocks of the registers that hold (the specification's "Clock gating") and
+must stay within 52.8 mW in revisions A and B and 59.8 mW in the grade.
 
-.. list-table:: Workload power in mW
+.. list-table:: Workload power in mW, release 1.2 (r31 to r33) and release 1.3 (r45 to r47)
    :header-rows: 1
 
    * - group
-     - revision A, 140 MHz (r31)
-     - revision B, 140 MHz (r32)
-     - 160 MHz grade (r33)
+     - A, 1.2
+     - A, 1.3
+     - B, 1.2
+     - B, 1.3
+     - grade, 1.2
+     - grade, 1.3
    * - clock network (``clk`` and ``fab_clk``)
      - 9.170
+     - 7.833
      - 9.170
+     - 7.803
      - 10.776
+     - 8.852
    * - SRAMs
      - 11.375
+     - 10.291
      - 10.366
+     - 9.340
      - 12.699
+     - 11.479
    * - registers outside the section array
      - 14.451
+     - 10.045
      - 14.277
+     - 9.821
      - 16.349
+     - 11.410
    * - combinational logic outside the section array
      - 3.403
+     - 2.375
      - 3.257
+     - 2.273
      - 3.766
+     - 2.630
    * - section array, registers
      - 11.715
+     - 11.640
      - 11.502
+     - 11.432
      - 13.246
+     - 13.203
    * - section array, combinational logic
      - 8.620
+     - 8.517
      - 8.167
+     - 8.069
      - 9.610
+     - 9.705
    * - total
      - 58.734
+     - 50.701
      - 56.740
+     - 48.738
      - 66.448
+     - 57.279
+   * - energy of the run (nJ)
+     - 1,300.8
+     - 1,122.9
+     - 1,327.1
+     - 1,140.0
+     - 1,306.6
+     - 1,126.2
    * - of which spare cells (the spare flops' clock pins)
      - 0.265
+     - 0.263
      - 0.264
+     - 0.262
+     - 0.302
      - 0.302
 
-Leakage is 0.010 mW in all three, of which the spares take 1.3 %. Against
-release 1.1 the spares add about 0.27 mW at the spare flops and 0.17 mW in
-the clock leaves that drive them. Revision B reads 2.0 mW below revision A
-although it does the same work. Its testbench waits about 174 more cycles of
-``clk`` for the deferred load, with the ADC idle, so the same workload is
-averaged over a run that is 5.6% longer (23,390 ns against 22,147 ns). The
-section array's combinational logic uses the same energy in both runs (190.9
-and 191.0 nJ), and the run as a whole uses 2% more energy in revision B
-(1,327.1 against 1,300.8 nJ, r32 and r31). The SRAMs fall by more than the run length,
-because their clock power depends on the duty cycles of their enables, which
-the longer idle wait lowers. You should compare revisions by the energy of
-the run, not by this average. The grade runs the same vectors at 6.25 ns and
-uses 0.4 % more energy than revision A (1,306.6 against 1,300.8 nJ), so its
-higher figure comes from the shorter run (19,663 ns against 22,147 ns).
+The runs last 22,147 ns in revision A, 23,390 ns in revision B and
+19,663 ns in the grade, in both releases, so power and energy fall by the
+same share: 13.7% in revision A, 14.1% in revision B and 13.8% in the grade.
+Leakage is 0.010 mW in all of them. Revision B reads 2.0 mW below revision A
+although it does the same work. Its testbench waits about 174 more cycles
+of ``clk`` for the deferred load, with the ADC idle, so the same workload is
+averaged over a run that is 5.6% longer, and the run as a whole uses 1.5%
+more energy than revision A's (1,140.0 against 1,122.9 nJ). The SRAMs fall
+by more than the run length, because their clock power depends on the duty
+cycles of their enables, which the longer idle wait lowers. You should
+compare revisions by the energy of the run, not by this average. The grade
+runs the same vectors at 6.25 ns and uses about the same energy as revision
+A, so its higher figure comes from the shorter run.
 
 Workload power by unit
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -509,6 +550,171 @@ that hold on more than 99% of their edges.
      - 60
      - 0.324
 
+
+Release 1.3 against release 1.2
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The same split of each design's power, with each unit's share of the clock
+trees, for release 1.2 (the release runs r37, r36 and r38, which gave the
+figures of r31 to r33) and release 1.3 (r45 to r47).
+
+.. list-table:: Workload power by unit with its clock share, mW
+   :header-rows: 1
+
+   * - unit
+     - A, 1.2
+     - A, 1.3
+     - B, 1.2
+     - B, 1.3
+     - grade, 1.2
+     - grade, 1.3
+   * - all-pass sections (21)
+     - 24.184
+     - 24.231
+     - 23.518
+     - 23.575
+     - 27.513
+     - 27.595
+   * - commutator
+     - 0.936
+     - 0.947
+     - 0.922
+     - 0.934
+     - 1.065
+     - 1.066
+   * - ADC capture
+     - 1.127
+     - 1.166
+     - 1.107
+     - 1.145
+     - 1.323
+     - 1.306
+   * - branch-0 delay
+     - 1.180
+     - 1.176
+     - 1.163
+     - 1.159
+     - 1.371
+     - 1.330
+   * - DFT
+     - 2.861
+     - 2.893
+     - 2.788
+     - 2.820
+     - 3.304
+     - 3.376
+   * - frame buffer 0 with its two SRAMs
+     - 6.085
+     - 5.771
+     - 5.736
+     - 5.384
+     - 6.873
+     - 6.507
+   * - frame buffer 1 with its two SRAMs
+     - 5.994
+     - 5.711
+     - 5.651
+     - 5.330
+     - 6.771
+     - 6.363
+   * - frame buffer 2 with its two SRAMs
+     - 5.990
+     - 5.761
+     - 5.647
+     - 5.379
+     - 6.750
+     - 6.357
+   * - snapshot with its four SRAMs
+     - 7.338
+     - 0.775
+     - 7.176
+     - 0.748
+     - 8.375
+     - 0.900
+   * - frame timing
+     - 0.283
+     - 0.294
+     - 0.278
+     - 0.289
+     - 0.330
+     - 0.336
+   * - coef_ctrl
+     - 0.069
+     - 0.073
+     - 0.068
+     - 0.073
+     - 0.083
+     - 0.083
+   * - AHB registers (``fab_clk``)
+     - 1.193
+     - 0.288
+     - 1.207
+     - 0.302
+     - 1.020
+     - 0.276
+   * - spare cells
+     - 0.392
+     - 0.468
+     - 0.391
+     - 0.467
+     - 0.465
+     - 0.534
+   * - handshakes, resets and settings at the top level
+     - 0.821
+     - 0.851
+     - 0.817
+     - 0.847
+     - 0.967
+     - 0.938
+   * - logic shared by several units
+     - 0.282
+     - 0.297
+     - 0.270
+     - 0.285
+     - 0.238
+     - 0.311
+   * - total
+     - 58.734
+     - 50.701
+     - 56.740
+     - 48.738
+     - 66.448
+     - 57.279
+
+The largest savings, in revision A (the grade's are about 14% larger on
+``clk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - saving, mW
+     - fix
+   * - snapshot unit
+     - 6.563
+     - the staging registers run only from an arm to the end of its capture,
+       the read stage only when the SRAMs deliver a read, and the SRAM clocks
+       only when their enable is sampled high. The SRAM data inputs stop
+       toggling with the staging registers.
+   * - AHB slave
+     - 0.905
+     - the shadow bank (one gate per branch), the held settings, the address
+       record and the read data load only on their own writes and answers
+   * - frame buffers, all three
+     - 0.826
+     - the read path of a disabled sub-band stops once its outputs are zero,
+       through the first 35% of the workload, in which the sub-bands are
+       disabled
+   * - clock trees
+     - the 1.337 mW less of the clock network is inside the rows above
+     - leaves of up to eight sinks, the gates five to seven levels below
+       the root, and every buffer below a gate stopping with it
+
+The section array, the DFT and the input registers gain up to 0.05 mW
+each, because the new tree and the power recovery changed the cells around
+them. What is left in the snapshot unit (0.775 mW) is mostly the internal
+power of the staging flops' data inputs, which follow the ADC word and the
+write data while their clock is stopped.
 
 Scan
 ----
@@ -702,35 +908,35 @@ What differs from revision A:
      - 6.0 ns
      - 7.0 ns
    * - ``clk`` insertion, slow corner
-     - 1.091 to 1.581 ns (mean 1.494), flops 1.425 to 1.581, SRAMs 1.091 to
-       1.297
-     - 1.351 to 1.516 ns (mean 1.441)
+     - 1.203 to 1.723 ns (mean 1.613), flops 1.467 to 1.723, SRAMs 1.203 to
+       1.352
+     - 1.668 to 1.931 ns (mean 1.811)
    * - ``clk`` insertion, fast corner
-     - 0.467 to 0.667 ns (mean 0.630), flops 0.601 to 0.667, SRAMs 0.467 to
-       0.554
-     - 0.570 to 0.634 ns (mean 0.607)
+     - 0.509 to 0.723 ns (mean 0.679), flops 0.620 to 0.723, SRAMs 0.509 to
+       0.574
+     - 0.700 to 0.790 ns (mean 0.747)
    * - ``clk`` skew, slow and fast
-     - 0.490 and 0.200 ns (flops alone 0.156 and 0.066)
-     - 0.165 and 0.064 ns (flops alone 0.145 and 0.060)
+     - 0.520 and 0.214 ns (flops alone 0.256 and 0.104)
+     - 0.264 and 0.090 ns (flops alone 0.226 and 0.082)
    * - ``fab_clk`` insertion and skew
-     - 0.794 to 0.815 ns, 0.021 ns slow; 0.336 to 0.346 ns, 0.011 ns fast
-     - 0.810 to 0.825 ns, 0.015 ns slow; 0.346 to 0.355 ns, 0.009 ns fast
+     - 0.993 to 1.021 ns, 0.028 ns slow; 0.425 to 0.443 ns, 0.018 ns fast
+     - 1.018 to 1.071 ns, 0.053 ns slow; 0.428 to 0.452 ns, 0.024 ns fast
    * - latency to the frame-buffer write
      - 10 cycles, 62.5 ns
      - 10 cycles, 71.4 ns
    * - workload power, typical corner
-     - 65.7 mW
-     - 58.3 mW
+     - 57.3 mW
+     - 50.7 mW
    * - registers, and scan flops on chains 0 to 6 with the spares
      - 4,808, chains of 647 and 648
      - 4,493, chains of 602 and 603
 
 The clock figures come from ``make paths GRADE=160`` and ``make paths`` on
-the sign-off's parasitics (runs r30 and r28). The SRAMs are clocked 0.1 to
-0.3 ns before the flops on purpose, because their access time sets the
+the sign-off's parasitics of the release 1.3 layouts (runs r44 and r42). The SRAMs are clocked 0.1 to
+0.5 ns before the flops on purpose, because their access time sets the
 snapshot read at 6.25 ns. The port budgets are revision A's absolute
 figures, and they count from the mean arrival at the registers, as in
-revision A, which is 1.494 ns at the slow corner. Timing a chip with the grade therefore needs its own Liberty views,
+revision A, which is 1.614 ns at the slow corner. Timing a chip with the grade therefore needs its own Liberty views,
 not revision A's. The views of the grade give the port timing at 6.25 ns.
 
 What does not differ: the reset behaviour and the two-flop synchronizers, the
