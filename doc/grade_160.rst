@@ -52,8 +52,8 @@ into ``build/g160``.
      - one tree level earlier than the flops around them
      - balanced with the flops
 
-Revisions A and B build exactly the netlists and layouts of release 1.0.
-``make base-synth-check`` compares revision A's netlist with
+The grade's copy is left out of revisions A and B, whose netlists and
+layouts are those of their own release. ``make base-synth-check`` compares revision A's netlist with
 ``eco/base.sha256`` in CI, ``make base-check`` its whole layout, and
 ``make eco-check`` revision B's layout with ``eco/revision_b.sha256``.
 

@@ -831,11 +831,16 @@ comparison of the two GDS files gives them (``make eco-masks``):
    * - Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5
      - changed
    * - TopVia1, TopMetal1
-     - changed (one long net of the change runs on TopMetal1)
+     - changed (long nets of the change run on TopMetal1)
 
-Metal1 changes only where a ``Via1`` lands on it. Releases 1.0 and 1.1 made
-revision B with 22 new cells, so their revision B needs a full mask set; it
-stays buildable from their commits.
+Metal1 changes only where a ``Via1`` lands on it. Release 1.3 made revision
+B again on its own base, with the same result: 29 spare gates and one spare
+flop connected, 16 cells tied off, 73 nets routed again, and the same
+layers changed. Release 1.3's base layers differ from release 1.2's, because
+its clock gates are new cells, so a chip of release 1.3 needs a full mask
+set for revision A, after which revision B is again a metal-only change.
+Releases 1.0 and 1.1 made revision B with 22 new cells, so their revision B
+needs a full mask set; it stays buildable from their commits.
 
 Spare cells
 ~~~~~~~~~~~

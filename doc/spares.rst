@@ -117,12 +117,14 @@ Rows with no register within 60 um, below and between the SRAMs, get no
 cluster, because a spare flop there would need a clock leaf and a long scan
 hop of its own. On revision A this gives 45 clusters and 900 cells, 2.0 % of
 the routed layout's instances without fill and 1.7 % of its standard-cell
-area (run r28).
+area (run r28, and 2.01 % and 1.66 % on the gated layout of release 1.3,
+run r42).
 
 Within 200 um of the change's centre there are at least the 10 ring
 clusters, so revision B finds at least 20 ``nand2``, ``nor2`` and ``inv``,
 10 of each complex gate, and 5 ``clk`` flops, against its need of at most 7
-and 5 of a type and one flop. The stage itself counts the spares of each
+and 5 of a type and one flop (8 ``nand2`` and 4 of a complex gate on the
+base of release 1.3). The stage itself counts the spares of each
 type within reach of each gate and reports them.
 
 ``flow/spare_report.py`` reports on the routed layout the count by type, the
