@@ -134,7 +134,7 @@ P7) stay as they are.
        samples
      - 0.05 (clock pin loads of the tree)
    * - P4
-     - frame-buffer read path (``read_select`` to ``out_start``, 133 flops in
+     - frame-buffer read path (``read_select`` to ``out_start``, 135 flops in
        each buffer), one gate per buffer
      - ``enable_last | at_threshold | out_valid``, so the outputs load their
        zeros after a disable and hold them until the sub-band is enabled

@@ -464,3 +464,23 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 0
      - 16 more clock gates
      - `r39 <r39_power_recovery.rst>`_
+   * - r45
+     - @@COMMIT@@
+     - whole sign-off of revision A of release 1.3, ``--record``, SIGNOFF PASS; workload 50.701 mW
+     - +0.343 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - 684,956 cells, 580,331 SRAM
+     - `r45 <r45_signoff_1_3.rst>`_
+   * - r46
+     - @@COMMIT@@
+     - whole sign-off of revision B of release 1.3, ``--record``, SIGNOFF PASS; workload 48.738 mW
+     - +0.340 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - as r45 (0 cells added, moved, resized or removed)
+     - `r45 <r45_signoff_1_3.rst>`_
