@@ -465,7 +465,7 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 16 more clock gates
      - `r39 <r39_power_recovery.rst>`_
    * - r45
-     - @@COMMIT@@
+     - 35038f3
      - whole sign-off of revision A of release 1.3, ``--record``, SIGNOFF PASS; workload 50.701 mW
      - +0.343 (sign-off)
      - 0
@@ -475,7 +475,7 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 684,956 cells, 580,331 SRAM
      - `r45 <r45_signoff_1_3.rst>`_
    * - r46
-     - @@COMMIT@@
+     - 35038f3
      - whole sign-off of revision B of release 1.3, ``--record``, SIGNOFF PASS; workload 48.738 mW
      - +0.340 (sign-off)
      - 0

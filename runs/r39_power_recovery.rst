@@ -111,3 +111,10 @@ slack to give.
 The settings of r42 and r44 are those of commit 0fe4d8a. The runs r40 to
 r42 and r44 were made with the same values in a settings file of their own,
 before they were committed.
+
+``scripts/power_units.py``, which makes the split by unit, was seen to
+stop on two bad inputs: the power table of release 1.2 against the netlist
+of r42 (``instance _31999_ (sg13g2_nor2_1) of the power table is not in
+build/pnr/dmx_top.final.v``), and r42's activity file with the clock pin of
+one snapshot flop removed (``the activity file gives no rate for
+u_snapshot.read_stage[0]$_DFF_PP0_.CLK``). Both exited with 1.

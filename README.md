@@ -9,17 +9,49 @@ programmable alignment delay. A snapshot unit captures 256 cycles for ground
 diagnostics, and an AHB-Lite slave on a separate fabric clock holds the
 coefficients and settings. The block has ten SRAMs and about 36,000 cells,
 and its layout carries 900 spare cells, so that its second revision can be
-made by changing the metal and via masks alone. A 160 MHz speed grade of the
-same block (1,280 MS/s) fits the same chip slot.
+made by changing the metal and via masks alone. Registers that hold for
+long stretches sit behind clock gates, so the block burns about 14% less
+than release 1.2 in the same workload. A 160 MHz speed grade of the same
+block (1,280 MS/s) fits the same chip slot.
 
 ![Routed layout](doc/layout_routed.png)
 
-The routed layout (run r28, the same cells in both revisions): frame-buffer
+The routed layout of release 1.3 (run r42, the same cells in both revisions): frame-buffer
 SRAM pairs on the east edge with the sub-band pins at their channels, the
 snapshot column in the south-west corner, and the keep-out for the chip's
 monitor as the dark square, which only Metal4 and above cross. The 160 MHz
-grade's layout (run r30, [doc/layout_routed_160.png](doc/layout_routed_160.png))
+grade's layout (run r44, [doc/layout_routed_160.png](doc/layout_routed_160.png))
 has the same floorplan.
+
+**Release 1.3** is being made. Its layouts are signed off by the whole
+runs r45 to r47 on the design files of commit 35038f3 (later commits change
+documents and records only), and the release runs with `--release`
+from one clean commit are still to be made. Release 1.3 gates the clocks
+of the registers that hold, which takes the workload power from 58.7 to
+50.7 mW in revision A, from 56.7 to 48.7 mW in revision B and from 66.4 to
+57.3 mW in the grade, within the limits of 52.8 and 59.8 mW. It changes
+nothing that the ports or registers show, and the latency stays at 10
+cycles. Revision A's base layers change, so release 1.3 needs a new full
+mask set, and revision B is again a metal-only change on the new base.
+[doc/power_plan.rst](doc/power_plan.rst) gives the plan, and
+[runs/r39_power_recovery.rst](runs/r39_power_recovery.rst) the attempts.
+What changed since release 1.2:
+
+- RTL: 16 new clock gates, on the snapshot unit's staging and read
+  registers and its four SRAMs, on the read path of each frame buffer while
+  its sub-band is disabled, and on the AHB slave's shadow bank (one per
+  branch), held settings, address record and read data. The specification's
+  "Clock gating" lists each enable.
+- Tests: a unit test for each gated unit that runs it beside release 1.2's
+  and is seen to fail on ten wrong enables (in CI).
+- Layout: clock leaves of up to eight sinks, and cells on paths with more
+  than 0.3 ns of setup slack downsized for power after the clock tree.
+  Revision A's setup slack is +0.343 ns (+0.739 in 1.2), and the clock tree
+  is about 0.37 ns later.
+- Masks: every layer of revision A, because the gates are new cells.
+  Revision B changes Metal1 to TopMetal1 and their vias on that base, as
+  before.
+- Sign-off: the crossing entry of the shadow bank names the new registers.
 
 **Release 1.2** is commit 776f066. From a clean checkout of that commit,
 `make signoff REVISION=B SIGNOFF_ARGS=--release` printed
@@ -66,75 +98,77 @@ The 160 MHz grade is revision A's function with `clk` at 6.25 ns, laid out
 anew in revision A's outline with the same pins, keep-out and supply straps
 (`GRADE=160`, [doc/grade_160.rst](doc/grade_160.rst)). Its only RTL
 difference, a second copy of each section's first-stage digits, is chosen by
-the package parameter `dmx_grade::FAST`, so revisions A and B build exactly
-the synthesized netlists of release 1.0.
+the package parameter `dmx_grade::FAST`, which revisions A and B leave out.
 
 ## Targets and results
 
-The figures come from the whole sign-off runs with `--record` on commit
-ac66903: r31 (revision A), r32 (revision B) and r33 (the grade), each of
-which printed SIGNOFF PASS, and from `make paths` on the same layouts (r28
-for revision A, r30 for the grade). Release 1.1's figures stand beside them
-where they moved, from r12 (revision A), r13 (revision B) and r20 (the
-grade). The release runs r36 to r38 on commit 776f066 gave the same
-figures. The run names point into `runs/`.
+The figures of release 1.3 come from the whole sign-off runs with
+`--record` on commit 35038f3: r45 (revision A), r46 (revision B) and r47
+(the grade), each of which printed SIGNOFF PASS, and from `make paths` on
+the same layouts (r42 for revision A, r44 for the grade). Release 1.2's
+figures stand beside them where they moved, from r31 to r33 and `make
+paths` on r28 and r30. The run names point into `runs/`.
 
 | target | specification | revision A | revision B | 160 MHz grade | run |
 |---|---|---|---|---|---|
-| main clock | 140 MHz (7.142 ns), 160 MHz (6.25 ns) for the grade; slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.739 ns (+0.484 in 1.1), section loop +1.026 ns | setup slack +0.739 ns (+0.484 in 1.1) | setup slack +0.247 ns (+0.252 in 1.1), section loop +0.607 ns | r28, r30, r31 to r33 |
-| hold | 50 ps uncertainty, slow and fast | +0.051 ns over both modes and corners (+0.048 in 1.1) | +0.051 ns | +0.054 ns (+0.048 in 1.1) | r31 to r33 |
-| clock insertion, `clk` | (no limit) | 1.351 to 1.516 ns slow, 0.570 to 0.634 ns fast | the same tree | 1.091 to 1.581 ns slow, 0.467 to 0.667 ns fast, SRAMs first | r28, r30 |
-| clock skew, `clk` | (no limit) | 0.165 ns slow, 0.064 ns fast (flops alone 0.145 and 0.060) | the same tree | 0.490 ns slow, 0.200 ns fast (flops alone 0.156 and 0.066) | r28, r30 |
-| clock insertion and skew, `fab_clk` | (no limit) | 0.810 to 0.825 ns, skew 0.015 ns slow; 0.346 to 0.355 ns, skew 0.009 ns fast | the same tree | 0.794 to 0.815 ns, skew 0.021 ns slow; 0.336 to 0.346 ns, skew 0.011 ns fast | r28, r30 |
+| main clock | 140 MHz (7.142 ns), 160 MHz (6.25 ns) for the grade; slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.343 ns (+0.739 in 1.2), section loop +0.544 ns | setup slack +0.340 ns (+0.739 in 1.2) | setup slack @@G_SETUP@@ ns (+0.247 in 1.2), section loop +0.554 ns | r42, r44, r45 to r47 |
+| hold | 50 ps uncertainty, slow and fast | +0.044 ns over both modes and corners (+0.051 in 1.2) | +0.044 ns | @@G_HOLD@@ ns (+0.054 in 1.2) | r45 to r47 |
+| workload power | at most 52.8 mW, 59.8 mW for the grade (locked limits of release 1.3), typical corner | 50.701 mW, 1,122.9 nJ (58.734 mW in 1.2) | 48.738 mW, 1,140.0 nJ (56.740 mW in 1.2; a testbench run 5.6% longer) | 57.279 mW, 1,126.2 nJ (66.448 mW in 1.2) | r39 to r47 |
+| clock insertion, `clk` | (no limit) | 1.668 to 1.931 ns slow, 0.700 to 0.790 ns fast | the same tree | 1.203 to 1.723 ns slow, 0.509 to 0.723 ns fast, SRAMs first | r42, r44 |
+| clock skew, `clk` | (no limit) | 0.264 ns slow, 0.090 ns fast (flops alone 0.226 and 0.082) | the same tree | 0.520 ns slow, 0.214 ns fast (flops alone 0.256 and 0.104) | r42, r44 |
+| clock insertion and skew, `fab_clk` | (no limit) | 1.018 to 1.071 ns, skew 0.053 ns slow; 0.428 to 0.452 ns, skew 0.024 ns fast | the same tree | 0.993 to 1.021 ns, skew 0.028 ns slow; 0.425 to 0.443 ns, skew 0.018 ns fast | r42, r44 |
 | input rate | 8 samples per clock | 8.0 | 8.0 | 8.0 | bench `workload` |
 | output rate | 3 sub-band samples per clock | 3.0 | 3.0 | 3.0 | bench `workload` |
-| latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles, equal in both revisions; exactly 10 for the grade (locked goal) | 10 cycles (2 x `SECTIONS` + 4) | 10 cycles | 10 cycles (62.5 ns) | benches `workload`, r31 to r33 |
-| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,106 cells at synthesis) | 3 (36,221 cells at synthesis) | 3 (36,435 cells at synthesis) | r01, r31 to r33 |
-| cells | at most 64,000 (locked limit) | 36,106 at synthesis, 44,556 placed without fill | 36,221 at synthesis | 36,435 at synthesis, 4,808 registers | r31 to r33 |
-| spare cells | revision B buildable from spares in reach, twice its need of each type; a typical fix in each control unit; 1 to 2% of the instances | 900 in 45 clusters (2.02% of the instances, 1.66% of the cell area); nearest spare of each type at most 199 to 211 um from any row; 0.265 mW of the workload power (the spare flops' clock pins), 1.3% of the leakage | 29 of them used | 900 in 45 clusters | r27, r28, r31 |
-| ECO change | metal-only on revision A's base layers: no cell added, moved, resized or removed (goals of 0) | | 0 added, 0 moved, 0 resized, 0 removed; 28 spare gates and 1 spare flop connected, 12 cells tied off, 119 nets rerouted; new metal and via masks only | | r29, r32 |
-| starting utilization | 53% | 53.07% at the floorplan (53.61% with the spares), 60.09% routed | the same | 53.81% in revision A's 312 rows, 61.04% routed | r03, r28, r30 |
-| outline | width 1.5 x height, 2,160,000 to 2,170,000 um2 (locked goal) | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | r31 to r33 |
+| latency, ADC input to frame-buffer write | at most 9 + `SECTIONS` = 12 cycles, equal in both revisions; exactly 10 for the grade (locked goal) | 10 cycles (2 x `SECTIONS` + 4) | 10 cycles | 10 cycles (62.5 ns) | benches `workload`, r45 to r47 |
+| sections per branch | 2 to 4, count nearest 32,000 cells | 3 (36,227 cells at synthesis) | 3 (36,248 cells at synthesis) | 3 (36,508 cells at synthesis) | r01, r45 to r47 |
+| cells | at most 64,000 (locked limit) | 36,227 at synthesis, 44,768 placed without fill, 58 clock gates (42 before) | 36,248 at synthesis | 36,508 at synthesis, 4,808 registers | r45 to r47 |
+| spare cells | revision B buildable from spares in reach, twice its need of each type; a typical fix in each control unit; 1 to 2% of the instances | 900 in 45 clusters (2.01% of the instances, 1.66% of the cell area); nearest spare of each type at most 193 to 204 um from any row; 0.263 mW of the workload power (the spare flops' clock pins) | 30 of them used | 900 in 45 clusters | r42, r45 |
+| ECO change | metal-only on revision A's base layers: no cell added, moved, resized or removed (goals of 0) | | 0 added, 0 moved, 0 resized, 0 removed; 29 spare gates and 1 spare flop connected, 16 cells tied off, 73 nets rerouted; new metal and via masks only | | r46 |
+| starting utilization | 53% | 53.15% at the floorplan, 60.18% routed with the spares (53.07% and 60.09% in 1.2) | the same | 53.89% at the floorplan in revision A's 312 rows, 61% routed | r42, r44 |
+| outline | width 1.5 x height, 2,160,000 to 2,170,000 um2 (locked goal) | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | r45 to r47 |
 | keep-out | 7% of the die, centred 1/3 from west and 1/4 from north, no cells, no Metal1 to Metal3 | 389.76 um square, 7.00%, centre (600.96, 901.53) um, clear | the same | the same, clear | own targets |
-| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | the same | the same | r31 to r33 |
-| antennas | no ratio over the kit's limit | 0 with the stricter deck | 0 with the stricter deck, no new diode | 0 with the stricter deck | r28 to r30 |
-| power | (no limit) | 58.7 mW in the workload (58.3 in 1.1) | 56.7 mW (a testbench run 5.6% longer, with 2% more energy) | 66.4 mW (65.7 in 1.1) | r31 to r33 |
-| static IR drop | 3% of 1.2 V per rail | 0.059% on VDD, 0.049% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | 0.058% on VDD, 0.048% on VSS | 0.063% on VDD, 0.050% on VSS | r31 to r33 |
-| coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | r31 to r33 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 (16 of 20 in 1.1) | r31 to r33 |
-| equivalence | routed netlist equal to its RTL | equivalent | equivalent (the changed layout against the patched RTL, in the sign-off and in `make equiv REVISION=B`) | equivalent, and equivalent to revision A's RTL with the digit copies merged | r31 to r33 |
+| layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | the same | the same | r45 to r47 |
+| antennas | no ratio over the kit's limit | 0 with the stricter deck | 0 with the stricter deck, no new diode | 0 with the stricter deck | r42, r44, r46 |
+| static IR drop | 3% of 1.2 V per rail | 0.092% on VDD, 0.052% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | 0.092% on VDD, 0.052% on VSS | @@G_IR@@ | r45 to r47 |
+| coverage | 90% of lines and branches | 100% and 97.8% (four branches of the AHB slave that the new gates make unreachable) | 100% and 97.8% | @@G_COV@@ | r45 to r47 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (one mutant in a new gate enable, caught) | 27 of 30, 17 of 20 (as in 1.2) | @@G_MUT@@ | r45 to r47 |
+| equivalence | routed netlist equal to its RTL | equivalent | equivalent (the changed layout against the patched RTL, in the sign-off and in `make equiv REVISION=B`) | equivalent, and equivalent to revision A's RTL with the digit copies merged | r45 to r47 |
 
 ## Status
 
-Revision A and the 160 MHz grade with spares, and revision B as a
-metal-only change, are signed off by the whole runs r31 to r33 (`SIGNOFF
-PASS dmx_top: 30 passed`, `SIGNOFF PASS dmx_top_eco: 31 passed`,
-`SIGNOFF PASS dmx_top_160: 30 passed`), each with the kit's extra DRC
-rules and with the own checks passed on its layout, and released as 1.2 by
-the runs r36 to r38 with `--release`. Releases 1.0 and 1.1 stay
-as they were, with their revision B of 22 added cells buildable from their
-commits (tags `release-1.0` and `release-1.1`).
+Release 1.3 gates the clocks of the registers that hold and is signed off
+by the whole runs r45 to r47 on commit 35038f3 (@@VERDICTS@@), each with
+the kit's extra DRC rules and with the own checks passed on its layout.
+Its workload power is 50.7 mW in revision A, 48.7 mW in revision B and
+57.3 mW in the grade, within the limits of 52.8 and 59.8 mW. Release 1.2
+is commit 776f066, release 1.1 commit 43f611e and release 1.0 commit
+ace2949, each buildable from its own commit (the repository holds no
+tags).
 
 Closed: the specification, the reference model of both revisions and its
-vectors, the RTL at three sections, revision B as patches of the RTL and the
-bench (`eco/`), the two self-checking benches (eleven runs of revision A and
-twelve of revision B, all passing, and revision A's eleven at 6.25 ns on the
-grade), the commit test at five fabric-clock phases, which catches the two
-busy-flag faults that release 1.1 left open at both periods, synthesis, the
-designed floorplan, the spare cells and their review (DR-34 to DR-42), scan,
-both clock trees, routing, fill and the GDS, revision B as a metal-only
-change on the routed base (no cell added, moved, resized or removed), the
-160 MHz grade in revision A's outline, equivalence of every routed netlist
-with its RTL and of the grade with revision A's RTL, the stricter antenna
-deck, the manifests of revision A and revision B with a rebuild that repeats
-both exactly (`make base-repeat`, `make eco-check`, and the clean checkouts of
-r31 to r33 and r36 to r38), the worst paths by class against release 1.1, the workload
-power by group of all three, the hand-off views of all three with committed
-text views, and the project's own checks (scan shift through every chain,
+vectors, the RTL at three sections with its clock gates, revision B as
+patches of the RTL and the bench (`eco/`), the two self-checking benches
+(eleven runs of revision A and twelve of revision B, all passing, and
+revision A's eleven at 6.25 ns on the grade), the commit test at five
+fabric-clock phases, the unit tests of the new clock gates against release
+1.2's units, each seen to fail on ten wrong enables, the power plan and its
+review (DR-43 to DR-50), synthesis, the designed floorplan, the spare cells,
+scan, both clock trees, routing, fill and the GDS, revision B as a
+metal-only change on the new base (no cell added, moved, resized or
+removed), the 160 MHz grade in revision A's outline, equivalence of every
+routed netlist with its RTL and of the grade with revision A's RTL, the
+stricter antenna deck on all three layouts, the manifests of revision A and
+revision B with a rebuild that repeats revision A exactly (`make
+base-repeat`) and the check of revision B's (`make eco-check`), the worst
+paths by class against release 1.2, the workload power by group and by unit
+against release 1.2, the hand-off views of all three with committed text
+views, and the project's own checks (scan shift through every chain,
 unknown control outputs in a four-state simulation, the layout targets with
 the latency, and the supply feed points). `signoff/pending` lists nothing.
 
-Open: nothing. Release 1.2 (runs r36 to r38) is made from commit 776f066.
+Open: release 1.3 itself, that is `make signoff SIGNOFF_ARGS=--release` for
+revision B, revision A and the grade from one clean commit. The whole runs
+above are its layouts, and the release runs were not made yet.
 
 Known limits, none of them a failed check: the revision B bench accepts
 either of two frame starts when a commit falls within 32 samples of one, and
@@ -146,25 +180,29 @@ workload run, so revision B reads lower than revision A for the same work
 SPEF are not committed, and the sums in `views/*/views.sha256` identify them.
 The RTL was frozen at ff30031 and changed since at cff40d7, for a bus
 transfer lost while the fabric reset was releasing (DR-15 in
-[doc/design_review.rst](doc/design_review.rst)), and at 670be7f, for the
-grade's digit copy, which revisions A and B do not build.
+[doc/design_review.rst](doc/design_review.rst)), at 670be7f, for the
+grade's digit copy, which revisions A and B do not build, and at 37914ec,
+for the clock gates of release 1.3, after which it is frozen again. The
+setup slack of revision A fell from +0.739 to +0.343 ns, because the power
+recovery downsizes cells on paths that keep more than 0.3 ns, and the new
+gates made the clock tree about 0.37 ns later
+([runs/r45_signoff_1_3.rst](runs/r45_signoff_1_3.rst)). The unit tests of
+the gates run in two states, with `scan_en` low.
 
-Known limits of the spares: within 200 um of the registers of frame-buffer
-control 0 lie one or two spares of each type, one cluster's worth, so a late
-fix there must map onto one cluster's mix
-([doc/spares.rst](doc/spares.rst)). A fix that uses the spare clock gate
+Known limits of the spares: the fewest spares within 200 um of a control
+unit's registers are two clusters' worth, two of each complex type, at
+frame-buffer control 2 and at frame timing, so a late fix there must map
+onto that mix ([doc/spares.rst](doc/spares.rst)). A fix that uses the spare clock gate
 changes the clock tree, whose clock input is tied in the base. The revision
 B bench's new commit checks (the five phases and the refused shadow write)
 have not been seen to fail on a faulty revision B, whose busy flag has no
-fault that a port shows ([tb/README.rst](tb/README.rst)). The grade's setup
-slack is 5 ps below release 1.1's, on the read of the one snapshot SRAM whose
-clock could not move up a second level ([runs/r27_spares.rst](runs/r27_spares.rst)).
+fault that a port shows ([tb/README.rst](tb/README.rst)).
 
 ## Using the repository
 
 | command | does |
 |---|---|
-| `make ci` | what CI runs (`.ci/run` calls it): model self-test, unit tests, lint, the sign-off function checks with coverage and mutants of both revisions and the grade, synthesis with its sum against the base, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
+| `make ci` | what CI runs (`.ci/run` calls it): model self-test, unit tests and their runs on wrong clock-gate enables, lint, the sign-off function checks with coverage and mutants of both revisions and the grade, synthesis with its sum against the base, placement, the floorplan check, equivalence of the placed netlist and the early sign-off |
 | `make synth` | synthesis at the slow corner into `build/syn` |
 | `make pnr-place`, `make pnr-gds` | the layout through placement, or to GDS, into `build/pnr` |
 | `make pnr-check`, `make pnr-loop` | the floorplan and scan check, and the section loop's slack |
