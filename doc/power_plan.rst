@@ -255,3 +255,12 @@ Each reset is asserted alone, with an access in the first cycle after it.
 Each test is seen to fail once on a wrong enable. The locked testbench runs
 unchanged on RTL and netlists, and the mutant draw takes the new enable
 logic.
+
+Result
+------
+
+The routed layouts of release 1.3 burn 50.701 mW in revision A, 48.738 mW
+in revision B and 57.279 mW in the grade (runs r45 to r47), 13.7 to 14.1%
+below release 1.2. The gates saved 7.76 mW in revision A on the flow of
+release 1.2 (r39), close to the 8.5 mW estimated, and the flow's changes
+another 0.27 mW (r42). The integration notes split the result by unit.
