@@ -484,3 +484,13 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 0
      - as r45 (0 cells added, moved, resized or removed)
      - `r45 <r45_signoff_1_3.rst>`_
+   * - r47
+     - 35038f3
+     - whole sign-off of the grade of release 1.3, ``--record``, SIGNOFF PASS; workload 57.279 mW
+     - +0.314 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - 705,604 cells, 580,331 SRAM
+     - `r45 <r45_signoff_1_3.rst>`_

@@ -178,6 +178,79 @@ Revision B connects 29 spare gates (8 ``nand2``, 7 ``inv``, 4 ``nor2``, 4
 flop, ties off 16 cells that only revision A used, and routes 73 nets again.
 Its survivors are those of release 1.2.
 
+r47: the 160 MHz grade
+----------------------
+
+::
+
+    PASS  rebuilt      8 of 8 items passed, 2 s
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  structure    7 of 7 items passed, 39 s
+    PASS  placement    3 of 3 items passed, 56 s
+    PASS  bench        15 of 15 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  crossings    7 of 7 items passed, 92 s
+    PASS  antenna      1 of 1 items passed, 118 s
+    PASS  parasitics   3 of 3 items passed, 144 s
+    PASS  electrical   19 of 19 items passed, 146 s
+    PASS  slack        39 of 39 items passed, 152 s
+    PASS  corners      12 of 12 items passed, 154 s
+    PASS  equiv        6 of 6 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  macros       11 of 11 items passed, 162 s
+    PASS  gatesim      22 of 22 items passed, 259 s
+    PASS  exceptions   3 of 3 items passed, 296 s
+    PASS  clocks       16 of 16 items passed, 297 s
+    PASS  constrained  19 of 19 items passed, 297 s
+    PASS  sdc          23 of 23 items passed, 297 s
+    PASS  power        4 of 4 items passed, 395 s
+    PASS  routing      6 of 6 items passed, 478 s
+    PASS  mutants      2 of 2 items passed, 514 s
+    PASS  rtl          7 of 7 items passed, 545 s
+    PASS  ir           2 of 2 items passed, 605 s
+    PASS  lvs          11 of 11 items passed, 825 s
+    PASS  drc          3 of 3 items passed, 4333 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS dmx_top_160: 30 passed; not applicable: frozen, levels, faults, record
+    PASS  latency                    10 cycles in the 160 MHz grade, limit 12
+
+The own checks passed: scan shift through 8 chains of 648, 648, 647 (five
+times) and 322 flops, the four-state checks, the layout targets with the
+latency of 10 cycles in the grade and in revision A, and the feed points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r33 (release 1.2)
+     - r47
+   * - setup, hold (sign-off)
+     - +0.247, +0.054 ns
+     - +0.314, +0.062 ns
+   * - workload power, energy
+     - 66.448 mW, 1,306.6 nJ
+     - 57.279 mW, 1,126.2 nJ
+   * - clock network power
+     - 10.776 mW
+     - 8.852 mW
+   * - static IR drop, VDD and VSS
+     - 0.063 %, 0.050 %
+     - 0.074 %, 0.038 %
+   * - cells at synthesis
+     - 36,435
+     - 36,508
+   * - wire length
+     - 1,972,130 um
+     - 2,015,528 um
+   * - coverage; mutants, all and control
+     - 100 %, 100 %; 28 of 30, 18 of 20
+     - 100 %, 97.9 %; 28 of 30, 18 of 20
+
+The grade misses the same four branches of the AHB slave as revision A, and
+its survivors are those of release 1.2.
+
 Paths by class
 --------------
 

@@ -111,8 +111,8 @@ paths` on r28 and r30. The run names point into `runs/`.
 
 | target | specification | revision A | revision B | 160 MHz grade | run |
 |---|---|---|---|---|---|
-| main clock | 140 MHz (7.142 ns), 160 MHz (6.25 ns) for the grade; slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.343 ns (+0.739 in 1.2), section loop +0.544 ns | setup slack +0.340 ns (+0.739 in 1.2) | setup slack @@G_SETUP@@ ns (+0.247 in 1.2), section loop +0.554 ns | r42, r44, r45 to r47 |
-| hold | 50 ps uncertainty, slow and fast | +0.044 ns over both modes and corners (+0.051 in 1.2) | +0.044 ns | @@G_HOLD@@ ns (+0.054 in 1.2) | r45 to r47 |
+| main clock | 140 MHz (7.142 ns), 160 MHz (6.25 ns) for the grade; slow corner, 0.2 ns uncertainty, 5% derates | setup slack +0.343 ns (+0.739 in 1.2), section loop +0.544 ns | setup slack +0.340 ns (+0.739 in 1.2) | setup slack +0.314 ns (+0.247 in 1.2), section loop +0.554 ns | r42, r44, r45 to r47 |
+| hold | 50 ps uncertainty, slow and fast | +0.044 ns over both modes and corners (+0.051 in 1.2) | +0.044 ns | +0.062 ns (+0.054 in 1.2) | r45 to r47 |
 | workload power | at most 52.8 mW, 59.8 mW for the grade (locked limits of release 1.3), typical corner | 50.701 mW, 1,122.9 nJ (58.734 mW in 1.2) | 48.738 mW, 1,140.0 nJ (56.740 mW in 1.2; a testbench run 5.6% longer) | 57.279 mW, 1,126.2 nJ (66.448 mW in 1.2) | r39 to r47 |
 | clock insertion, `clk` | (no limit) | 1.668 to 1.931 ns slow, 0.700 to 0.790 ns fast | the same tree | 1.203 to 1.723 ns slow, 0.509 to 0.723 ns fast, SRAMs first | r42, r44 |
 | clock skew, `clk` | (no limit) | 0.264 ns slow, 0.090 ns fast (flops alone 0.226 and 0.082) | the same tree | 0.520 ns slow, 0.214 ns fast (flops alone 0.256 and 0.104) | r42, r44 |
@@ -129,16 +129,17 @@ paths` on r28 and r30. The run names point into `runs/`.
 | keep-out | 7% of the die, centred 1/3 from west and 1/4 from north, no cells, no Metal1 to Metal3 | 389.76 um square, 7.00%, centre (600.96, 901.53) um, clear | the same | the same, clear | own targets |
 | layers | Metal1 to TopMetal1, TopMetal2 left to the chip | signals Metal2 to TopMetal1, supply pins on TopMetal1 | the same | the same | r45 to r47 |
 | antennas | no ratio over the kit's limit | 0 with the stricter deck | 0 with the stricter deck, no new diode | 0 with the stricter deck | r42, r44, r46 |
-| static IR drop | 3% of 1.2 V per rail | 0.092% on VDD, 0.052% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | 0.092% on VDD, 0.052% on VSS | @@G_IR@@ | r45 to r47 |
-| coverage | 90% of lines and branches | 100% and 97.8% (four branches of the AHB slave that the new gates make unreachable) | 100% and 97.8% | @@G_COV@@ | r45 to r47 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (one mutant in a new gate enable, caught) | 27 of 30, 17 of 20 (as in 1.2) | @@G_MUT@@ | r45 to r47 |
+| static IR drop | 3% of 1.2 V per rail | 0.092% on VDD, 0.052% on VSS, fed at an assumed chip TopMetal2 grid ([doc/integration.rst](doc/integration.rst)) | 0.092% on VDD, 0.052% on VSS | 0.074% on VDD, 0.038% on VSS | r45 to r47 |
+| coverage | 90% of lines and branches | 100% and 97.8% (four branches of the AHB slave that the new gates make unreachable) | 100% and 97.8% | 100% and 97.9% | r45 to r47 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (one mutant in a new gate enable, caught) | 27 of 30, 17 of 20 (as in 1.2) | 28 of 30, 18 of 20 | r45 to r47 |
 | equivalence | routed netlist equal to its RTL | equivalent | equivalent (the changed layout against the patched RTL, in the sign-off and in `make equiv REVISION=B`) | equivalent, and equivalent to revision A's RTL with the digit copies merged | r45 to r47 |
 
 ## Status
 
 Release 1.3 gates the clocks of the registers that hold and is signed off
-by the whole runs r45 to r47 on commit 35038f3 (@@VERDICTS@@), each with
-the kit's extra DRC rules and with the own checks passed on its layout.
+by the whole runs r45 to r47 on the design files of commit 35038f3
+(`SIGNOFF PASS dmx_top: 30 passed`, `SIGNOFF PASS dmx_top_eco: 31 passed`,
+`SIGNOFF PASS dmx_top_160: 30 passed`), each with the kit's extra DRC rules and with the own checks passed on its layout.
 Its workload power is 50.7 mW in revision A, 48.7 mW in revision B and
 57.3 mW in the grade, within the limits of 52.8 and 59.8 mW. Release 1.2
 is commit 776f066, release 1.1 commit 43f611e and release 1.0 commit
@@ -159,7 +160,8 @@ removed), the 160 MHz grade in revision A's outline, equivalence of every
 routed netlist with its RTL and of the grade with revision A's RTL, the
 stricter antenna deck on all three layouts, the manifests of revision A and
 revision B with a rebuild that repeats revision A exactly (`make
-base-repeat`) and the check of revision B's (`make eco-check`), the worst
+base-repeat`) and revision B made again on that rebuild to the same sums
+(`make eco-check`), the worst
 paths by class against release 1.2, the workload power by group and by unit
 against release 1.2, the hand-off views of all three with committed text
 views, and the project's own checks (scan shift through every chain,
@@ -187,7 +189,11 @@ setup slack of revision A fell from +0.739 to +0.343 ns, because the power
 recovery downsizes cells on paths that keep more than 0.3 ns, and the new
 gates made the clock tree about 0.37 ns later
 ([runs/r45_signoff_1_3.rst](runs/r45_signoff_1_3.rst)). The unit tests of
-the gates run in two states, with `scan_en` low.
+the gates run in two states, with `scan_en` low. Branch coverage is 97.8%
+(97.9% in the grade) against the limit of 90%, because four `else`
+branches of the AHB slave sit in processes that their new gates clock only
+when the branch's condition holds, so no bench can reach them
+([runs/r45_signoff_1_3.rst](runs/r45_signoff_1_3.rst)).
 
 Known limits of the spares: the fewest spares within 200 um of a control
 unit's registers are two clusters' worth, two of each complex type, at
