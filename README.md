@@ -103,7 +103,7 @@ the package parameter `dmx_grade::FAST`, which revisions A and B leave out.
 ## Targets and results
 
 The figures of release 1.3 come from the whole sign-off runs with
-`--record` on commit 35038f3: r45 (revision A), r46 (revision B) and r47
+`--record` on the design files of commit 35038f3: r45 (revision A), r46 (revision B) and r47
 (the grade), each of which printed SIGNOFF PASS, and from `make paths` on
 the same layouts (r42 for revision A, r44 for the grade). Release 1.2's
 figures stand beside them where they moved, from r31 to r33 and `make
