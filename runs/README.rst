@@ -494,3 +494,13 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 0
      - 705,604 cells, 580,331 SRAM
      - `r45 <r45_signoff_1_3.rst>`_
+   * - r48
+     - 7054207
+     - release run of revision B from a fresh clone, SIGNOFF PASS with the lock check not applicable; not the release
+     - +0.340 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - as r46
+     - `r45 <r45_signoff_1_3.rst>`_

@@ -402,3 +402,16 @@ gates, as in revision A. The worst crossing is now ``read_error`` to the
 fabric's ``op`` register under the 6.0 ns bound, whose launching flop's
 clock arrives later in the new tree, and whose fabric side lost cells to the
 power recovery. Hold is +0.062 ns (+0.054 ns in r30).
+
+r48: a first release run of revision B
+--------------------------------------
+
+``make signoff REVISION=B SIGNOFF_ARGS=--release`` ran from a fresh clone of
+commit 7054207 with an empty ``build``, which it rebuilt from synthesis of
+both revisions to revision B's metal-only change in 33 minutes. It printed
+``SIGNOFF PASS dmx_top_eco: 31 passed; not applicable: lock, levels,
+faults``, with ``record`` passed against the figures of r46 and the own
+checks passed (0 of 4 failed). The lock check was not applicable because
+the clone lay outside the folder where the lock is kept, so the run does not
+count as a release run. The release runs of all three designs are still to
+be made from one clean clone beside the working checkout.

@@ -170,7 +170,10 @@ the latency, and the supply feed points). `signoff/pending` lists nothing.
 
 Open: release 1.3 itself, that is `make signoff SIGNOFF_ARGS=--release` for
 revision B, revision A and the grade from one clean commit. The whole runs
-above are its layouts, and the release runs were not made yet.
+above are its layouts. A first release run of revision B from a fresh clone
+of 7054207 (r48) printed SIGNOFF PASS, but with the lock check not
+applicable, since the clone lay outside the folder where the lock is kept,
+so it does not count.
 
 Known limits, none of them a failed check: the revision B bench accepts
 either of two frame starts when a commit falls within 32 samples of one, and
