@@ -504,3 +504,33 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 0
      - as r46
      - `r45 <r45_signoff_1_3.rst>`_
+   * - r49
+     - cf68c79
+     - release 1.3 of revision B, ``--release`` from a fresh clone, SIGNOFF PASS (32 passed)
+     - +0.340 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - as r46
+     - `r49 <r49_release_1_3.rst>`_
+   * - r50
+     - cf68c79
+     - release 1.3 of revision A, ``--release``, SIGNOFF PASS (31 passed)
+     - +0.343 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - as r45
+     - `r49 <r49_release_1_3.rst>`_
+   * - r51
+     - cf68c79
+     - release 1.3 of the grade, ``--release``, SIGNOFF PASS (31 passed)
+     - +0.314 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - as r47
+     - `r49 <r49_release_1_3.rst>`_

@@ -23,10 +23,16 @@ monitor as the dark square, which only Metal4 and above cross. The 160 MHz
 grade's layout (run r44, [doc/layout_routed_160.png](doc/layout_routed_160.png))
 has the same floorplan.
 
-**Release 1.3** is being made. Its layouts are signed off by the whole
-runs r45 to r47 on the design files of commit 35038f3 (later commits change
-documents and records only), and the release runs with `--release`
-from one clean commit are still to be made. Release 1.3 gates the clocks
+**Release 1.3** is commit cf68c79. From a clean checkout of that commit,
+`make signoff REVISION=B SIGNOFF_ARGS=--release` printed
+`SIGNOFF PASS dmx_top_eco` (run r49), `make signoff SIGNOFF_ARGS=--release`
+printed `SIGNOFF PASS dmx_top` (run r50) and
+`make signoff GRADE=160 SIGNOFF_ARGS=--release` printed
+`SIGNOFF PASS dmx_top_160` (run r51), with the own checks passed on all
+three layouts, and the rebuilt layouts equal to the committed manifests
+([runs/r49_release_1_3.rst](runs/r49_release_1_3.rst)). The whole runs
+with `--record` and the kit's extra DRC rules (r45 to r47, on the same
+design files of commit 35038f3) passed on the same layouts. Release 1.3 gates the clocks
 of the registers that hold, which takes the workload power from 58.7 to
 50.7 mW in revision A, from 56.7 to 48.7 mW in revision B and from 66.4 to
 57.3 mW in the grade, within the limits of 52.8 and 59.8 mW. It changes
@@ -107,7 +113,8 @@ The figures of release 1.3 come from the whole sign-off runs with
 (the grade), each of which printed SIGNOFF PASS, and from `make paths` on
 the same layouts (r42 for revision A, r44 for the grade). Release 1.2's
 figures stand beside them where they moved, from r31 to r33 and `make
-paths` on r28 and r30. The run names point into `runs/`.
+paths` on r28 and r30. The release runs r49 to r51 from commit cf68c79
+printed the same power, cells and slack to the digits recorded. The run names point into `runs/`.
 
 | target | specification | revision A | revision B | 160 MHz grade | run |
 |---|---|---|---|---|---|
@@ -136,7 +143,8 @@ paths` on r28 and r30. The run names point into `runs/`.
 
 ## Status
 
-Release 1.3 gates the clocks of the registers that hold and is signed off
+Release 1.3 (commit cf68c79, release runs r49 to r51, all SIGNOFF PASS)
+gates the clocks of the registers that hold and is signed off
 by the whole runs r45 to r47 on the design files of commit 35038f3
 (`SIGNOFF PASS dmx_top: 30 passed`, `SIGNOFF PASS dmx_top_eco: 31 passed`,
 `SIGNOFF PASS dmx_top_160: 30 passed`), each with the kit's extra DRC rules and with the own checks passed on its layout.
@@ -168,12 +176,10 @@ views, and the project's own checks (scan shift through every chain,
 unknown control outputs in a four-state simulation, the layout targets with
 the latency, and the supply feed points). `signoff/pending` lists nothing.
 
-Open: release 1.3 itself, that is `make signoff SIGNOFF_ARGS=--release` for
-revision B, revision A and the grade from one clean commit. The whole runs
-above are its layouts. A first release run of revision B from a fresh clone
-of 7054207 (r48) printed SIGNOFF PASS, but with the lock check not
-applicable, since the clone lay outside the folder where the lock is kept,
-so it does not count.
+Open: nothing. Release 1.3 is commit cf68c79, made by the release runs
+r49 to r51 from a clean checkout of that commit. An earlier release run of
+revision B from a clone outside the folder where the lock is kept (r48)
+passed with the lock check not applicable and does not count.
 
 Known limits, none of them a failed check: the revision B bench accepts
 either of two frame starts when a commit falls within 32 samples of one, and
