@@ -47,6 +47,28 @@ else
 $(error REVISION is A or B, not $(REVISION))
 endif
 
+# LAYOUT=compact lays revision A's synthesized netlist out anew in the
+# compact derivative's smaller outline, and with REVISION=B makes revision B
+# on that base. Synthesis, lint and bench are those of the revision.
+LAYOUT ?=
+ifneq ($(LAYOUT),)
+ifneq ($(LAYOUT),compact)
+$(error LAYOUT is empty or compact, not $(LAYOUT))
+endif
+ifneq ($(GRADE),)
+$(error the compact derivative is laid out from revision A, not from a grade)
+endif
+LAYOUT_BUILD := $(BUILD)/compact
+PNR_DIR := $(LAYOUT_BUILD)/pnr
+PNR_NETLIST := $(BUILD)/syn/$(TOP).synth.v
+PNR_GRADE_SETTINGS := flow/settings_compact.tcl
+ECO_DIR := $(LAYOUT_BUILD)/eco
+PATHS_DIR := $(LAYOUT_BUILD)/paths_$(REVISION)
+OWN_DIR := $(LAYOUT_BUILD)/own_$(REVISION)
+HANDOFF_NAMES := compact_A compact_B
+SIGNOFF_CONFIG := signoff/$(TOP)_compact$(if $(filter B,$(REVISION)),_eco).toml
+endif
+
 include tools/tools.mk
 include tools/spares.mk
 ifneq ($(wildcard flow/flow.mk),)
@@ -249,7 +271,7 @@ clean:
 FORCE:
 
 # Own checks: scan shift, unknown control outputs, layout targets and supply feed points
-OWN_DIR := $(REV_BUILD)/own
+OWN_DIR ?= $(REV_BUILD)/own
 FINAL_DIR := $(if $(filter B,$(REVISION)),$(ECO_DIR),$(PNR_DIR))
 FINAL_DEF := $(FINAL_DIR)/dmx_top.final.def
 FINAL_NETLIST := $(FINAL_DIR)/dmx_top.final.v

@@ -236,6 +236,8 @@ def read_def(path, placed=True):
 
 
 def wire_boxes(wire, units):
+    # Special wiring ends flush with its end points: the width spreads across
+    # a segment, not beyond its ends
     layer, width, points = wire
     half = width / 2
     boxes = []
@@ -244,8 +246,10 @@ def wire_boxes(wire, units):
         x = previous[0] if x_text == "*" else int(x_text) / units
         y = previous[1] if y_text == "*" else int(y_text) / units
         if previous is not None:
-            boxes.append((min(previous[0], x) - half, min(previous[1], y) - half,
-                          max(previous[0], x) + half, max(previous[1], y) + half))
+            across_x = half if previous[0] == x else 0.0
+            across_y = half if previous[1] == y else 0.0
+            boxes.append((min(previous[0], x) - across_x, min(previous[1], y) - across_y,
+                          max(previous[0], x) + across_x, max(previous[1], y) + across_y))
         previous = (x, y)
     return boxes
 
@@ -420,7 +424,17 @@ def check(arguments):
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     start = area_of(floorplan, masters, lambda master: True) / core_area
-    if "fixed_core_rows" in settings:
+    if "die_area_max" in settings:
+        # A derivative with an area limit: the most rows whose die keeps to it
+        limit = number(settings, "die_area_max")
+        height = row_height(floorplan)
+        rows = round((core[3] - core[1]) / height)
+        margin_y = core[1] - die[1]
+        taller = (rows + 1) * height + 2 * margin_y
+        report.result("die area", die_area <= limit + 1e-6 and aspect * taller * taller > limit,
+                      f"{die_area:.0f} um2 with {rows} rows, limit {limit:.0f} um2, "
+                      f"{aspect * taller * taller:.0f} um2 with one row more; {100 * start:.2f} % at the floorplan")
+    elif "fixed_core_rows" in settings:
         rows = round((core[3] - core[1]) / row_height(floorplan))
         report.result("core rows", rows == int(number(settings, "fixed_core_rows")),
                       f"{rows} rows, fixed at {settings['fixed_core_rows']}, {100 * start:.2f} % at the floorplan")
@@ -467,8 +481,15 @@ def check(arguments):
         wanted_fraction = number(settings, "keepout_fraction")
         height = row_height(placed)
         site = number(settings, "track_pitch_x")
-        good = (abs(fraction - wanted_fraction) <= 0.002 and abs(side_x - side_y) <= height + site
-                and abs(centre[0] - want[0]) <= site and abs(centre[1] - want[1]) <= height / 2 + 0.01)
+        if "keepout_side" in settings:
+            # Fixed sides, whatever share of the die they are
+            sides = word_list(settings, "keepout_side")
+            if len(sides) != 2:
+                raise CheckError("settings: keepout_side needs a width and a height")
+            size_good = abs(side_x - float(sides[0])) < 0.005 and abs(side_y - float(sides[1])) < 0.005
+        else:
+            size_good = abs(fraction - wanted_fraction) <= 0.002 and abs(side_x - side_y) <= height + site
+        good = (size_good and abs(centre[0] - want[0]) <= site and abs(centre[1] - want[1]) <= height / 2 + 0.01)
         report.result("keep-out", good,
                       f"{side_x:.2f} x {side_y:.2f} um ({100 * fraction:.2f} % of the die), centre "
                       f"{centre[0]:.2f} {centre[1]:.2f}, wanted {want[0]:.2f} {want[1]:.2f}")
@@ -513,7 +534,11 @@ def check(arguments):
     snapshot_boxes = [component_box(placed, masters, name) for group in pairs["snapshot_master"] for name in group]
     column_top = max(box[3] for box in snapshot_boxes) if snapshot_boxes else 0.0
     strip_good = bool(fb_boxes) and all(box[2] >= core[2] - 0.5 for box in fb_boxes)
-    column_good = (bool(snapshot_boxes) and all(abs(box[0] - core[0]) < 0.5 for box in snapshot_boxes)
+    # A feed channel for the ADC words may stand between the core edge and the column
+    feed = 0.0
+    if "snapshot_feed_channel" in settings:
+        feed = number(settings, "adc_lanes") * number(settings, "adc_lane_bits") * number(settings, "net_pitch")
+    column_good = (bool(snapshot_boxes) and all(abs(box[0] - core[0] - feed) < 0.5 for box in snapshot_boxes)
                    and min(box[1] for box in snapshot_boxes) <= core[1] + row_height(floorplan)
                    and (keepout is None or column_top <= keepout[1]))
     report.result("macro sides", strip_good and column_good,

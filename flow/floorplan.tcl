@@ -68,6 +68,19 @@ if {[info exists fixed_core_rows]} {
   puts "Core rows fixed at $fixed_core_rows, against $rows from the utilization"
   set rows $fixed_core_rows
 }
+# A derivative with an area limit takes the most rows whose die keeps to it
+if {[info exists die_area_max]} {
+  set rows [expr {int(floor((sqrt($die_area_max / $aspect) - 2 * $core_margin_y) / $row_height))}]
+  while {1} {
+    set height_dbu [expr {[dbu [expr {$rows * $row_height}]] + 2 * [dbu $core_margin_y]}]
+    set width_dbu [expr {round($aspect * $height_dbu)}]
+    if {[um $width_dbu] * [um $height_dbu] <= $die_area_max} {
+      break
+    }
+    incr rows -1
+  }
+  puts "Core rows $rows, the most whose die is within $die_area_max um2"
+}
 set die_height_dbu [expr {[dbu [expr {$rows * $row_height}]] + 2 * [dbu $core_margin_y]}]
 set die_width_dbu [expr {round($aspect * $die_height_dbu)}]
 set die_width [um $die_width_dbu]
@@ -236,12 +249,49 @@ if {$lower_y < $core_y0} {
   fatal "the frame-buffer strip does not fit the core height"
 }
 
-# Snapshot column in the south-west corner, ADC words on top
+# Keep-out square: of a share of the die, or of fixed sides
+set centre_x [expr {$keepout_from_west * $die_width}]
+set centre_y [expr {(1 - $keepout_from_north) * $die_height}]
+if {[info exists keepout_side]} {
+  lassign $keepout_side side_x side_y
+  set x0 [site_round [expr {$centre_x - $side_x / 2}]]
+  set y0 [row_round [expr {$centre_y - $side_y / 2}]]
+  set keepout [list $x0 $y0 [expr {$x0 + $side_x}] [expr {$y0 + $side_y}]]
+} else {
+  set side [expr {sqrt($keepout_fraction * $die_width * $die_height)}]
+  set keepout [list [site_round [expr {$centre_x - $side / 2}]] [row_round [expr {$centre_y - $side / 2}]] \
+    [site_round [expr {$centre_x + $side / 2}]] [row_round [expr {$centre_y + $side / 2}]]]
+}
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+
+# Snapshot column in the south-west corner, ADC words on top. Where it must
+# end one halo below the keep-out, its two channels share the rows left
+# there, the lower channel taking the odd row.
 set column_x $core_x0
+# Where the ADC words come down beside the column, it stands east of a
+# feed channel of one net pitch per word bit, which opens the ADC channel
+# to the west as well
+if {[info exists snapshot_feed_channel]} {
+  set feed_nets [expr {$adc_lanes * $adc_lane_bits}]
+  set column_x [expr {$core_x0 + [site_round [expr {$feed_nets * $net_pitch}]]}]
+}
+set snapshot_rows {}
+if {[info exists snapshot_column_below_keepout]} {
+  set lower_top [row_ceil [expr {$core_y0 + $sram_height}]]
+  set bare_top [expr {[row_ceil [expr {$lower_top + $sram_height + $pair_gap + $sram_height}]] + $sram_height}]
+  set spare_rows [expr {int(floor(($keepout_y0 - $macro_halo - $bare_top) / $row_height + 1e-9))}]
+  set snapshot_rows [list [expr {($spare_rows + 1) / 2}] [expr {$spare_rows / 2}]]
+  puts [format "Snapshot column: %.2f um to the keep-out less a halo, %d rows for the channels" \
+    [expr {$keepout_y0 - $macro_halo - $bare_top}] $spare_rows]
+}
 set lower_top [row_ceil [expr {$core_y0 + $sram_height}]]
-foreach label {"snapshot sub-band" "snapshot ADC"} pair [list $band_pair $adc_pair] {
+foreach label {"snapshot sub-band" "snapshot ADC"} pair [list $band_pair $adc_pair] rows_here $snapshot_rows {
   set nets [channel_nets $pair {}]
-  set width [channel_width $nets]
+  if {$rows_here ne ""} {
+    set width [expr {$rows_here * $row_height}]
+  } else {
+    set width [channel_width $nets]
+  }
   set upper_y [expr {$lower_top + $width}]
   lappend placements [lindex $pair 0] $column_x $upper_y R0 [lindex $pair 1] $column_x [expr {$lower_top - $sram_height}] MX
   lappend channels $label $nets $width $lower_top $upper_y
@@ -255,12 +305,6 @@ foreach {name x y orient} $placements {
 }
 
 # Keep-out square, hard for placement and for routing on its layers
-set side [expr {sqrt($keepout_fraction * $die_width * $die_height)}]
-set centre_x [expr {$keepout_from_west * $die_width}]
-set centre_y [expr {(1 - $keepout_from_north) * $die_height}]
-set keepout [list [site_round [expr {$centre_x - $side / 2}]] [row_round [expr {$centre_y - $side / 2}]] \
-  [site_round [expr {$centre_x + $side / 2}]] [row_round [expr {$centre_y + $side / 2}]]]
-lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 create_blockage -region $keepout
 foreach layer $keepout_layers {
   create_obstruction -region $keepout -layer $layer
@@ -269,13 +313,21 @@ foreach layer $keepout_layers {
 # Nets pass over the keep-out on Metal4 and Metal5, so the corridor
 # between it and the snapshot column needs only room for rows.
 lappend channels "column to keep-out" 0 $macro_halo $column_top $keepout_y0
+if {[info exists snapshot_feed_channel]} {
+  lappend channels "ADC feed channel" $feed_nets [expr {$feed_nets * $net_pitch}] $core_x0 $column_x
+}
 
 # Check every channel and gap against the nets that cross it
 set too_narrow 0
 foreach {label nets need bottom top} $channels {
   set width [expr {$top - $bottom}]
+  set pitch $net_pitch
+  if {[info exists snapshot_net_pitch] && [string match "snapshot*" $label]} {
+    set pitch $snapshot_net_pitch
+    set need [expr {$nets * $pitch}]
+  }
   puts [format "Gap %-20s %4d nets  needs %6.2f um  has %6.2f um" $label $nets $need $width]
-  if {$width + 1e-6 < $need || $width + 1e-6 < $nets * $net_pitch} {
+  if {$width + 1e-6 < $need || $width + 1e-6 < $nets * $pitch} {
     incr too_narrow
   }
 }
@@ -429,7 +481,8 @@ puts $report [format "utilization  %.2f %%" [expr {100 * ($cell_area + $macro_ar
 puts $report [format "keep-out     %.2f %.2f %.2f %.2f um (%.2f %% of the die)" {*}$keepout \
   [expr {100 * ($keepout_x1 - $keepout_x0) * ($keepout_y1 - $keepout_y0) / ($die_width * $die_height)}]]
 foreach {label nets need bottom top} $channels {
-  puts $report [format "gap          %-20s y %.2f to %.2f, %.2f um for %d nets" $label $bottom $top [expr {$top - $bottom}] $nets]
+  set axis [expr {$label eq "ADC feed channel" ? "x" : "y"}]
+  puts $report [format "gap          %-20s %s %.2f to %.2f, %.2f um for %d nets" $label $axis $bottom $top [expr {$top - $bottom}] $nets]
 }
 foreach {name x y orient} $placements {
   puts $report [format "macro        %s at %.2f %.2f %s" $name $x $y $orient]

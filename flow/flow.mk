@@ -160,11 +160,14 @@ HANDOFF_CAP_slow := 1.12
 HANDOFF_CAP_typ := 1.00
 HANDOFF_CAP_fast := 0.88
 
+# The two revisions' folders: A and B, or those of the compact derivative
+HANDOFF_NAMES ?= A B
+
 .PHONY: handoff handoff-views
 handoff:
 ifeq ($(GRADE),)
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/A HANDOFF_FROM=$(PNR_DIR)
-	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/B HANDOFF_FROM=$(ECO_DIR)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/$(word 1,$(HANDOFF_NAMES)) HANDOFF_FROM=$(PNR_DIR)
+	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/$(word 2,$(HANDOFF_NAMES)) HANDOFF_FROM=$(ECO_DIR)
 else
 	$(MAKE) --no-print-directory handoff-views HANDOFF_DIR=$(HANDOFF_ROOT)/$(GRADE) HANDOFF_FROM=$(PNR_DIR)
 endif
@@ -221,7 +224,7 @@ $(HANDOFF_DIR)/dmx_top_%.lib: $(HANDOFF_FROM)/10_finish.odb $(HANDOFF_DIR)/dmx_t
 HANDOFF_COMMITTED := views
 .PHONY: handoff-commit
 handoff-commit: handoff
-	for revision in $(if $(GRADE),$(GRADE),A B); do \
+	for revision in $(if $(GRADE),$(GRADE),$(HANDOFF_NAMES)); do \
 	    mkdir -p $(HANDOFF_COMMITTED)/$$revision/sdc; \
 	    cp $(HANDOFF_ROOT)/$$revision/dmx_top.lef $(HANDOFF_ROOT)/$$revision/dmx_top_*.lib \
 	        $(HANDOFF_ROOT)/$$revision/views.sha256 $(HANDOFF_COMMITTED)/$$revision/; \

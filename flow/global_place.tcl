@@ -5,7 +5,12 @@ load_stage 3_pdn
 read_constraints
 set_layer_ranges
 
-global_placement -timing_driven -density $place_density
+# A crowded outline also spreads the cells where the routes would crowd
+if {[info exists place_routability_driven]} {
+  global_placement -timing_driven -routability_driven -density $place_density
+} else {
+  global_placement -timing_driven -density $place_density
+}
 
 # Check macros and supplies, joining any cell that placement added
 check_macros

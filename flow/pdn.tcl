@@ -26,8 +26,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -pitch $m5_strap_pitch \
   -offset $m5_offset
+# A layout may set its own TopMetal1 offset, to keep the straps' via stacks
+# clear of the keep-out's edges
+if {[info exists tm1_strap_offset]} {
+  set tm1_offset $tm1_strap_offset
+} else {
+  set tm1_offset [expr {$tm1_strap_pitch / 4}]
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch \
-  -offset [expr {$tm1_strap_pitch / 4}]
+  -offset $tm1_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 

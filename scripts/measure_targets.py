@@ -205,10 +205,14 @@ def floorplan_check(arguments, report):
              "keep-out cells": "keep-out cells", "keep-out layers": "keep-out blockages",
              "pin sides": "pin sides", "adc pin order": "adc pin order"}
 
-    # A grade with fixed core rows is held to those rows in place of the utilization
+    # A grade with fixed core rows is held to those rows in place of the utilization,
+    # and a derivative with an area limit to the die area
     if "core rows" in lines:
         del taken["utilization"]
         taken["core rows"] = "core rows"
+    elif "die area" in lines:
+        del taken["utilization"]
+        taken["die area"] = "die area"
     for name, label in taken.items():
         if name not in lines:
             report.result(label, False, f"the floorplan check printed no line '{name}'")

@@ -66,8 +66,14 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         for case in cases:
             placed, settings = placed_text, settings_text
-            if case.get("unless") and re.search(r"^set %s " % case["unless"], settings, re.M):
-                print(f"case {case['name']}: not run, since the settings set {case['unless']}", flush=True)
+            unless = case.get("unless", [])
+            unless = [unless] if isinstance(unless, str) else unless
+            set_names = [name for name in unless if re.search(r"^set %s " % name, settings, re.M)]
+            if set_names:
+                print(f"case {case['name']}: not run, since the settings set {set_names[0]}", flush=True)
+                continue
+            if case.get("only") and not re.search(r"^set %s " % case["only"], settings, re.M):
+                print(f"case {case['name']}: not run, since the settings do not set {case['only']}", flush=True)
                 continue
             change = case.get("change")
             if change and change["kind"] == "setting":
