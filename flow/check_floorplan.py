@@ -536,8 +536,8 @@ def check(arguments):
     strip_good = bool(fb_boxes) and all(box[2] >= core[2] - 0.5 for box in fb_boxes)
     # A feed channel for the ADC words may stand between the core edge and the column
     feed = 0.0
-    if "snapshot_feed_channel" in settings:
-        feed = number(settings, "adc_lanes") * number(settings, "adc_lane_bits") * number(settings, "net_pitch")
+    if "snapshot_feed_pitch" in settings:
+        feed = number(settings, "adc_lanes") * number(settings, "adc_lane_bits") * number(settings, "snapshot_feed_pitch")
     column_good = (bool(snapshot_boxes) and all(abs(box[0] - core[0] - feed) < 0.5 for box in snapshot_boxes)
                    and min(box[1] for box in snapshot_boxes) <= core[1] + row_height(floorplan)
                    and (keepout is None or column_top <= keepout[1]))

@@ -264,37 +264,53 @@ if {[info exists keepout_side]} {
 }
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
-# Snapshot column in the south-west corner, ADC words on top. Where it must
-# end one halo below the keep-out, its two channels share the rows left
-# there, the lower channel taking the odd row.
+# Snapshot column in the south-west corner, ADC words on top
 set column_x $core_x0
-# Where the ADC words come down beside the column, it stands east of a
-# feed channel of one net pitch per word bit, which opens the ADC channel
-# to the west as well
-if {[info exists snapshot_feed_channel]} {
+set mouths [dict create "snapshot sub-band" 1 "snapshot ADC" 1]
+
+# A feed channel west of the column brings the ADC words straight down
+# into the west end of the ADC channel, which then opens at both ends. It
+# holds no rows, so that no cell and no strap via takes its tracks.
+if {[info exists snapshot_feed_pitch]} {
   set feed_nets [expr {$adc_lanes * $adc_lane_bits}]
-  set column_x [expr {$core_x0 + [site_round [expr {$feed_nets * $net_pitch}]]}]
+  set column_x [expr {$core_x0 + [site_round [expr {$feed_nets * $snapshot_feed_pitch}]]}]
+  dict set mouths "snapshot ADC" 2
 }
+
+# Under the keep-out, the two channels share the rows left below it less a
+# halo. Each first gets what its nets need at each mouth, and the ADC
+# channel takes the rest, because its nets also run along it from end to
+# end.
 set snapshot_rows {}
 if {[info exists snapshot_column_below_keepout]} {
   set lower_top [row_ceil [expr {$core_y0 + $sram_height}]]
   set bare_top [expr {[row_ceil [expr {$lower_top + $sram_height + $pair_gap + $sram_height}]] + $sram_height}]
-  set spare_rows [expr {int(floor(($keepout_y0 - $macro_halo - $bare_top) / $row_height + 1e-9))}]
-  set snapshot_rows [list [expr {($spare_rows + 1) / 2}] [expr {$spare_rows / 2}]]
-  puts [format "Snapshot column: %.2f um to the keep-out less a halo, %d rows for the channels" \
-    [expr {$keepout_y0 - $macro_halo - $bare_top}] $spare_rows]
+  set free_rows [expr {int(floor(($keepout_y0 - $macro_halo - $bare_top) / $row_height + 1e-9))}]
+  foreach label {"snapshot sub-band" "snapshot ADC"} pair [list $band_pair $adc_pair] {
+    set per_mouth [expr {double([channel_nets $pair {}]) / [dict get $mouths $label]}]
+    lappend snapshot_rows [expr {int(ceil($per_mouth * $net_pitch / $row_height - 1e-9))}]
+  }
+  set left [expr {$free_rows - [lindex $snapshot_rows 0] - [lindex $snapshot_rows 1]}]
+  if {$left < 0} {
+    fatal "the snapshot channels need [expr {-$left}] rows more than the keep-out leaves"
+  }
+  lset snapshot_rows 1 [expr {[lindex $snapshot_rows 1] + $left}]
+  puts [format "Snapshot column: %d rows for the channels below the keep-out, %d and %d" \
+    $free_rows {*}$snapshot_rows]
 }
 set lower_top [row_ceil [expr {$core_y0 + $sram_height}]]
 foreach label {"snapshot sub-band" "snapshot ADC"} pair [list $band_pair $adc_pair] rows_here $snapshot_rows {
   set nets [channel_nets $pair {}]
   if {$rows_here ne ""} {
     set width [expr {$rows_here * $row_height}]
+    set need [expr {$nets * $net_pitch / [dict get $mouths $label]}]
   } else {
     set width [channel_width $nets]
+    set need $width
   }
   set upper_y [expr {$lower_top + $width}]
   lappend placements [lindex $pair 0] $column_x $upper_y R0 [lindex $pair 1] $column_x [expr {$lower_top - $sram_height}] MX
-  lappend channels $label $nets $width $lower_top $upper_y
+  lappend channels $label $nets $need $lower_top $upper_y
   set column_top [expr {$upper_y + $sram_height}]
   set lower_top [row_ceil [expr {$column_top + $pair_gap + $sram_height}]]
 }
@@ -313,21 +329,20 @@ foreach layer $keepout_layers {
 # Nets pass over the keep-out on Metal4 and Metal5, so the corridor
 # between it and the snapshot column needs only room for rows.
 lappend channels "column to keep-out" 0 $macro_halo $column_top $keepout_y0
-if {[info exists snapshot_feed_channel]} {
-  lappend channels "ADC feed channel" $feed_nets [expr {$feed_nets * $net_pitch}] $core_x0 $column_x
+if {[info exists snapshot_feed_pitch]} {
+  lappend channels "ADC feed channel" $feed_nets [expr {$feed_nets * $snapshot_feed_pitch}] $core_x0 $column_x
 }
 
 # Check every channel and gap against the nets that cross it
 set too_narrow 0
 foreach {label nets need bottom top} $channels {
   set width [expr {$top - $bottom}]
-  set pitch $net_pitch
-  if {[info exists snapshot_net_pitch] && [string match "snapshot*" $label]} {
-    set pitch $snapshot_net_pitch
-    set need [expr {$nets * $pitch}]
+  set floor [expr {$nets * $net_pitch}]
+  if {[dict exists $mouths $label] && $snapshot_rows ne ""} {
+    set floor $need
   }
   puts [format "Gap %-20s %4d nets  needs %6.2f um  has %6.2f um" $label $nets $need $width]
-  if {$width + 1e-6 < $need || $width + 1e-6 < $nets * $pitch} {
+  if {$width + 1e-6 < $need || $width + 1e-6 < $floor} {
     incr too_narrow
   }
 }
@@ -362,6 +377,19 @@ foreach row [$block getRows] {
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $row_site $east_x $y $orient HORIZONTAL $east_sites $step
   }
+}
+
+# Take the rows out of the feed channel
+if {[info exists snapshot_feed_pitch]} {
+  set feed_rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= [dbu $column_x] && [$box yMin] < [dbu $column_top]} {
+      odb::dbRow_destroy $row
+      incr feed_rows
+    }
+  }
+  puts "Rows taken out of the feed channel: $feed_rows"
 }
 check_macros
 

@@ -5,12 +5,7 @@ load_stage 3_pdn
 read_constraints
 set_layer_ranges
 
-# A crowded outline also spreads the cells where the routes would crowd
-if {[info exists place_routability_driven]} {
-  global_placement -timing_driven -routability_driven -density $place_density
-} else {
-  global_placement -timing_driven -density $place_density
-}
+global_placement -timing_driven -density $place_density
 
 # Check macros and supplies, joining any cell that placement added
 check_macros

@@ -12,23 +12,22 @@ set die_area_max 1842000
 set keepout_side {389.76 389.34}
 
 # The snapshot column stays in the south-west corner below the keep-out,
-# whose bottom edge is now 635.04 um up. Its two channels share the rows
-# left between the column's SRAMs and one halo below the keep-out, and each
-# must give every net that leaves it 0.3 um (see flow/README.rst, compact
-# derivative).
+# whose bottom edge is now 635.04 um up, and ends one halo below it. Its
+# channels share the rows left there by the nets at each mouth.
 set snapshot_column_below_keepout 1
-set snapshot_net_pitch 0.3
-
-# Placement: 61 % of the free core is taken by cells after repair
-set place_density 0.70
 
 # The ADC words come down to the ADC snapshot channel through a feed
-# channel between the west edge and the column, not round its east end
-set snapshot_feed_channel 1
+# channel between the west edge and the column, not round its east end.
+# It holds no rows and is 0.5 um wide per word bit, so its Metal2 and
+# Metal4 tracks are 80 % used after the global route's reserves.
+set snapshot_feed_pitch 0.5
+
+# Placement: cells fill about 64 % of the rows' free area after repair
+set place_density 0.70
 
 # TopMetal1 straps: revision A's offset of a quarter pitch puts a strap
 # 0.16 um from the keep-out's east edge, where the via stack down to the
 # rails breaks the Metal3 spacing to the keep-out's blockage (r53). An
-# eighth of the pitch keeps every strap at least 5.4 um clear of both
+# eighth of the pitch keeps every strap edge at least 3.4 um from both
 # vertical edges of the keep-out.
 set tm1_strap_offset 7.56
