@@ -96,6 +96,13 @@ base. The steps are:
 5. The stage stops if any instance was added, moved, resized or removed.
 6. The changed nets lose their wires and are routed again. An antenna on
    them is repaired by metal jumps alone, for up to three rounds.
+7. The routed change is extracted and timed. If a new net that a spare
+   drives then breaks a slew or load limit, the free spare buffer nearest
+   its driver takes all of its loads, and steps 5 and 6 run once more. On
+   the compact base one such net, from a spare ``nand2`` to four
+   section clock-gate enables, took ``spare_14_buf_0``. On revision A's
+   base no net breaks a limit, so the step changes nothing there, and the
+   change still repeats ``eco/revision_b.sha256``.
 
 Results
 -------
@@ -119,5 +126,5 @@ Results
 
 The stage does not repair timing. It stops on a negative setup or hold
 slack in any mode and corner, on a router or antenna violation, and on a
-slew, load or fanout violation. A new path that misses is to be repaired
-with spare buffers alone.
+slew, load or fanout violation left after step 7. A new path that misses
+is to be repaired with spare buffers alone.

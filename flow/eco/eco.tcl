@@ -54,83 +54,101 @@ incr tied [tie_dead $max_fanout]
 puts "Tied off $tied cells that drive nothing"
 mark_spares 1
 
-# Hold the change to wires only
-set added {}
-set moved {}
-set removed {}
-set present [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set present $name 1
-  if {![dict exists $base_places $name]} {
-    lappend added $name
-  } elseif {[dict get $base_places $name] ne [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
-    lappend moved $name
+# Route and time the change. A new net that then breaks a slew or load
+# limit takes the free spare buffer nearest its driver, and the changed
+# nets are routed again, once.
+set buffered 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+  # Hold the change to wires only
+  set added {}
+  set moved {}
+  set removed {}
+  set present [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $base_places $name]} {
+      lappend added $name
+    } elseif {[dict get $base_places $name] ne [concat [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+      lappend moved $name
+    }
   }
-}
-dict for {name place} $base_places {
-  if {![dict exists $present $name]} {
-    lappend removed $name
+  dict for {name place} $base_places {
+    if {![dict exists $present $name]} {
+      lappend removed $name
+    }
   }
-}
-puts "Added [llength $added], moved or resized [llength $moved], removed [llength $removed]"
-if {[llength $added] || [llength $moved] || [llength $removed]} {
-  fatal "the change is not metal-only: [lrange [concat $added $moved $removed] 0 9]"
-}
+  puts "Added [llength $added], moved or resized [llength $moved], removed [llength $removed]"
+  if {[llength $added] || [llength $moved] || [llength $removed]} {
+    fatal "the change is not metal-only: [lrange [concat $added $moved $removed] 0 9]"
+  }
 
-# Route the nets whose pins changed
-set touched [touched_nets]
-foreach net $touched {
-  odb::dbWire_destroy [$net getWire]
-}
-puts "Routing [llength $touched] changed nets again"
-global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
-detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 -verbose 1
-
-# Cure antennas of the rerouted nets with metal jumps alone
-for {set round 1} {$round <= 3} {incr round} {
-  set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
-  puts "Antenna violations after route $round: $antennas"
-  if {!$antennas} {
-    break
+  # Route the nets whose pins changed
+  set touched [touched_nets]
+  foreach net $touched {
+    odb::dbWire_destroy [$net getWire]
   }
-  repair_antennas -jumper_only
+  puts "Routing [llength $touched] changed nets again"
+  global_route -end_incremental -congestion_report_file $out_dir/eco_congestion.rpt
   detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 \
     -top_routing_layer TopMetal1 -verbose 1
+
+  # Cure antennas of the rerouted nets with metal jumps alone
+  for {set round 1} {$round <= 3} {incr round} {
+    set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
+    puts "Antenna violations after route $round: $antennas"
+    if {!$antennas} {
+      break
+    }
+    repair_antennas -jumper_only
+    detailed_route -output_drc $out_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 \
+      -top_routing_layer TopMetal1 -verbose 1
+  }
+
+  global_connect
+  check_placement -verbose
+  check_macros
+  check_supplies 1
+  drt::check_drc -output_file $out_dir/eco_drc.rpt
+  set violations [router_violations $out_dir/eco_drc.rpt]
+  set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
+  puts "Router violations $violations, antenna violations $antennas"
+
+  # Write the views before extraction, which drops the router's patches
+  write_db $out_dir/10_finish.odb
+  write_def $out_dir/dmx_top.final.def
+  write_verilog -remove_cells $fill_cells $out_dir/dmx_top.final.v
+  set chains_after [trace_scan_chains]
+  write_chain_report $chains_after $out_dir/scan_chains.rpt
+
+  # Time the extracted layout at both corners and in both modes
+  extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+  write_spef $out_dir/dmx_top.final.spef
+  read_spef $out_dir/dmx_top.final.spef
+  set timing $out_dir/eco_timing.rpt
+  file delete $timing
+  puts "Extracted"
+  report_scene_slacks $timing
+  report_clocks $out_dir/eco_clock.rpt
+  set electrical [report_electrical $out_dir/eco_electrical.rpt]
+  tee -file $timing -append -quiet [list report_tns]
+  tee -file $timing -append -quiet [list report_checks -path_delay max -scenes func_slow -group_path_count $report_paths \
+    -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3]
+  tee -file $timing -append -quiet [list report_checks -path_delay min -scenes func_fast -group_path_count $report_paths \
+    -endpoint_path_count 1 -format full_clock_expanded -digits 3]
+
+  if {!$electrical || $pass == 2} {
+    break
+  }
+  global_route -start_incremental
+  mark_spares 0
+  set buffered [buffer_long_nets $out_dir/eco_electrical.rpt $spare_reach]
+  mark_spares 1
+  if {!$buffered} {
+    break
+  }
+  puts "Spare buffers on long new nets: $buffered"
 }
-
-global_connect
-check_placement -verbose
-check_macros
-check_supplies 1
-drt::check_drc -output_file $out_dir/eco_drc.rpt
-set violations [router_violations $out_dir/eco_drc.rpt]
-set antennas [check_antennas -report_file $out_dir/eco_antenna.rpt]
-puts "Router violations $violations, antenna violations $antennas"
-
-# Write the views before extraction, which drops the router's patches
-write_db $out_dir/10_finish.odb
-write_def $out_dir/dmx_top.final.def
-write_verilog -remove_cells $fill_cells $out_dir/dmx_top.final.v
-set chains_after [trace_scan_chains]
-write_chain_report $chains_after $out_dir/scan_chains.rpt
-
-# Time the extracted layout at both corners and in both modes
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
-write_spef $out_dir/dmx_top.final.spef
-read_spef $out_dir/dmx_top.final.spef
-set timing $out_dir/eco_timing.rpt
-file delete $timing
-puts "Extracted"
-report_scene_slacks $timing
-report_clocks $out_dir/eco_clock.rpt
-set electrical [report_electrical $out_dir/eco_electrical.rpt]
-tee -file $timing -append -quiet [list report_tns]
-tee -file $timing -append -quiet [list report_checks -path_delay max -scenes func_slow -group_path_count $report_paths \
-  -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3]
-tee -file $timing -append -quiet [list report_checks -path_delay min -scenes func_fast -group_path_count $report_paths \
-  -endpoint_path_count 1 -format full_clock_expanded -digits 3]
 set eco_paths $out_dir/eco_paths.rpt
 report_eco_paths $eco_paths
 
@@ -140,6 +158,7 @@ puts $out "Revision B as a metal-only change on $base_dir/10_finish.odb"
 puts $out ""
 puts $out "instances added 0, moved 0, resized 0, removed 0"
 puts $out "nets routed again [llength $touched]"
+puts $out "spare buffers on long new nets $buffered"
 puts $out ""
 puts $out "Spares used: patch cell, type, spare, distance from its target, spares of the type in reach"
 foreach line $eco_assigned {

@@ -377,3 +377,72 @@ proc tie_registers {names max_fanout} {
 proc complement_net {net} {
   fatal "a repeater tree carries the complement of [$net getName]; map that inverter onto a spare in the patch"
 }
+
+# Drive each new net that breaks a slew or load limit on the placement
+# estimate through the free spare buffer nearest its driver, which then
+# takes every load of the net
+proc buffer_long_nets {report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [lindex [dict get $::spare_cluster buf] 0]
+  set long {}
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [lindex $line 0]
+    set slash [string last / $pin]
+    set inst [$block findInst [db_name [string range $pin 0 [expr {$slash - 1}]]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net eq "NULL" || ![dict exists $::eco_touched [$net getName]]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || [is_port $driver] || [lsearch -exact $::eco_new_insts [$driver getInst]] < 0} {
+      continue
+    }
+    if {[repeater_kind [[$driver getInst] getMaster]] eq "buffer" || [lsearch -exact $long $net] >= 0} {
+      continue
+    }
+    lappend long $net
+  }
+  close $in
+
+  set count 0
+  foreach net $long {
+    set driver [net_driver $net]
+    set from [object_xy $driver]
+    set best ""
+    set best_distance 0
+    foreach spare [dict get [free_spares] $buffer_master] {
+      set gap [distance $from [inst_xy $spare]]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $spare
+        set best_distance $gap
+      }
+    }
+    if {$best eq "" || $best_distance > $reach * $dbu} {
+      fatal "no free $buffer_master within $reach um of [[$driver getInst] getName]"
+    }
+    set output [[$best findITerm X] getNet]
+    if {$output eq "NULL"} {
+      set output [odb::dbNet_create $block "[$best getName]_eco"]
+      connect_pin [$best findITerm X] $output
+    }
+    foreach load [net_loads $net] {
+      if {![is_port $load]} {
+        connect_pin $load $output
+      }
+    }
+    connect_pin [$best findITerm A] $net
+    lappend ::eco_new_insts $best
+    puts [format "Buffer: %s drives the %d loads of %s, %.1f um from its driver" [$best getName] \
+      [llength [net_loads $output]] [$net getName] [expr {$best_distance / double($dbu)}]]
+    incr count
+  }
+  return $count
+}
