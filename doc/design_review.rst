@@ -16,6 +16,10 @@ DR-42 came from a review of the plan for spare cells and the metal-only
 revision B (``doc/spares.rst``), before the flow was changed. DR-43 to DR-50
 came from a review of the power recovery plan of release 1.3
 (``doc/power_plan.rst``), after its RTL was written and before the layout.
+DR-51 to DR-59 came from a review of the compact derivative's floorplan plan
+(``flow/README.rst``, section "Compact derivative"), after its first global
+routes and before its layout was closed. DR-60 came from a reading of
+revision A's synthesized netlist.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +492,106 @@ came from a review of the power recovery plan of release 1.3
        hold repair after it, and is judged on the sign-off's power of the
        routed layout.
      - runs r39 to r41
+   * - DR-51
+     - The compact outline breaks the specification's outline and keep-out
+       targets: the same cells and SRAMs start at 62.77 % utilization
+       against 53 %, and the monitor's keep-out of 389.76 x 389.34 um is
+       8.25 % of the compact die against about 7 %. A 7 % square on that die
+       (358.9 um) would not hold the monitor.
+     - high
+     - None in the layout. The derivative's outline is set by its locked
+       area limit (at most 1,842,000 um\ :sup:`2`) and the keep-out by the
+       monitor, so the two targets cannot both hold. The difference is a
+       pending row of both compact designs in ``signoff/pending``.
+     - ``make pnr-check LAYOUT=compact`` (lines "die area" and
+       "keep-out"), ``signoff/pending``
+   * - DR-52
+     - The feed channel had 96 usable Metal2 and Metal4 tracks for the 96
+       ADC word bits, and its rows took branch and read-stage cells, whose
+       nets then ran along it. A TopMetal1 strap over it added via stacks
+       on every rail of its net.
+     - high
+     - The feed channel holds no rows, so it takes no cell and no strap via,
+       and it is 0.5 um wide per word bit (48.00 um), which leaves 120
+       usable tracks for 96 nets.
+     - runs r55 (rows in the channel, 86 tracks over capacity there on the
+       global route) and r57 (no overflow there)
+   * - DR-53
+     - The sub-band snapshot channel, open at one end only, had 0.33 um
+       per net against revision A's 0.4 um, and the floorplan's own check
+       had been lowered to 0.3 um per net.
+     - high
+     - The channels get their rows by the nets at each mouth at revision
+       A's 0.4 um per net: 22 rows (83.16 um, revision A's width) for the
+       sub-band channel and 13 rows (49.14 um) for the ADC channel, which
+       opens at both ends. The check keeps the 0.4 um rule.
+     - runs r56 (23 and 12 rows, the ADC channel crowded), r57 (22 and
+       13) and r58 (20 and 15) at global route
+   * - DR-54
+     - The compact TopMetal1 offset leaves rails fed from one end over up
+       to 55 um beside the keep-out, about four times revision A's drop per
+       rail there, and the plan gave the strap clearance from its centre.
+     - medium
+     - No change to the straps: the static drop stays far inside the limit.
+       The clearance is now given from the strap edge (3.4 um).
+     - run r55, sign-off ``ir`` (0.060 % on VDD, 0.046 % on VSS, limit 3 %)
+   * - DR-55
+     - The snapshot read path had no budget: an SRAM output arrives about
+       5.4 ns into the 7.142 ns cycle, and the far bits of the ADC pair run
+       up to 1.25 mm to the read select.
+     - medium
+     - The read runs on ``clk``: the SRAMs, ``read_stage`` and
+       ``read_result`` share the main tree, and the fabric takes
+       ``read_result`` only after the read handshake. The class is
+       reported for each routed attempt. r56, whose ADC channel was the
+       narrowest, failed it by 0.008 ns on the flow's own timing.
+     - runs r56 and r57, ``make paths LAYOUT=compact``
+   * - DR-56
+     - The plan gave no slack for the section loop or for the paths that
+       grow with the new distances (capture to the far branches, branches
+       to the DFT, DFT to the frame buffers).
+     - medium
+     - Each attempt's row gives its worst setup slack, and the routed
+       attempts their section loop. The chosen layout's classes are in its
+       record.
+     - runs r52 to r58, ``make paths LAYOUT=compact``
+   * - DR-57
+     - The plan called the kept share of each layer's tracks a reserve,
+       the opposite of the router's adjustments (65 %, 50 % and 15 %
+       removed).
+     - low
+     - The plan now gives both the adjustment and the share kept.
+     - ``flow/README.rst``
+   * - DR-58
+     - The plan asserted the spares' reach in the smaller die without a
+       figure.
+     - low
+     - The spare report of the routed compact layout gives the distance
+       from every row to the nearest spare of each type, and revision B is
+       made on the compact base from spares alone.
+     - ``make spare-report LAYOUT=compact``, ``make eco LAYOUT=compact``
+   * - DR-59
+     - Several of the plan's figures did not match its placements: the gap
+       between frame-buffer pairs (8.14 um, not 7.56), the strip height
+       (921.74 um), the free area without halos (998,871 um\ :sup:`2`, so
+       64 % filled, not 61 %), the loop's budget before derates (6.94 ns)
+       and the pin spans, which snap to their layer's tracks.
+     - low
+     - Corrected in the plan.
+     - ``flow/README.rst``
+   * - DR-60
+     - The processes behind the AHB slave's new clock gates still test
+       their gate's enable (``if (write_coef)``, ``if (write_held)``,
+       ``if (accept && !waiting)`` and the read-data loads). Synthesis
+       keeps a hold path for each: in revision A's synthesized netlist 273
+       of the 284 flops behind those gates have a gate within three levels
+       of their data input that reads their own output (210 of the shadow
+       bank, 30 held settings, 11 of the read address and 22 of
+       ``hrdata``). They serve no function, because the clock only runs
+       while the enable holds, and they leave four ``else`` branches that
+       no bench reaches.
+     - low
+     - Planned for the next RTL change: assign those registers without the
+       enable test inside the gated processes, and prove the result equal
+       to release 1.3's RTL. Release 1.4 changes no RTL.
+     - ``scripts/hold_paths.py`` on ``build/syn/dmx_top.synth.v``
