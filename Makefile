@@ -98,10 +98,11 @@ CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdc
 
 # Content stamps: $(1) stamp, $(2) input files, $(3) a command whose output also counts.
 # The stamp is rewritten only when the hashes change, so a stage reruns on new content and never on a new date alone.
+# Its scratch file carries the shell's process number, because CI runs makes side by side.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); $(3); } > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: inputs of $(1) changed"; fi
+	@{ sha256sum $(2); $(3); } > $(1).$$$$.new; \
+	if cmp -s $(1).$$$$.new $(1); then rm $(1).$$$$.new; else mv $(1).$$$$.new $(1); echo "stamp: inputs of $(1) changed"; fi
 endef
 
 # Patched sources of revision B: the RTL patch first, then every other patch in name order.
