@@ -66,6 +66,10 @@ ECO_DIR := $(LAYOUT_BUILD)/eco
 PATHS_DIR := $(LAYOUT_BUILD)/paths_$(REVISION)
 OWN_DIR := $(LAYOUT_BUILD)/own_$(REVISION)
 HANDOFF_NAMES := compact_A compact_B
+BASE_MANIFEST := eco/compact_base.sha256
+BASE_TITLE := the compact derivative's revision A layout, the start of its revision B ECO
+ECO_MANIFEST := eco/compact_revision_b.sha256
+ECO_TITLE := the compact derivative's metal-only revision B layout
 SIGNOFF_CONFIG := signoff/$(TOP)_compact$(if $(filter B,$(REVISION)),_eco).toml
 endif
 

@@ -89,13 +89,14 @@ eco-clean:
 	    $(ECO_DIR)/*.gds $(ECO_DIR)/*.spef $(ECO_DIR)/*.txt $(ECO_DIR)/*.tcl $(ECO_DIR)/*.json $(ECO_DIR)/logs
 
 # Manifest of revision B's layout as released, and the check that a rebuild repeats it
-ECO_MANIFEST := eco/revision_b.sha256
+ECO_MANIFEST ?= eco/revision_b.sha256
+ECO_TITLE ?= the metal-only revision B layout
 eco_files = routed=$(ECO_DIR)/dmx_top.final.v def=$(ECO_DIR)/dmx_top.final.def gds=$(ECO_DIR)/dmx_top.final.gds
 
 .PHONY: eco-manifest eco-check
 eco-manifest: $(ECO_DIR)/dmx_top.final.gds
 	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(ECO_MANIFEST) \
-	    --title "the metal-only revision B layout" --target "make eco-manifest" $(eco_files)
+	    --title "$(ECO_TITLE)" --target "make eco-manifest" $(eco_files)
 
 eco-check:
 	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(ECO_MANIFEST) $(eco_files)

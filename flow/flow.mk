@@ -232,30 +232,32 @@ handoff-commit: handoff
 	done
 
 # Manifest of the signed-off base, which the revision B ECO starts from
-BASE_MANIFEST := eco/base.sha256
+BASE_MANIFEST ?= eco/base.sha256
+BASE_TITLE ?= the signed-off revision A layout, the start of the revision B ECO
 REPEAT_DIR := build/repeat
-base_files = synth=$(1)/syn/dmx_top.synth.v routed=$(1)/pnr/dmx_top.final.v \
-	def=$(1)/pnr/dmx_top.final.def gds=$(1)/pnr/dmx_top.final.gds
+REPEAT_PNR_DIR := $(REPEAT_DIR)$(patsubst build%,%,$(PNR_DIR))
+base_files = synth=$(1)/syn/dmx_top.synth.v routed=$(2)/dmx_top.final.v \
+	def=$(2)/dmx_top.final.def gds=$(2)/dmx_top.final.gds
 
 .PHONY: base-manifest base-check base-synth-check base-repeat
 base-manifest: $(PNR_DIR)/dmx_top.final.gds
 	python3 $(FLOW_DIR)/base_manifest.py write --manifest $(BASE_MANIFEST) \
-	    --title "the signed-off revision A layout, the start of the revision B ECO" --target "make base-manifest" \
-	    $(call base_files,build)
+	    --title "$(BASE_TITLE)" --target "make base-manifest" \
+	    $(call base_files,build,$(PNR_DIR))
 
 base-check:
-	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,build)
+	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,build,$(PNR_DIR))
 
 # The synthesized base alone, which CI can afford
 base-synth-check:
-	python3 $(FLOW_DIR)/base_manifest.py check --subset --manifest $(BASE_MANIFEST) synth=build/syn/dmx_top.synth.v
+	python3 $(FLOW_DIR)/base_manifest.py check --subset --manifest eco/base.sha256 synth=build/syn/dmx_top.synth.v
 
-# Rebuild revision A from nothing in a folder of its own and compare
+# Rebuild the base from nothing in a folder of its own and compare
 base-repeat:
 	rm -rf $(REPEAT_DIR)
-	$(MAKE) --no-print-directory BUILD=$(REPEAT_DIR) PNR_DIR=$(REPEAT_DIR)/pnr \
+	$(MAKE) --no-print-directory BUILD=$(REPEAT_DIR) PNR_DIR=$(REPEAT_PNR_DIR) \
 	    PNR_NETLIST=$(REPEAT_DIR)/syn/dmx_top.synth.v synth pnr-gds
-	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,$(REPEAT_DIR))
+	python3 $(FLOW_DIR)/base_manifest.py check --manifest $(BASE_MANIFEST) $(call base_files,$(REPEAT_DIR),$(REPEAT_PNR_DIR))
 
 # Stricter antenna deck on the final GDS, outside CI (about 20 minutes on
 # one core). The kit's deck counts a diode that only a higher metal joins,
