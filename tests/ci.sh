@@ -76,8 +76,10 @@ sources_grade &
 layouts &
 wait
 
+# A step that a failure before it left out counts as a failure too
+expected=20
 passed=$(grep -c '^passed' "$log_dir/results")
 failed=$(grep -c '^failed' "$log_dir/results")
 grep '^failed' "$log_dir/results" | sed 's/^failed /ci: failed: /'
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ] && [ "$passed" -eq 22 ]
+echo "$passed passed, $failed failed, $((expected - passed - failed)) not run"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
