@@ -5,7 +5,9 @@ One line per run that reached a stage worth recording. Slack figures are
 setup at the slow corner (1.08 V, 125 C) with 5% derates and 0.2 ns
 uncertainty unless a record says otherwise; "ideal" means before the clock
 tree. Hold before the clock tree is not meaningful and is listed only for
-completeness. Each run with a record below decided something.
+completeness. Each run with a record below decided something. Rows r52 to
+r58 give the flow's own timing where no sign-off figure is marked, and
+their overflow is in tracks over the capacity that the global route keeps.
 
 .. list-table::
    :header-rows: 1
@@ -401,9 +403,6 @@ completeness. Each run with a record below decided something.
      - as r33
      - `r34 <r34_release_1_2.rst>`_
 
-Runs r04 to r08 routed the netlist synthesized from the RTL of commit
-00bb5bc while the routing stages were being written, before commit 9dbd6d6
-held them. r09 is the first layout rebuilt entirely from committed files.
    * - r39
      - 37914ec
      - revision A with 16 new clock gates, GDS; workload 50.973 mW
@@ -534,3 +533,77 @@ held them. r09 is the first layout rebuilt entirely from committed files.
      - 0
      - as r47
      - `r49 <r49_release_1_3.rst>`_
+   * - r52
+     - 02883bf with settings of the record
+     - compact derivative, global route
+     - +0.47 (loop +0.46)
+     - 0
+     - +0.07
+     - 242 tracks over kept capacity, none short
+     - not routed
+     - die 1,839,967; 62.77% at the floorplan, 68.94% placed
+     - `r52 <r52_compact.rst>`_
+   * - r53
+     - 02883bf with settings of the record
+     - compact with a feed channel, GDS
+     - +0.34 (loop +0.38)
+     - 0
+     - +0.07
+     - 65
+     - 52 (Metal3 spacing at the keep-out)
+     - as r52, 68.95% placed
+     - `r53 <r52_compact.rst>`_
+   * - r54
+     - 02883bf with settings of the record
+     - r53 with routability-driven placement, global route
+     - +0.35 (loop +0.46)
+     - 0
+     - +0.07
+     - 118
+     - not routed
+     - as r52
+     - `r54 <r52_compact.rst>`_
+   * - r55
+     - 02883bf
+     - r53 with TopMetal1 offset, GDS; sign-off timing, power and IR (50.565 mW)
+     - +0.410 (sign-off; loop +0.50)
+     - 0
+     - +0.060 (sign-off)
+     - 245
+     - 0
+     - as r52, 70.96% routed
+     - `r55 <r52_compact.rst>`_
+   * - r56
+     - 597b315 with settings of the record
+     - feed channel without rows, channel rows 23 and 12, GDS
+     - -0.01 (loop +0.67)
+     - -0.01
+     - +0.19
+     - 151
+     - 0
+     - as r52, 71.10% routed
+     - `r56 <r52_compact.rst>`_
+   * - r57
+     - 597b315
+     - channel rows 22 and 13, GDS
+     - +0.32 (loop +0.67)
+     - 0
+     - +0.05
+     - 92
+     - 0
+     - as r52, 70.93% routed
+     - `r57 <r52_compact.rst>`_
+   * - r58
+     - 597b315 with settings of the record
+     - channel rows 20 and 15, GDS
+     - +0.49 (loop +0.61)
+     - 0
+     - +0.03
+     - 96
+     - 0
+     - as r52, 70.92% routed
+     - `r58 <r52_compact.rst>`_
+
+Runs r04 to r08 routed the netlist synthesized from the RTL of commit
+00bb5bc while the routing stages were being written, before commit 9dbd6d6
+held them. r09 is the first layout rebuilt entirely from committed files.
