@@ -948,3 +948,103 @@ What does not differ: the reset behaviour and the two-flop synchronizers, the
 shift mode at 40 ns on both clocks, the crossing schemes, the supply and the
 IR-drop feed points, the keep-out, and the software interface. Revision B's
 commit change is not in the grade.
+
+Compact derivative
+------------------
+
+The compact derivative is revision A's netlist laid out anew in a smaller
+outline, for a chip that has less room in each slot. Its revision A is the
+level ``dmx_top_compact``, and its revision B, made as a metal-only change on
+that layout, is ``dmx_top_compact_eco``. Both have the same ports, register
+map, function, latency of 10 cycles, clocks, port budgets, layers, scan
+chains' ports, pin sides and pin order as revisions A and B. Their views are
+in ``views/compact_A`` and ``views/compact_B`` and are written by ``make
+handoff LAYOUT=compact``. Their constraints are revision A's. Use the
+compact views, not revision A's, because the outline, the pin places, the
+supply straps and the clock insertion differ. The flow's
+``flow/README.rst`` gives the derivation of the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact derivative
+     - revisions A and B
+   * - outline
+     - 1661.31 x 1107.54 um, 1,839,967 um2
+     - 1803.06 x 1202.04 um, 2,167,350 um2
+   * - core
+     - (10.08, 11.34) to (1651.20, 1096.20) um, 287 rows
+     - 312 rows
+   * - keep-out
+     - (359.04, 635.04) to (748.80, 1024.38) um, 389.76 x 389.34 um, 8.25%
+       of the die, centre (553.92, 829.71) um
+     - (406.08, 706.86) to (795.84, 1096.20) um, 7.00% of the die
+   * - west pins
+     - 99, from ``adc_data[0]`` at y = 1088.64 um down to ``adc_data[95]``
+       at y = 636.72 um; ``clk`` at y = 862.68 um
+     - lowest pin at about 671 um
+   * - east pins
+     - 102, sub-band 0 from y = 971.04 um, sub-band 1 from 661.08 um,
+       sub-band 2 from 351.12 um (each group's ``sbN_start`` first), 1.68 um
+       apart on the nearest track
+     - the same order in the taller outline
+   * - south pins
+     - 108, x = 676.80 to 984.96 um, 2.88 um apart
+     - the same order and spacing
+   * - north pin
+     - ``frame_sync`` at x = 184.32 um
+     - x = 208.32 um
+   * - TopMetal1 ``VDD`` straps
+     - 27, 4.0 um wide, x = 47.88 + 60.48 k um, from y = 11.12 to about
+       1096.8 um
+     - 29, x = 55.44 + 60.48 k um
+   * - TopMetal1 ``VSS`` straps
+     - 28, x = 17.64 + 60.48 k um
+     - 30, x = 25.20 + 60.48 k um
+   * - feed points on the assumed TopMetal2 grid
+     - 243 on ``VDD`` and 252 on ``VSS``, at y = 60 + 120 k um and
+       y = 120 + 120 k um as for revision A
+     - 290 and 270
+   * - ``clk`` insertion, slow corner
+     - 1.466 to 1.709 ns (mean 1.584), skew 0.243 ns (flops alone 0.214)
+     - 1.668 to 1.931 ns (mean 1.811), skew 0.264 ns
+   * - ``clk`` insertion, fast corner
+     - 0.625 to 0.728 ns (mean 0.667), skew 0.103 ns
+     - 0.700 to 0.790 ns (mean 0.747), skew 0.090 ns
+   * - ``fab_clk`` insertion and skew
+     - 0.978 to 1.023 ns, 0.045 ns slow; 0.391 to 0.421 ns, 0.030 ns fast
+     - 1.018 to 1.071 ns, 0.053 ns slow; 0.428 to 0.452 ns, 0.024 ns fast
+   * - scan chains 0 to 7
+     - 603, 602, 602, 602, 602, 602, 602 and 322 flops, with 44 spare flops
+     - 45 spare flops
+   * - spare cells
+     - 880 in 44 clusters, 1.98% of the 44,537 instances
+     - 900 in 45 clusters
+   * - workload power, typical corner
+     - 50.631 mW in revision A (1,121.3 nJ), 48.664 mW in revision B
+       (1,138.3 nJ), runs r59 and r60
+     - 50.701 mW and 48.738 mW
+
+The clock figures come from ``make paths LAYOUT=compact`` on the sign-off's
+parasitics of the compact revision A layout (run r59); revision B's
+(r60) differ by at most 3 ps. The tree is about
+0.23 ns earlier than revision A's at the slow corner, because the outline is
+smaller, so the mean arrival from which the port budgets count is 1.584 ns,
+and the compact Liberty views give the port timing from it. The pins keep
+their sides and order, but their places move with the smaller outline.
+
+The keep-out holds no cell and no routing on Metal1 to Metal3, as in
+revision A, and the block's Metal4, Metal5 and TopMetal1 wires and straps
+cross it. It is 389.76 um wide, as released, and 0.42 um less high
+(389.34 um), because its north and south edges lie on the rows of the
+smaller core. Its centre is 0.15 um east of one third of the die width and
+0.95 um south of one quarter of the die height from the north edge, the
+nearest places that the track and row grids allow.
+
+The revision B change on the compact layout connects 29 spare gates and one
+spare flop and adds one spare buffer on a long net, and ties off 15 cells.
+It adds, moves, resizes or removes no cell, and ``make eco-masks
+LAYOUT=compact`` gives the same masks as for revision A's revision B:
+Metal1 to Metal5, TopMetal1 and the vias between them change, and the base
+layers do not.

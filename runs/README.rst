@@ -8,6 +8,8 @@ tree. Hold before the clock tree is not meaningful and is listed only for
 completeness. Each run with a record below decided something. Rows r52 to
 r58 give the flow's own timing where no sign-off figure is marked, and
 their overflow is in tracks over the capacity that the global route keeps.
+Power is the sign-off's workload figure, which only the runs through the
+sign-off measured (r55, r59 and r60).
 
 .. list-table::
    :header-rows: 1
@@ -535,7 +537,7 @@ their overflow is in tracks over the capacity that the global route keeps.
      - `r49 <r49_release_1_3.rst>`_
    * - r52
      - 02883bf with settings of the record
-     - compact derivative, global route
+     - compact derivative, global route; power not measured
      - +0.47 (loop +0.46)
      - 0
      - +0.07
@@ -545,7 +547,7 @@ their overflow is in tracks over the capacity that the global route keeps.
      - `r52 <r52_compact.rst>`_
    * - r53
      - 02883bf with settings of the record
-     - compact with a feed channel, GDS
+     - compact with a feed channel, GDS; power not measured
      - +0.34 (loop +0.38)
      - 0
      - +0.07
@@ -555,7 +557,7 @@ their overflow is in tracks over the capacity that the global route keeps.
      - `r53 <r52_compact.rst>`_
    * - r54
      - 02883bf with settings of the record
-     - r53 with routability-driven placement, global route
+     - r53 with routability-driven placement, global route; power not measured
      - +0.35 (loop +0.46)
      - 0
      - +0.07
@@ -575,7 +577,7 @@ their overflow is in tracks over the capacity that the global route keeps.
      - `r55 <r52_compact.rst>`_
    * - r56
      - 597b315 with settings of the record
-     - feed channel without rows, channel rows 23 and 12, GDS
+     - feed channel without rows, channel rows 23 and 12, GDS; power not measured
      - -0.01 (loop +0.67)
      - -0.01
      - +0.19
@@ -585,7 +587,7 @@ their overflow is in tracks over the capacity that the global route keeps.
      - `r56 <r52_compact.rst>`_
    * - r57
      - 597b315
-     - channel rows 22 and 13, GDS
+     - channel rows 22 and 13, GDS; power 50.631 mW in r59, the same layout
      - +0.32 (loop +0.67)
      - 0
      - +0.05
@@ -595,7 +597,7 @@ their overflow is in tracks over the capacity that the global route keeps.
      - `r57 <r52_compact.rst>`_
    * - r58
      - 597b315 with settings of the record
-     - channel rows 20 and 15, GDS
+     - channel rows 20 and 15, GDS; power not measured
      - +0.49 (loop +0.61)
      - 0
      - +0.03
@@ -603,6 +605,26 @@ their overflow is in tracks over the capacity that the global route keeps.
      - 0
      - as r52, 70.92% routed
      - `r58 <r52_compact.rst>`_
+   * - r59
+     - 9fde48b
+     - whole sign-off of the compact revision A (r57's layout), ``--record``, SIGNOFF PASS; workload 50.631 mW
+     - +0.273 (sign-off; loop +0.683)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - die 1,839,967; 62.77% at the floorplan, 70.93% routed
+     - `r59 <r59_signoff_compact.rst>`_
+   * - r60
+     - 9fde48b
+     - whole sign-off of the compact revision B, ``--record``, SIGNOFF PASS; workload 48.664 mW
+     - +0.182 (sign-off, shift mode; functional +0.271)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - as r59 (0 cells added, moved, resized or removed)
+     - `r59 <r59_signoff_compact.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -36,6 +36,42 @@ dmx_top_160,setup_slack_ns,0.313987
 dmx_top_160,synth_cells,36508
 dmx_top_160,timed_endpoints,29800
 dmx_top_160,wire_length_um,2.01553e+06
+dmx_top_compact,bench_in_samples_per_cycle,8
+dmx_top_compact,bench_latency_cycles,10
+dmx_top_compact,bench_out_samples_per_cycle,3
+dmx_top_compact,bench_sections,3
+dmx_top_compact,bench_snapshot_latency_cycles,10
+dmx_top_compact,cell_area_um2,682438
+dmx_top_compact,core_area_um2,1.78039e+06
+dmx_top_compact,die_area_um2,1.83997e+06
+dmx_top_compact,excepted_endpoints,13830
+dmx_top_compact,exceptions,18
+dmx_top_compact,hold_slack_ns,0.057623
+dmx_top_compact,max_delays_ns,7
+dmx_top_compact,period_ns,7.142
+dmx_top_compact,power_mw,50.6306
+dmx_top_compact,setup_slack_ns,0.27257
+dmx_top_compact,synth_cells,36227
+dmx_top_compact,timed_endpoints,27909
+dmx_top_compact,wire_length_um,1.8979e+06
+dmx_top_compact_eco,bench_in_samples_per_cycle,8
+dmx_top_compact_eco,bench_latency_cycles,10
+dmx_top_compact_eco,bench_out_samples_per_cycle,3
+dmx_top_compact_eco,bench_sections,3
+dmx_top_compact_eco,bench_snapshot_latency_cycles,10
+dmx_top_compact_eco,cell_area_um2,682438
+dmx_top_compact_eco,core_area_um2,1.78039e+06
+dmx_top_compact_eco,die_area_um2,1.83997e+06
+dmx_top_compact_eco,excepted_endpoints,13832
+dmx_top_compact_eco,exceptions,18
+dmx_top_compact_eco,hold_slack_ns,0.057617
+dmx_top_compact_eco,max_delays_ns,7
+dmx_top_compact_eco,period_ns,7.142
+dmx_top_compact_eco,power_mw,48.6643
+dmx_top_compact_eco,setup_slack_ns,0.182138
+dmx_top_compact_eco,synth_cells,36248
+dmx_top_compact_eco,timed_endpoints,27911
+dmx_top_compact_eco,wire_length_um,1.90384e+06
 dmx_top_eco,bench_in_samples_per_cycle,8
 dmx_top_eco,bench_latency_cycles,10
 dmx_top_eco,bench_out_samples_per_cycle,3
