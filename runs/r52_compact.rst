@@ -136,3 +136,93 @@ first left one new net, a spare ``nand2`` driving four section clock-gate
 enables, at 1.29 ns of slew against the limit of 1.0 ns. The change now
 gives such a net the nearest free spare buffer and routes again, which left
 no violation (``flow/eco/README.rst``, step 7).
+
+r52 and r57 judged at global route
+----------------------------------
+
+The first compact placement (r52) was laid out again to global route from
+commit 02883bf with the settings of its row (no feed channel, revision A's
+TopMetal1 offset), from revision A's synthesized netlist. It repeated r52:
+setup +0.47 ns and hold +0.07 ns in the flow's own report, and 242 tracks
+over the kept capacity, the sum of the congestion report. ``make
+paths-groute`` timed it and the chosen r57 on the parasitics estimated
+from their global routes, with the class report of ``make paths``
+(functional mode, slow corner), and ``make congestion-map`` drew the gcells
+of each congestion report over the die, the SRAMs (blue) and the keep-out
+(black): yellow one track over, orange two, red three or more.
+
+.. list-table:: Worst setup slack by class at global route, ns
+   :header-rows: 1
+
+   * - class
+     - r52
+     - r57
+     - r57 signed off (r59)
+   * - section loop
+     - +0.470
+     - +0.640
+     - +0.683
+   * - first stage
+     - +0.475
+     - +0.420
+     - +0.273
+   * - transform
+     - +0.475
+     - +0.587
+     - +0.599
+   * - SRAM read
+     - +0.982
+     - +0.886
+     - +0.869
+   * - ADC inputs
+     - +2.565
+     - +2.833
+     - +2.751
+   * - sub-band outputs
+     - +3.247
+     - +3.164
+     - +3.133
+   * - AHB inputs
+     - +4.743
+     - +4.423
+     - +4.201
+   * - clock gates
+     - +2.194
+     - +2.785
+     - +2.479
+   * - resets
+     - +2.625
+     - +3.273
+     - +3.218
+
+.. list-table:: Congestion at global route
+   :header-rows: 1
+
+   * - run
+     - gcells over capacity, horizontal and vertical
+     - tracks over
+     - gcells over by 1, 2, 3, 4
+   * - r52
+     - 53 and 113
+     - 242
+     - 118, 23, 22, 3
+   * - r57
+     - 43 and 44
+     - 92
+     - 82, 5, 0, 0
+
+.. image:: r52_placed.png
+
+r52 at global route: the snapshot column under the keep-out in the
+south-west, the frame-buffer pairs on the east edge.
+
+.. image:: r52_congestion.png
+
+r52: the vertical overflow at the west edge of the core beside the upper
+snapshot SRAM (the ADC words), and the crowding at the east mouths of both
+snapshot channels.
+
+.. image:: r57_congestion.png
+
+r57: what is left lies along the ADC channel, one track over in 82
+gcells and two in five, and nothing at the west edge.

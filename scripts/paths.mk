@@ -101,3 +101,31 @@ paths-quick: $(PNR_DIR)/$(TOP).final.def
 	    $(PATHS_TIMER) scripts/path_classes.tcl > $(PATHS_QUICK_DIR)/classes.log 2>&1 \
 	    || { tail -5 $(PATHS_QUICK_DIR)/classes.log; exit 1; }
 	@grep -E '^paths: class' $(PATHS_QUICK_DIR)/classes.log
+
+# An attempt judged at global route: the setup classes on the parasitics
+# estimated from its global routes, and its congestion map. Neither needs
+# a routed layout, and neither rebuilds or changes the stage's database,
+# so that a saved attempt can be read with PNR_DIR.
+GROUTE_DIR ?= $(PNR_DIR)/groute_judged
+.PHONY: paths-groute congestion-map
+paths-groute:
+	@test -s $(PNR_DIR)/8_groute.odb || { echo "paths: no global route in $(PNR_DIR)"; exit 1; }
+	@rm -rf $(GROUTE_DIR)/classes; mkdir -p $(GROUTE_DIR)/classes
+	PNR_OUT=$(PNR_DIR) PNR_SDC=$(FUNC_SDC) PNR_GRADE_SETTINGS=$(PNR_GRADE_SETTINGS) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    GROUTE_STAGE=8_groute GROUTE_SPEF=$(GROUTE_DIR)/8_groute.spef GROUTE_DEF=$(GROUTE_DIR)/8_groute.def \
+	    $(PNR_TOOL) scripts/groute_parasitics.tcl > $(GROUTE_DIR)/parasitics.log 2>&1 \
+	    || { tail -5 $(GROUTE_DIR)/parasitics.log; exit 1; }
+	@grep -qx 'groute parasitics: done' $(GROUTE_DIR)/parasitics.log || { tail -5 $(GROUTE_DIR)/parasitics.log; exit 1; }
+	PATHS_DEF=$(GROUTE_DIR)/8_groute.def PATHS_SPEF=$(GROUTE_DIR)/8_groute.spef PATHS_SDC=$(FUNC_SDC) PATHS_MODE=func \
+	    PATHS_CORNER=slow_1p08V_125C PATHS_SRAM_CORNER=slow_1p08V_125C PATHS_CHECKS=max PATHS_OUT=$(GROUTE_DIR)/classes \
+	    PATHS_COUNT=$(PATHS_COUNT) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(PATHS_TIMER) scripts/path_classes.tcl > $(GROUTE_DIR)/classes/classes.log 2>&1 \
+	    || { tail -5 $(GROUTE_DIR)/classes/classes.log; exit 1; }
+	@grep -E '^paths: class' $(GROUTE_DIR)/classes/classes.log
+
+congestion-map:
+	@test -s $(PNR_DIR)/8_groute_congestion.rpt || { echo "congestion map: no congestion report in $(PNR_DIR)"; exit 1; }
+	@mkdir -p $(GROUTE_DIR)
+	python3 scripts/congestion_map.py --def $(PNR_DIR)/8_groute.def \
+	    $(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
+	    --report $(PNR_DIR)/8_groute_congestion.rpt --out $(GROUTE_DIR)/congestion.png

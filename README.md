@@ -112,6 +112,7 @@ bench's run, so revision B reads lower than revision A for the same work
 | `make eco`, `make eco-masks` | revision B as a metal-only change, and the masks that it changes |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC) |
 | `make paths` | the worst paths by class and the clock insertion on the sign-off's parasitics |
+| `make paths-groute`, `make congestion-map` | an attempt judged at global route: setup classes on the estimated parasitics, and a map of the congested gcells |
 | `make antenna-strict` | the kit's antenna deck in its stricter form on the final GDS |
 | `make base-repeat`, `make base-check`, `make eco-check` | rebuilds and compares a layout with its manifest in `eco/` |
 
