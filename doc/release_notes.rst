@@ -6,15 +6,89 @@ for IHP SG13G2 at 140 MHz. Revision A is the base design. Revision B
 defers the load of the active coefficient bank to the next frame start and
 shows a pending bit over the bus, and it is made as a scripted change on
 revision A's routed layout. From release 1.1 on, a 160 MHz grade of
-revision A's function is delivered as well. The repository holds no tags,
-so each release is named by its commit, and you can rebuild it from a clean
-checkout of that commit.
+revision A's function is delivered as well, and from release 1.4 on, a
+compact derivative of revision A and its revision B in a smaller outline.
+The repository holds no tags, so each release is named by its commit, and
+you can rebuild it from a clean checkout of that commit.
 
 A release is made by ``make signoff`` with ``SIGNOFF_ARGS=--release`` in a
 fresh clone with an empty ``build``, one design at a time. For a release of
 over 10,000 cells the sign-off command leaves out the kit's extra DRC
 rules. Each release therefore also rests on whole runs with ``--record``,
 which ran those rules on the same layouts with 0 violations.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit b262556. It adds the compact derivative, revision
+A's netlist laid out anew in an outline of 1661.31 x 1107.54 um
+(1,839,967 um2, 84.9% of the released one), as the level
+``dmx_top_compact``, and revision B made on it as a metal-only change, as
+``dmx_top_compact_eco``. Revisions A and B and the grade are unchanged
+from release 1.3: their netlists, layouts and views equal the manifests
+and sums of 1.3. The release runs were made one at a time from a fresh
+clone of b262556 beside the working checkout, with an empty ``build``
+(`r61 to r65 <../runs/r61_release_1_4.rst>`_):
+
+===  =================================================================  ===================================================================================
+run  command                                                            verdict
+===  =================================================================  ===================================================================================
+r61  ``make signoff LAYOUT=compact REVISION=B SIGNOFF_ARGS=--release``  ``SIGNOFF PASS dmx_top_compact_eco: 32 passed; not applicable: levels, faults``
+r62  ``make signoff LAYOUT=compact SIGNOFF_ARGS=--release``             ``SIGNOFF PASS dmx_top_compact: 31 passed; not applicable: frozen, levels, faults``
+r63  ``make signoff REVISION=B SIGNOFF_ARGS=--release``                 ``SIGNOFF PASS dmx_top_eco: 32 passed; not applicable: levels, faults``
+r64  ``make signoff SIGNOFF_ARGS=--release``                            ``SIGNOFF PASS dmx_top: 31 passed; not applicable: frozen, levels, faults``
+r65  ``make signoff GRADE=160 SIGNOFF_ARGS=--release``                  ``SIGNOFF PASS dmx_top_160: 31 passed; not applicable: frozen, levels, faults``
+===  =================================================================  ===================================================================================
+
+The own checks passed on all five layouts (0 of 4 failed). The rebuilt
+layouts equal ``eco/base.sha256``, ``eco/revision_b.sha256``,
+``eco/compact_base.sha256`` and ``eco/compact_revision_b.sha256``, and the
+hand-off sums of all five equal ``views/*/views.sha256``. Every figure lay
+within the ``record`` check's 2% of ``runs/signoff.csv``.
+
+The whole runs r59 (compact A) and r60 (compact B) ran with ``--record``
+and the extra DRC rules on the design files of 9fde48b, which b262556
+keeps, and printed ``SIGNOFF PASS dmx_top_compact: 30 passed`` and
+``SIGNOFF PASS dmx_top_compact_eco: 31 passed``
+(`r59 and r60 <../runs/r59_signoff_compact.rst>`_). Revisions A and B and
+the grade rest on release 1.3's whole runs r45 to r47, since their design
+files did not change. The layout attempts r52 to r58 that led to the
+compact floorplan are in `r52 to r58 <../runs/r52_compact.rst>`_.
+
+Changes since release 1.3:
+
+- Layout: the compact floorplan (``LAYOUT=compact``,
+  ``flow/settings_compact.tcl``), with the snapshot column below the
+  keep-out, a 48 um feed channel without rows for the ADC words, snapshot
+  channels of 22 and 13 rows, and TopMetal1 straps offset by an eighth of
+  their pitch so that no strap stands beside the keep-out's edge.
+- Revision B: the change step gives a long new net the nearest free spare
+  buffer and routes again, which the compact base needed (one net) and
+  revision A's base does not (its revision B is unchanged).
+- Review: DR-51 to DR-59 of the compact plan, and DR-60 on the hold
+  multiplexers behind the AHB slave's clock gates, to be removed at the
+  next RTL change.
+- CI: the compact placement, its floorplan check with bad cases,
+  equivalence of its placed netlist and its early sign-off, with
+  independent steps side by side.
+- Documents: the README is short again, and the release history moved
+  here.
+
+One item stays open in ``signoff/pending``: the locked die limit of
+1,842,000 um2 gives 62.77% starting utilization, not the 53% that the
+specification sets for the outline, and the keep-out of 389.76 x 389.34 um
+is 8.25% of the die, not about 7%. The compact layout passes every
+sign-off check at that utilization.
+
+============= ============ =========== ================ =============================
+design        setup slack  hold slack  workload power   utilization, floorplan/routed
+============= ============ =========== ================ =============================
+revision A    +0.343 ns    +0.044 ns   50.701 mW        53.15% / 60.18%
+revision B    +0.340 ns    +0.044 ns   48.738 mW        the same
+grade         +0.314 ns    +0.062 ns   57.279 mW        53.89% / 61%
+compact A     +0.273 ns    +0.058 ns   50.631 mW        62.77% / 70.93%
+compact B     +0.182 ns    +0.058 ns   48.664 mW        the same
+============= ============ =========== ================ =============================
 
 Release 1.3
 -----------

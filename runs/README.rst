@@ -625,6 +625,56 @@ sign-off measured (r55, r59 and r60).
      - 0
      - as r59 (0 cells added, moved, resized or removed)
      - `r59 <r59_signoff_compact.rst>`_
+   * - r61
+     - b262556
+     - release 1.4 of compact revision B, ``--release`` from a fresh clone, SIGNOFF PASS (32 passed); workload 48.664 mW
+     - +0.182 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - as r59
+     - `r61 <r61_release_1_4.rst>`_
+   * - r62
+     - b262556
+     - release 1.4 of compact revision A, ``--release`` from a fresh clone, SIGNOFF PASS (31 passed); workload 50.631 mW
+     - +0.273 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - as r59
+     - `r62 <r61_release_1_4.rst>`_
+   * - r63
+     - b262556
+     - release 1.4 of revision B, ``--release`` from a fresh clone, SIGNOFF PASS (32 passed)
+     - +0.340 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - as r45
+     - `r63 <r61_release_1_4.rst>`_
+   * - r64
+     - b262556
+     - release 1.4 of revision A, ``--release`` from a fresh clone, SIGNOFF PASS (31 passed)
+     - +0.343 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0
+     - as r45
+     - `r64 <r61_release_1_4.rst>`_
+   * - r65
+     - b262556
+     - release 1.4 of the grade, ``--release`` from a fresh clone, SIGNOFF PASS (31 passed)
+     - +0.314 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 0
+     - 0
+     - as r47
+     - `r65 <r61_release_1_4.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -58,14 +58,29 @@ point into [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.3 is commit cf68c79, signed off for revisions A and B and the
-grade. Release 1.4 adds the compact derivative, whose two levels are
-signed off by the whole runs r59 and r60 with `--record` and the kit's
-extra DRC rules (`SIGNOFF PASS dmx_top_compact: 30 passed`, `SIGNOFF PASS
-dmx_top_compact_eco: 31 passed`), with the own checks passed on both
-layouts ([runs/r59_signoff_compact.rst](runs/r59_signoff_compact.rst)).
-The release runs of all five designs are recorded in
-[doc/release_notes.rst](doc/release_notes.rst).
+**Release 1.4** is commit b262556. From a fresh clone of that commit,
+`make signoff ... SIGNOFF_ARGS=--release` printed SIGNOFF PASS for all
+five designs, one at a time (runs r61 to r65,
+[runs/r61_release_1_4.rst](runs/r61_release_1_4.rst)):
+
+```
+SIGNOFF PASS dmx_top_compact_eco: 32 passed; not applicable: levels, faults
+SIGNOFF PASS dmx_top_compact: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS dmx_top_eco: 32 passed; not applicable: levels, faults
+SIGNOFF PASS dmx_top: 31 passed; not applicable: frozen, levels, faults
+SIGNOFF PASS dmx_top_160: 31 passed; not applicable: frozen, levels, faults
+```
+
+with the own checks passed on all five layouts and every rebuilt layout
+equal to its manifest in `eco/` and its hand-off sums. The compact
+derivative rests on the whole runs r59 and r60 with `--record` and the
+kit's extra DRC rules (`SIGNOFF PASS dmx_top_compact: 30 passed`, `SIGNOFF
+PASS dmx_top_compact_eco: 31 passed`,
+[runs/r59_signoff_compact.rst](runs/r59_signoff_compact.rst)), and
+revisions A and B and the grade, unchanged, on release 1.3's whole runs
+r45 to r47. Releases 1.0 to 1.3 are commits ace2949, 43f611e, 776f066 and
+cf68c79; [doc/release_notes.rst](doc/release_notes.rst) gives each
+release's runs.
 
 Closed: the specification, reference model, RTL and benches of both
 revisions and the grade; synthesis; the layouts of revision A, the grade
