@@ -162,6 +162,22 @@ Registers
      - R, W1C
      - 0
      - see below
+   * - 0x0018
+     - ``MBIST``
+     - R, W
+     - 0
+     - a write with bit 0 set starts the memory self-test; bits below
+   * - 0x001C
+     - ``MBIST_FAIL``
+     - R, handshake
+     - 0
+     - bit m is the fail flag of macro m (0 to 9); bits 31:10 read as zero
+   * - 0x0020
+     - ``MBIST_FIRST``
+     - R, handshake
+     - 0
+     - the first failure: address (bits 7:0), element (10:8), background
+       (11), macro (15:12), and bit 16 set once a failure is recorded
    * - 0x0100 + 16(n-1) + 4(s-1)
      - ``COEF[n][s]``
      - R/W
@@ -215,6 +231,33 @@ Registers
    * - 7
      - ``MAIN_RESET``
      - the main domain is in reset
+
+``MBIST`` bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``MBIST_BUSY``
+     - a self-test is in flight; set by the start write itself, cleared when
+       the test has ended and its handshake is over
+   * - 1
+     - ``MBIST_DONE``
+     - a test has run to its end; cleared when the next test is taken and by
+       a main reset
+   * - 2
+     - ``MBIST_FAIL``
+     - at least one fail flag is set; read it with ``MBIST_DONE``
+
+Bits 1 and 2, and the part of bit 0 that follows the main domain's test,
+are synchronized from the main domain like ``STATUS`` bits 3 to 7, and read
+0 for two fabric cycles after the fabric reset ends. ``MBIST_FAIL`` and
+``MBIST_FIRST`` show the test's progress while it runs and its result after
+it, until the next start or a main reset. Macro numbers and the March
+elements are those of the specification's "Memory self-test" section.
 
 Bits 3 to 7 are synchronized from the main domain and lag it by two to three
 fabric cycles. Clearing bits 5 and 6 goes through the settings handshake. A
@@ -301,6 +344,38 @@ Where requests meet
        ``MAIN_RESET``
      - answered normally once ``MAIN_RESET`` reads 0; while it reads 1, as
        during the reset
+   * - write of 1 to ``MBIST`` bit 0 while ``MBIST_BUSY``
+     - error response; no second test
+   * - write to ``MBIST`` while the main domain is in reset
+     - error response; no test
+   * - write to ``MBIST`` in the first two cycles after the fabric reset ends
+     - waits with ``hreadyout`` low until the main state is known, then is
+       refused if the main domain's test still runs, and otherwise starts one
+   * - read of ``MBIST`` in the transfer right after a start write
+     - ``MBIST_BUSY`` reads 1
+   * - self-test started while sub-bands are enabled
+     - allowed; ``sbk_valid``, ``sbk_start``, ``sbk_i`` and ``sbk_q`` are low
+       from edge S + 4 and valid returns at edge S + 5386 + d (S is the
+       main-domain take), 5,382 + d cycles after it fell
+   * - self-test started while a capture is armed or running
+     - allowed; the capture is abandoned, and ``CAPTURE_BUSY`` and
+       ``CAPTURE_DONE`` read 0 from the test on
+   * - ``CAPTURE`` armed during a self-test
+     - the write is answered normally and the arm is ignored; ``CAPTURE_BUSY``
+       stays 0
+   * - read of ``SNAPSHOT`` during a self-test
+     - error response; a read that the main domain took before the test
+       began is answered with the data before the test
+   * - ``COMMIT`` during a self-test
+     - the commit and its load go on as usual
+   * - read of ``MBIST_FAIL`` or ``MBIST_FIRST`` during a self-test
+     - the flags and record so far
+   * - main reset during a self-test
+     - the test stops; ``MBIST_DONE``, ``MBIST_FAIL`` and the record read 0
+       after the reset
+   * - fabric reset during a self-test
+     - the test completes; ``MBIST_BUSY`` reads 1 until it ends, then
+       ``MBIST_DONE`` reads 1 with the result
    * - ``frame_sync`` missing
      - frames go on from the counter; ``SYNC_MISSED`` is set
    * - ``frame_sync`` early or late

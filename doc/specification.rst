@@ -26,7 +26,10 @@ changed the RTL for power, because release 1.2 burned 58.7 mW in the
 workload, against the limit of 52.8 mW that came with release 1.3. It gates
 the clocks of registers that hold (see "Clock gating" below, and the power
 recovery plan), and changes nothing that the ports or registers show. The
-RTL is frozen again at that change, under the same rule.
+RTL is frozen again at that change, under the same rule. Release 1.5
+changes it once more, to add the memory self-test of the ten SRAMs (see
+"Memory self-test" below), and takes in the slave's gated registers without
+their hold multiplexers (DR-60).
 
 The Python model in ``model/`` is the reference. The RTL is bit-exact and
 cycle-exact to it at the ports. Every figure in this document that depends on
@@ -322,6 +325,16 @@ synchronizers are bypassed.
        the main domain, or a handshake that waits on it, ends with an error
        response; read-back of held settings still shows the held values, so
        write them again to apply them
+   * - main reset during a self-test
+     - the test stops; the macros return to their function with the reset;
+       fail flags, first-failure record and ``MBIST_DONE`` cleared
+     - ``MBIST_BUSY`` falls once the fabric sees ``MAIN_RESET``; a start is
+       refused while ``MAIN_RESET`` reads 1
+   * - fabric reset during a self-test
+     - the test runs to its end and keeps its result
+     - ``MBIST_BUSY`` reads 1 from the third cycle after the reset until the
+       test ends; a start in the first two cycles waits, and is then refused
+       while the test runs
    * - fabric reset alone
      - keeps running; a commit that it has already taken completes with the
        shadow bank as written, one that it has not taken never happens, so the
@@ -353,6 +366,231 @@ sub-band is enabled. Entry 2 x ``SECTIONS`` + 4 thus holds the sub-band samples
 of the marked word. ``CAPTURE_BUSY`` is high from the arming until the last
 entry is written, and ``CAPTURE_DONE`` from then until the next arming. Reading
 the snapshot while ``CAPTURE_BUSY`` is high ends with an error response.
+
+Memory self-test
+----------------
+
+A memory built-in self-test (MBIST) tests all ten SRAMs at the main clock.
+Software starts it over AHB and reads the result there. Every macro is
+tested in parallel with the same operation in every cycle, through a select
+in front of its functional ports, so every path of the test uses the arcs
+that the macro's timing model characterizes (``A_CLK`` to ``A_DOUT``, and
+setup and hold of ``A_ADDR``, ``A_DIN``, ``A_MEN``, ``A_WEN`` and ``A_REN`` at
+``A_CLK``). The macros' BIST port group stays tied off, because the model
+gives ``A_DOUT`` no arc from ``A_BIST_CLK`` and ``A_BIST_EN`` no timing at
+all, so a read through it would be untimed. ``A_BM`` and ``A_DLY`` stay tied
+high, since the function never drives them.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro m
+     - instance
+     - words
+   * - 0 to 5
+     - frame buffer of sub-band k = m / 2, SRAM b = m mod 2
+       (``g_subband[k].u_frame_buffer.g_bank[b]``; SRAM 0 holds the even
+       ring addresses)
+     - 256 x 32
+   * - 6, 7
+     - snapshot, ADC word halves (``u_snapshot.g_half[0]`` and ``[1]``)
+     - 256 x 48
+   * - 8, 9
+     - snapshot, sub-band halves (``u_snapshot.g_half[2]`` and ``[3]``)
+     - 256 x 48
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- over the 256 words of every macro, first with a
+solid background and then with a checkerboard, so it makes 2 x 10 x 256 =
+5,120 operations, one per cycle. Every read is compared in full, all 32 or
+48 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - element
+     - order
+     - operations on each word
+     - operations n (within a background)
+   * - 0
+     - up
+     - write 0
+     - 0 to 255
+   * - 1
+     - up
+     - read 0, write 1
+     - 256 to 767
+   * - 2
+     - up
+     - read 1, write 0
+     - 768 to 1279
+   * - 3
+     - down
+     - read 0, write 1
+     - 1280 to 1791
+   * - 4
+     - down
+     - read 1, write 0
+     - 1792 to 2303
+   * - 5
+     - up
+     - read 0
+     - 2304 to 2559
+
+"Up" runs the address from 0 to 255 and "down" from 255 to 0. Operation
+n = 2560 g + j of background g (0 solid, 1 checkerboard) is the j-th of the
+table. In a two-operation element the read and the write of one word are
+consecutive, the read first. Value v written to or expected from address a
+is, in bit i of the word:
+
+- background 0: v in every bit;
+- background 1: v XOR (i mod 2) XOR (a mod 2), so bit 0 of address 0 holds
+  v and the bits alternate along the word and from word to word.
+
+A read fails when any bit differs from the value expected. Each macro has a
+fail flag, set by its first failing read and kept to the end of the test. The
+first failure of the whole test is recorded with its macro, address, element
+and background. When several macros fail at the same operation, the lowest
+macro number is recorded. The test always runs to its end, so every flag
+reflects the whole test.
+
+Control
+~~~~~~~
+
+A write of 1 to ``MBIST`` bit 0 starts a four-phase handshake into the main
+domain, like a commit. ``MBIST_BUSY`` is set by the start write itself. The
+main domain takes the synchronized request at an edge S, when it is running
+and no test is in progress. At S it clears the fail flags, the first-failure
+record and ``MBIST_DONE``, and the controller is busy from S to S + 5126.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - S
+     - the test is taken; results cleared
+   * - S + 1
+     - the hold reaches the frame buffers and the snapshot (``H``)
+   * - S + 3 + n
+     - the macros carry out operation n (n = 0 to 5119)
+   * - S + 4 + n
+     - the read data of operation n is registered beside each macro
+   * - S + 5 + n
+     - the compare of operation n is registered beside each macro
+   * - S + 6 + n
+     - the controller's fail flags and first-failure record take it
+   * - S + 5126
+     - the controller is idle; ``MBIST_DONE`` is set and the acknowledge
+       raised
+   * - S + 5127
+     - the hold falls at the frame buffers and the snapshot
+   * - S + 5128
+     - the first functional access of the macros again
+
+A test therefore takes 5,126 main-clock cycles from its take to its end:
+36.61 us at 140 MHz and 32.04 us at 160 MHz. The crossings add two to three
+main-clock cycles before S and two to three fabric cycles before
+``MBIST_DONE`` reads 1, so software sees the whole test in about 36.7 us
+(32.1 us in the grade). ``MBIST_BUSY`` falls when the handshake has ended.
+
+A start is refused with an error response while a test is in progress as
+the fabric sees it (``MBIST_BUSY``) and while the main domain is in reset. A
+start while sub-bands are enabled or a capture is armed is allowed. The
+filter, the transform and the frame timing keep running during a test, and
+coefficient commits go on as usual.
+
+Behaviour during a test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold ``H`` is high after every edge from S + 1 to S + 5126. While it is
+high the frame buffers' and the snapshot's macros belong to the test, so
+functional writes are lost and functional reads return test data.
+
+- Sub-band outputs. Each frame buffer holds its clean count C at zero at
+  every edge at which ``H`` was high before it, that is edges S + 2 to
+  S + 5127, exactly as if the sub-band were disabled. By the rule of the
+  frame buffer, ``sbk_valid``, ``sbk_start``, ``sbk_i`` and ``sbk_q`` are low
+  after every edge from S + 4 until valid returns. With clean samples, the
+  first write counted again is the one at S + 5128, and ``sbk_valid`` rises
+  at edge S + 5386 + d, so the outputs are low for 5,382 + d cycles. The
+  first sample on the ports is the one written at S + 5128, and the first
+  ``sbk_start`` marks the first frame start written at or after that edge.
+  Every sample after the return equals the one that a run without the test
+  would give, because the datapath and the write address never stop.
+- Snapshot. At S the capture state is cleared (``CAPTURE_BUSY`` and
+  ``CAPTURE_DONE`` low), because the test overwrites the snapshot SRAMs. An
+  arm applied while the controller is busy is ignored. A snapshot read that
+  the main domain takes while the controller is busy ends with an error
+  response. After a test the snapshot SRAMs hold the test's last values, not
+  captured data, so arm a new capture before reading.
+- Coefficients. A commit during a test loads as usual, and the filter
+  switches to the new set at its switch sample.
+
+A main reset during a test stops it at once: the hold falls with the reset,
+and the flags, the record and ``MBIST_DONE`` are cleared. The fabric sees
+``MAIN_RESET``, drops the request, and ``MBIST_BUSY`` falls. A fabric reset
+during a test does not stop it. The test runs to its end and keeps its
+result, and the main domain lowers its acknowledge as soon as it sees the
+request low. From the third fabric cycle after the fabric reset ends,
+``MBIST_BUSY`` reads 1 until the test has ended, because the fabric keeps a
+synchronized copy of the controller's busy flag.
+
+Shift mode
+~~~~~~~~~~
+
+While ``scan_en`` is high every macro is disabled (``A_MEN`` low), so that
+shifting cannot write the SRAMs, and every clock gate is transparent. The
+controller's flops and the stage and compare flops beside the macros are on
+the eight existing chains (main domain on chains 0 to 6, the fabric's start
+handshake on chain 7).
+
+Structure and timing
+~~~~~~~~~~~~~~~~~~~~
+
+The controller ``mbist`` sits in the main domain. It holds the operation
+counter, the March sequence, the fail flags and the first-failure record, and
+broadcasts one operation per cycle (enable, write, address, and the value of
+the even and of the odd bits) to four groups: the three frame buffers on the
+east edge and the snapshot column in the west. Each group registers the
+operation once, in its channel beside the macro pins, and each SRAM wrapper
+selects between that stage and its functional inputs with ``H``. Each group
+also compares the read data that its functional read registers already take
+from ``A_DOUT``, and registers one fail bit per macro, which runs back to the
+controller. The paths, at 7.142 ns (6.25 ns in the grade), slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - what limits it
+   * - controller to a group's stage
+     - wire only, up to about 1.5 mm from the controller to the far
+       frame-buffer channel
+   * - stage, select, macro inputs
+     - the macro's setup (at most 0.97 ns on ``A_MEN``, ``A_WEN``, ``A_REN``,
+       at most -0.07 ns on ``A_ADDR``) and hold (up to 1.38 ns on
+       ``A_ADDR`` and 0.91 ns on the enables); a short path in the channel,
+       which needs hold delay as the functional inputs do
+   * - ``A_CLK`` to ``A_DOUT`` to the read register
+     - the functional read path itself (5.26 to 5.57 ns in the macro);
+       the test adds nothing to it
+   * - read register, compare, fail bit
+     - 32 or 48 XOR and an OR tree, inside the group
+   * - fail bit to the controller's flags and record
+     - wire up to about 1.5 mm and a ten-input priority select
+   * - controller results to the read answer
+     - the existing read handshake's result register
+
+The select costs each functional path into the SRAMs one multiplexer, about
+0.2 ns at the slow corner, on paths that had over 4 ns of slack in release
+1.4. It adds no logic between ``A_DOUT`` and its register. The grade runs
+the same paths at 6.25 ns.
 
 Clocks
 ------
@@ -405,26 +643,40 @@ registers behave as if the clock ran and an enable held them.
    * - ``u_snapshot.u_gate_read``
      - ``read_stage``
      - the cycle in which the macros deliver a read (``read_pending[1]``),
-       or the main reset
+       the self-test hold ``H``, or the main reset
    * - ``u_snapshot.u_gate_sram``
      - the four snapshot SRAMs
-     - the registered macro enable (``sram_enable``)
+     - the registered macro enable (``sram_enable``) or ``H``
+   * - ``u_snapshot.u_gate_test``
+     - the snapshot's self-test stage and compare registers
+     - the controller busy, ``H``, or the main reset
    * - ``u_frame_buffer.u_gate_read`` of each sub-band
      - the read path, from ``read_select`` to the output registers
      - the sub-band enabled (``enable_last``), ``at_threshold``, the output
-       valid, or the main reset
-   * - ``u_ahb_regs.g_shadow[N].u_gate``
-     - shadow words of branch N + 1
-     - a coefficient write to that branch
-   * - ``u_ahb_regs.u_gate_held``
-     - held enable, delay and command
-     - a settings write
+       valid, ``H``, or the main reset
+   * - ``u_frame_buffer.u_gate_test`` of each sub-band
+     - the frame buffer's self-test stage and compare registers
+     - the controller busy, ``H``, or the main reset
+   * - ``u_mbist.u_gate``
+     - the controller's sequence, fail flags and first-failure record
+     - a take, the controller busy, or the main reset
+   * - ``u_ahb_regs.g_shadow[N].g_word[S].u_gate``
+     - the shadow word of branch N + 1, section S + 1
+     - a coefficient write to that word
+   * - ``u_ahb_regs.u_gate_enable``, ``u_gate_delay``, ``u_gate_command``
+     - held enable, held delay, held command
+     - a write of ``CTRL``, a write of ``DELAY``, any settings write
    * - ``u_ahb_regs.u_gate_address``
      - the recorded address phase
      - an address phase taken (``accept`` and not waiting)
    * - ``u_ahb_regs.u_gate_read_data``
      - ``hrdata``
      - a read answer, or the fabric reset
+
+Every register behind a gate loads at each edge at which its gate is open,
+without a further enable, so no gated flop keeps a hold multiplexer. The
+held command is written at every settings write, with the bits that the
+write does not set cleared.
 
 A disabled sub-band keeps its write address, clean count and write data
 running, so its alignment and the snapshot's sub-band samples do not depend
@@ -480,13 +732,42 @@ crossings with the TopMetal1 straps feed the block. Signals route on Metal2
 to TopMetal1. The layout flow in ``flow/`` derives every coordinate from the
 netlist's area and checks each channel against its nets.
 
+Self-test placement
+~~~~~~~~~~~~~~~~~~~
+
+The self-test keeps the outlines, the keep-out, the SRAM places and the pin
+order of release 1.4 in all three floorplans, so its cells raise the
+utilization instead of the die. No region binds its cells. The stage,
+select and compare cells of a group connect only to that group's macro pins
+and read registers, so the placer puts them in the group's channels: the
+three frame-buffer channels on the east edge (x from 1376 um in revision A
+and the grade, from 1235 um in the compact outline) and the two channels of
+the snapshot column in the south-west. The controller connects to all four
+groups, to the start handshake in the AHB slave and to the read answer, and
+is placed between them in the south of the core. From there the far
+frame-buffer channel (sub-band 0, the top one) is about 1.5 mm away in
+revision A and the grade and about 1.4 mm in the compact outline, the
+snapshot channels about 0.6 to 0.9 mm. One register stage on the way out
+and one on the way back carry that distance, so no test path crosses the
+die in less than one cycle and none needs an exception.
+
+The estimate before synthesis is about 1,100 cells: one multiplexer for each
+SRAM input that the test drives (about 490), one XOR for each compared bit
+(384) with the OR trees behind them, and about 200 flops for the controller,
+the stages and the compares. At about 17,000 um2 that adds some 0.8 points
+of utilization to revision A and the grade and 1.0 point to the compact
+outline, which starts at 62.77%. Synthesis gives the actual figures, which
+the run records keep.
+
 Scan and test
 -------------
 
 Every flop is a scan flop. Chains 0 to 6 hold main-domain flops and chain 7
 the fabric-domain flops, and no chain mixes clocks. ``test_mode`` bypasses both
 reset synchronizers, so the tester holds the resets. Every clock gate takes
-``scan_en`` on its test enable. No chain ends on a synchronizer's first stage.
+``scan_en`` on its test enable. No chain ends on a synchronizer's first stage. While
+``scan_en`` is high the SRAM wrappers hold ``A_MEN`` low, so no macro is
+accessed while the chains shift.
 
 Revision B
 ----------
