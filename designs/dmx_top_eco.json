@@ -18,6 +18,7 @@
     "build/rev_b/src/rtl/frame_timing.sv",
     "build/rev_b/src/rtl/coef_ctrl.sv",
     "build/rev_b/src/rtl/ahb_regs.sv",
+    "build/rev_b/src/rtl/mbist.sv",
     "build/rev_b/src/rtl/dmx_top.sv"
   ],
   "inc": [],
@@ -67,7 +68,7 @@
       "+test=main_reset",
       "+test=fab_reset",
       "+test=snapshot",
-      "+test=deferred"
+      "+test=deferred,mbist"
     ]
   },
   "spec": "doc/specification.rst",

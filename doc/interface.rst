@@ -249,14 +249,15 @@ Registers
      - a test has run to its end; cleared when the next test is taken and by
        a main reset
    * - 2
-     - ``MBIST_FAIL``
+     - ``MBIST_FAILED``
      - at least one fail flag is set; read it with ``MBIST_DONE``
 
 Bits 1 and 2, and the part of bit 0 that follows the main domain's test,
-are synchronized from the main domain like ``STATUS`` bits 3 to 7, and read
-0 for two fabric cycles after the fabric reset ends. ``MBIST_FAIL`` and
-``MBIST_FIRST`` show the test's progress while it runs and its result after
-it, until the next start or a main reset. Macro numbers and the March
+are synchronized from the main domain like ``STATUS`` bits 3 to 7. For two
+fabric cycles after the fabric reset ends, ``MBIST_BUSY`` reads 1 and bits 1
+and 2 read 0. ``MBIST_FAIL`` and ``MBIST_FIRST`` show the test's progress
+while it runs and its result after it, until the next test is taken or a
+main reset. Macro numbers and the March
 elements are those of the specification's "Memory self-test" section.
 
 Bits 3 to 7 are synchronized from the main domain and lag it by two to three
@@ -314,10 +315,10 @@ Where requests meet
      - returns the old or the new value of that coefficient; the order is free
    * - read of ``SNAPSHOT`` while ``CAPTURE_BUSY``
      - error response
-   * - read of ``ACTIVE`` or ``SNAPSHOT`` while the settings handshake is in
-       flight
+   * - read of ``SNAPSHOT`` while the settings handshake is in flight
      - waits until that handshake ends; a snapshot read right after an arming
-       write therefore sees ``CAPTURE_BUSY`` and gets an error response
+       write therefore sees ``CAPTURE_BUSY`` and gets an error response. A
+       read of ``ACTIVE`` does not wait
    * - ``CAPTURE`` armed while ``CAPTURE_BUSY``
      - restarts the capture at the next frame start
    * - write to ``COMMIT``, ``CTRL``, ``DELAY``, ``CAPTURE`` or a ``STATUS``
@@ -344,8 +345,9 @@ Where requests meet
        ``MAIN_RESET``
      - answered normally once ``MAIN_RESET`` reads 0; while it reads 1, as
        during the reset
-   * - write of 1 to ``MBIST`` bit 0 while ``MBIST_BUSY``
-     - error response; no second test
+   * - write to ``MBIST`` while ``MBIST_BUSY``, including a second start
+       right behind the first
+     - error response, whatever the written data; no second test
    * - write to ``MBIST`` while the main domain is in reset
      - error response; no test
    * - write to ``MBIST`` in the first two cycles after the fabric reset ends
@@ -370,6 +372,12 @@ Where requests meet
      - the commit and its load go on as usual
    * - read of ``MBIST_FAIL`` or ``MBIST_FIRST`` during a self-test
      - the flags and record so far
+   * - read of ``MBIST_FAIL`` or ``MBIST_FIRST`` while the main domain is in
+       reset
+     - error response, as for ``ACTIVE``
+   * - read of ``MBIST_FAIL`` or ``MBIST_FIRST`` while the settings
+       handshake is in flight
+     - answered without waiting, as for ``ACTIVE``
    * - main reset during a self-test
      - the test stops; ``MBIST_DONE``, ``MBIST_FAIL`` and the record read 0
        after the reset

@@ -452,12 +452,20 @@ is, in bit i of the word:
 - background 1: v XOR (i mod 2) XOR (a mod 2), so bit 0 of address 0 holds
   v and the bits alternate along the word and from word to word.
 
+Background 1 is a logical checkerboard. The macros' column multiplexing
+decides where those bits lie in the array, so it is not known to be a
+physical checkerboard. Two bits of equal parity in one word always hold the
+same value, so a coupling between them is not detected.
+
 A read fails when any bit differs from the value expected. Each macro has a
 fail flag, set by its first failing read and kept to the end of the test. The
 first failure of the whole test is recorded with its macro, address, element
 and background. When several macros fail at the same operation, the lowest
 macro number is recorded. The test always runs to its end, so every flag
-reflects the whole test.
+reflects the whole test. The flags, the record and ``MBIST_DONE`` are
+cleared when the next test is taken and by a main reset, and are kept
+otherwise. A register in the main domain holds the OR of the flags
+(``MBIST_FAILED``), which the fabric reads through its own synchronizer.
 
 Control
 ~~~~~~~
@@ -499,8 +507,11 @@ main-clock cycles before S and two to three fabric cycles before
 ``MBIST_DONE`` reads 1, so software sees the whole test in about 36.7 us
 (32.1 us in the grade). ``MBIST_BUSY`` falls when the handshake has ended.
 
-A start is refused with an error response while a test is in progress as
-the fabric sees it (``MBIST_BUSY``) and while the main domain is in reset. A
+A write to ``MBIST`` is decided in its address phase, like a commit, so the
+written data does not matter. It is refused with an error response while a
+test is in progress as the fabric sees it (``MBIST_BUSY``, which counts a
+start write completing at that edge) and while the main domain is in reset.
+A write of 0 that is not refused does nothing. A
 start while sub-bands are enabled or a capture is armed is allowed. The
 filter, the transform and the frame timing keep running during a test, and
 coefficient commits go on as usual.
@@ -523,12 +534,18 @@ functional writes are lost and functional reads return test data.
   ``sbk_start`` marks the first frame start written at or after that edge.
   Every sample after the return equals the one that a run without the test
   would give, because the datapath and the write address never stop.
-- Snapshot. At S the capture state is cleared (``CAPTURE_BUSY`` and
-  ``CAPTURE_DONE`` low), because the test overwrites the snapshot SRAMs. An
-  arm applied while the controller is busy is ignored. A snapshot read that
-  the main domain takes while the controller is busy ends with an error
-  response. After a test the snapshot SRAMs hold the test's last values, not
-  captured data, so arm a new capture before reading.
+- Snapshot. The snapshot sees the test after every edge from S to
+  S + 5126 (the controller's busy flag or ``H``). At S + 1 its capture state
+  is cleared (``CAPTURE_BUSY`` and ``CAPTURE_DONE`` low), because the test
+  overwrites the snapshot SRAMs. An arm applied at edges S + 1 to S + 5127
+  is ignored. A snapshot read that the snapshot would issue to its macros at
+  those edges ends with an error response, and one issued at S or earlier
+  reads the macros at S + 1, before the test does, and is answered
+  normally. A capture armed at S + 5128 or later writes its first entry at
+  S + 5130 at the earliest, after the macros have returned. After a test the snapshot
+  SRAMs hold the test's last values, not captured data, so arm a new capture
+  before reading. The snapshot's read registers hold all four 48-bit macro
+  outputs, so every read of the test is compared in full.
 - Coefficients. A commit during a test loads as usual, and the filter
   switches to the new set at its switch sample.
 
@@ -536,16 +553,18 @@ A main reset during a test stops it at once: the hold falls with the reset,
 and the flags, the record and ``MBIST_DONE`` are cleared. The fabric sees
 ``MAIN_RESET``, drops the request, and ``MBIST_BUSY`` falls. A fabric reset
 during a test does not stop it. The test runs to its end and keeps its
-result, and the main domain lowers its acknowledge as soon as it sees the
-request low. From the third fabric cycle after the fabric reset ends,
-``MBIST_BUSY`` reads 1 until the test has ended, because the fabric keeps a
-synchronized copy of the controller's busy flag.
+result. Its acknowledge is then high for one cycle with the request already
+low, and the fabric does not use it. The fabric keeps a synchronized copy of
+the hold ``H``, which falls one edge after ``MBIST_DONE`` rises, so the
+fabric never sees the test neither busy nor done. ``MBIST_BUSY`` reads 1
+while the fabric does not yet know the main domain's state (the first two
+cycles after the fabric reset) and from then on until the test has ended.
 
 Shift mode
 ~~~~~~~~~~
 
-While ``scan_en`` is high every macro is disabled (``A_MEN`` low), so that
-shifting cannot write the SRAMs, and every clock gate is transparent. The
+While ``scan_en`` is high every macro is disabled (``A_MEN`` low, forced
+after the select), so that shifting cannot write the SRAMs, and every clock gate is transparent. The
 controller's flops and the stage and compare flops beside the macros are on
 the eight existing chains (main domain on chains 0 to 6, the fabric's start
 handshake on chain 7).
@@ -575,8 +594,10 @@ controller. The paths, at 7.142 ns (6.25 ns in the grade), slow corner:
    * - stage, select, macro inputs
      - the macro's setup (at most 0.97 ns on ``A_MEN``, ``A_WEN``, ``A_REN``,
        at most -0.07 ns on ``A_ADDR``) and hold (up to 1.38 ns on
-       ``A_ADDR`` and 0.91 ns on the enables); a short path in the channel,
-       which needs hold delay as the functional inputs do
+       ``A_ADDR``, 1.08 ns (256x32) and 1.25 ns (256x48) on ``A_DIN``,
+       0.94 ns on the enables); a short path in the channel, which needs
+       hold delay as the functional inputs do, best placed after the select
+       so that both share it
    * - ``A_CLK`` to ``A_DOUT`` to the read register
      - the functional read path itself (5.26 to 5.57 ns in the macro);
        the test adds nothing to it
@@ -591,6 +612,22 @@ The select costs each functional path into the SRAMs one multiplexer, about
 0.2 ns at the slow corner, on paths that had over 4 ns of slack in release
 1.4. It adds no logic between ``A_DOUT`` and its register. The grade runs
 the same paths at 6.25 ns.
+
+Power
+~~~~~
+
+The controller, the stages and the compares sit behind clock gates that
+open only for a test, so in the workload they cost little more than the
+select multiplexers on the frame-buffer inputs, which switch with the
+function. The workload limits (52.8 mW, 59.8 mW in the grade) apply to the
+workload, and the self-test is not part of it. During a test all ten macros
+are accessed in every cycle, while in the workload the snapshot SRAMs are
+idle. From the macros' access energy at the typical corner (48.4 pJ a write
+and 37.8 pJ a read for a 256x48 macro) the snapshot column then adds about
+24 mW at 140 MHz and 28 mW at 160 MHz, so the block draws about 75 mW
+(85 mW in the grade) for the 37 us of a test. This is an estimate from the
+Liberty figures, not a simulated figure. Allow for it in the chip's supply,
+or run the test while the payload draws less elsewhere.
 
 Clocks
 ------
@@ -662,10 +699,12 @@ registers behave as if the clock ran and an enable held them.
      - a take, the controller busy, or the main reset
    * - ``u_ahb_regs.g_shadow[N].g_word[S].u_gate``
      - the shadow word of branch N + 1, section S + 1
-     - a coefficient write to that word
+     - a coefficient write to that word that completes with an OKAY response
    * - ``u_ahb_regs.u_gate_enable``, ``u_gate_delay``, ``u_gate_command``
      - held enable, held delay, held command
-     - a write of ``CTRL``, a write of ``DELAY``, any settings write
+     - a write of ``CTRL``, a write of ``DELAY``, any settings write, each
+       completing with an OKAY response (a refused or waiting write opens
+       no gate)
    * - ``u_ahb_regs.u_gate_address``
      - the recorded address phase
      - an address phase taken (``accept`` and not waiting)
@@ -678,8 +717,7 @@ without a further enable, so no gated flop keeps a hold multiplexer. The
 held command is written at every settings write, with the bits that the
 write does not set cleared.
 
-A disabled sub-band keeps its write address, clean count and write data
-running, so its alignment and the snapshot's sub-band samples do not depend
+A disabled sub-band keeps its write address and write data running, so its alignment and the snapshot's sub-band samples do not depend
 on the enable.
 
 Floorplan

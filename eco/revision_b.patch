@@ -1,15 +1,15 @@
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
-@@ -97,6 +97,7 @@
-   logic        write_commit;
+@@ -113,6 +113,7 @@
    logic        write_coef;
+   logic        write_mbist;
    logic        commit_busy;
 +  logic        load_pending;
+   logic        test_busy;
    logic        settings_busy;
    logic        main_down;
- 
-@@ -168,6 +169,11 @@
-   assign settings_busy = settings_request | settings_done | write_held;
+@@ -201,6 +202,11 @@
+   assign test_busy = mbist_request | test_done | test_hold | write_mbist;
    assign main_down = main_known & ~main_up;
  
 +  // Read the load as pending until the acknowledge that follows it comes
@@ -20,15 +20,15 @@
    // read the plain registers
    always_comb begin
      coef_value = '0;
-@@ -189,7 +195,7 @@
+@@ -222,7 +228,7 @@
          ID_WORD: plain_value = ID_VALUE;
          CTRL_WORD: plain_value = {29'd0, held_enable};
          DELAY_WORD: plain_value = {8'd0, held_delay};
 -        STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, 1'b0, commit_busy};
 +        STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, load_pending, commit_busy};
+         MBIST_WORD: plain_value = {29'd0, failed_flag, complete_flag, test_busy | ~main_known};
          default: plain_value = '0;
        endcase
-     end
 --- a/rtl/coef_ctrl.sv
 +++ b/rtl/coef_ctrl.sv
 @@ -7,34 +7,35 @@

@@ -23,17 +23,22 @@ module ahb_regs
   output logic                                 settings_request,
   output logic                                 commit_request,
   output logic                                 read_request,
+  output logic                                 mbist_request,
   output logic                                 fabric_running,
   input  logic                                 settings_acknowledge,
   input  logic                                 commit_acknowledge,
   input  logic                                 read_acknowledge,
+  input  logic                                 mbist_acknowledge,
   input  logic [31:0]                          read_result,
   input  logic                                 read_error,
   input  logic                                 main_running,
   input  logic                                 capture_busy,
   input  logic                                 capture_done,
   input  logic                                 sync_error,
-  input  logic                                 sync_missed
+  input  logic                                 sync_missed,
+  input  logic                                 mbist_hold,
+  input  logic                                 mbist_done,
+  input  logic                                 mbist_failed
 );
 
   // word addresses
@@ -43,6 +48,9 @@ module ahb_regs
   localparam logic [11:0] CAPTURE_WORD = 12'h003;
   localparam logic [11:0] COMMIT_WORD = 12'h004;
   localparam logic [11:0] STATUS_WORD = 12'h005;
+  localparam logic [11:0] MBIST_WORD = 12'h006;
+  localparam logic [11:0] MBIST_FAIL_WORD = 12'h007;
+  localparam logic [11:0] MBIST_FIRST_WORD = 12'h008;
   localparam logic [6:0]  COEF_BLOCK = 7'h02;
   localparam logic [6:0]  ACTIVE_BLOCK = 7'h04;
   localparam logic [31:0] ID_VALUE = {24'h444D00, 8'(SECTIONS)};
@@ -62,17 +70,23 @@ module ahb_regs
     OP_STATUS,
     OP_COMMIT,
     OP_ACTIVE,
-    OP_SNAPSHOT
+    OP_SNAPSHOT,
+    OP_MBIST,
+    OP_RESULT
   } op_t;
 
   logic        settings_done;
   logic        commit_done;
   logic        read_done;
+  logic        test_done;
   logic        main_up;
   logic        busy_flag;
   logic        done_flag;
   logic        error_flag;
   logic        missed_flag;
+  logic        test_hold;
+  logic        complete_flag;
+  logic        failed_flag;
   logic        main_known;
   logic        ready;
   logic        parked_first;
@@ -97,7 +111,9 @@ module ahb_regs
   logic        write_held;
   logic        write_commit;
   logic        write_coef;
+  logic        write_mbist;
   logic        commit_busy;
+  logic        test_busy;
   logic        settings_busy;
   logic        main_down;
 
@@ -112,7 +128,9 @@ module ahb_regs
   logic        start_read;
   logic        stop_read;
   logic        clk_address;
-  logic        clk_held;
+  logic        clk_enable;
+  logic        clk_delay;
+  logic        clk_command;
   logic        clk_read_data;
 
   // synchronize the main-domain state
@@ -124,6 +142,10 @@ module ahb_regs
   sync_bit u_done_sync (.clk(clk), .rst_n(rst_n), .d(capture_done), .q(done_flag));
   sync_bit u_error_sync (.clk(clk), .rst_n(rst_n), .d(sync_error), .q(error_flag));
   sync_bit u_missed_sync (.clk(clk), .rst_n(rst_n), .d(sync_missed), .q(missed_flag));
+  sync_bit u_mbist_done_sync (.clk(clk), .rst_n(rst_n), .d(mbist_acknowledge), .q(test_done));
+  sync_bit u_mbist_hold_sync (.clk(clk), .rst_n(rst_n), .d(mbist_hold), .q(test_hold));
+  sync_bit u_mbist_complete_sync (.clk(clk), .rst_n(rst_n), .d(mbist_done), .q(complete_flag));
+  sync_bit u_mbist_failed_sync (.clk(clk), .rst_n(rst_n), .d(mbist_failed), .q(failed_flag));
 
   // An address phase taken while the reset synchronizer still held the slave
   // is parked with hreadyout low and decided at the first edge out of reset.
@@ -143,6 +165,8 @@ module ahb_regs
       address_op = write_bit ? OP_COEF : OP_NONE;
     end else if (address_word[11:5] == ACTIVE_BLOCK && slot_valid) begin
       address_op = write_bit ? OP_NONE : OP_ACTIVE;
+    end else if (address_word == MBIST_FAIL_WORD || address_word == MBIST_FIRST_WORD) begin
+      address_op = write_bit ? OP_NONE : OP_RESULT;
     end else if (write_bit) begin
       case (address_word)
         CTRL_WORD: address_op = OP_CTRL;
@@ -150,6 +174,7 @@ module ahb_regs
         CAPTURE_WORD: address_op = OP_CAPTURE;
         COMMIT_WORD: address_op = OP_COMMIT;
         STATUS_WORD: address_op = OP_STATUS;
+        MBIST_WORD: address_op = OP_MBIST;
         default: address_op = OP_NONE;
       endcase
     end
@@ -165,11 +190,15 @@ module ahb_regs
   assign write_held = finishing & (op == OP_CTRL || op == OP_DELAY || op == OP_CAPTURE || op == OP_STATUS);
   assign write_commit = finishing & (op == OP_COMMIT) & hwdata[0];
   assign write_coef = finishing & (op == OP_COEF);
+  assign write_mbist = finishing & (op == OP_MBIST) & hwdata[0];
 
   // A handshake is in flight while its request or its acknowledge is high.
-  // A write completing at this edge counts, so the next transfer sees it.
+  // A write completing at this edge counts, so the next transfer sees it. A
+  // self-test also counts until the main domain's hold falls, which covers
+  // a test whose request a fabric reset dropped.
   assign commit_busy = commit_request | commit_done | write_commit;
   assign settings_busy = settings_request | settings_done | write_held;
+  assign test_busy = mbist_request | test_done | test_hold | write_mbist;
   assign main_down = main_known & ~main_up;
 
   // read the plain registers
@@ -194,6 +223,7 @@ module ahb_regs
         CTRL_WORD: plain_value = {29'd0, held_enable};
         DELAY_WORD: plain_value = {8'd0, held_delay};
         STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, 1'b0, commit_busy};
+        MBIST_WORD: plain_value = {29'd0, failed_flag, complete_flag, test_busy | ~main_known};
         default: plain_value = '0;
       endcase
     end
@@ -235,11 +265,15 @@ module ahb_regs
           fail = commit_busy | main_down;
           hold = ~commit_busy & ~main_known;
         end
+        OP_MBIST: begin
+          fail = test_busy | main_down;
+          hold = ~test_busy & ~main_known;
+        end
         OP_CTRL, OP_DELAY, OP_CAPTURE, OP_STATUS: begin
           hold = ~main_known | settings_busy;
           fail = ~hold & main_down;
         end
-        OP_ACTIVE, OP_SNAPSHOT: begin
+        OP_ACTIVE, OP_RESULT, OP_SNAPSHOT: begin
           if (read_request) begin
             stop_read = read_done | main_down;
             load_result = read_done;
@@ -277,6 +311,7 @@ module ahb_regs
       settings_request <= 1'b0;
       commit_request <= 1'b0;
       read_request <= 1'b0;
+      mbist_request <= 1'b0;
       fabric_running <= 1'b0;
       main_known <= 1'b0;
     end else begin
@@ -289,6 +324,7 @@ module ahb_regs
       settings_request <= write_held | (settings_request & ~settings_done & ~main_down);
       commit_request <= write_commit | (commit_request & ~commit_done & ~main_down);
       read_request <= start_read | (read_request & ~stop_read);
+      mbist_request <= write_mbist | (mbist_request & ~test_done & ~main_down);
 
       // The copy of the main state is known two edges after this reset ends.
       fabric_running <= 1'b1;
@@ -307,10 +343,8 @@ module ahb_regs
   always_ff @(posedge clk_read_data or negedge rst_n) begin
     if (!rst_n) begin
       hrdata <= '0;
-    end else if (load_plain) begin
-      hrdata <= bypass ? written_value : plain_value;
-    end else if (load_result) begin
-      hrdata <= read_result;
+    end else begin
+      hrdata <= load_plain ? (bypass ? written_value : plain_value) : read_result;
     end
   end
 
@@ -329,65 +363,74 @@ module ahb_regs
   );
 
   always_ff @(posedge clk_address) begin
-    if (accept && !waiting) begin
-      read_address <= haddr;
-      address_write <= hwrite;
-    end
+    read_address <= haddr;
+    address_write <= hwrite;
   end
 
   // Keep the shadow bank and the held settings out of reset, so that a fabric
   // reset cannot change what the main domain is loading. Their gates open
-  // only for a write, never for a reset.
+  // only for a write, never for a reset, and each register loads at every
+  // edge that its gate lets through.
   for (genvar branch = 0; branch < 7; branch++) begin : g_shadow
-    logic                              clk_branch;
-    logic [SECTIONS-1:0][COEF_W-1:0]   words;
+    // Every word of a branch loads on its own gated clock, and no two words
+    // share a bit, so the drivers of this array never meet.
+    /* verilator lint_off MULTIDRIVEN */
+    logic [SECTIONS-1:0][COEF_W-1:0] words;
+    /* verilator lint_on MULTIDRIVEN */
 
-    clock_gate u_gate (
-      .clk(clk),
-      .enable(write_coef & (read_address[4:2] == 3'(branch))),
-      .test_enable(scan_en),
-      .gated_clk(clk_branch)
-    );
+    for (genvar section = 0; section < SECTIONS; section++) begin : g_word
+      logic clk_word;
 
-    always_ff @(posedge clk_branch) begin
-      if (write_coef) begin
-        for (int section = 0; section < SECTIONS; section++) begin
-          if (int'(read_address[4:2]) == branch && int'(read_address[1:0]) == section) begin
-            words[section] <= hwdata[COEF_W-1:0];
-          end
-        end
+      clock_gate u_gate (
+        .clk(clk),
+        .enable(write_coef & (read_address[4:2] == 3'(branch)) & (read_address[1:0] == 2'(section))),
+        .test_enable(scan_en),
+        .gated_clk(clk_word)
+      );
+
+      always_ff @(posedge clk_word) begin
+        words[section] <= hwdata[COEF_W-1:0];
       end
     end
 
     assign coef_shadow[branch] = words;
   end
 
-  clock_gate u_gate_held (
+  clock_gate u_gate_enable (
+    .clk(clk),
+    .enable(write_held & (op == OP_CTRL)),
+    .test_enable(scan_en),
+    .gated_clk(clk_enable)
+  );
+
+  always_ff @(posedge clk_enable) begin
+    held_enable <= hwdata[2:0];
+  end
+
+  clock_gate u_gate_delay (
+    .clk(clk),
+    .enable(write_held & (op == OP_DELAY)),
+    .test_enable(scan_en),
+    .gated_clk(clk_delay)
+  );
+
+  always_ff @(posedge clk_delay) begin
+    held_delay <= hwdata[23:0];
+  end
+
+  // Write the commands at every settings write, so that a command is sent
+  // once and the bits of other registers go out clear.
+  clock_gate u_gate_command (
     .clk(clk),
     .enable(write_held),
     .test_enable(scan_en),
-    .gated_clk(clk_held)
+    .gated_clk(clk_command)
   );
 
-  always_ff @(posedge clk_held) begin
-    if (write_held) begin
-      held_command <= '0;
-      case (op)
-        OP_CTRL: begin
-          held_enable <= hwdata[2:0];
-        end
-        OP_DELAY: begin
-          held_delay <= hwdata[23:0];
-        end
-        OP_CAPTURE: begin
-          held_command[ARM] <= hwdata[0];
-        end
-        default: begin
-          held_command[CLEAR_ERROR] <= hwdata[5];
-          held_command[CLEAR_MISSED] <= hwdata[6];
-        end
-      endcase
-    end
+  always_ff @(posedge clk_command) begin
+    held_command[ARM] <= (op == OP_CAPTURE) & hwdata[0];
+    held_command[CLEAR_ERROR] <= (op == OP_STATUS) & hwdata[5];
+    held_command[CLEAR_MISSED] <= (op == OP_STATUS) & hwdata[6];
   end
 
 endmodule

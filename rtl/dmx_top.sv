@@ -51,6 +51,10 @@ module dmx_top
   localparam int CLEAR_ERROR = 1;
   localparam int CLEAR_MISSED = 2;
 
+  // self-test results answered through the read handshake
+  localparam logic [11:0] MBIST_FAIL_WORD = 12'h007;
+  localparam logic [11:0] MBIST_FIRST_WORD = 12'h008;
+
   logic                              main_rst_n;
   logic                              fabric_rst_n;
 
@@ -63,12 +67,14 @@ module dmx_top
   logic                              settings_request;
   logic                              commit_request;
   logic                              read_request;
+  logic                              mbist_request;
   logic                              fabric_running;
 
   // main side of the handshakes
   logic                              settings_pending;
   logic                              commit_pending;
   logic                              read_pending;
+  logic                              mbist_pending;
   logic                              fabric_up;
   logic [1:0]                        settle;
   logic                              main_running;
@@ -85,11 +91,26 @@ module dmx_top
   logic [11:0]                       read_target;
   logic                              read_finish;
   logic [COEF_W-1:0]                 active_value;
+  logic [31:0]                       read_answer;
   logic [31:0]                       read_result;
   logic                              read_error;
   logic                              read_acknowledge;
   logic [LOAD_LINE:0]                load_line;
   logic                              commit_acknowledge;
+
+  // memory self-test
+  logic                              mbist_acknowledge;
+  logic                              mbist_busy;
+  logic                              mbist_hold;
+  logic                              mbist_done;
+  logic                              op_enable;
+  logic                              op_write;
+  logic [7:0]                        op_address;
+  logic                              op_even;
+  logic                              op_odd;
+  logic [9:0]                        mbist_fail;
+  logic [9:0]                        mbist_flags;
+  logic [16:0]                       mbist_first;
 
   // datapath
   logic [95:0]                       word;
@@ -154,23 +175,29 @@ module dmx_top
     .settings_request(settings_request),
     .commit_request(commit_request),
     .read_request(read_request),
+    .mbist_request(mbist_request),
     .fabric_running(fabric_running),
     .settings_acknowledge(settings_acknowledge),
     .commit_acknowledge(commit_acknowledge),
     .read_acknowledge(read_acknowledge),
+    .mbist_acknowledge(mbist_acknowledge),
     .read_result(read_result),
     .read_error(read_error),
     .main_running(main_running),
     .capture_busy(capture_busy),
     .capture_done(capture_done),
     .sync_error(sync_error),
-    .sync_missed(sync_missed)
+    .sync_missed(sync_missed),
+    .mbist_hold(mbist_hold),
+    .mbist_done(mbist_done),
+    .mbist_failed(mbist_first[16])
   );
 
   // synchronize the fabric requests and reset state
   sync_bit u_settings_request_sync (.clk(clk), .rst_n(main_rst_n), .d(settings_request), .q(settings_pending));
   sync_bit u_commit_request_sync (.clk(clk), .rst_n(main_rst_n), .d(commit_request), .q(commit_pending));
   sync_bit u_read_request_sync (.clk(clk), .rst_n(main_rst_n), .d(read_request), .q(read_pending));
+  sync_bit u_mbist_request_sync (.clk(clk), .rst_n(main_rst_n), .d(mbist_request), .q(mbist_pending));
   sync_bit u_fabric_running_sync (.clk(clk), .rst_n(main_rst_n), .d(fabric_running), .q(fabric_up));
 
   // Count the main domain as running once the synchronizers have settled and
@@ -182,7 +209,7 @@ module dmx_top
       main_running <= 1'b0;
     end else begin
       settle <= {settle[0], 1'b1};
-      main_running <= main_running | (settle[1] & ~settings_pending & ~commit_pending & ~read_pending);
+      main_running <= main_running | (settle[1] & ~settings_pending & ~commit_pending & ~read_pending & ~mbist_pending);
     end
   end
 
@@ -220,7 +247,7 @@ module dmx_top
     .acknowledge(commit_acknowledge)
   );
 
-  // take a read and answer it from the active bank or the snapshot
+  // take a read and answer it from the active bank, the self-test results or the snapshot
   assign read_take = read_pending & ~read_busy & link_up;
   assign read_finish = (read_issue & ~read_target[11]) | snapshot_done;
 
@@ -233,6 +260,14 @@ module dmx_top
         end
       end
     end
+  end
+
+  always_comb begin
+    case (read_target)
+      MBIST_FAIL_WORD: read_answer = {22'd0, mbist_flags};
+      MBIST_FIRST_WORD: read_answer = {15'd0, mbist_first};
+      default: read_answer = {{(32-COEF_W){1'b0}}, active_value};
+    endcase
   end
 
   always_ff @(posedge clk or negedge main_rst_n) begin
@@ -255,7 +290,7 @@ module dmx_top
         end
         read_error <= snapshot_error;
       end else if (read_issue) begin
-        read_result <= {{(32-COEF_W){1'b0}}, active_value};
+        read_result <= read_answer;
         read_error <= 1'b0;
       end
       read_acknowledge <= read_finish | (read_acknowledge & read_pending);
@@ -347,9 +382,37 @@ module dmx_top
       .out_i(out_i[band]),
       .out_q(out_q[band]),
       .out_valid(out_valid[band]),
-      .out_start(out_start[band])
+      .out_start(out_start[band]),
+      .test_busy(mbist_busy),
+      .test_enable(op_enable),
+      .test_write(op_write),
+      .test_address(op_address),
+      .test_even(op_even),
+      .test_odd(op_odd),
+      .test_fail(mbist_fail[2*band +: 2])
     );
   end
+
+  // test the ten macros
+  mbist u_mbist (
+    .clk(clk),
+    .rst_n(main_rst_n),
+    .scan_en(scan_en),
+    .request(mbist_pending),
+    .link_up(link_up),
+    .acknowledge(mbist_acknowledge),
+    .busy(mbist_busy),
+    .hold(mbist_hold),
+    .done(mbist_done),
+    .op_enable(op_enable),
+    .op_write(op_write),
+    .op_address(op_address),
+    .op_even(op_even),
+    .op_odd(op_odd),
+    .fail(mbist_fail),
+    .flags(mbist_flags),
+    .first_failure(mbist_first)
+  );
 
   assign sb0_i = out_i[0];
   assign sb0_q = out_q[0];
@@ -380,7 +443,14 @@ module dmx_top
     .read_done(snapshot_done),
     .read_error(snapshot_error),
     .busy(capture_busy),
-    .done(capture_done)
+    .done(capture_done),
+    .test_busy(mbist_busy),
+    .test_enable(op_enable),
+    .test_write(op_write),
+    .test_address(op_address),
+    .test_even(op_even),
+    .test_odd(op_odd),
+    .test_fail(mbist_fail[9:6])
   );
 
   // Tie the scan outputs low. The layout stitches the chains and drives them.

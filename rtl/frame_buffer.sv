@@ -16,7 +16,14 @@ module frame_buffer
   output logic [OUT_W-1:0]   out_i,
   output logic [OUT_W-1:0]   out_q,
   output logic               out_valid,
-  output logic               out_start
+  output logic               out_start,
+  input  logic               test_busy,
+  input  logic               test_enable,
+  input  logic               test_write,
+  input  logic [7:0]         test_address,
+  input  logic               test_even,
+  input  logic               test_odd,
+  output logic [1:0]         test_fail
 );
 
   // ring and clean counter sizes
@@ -56,6 +63,18 @@ module frame_buffer
   logic               path_start;
   logic               in_reset;
   logic               clk_read;
+
+  logic               hold;
+  logic               stage_enable;
+  logic               stage_write;
+  logic [7:0]         stage_address;
+  logic               stage_even;
+  logic               stage_odd;
+  logic [1:0]         check_read;
+  logic [1:0]         check_even;
+  logic [1:0]         check_odd;
+  logic [WORD_W-1:0]  expected;
+  logic               clk_test;
 
   // Clear the clean count on a new enable or delay. The copies taken below
   // are the settings in force inside the buffer from the next edge on.
@@ -107,25 +126,64 @@ module frame_buffer
     end
   end
 
+  // Open the gates in reset, so that the registers behind them reach their
+  // reset value in a simulation that starts from a random state.
+  assign in_reset = ~rst_n;
+
+  // Register the self-test operation beside the macros. The copy of the
+  // controller's busy is the hold that hands the macros to the test.
+  clock_gate u_gate_test (
+    .clk(clk),
+    .enable(test_busy | hold | in_reset),
+    .test_enable(scan_en),
+    .gated_clk(clk_test)
+  );
+
+  always_ff @(posedge clk_test or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+      stage_enable <= 1'b0;
+      stage_write <= 1'b0;
+      stage_address <= 8'd0;
+      stage_even <= 1'b0;
+      stage_odd <= 1'b0;
+    end else begin
+      hold <= test_busy;
+      stage_enable <= test_enable;
+      stage_write <= test_write;
+      stage_address <= test_address;
+      stage_even <= test_even;
+      stage_odd <= test_odd;
+    end
+  end
+
   // interleave by address bit 0
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     sram_256x32 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .enable(sram_enable),
       .write(sram_write[bank]),
       .address(sram_address[bank]),
       .write_data(write_data),
-      .read_data(sram_read[bank])
+      .read_data(sram_read[bank]),
+      .test_select(hold),
+      .test_enable(stage_enable),
+      .test_write(stage_write),
+      .test_address(stage_address),
+      .test_even(stage_even),
+      .test_odd(stage_odd)
     );
   end
 
-  // count clean writes
+  // Count clean writes. A write that the self-test took is lost, so the
+  // count restarts after the hold.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       at_threshold <= 1'b0;
     end else begin
-      if (changed | ~stage_count) begin
+      if (changed | ~stage_count | hold) begin
         count <= '0;
       end else if (!count[COUNT_W-1]) begin
         count <= count + 1'b1;
@@ -138,14 +196,11 @@ module frame_buffer
 
   // Stop the read path of a disabled sub-band once its outputs are zero. It
   // runs again from the edge after the enable returns, at least 257 edges
-  // before the outputs are valid. The gate opens in reset, so that the
-  // registers behind it reach their reset value in a simulation that starts
-  // from a random state.
-  assign in_reset = ~rst_n;
-
+  // before the outputs are valid, and also while the self-test holds the
+  // macros, because the test compares read_data.
   clock_gate u_gate_read (
     .clk(clk),
-    .enable(enable_last | at_threshold | out_valid | in_reset),
+    .enable(enable_last | at_threshold | out_valid | in_reset | hold),
     .test_enable(scan_en),
     .gated_clk(clk_read)
   );
@@ -170,6 +225,26 @@ module frame_buffer
   end
 
   assign word = read_data[data_select];
+
+  // Compare each macro's read register with the expected word. The read
+  // flag and the expected bits follow the operation to that register.
+  assign expected = {OUT_W{check_odd[1], check_even[1]}};
+
+  always_ff @(posedge clk_test or negedge rst_n) begin
+    if (!rst_n) begin
+      check_read <= 2'b00;
+      check_even <= 2'b00;
+      check_odd <= 2'b00;
+      test_fail <= 2'b00;
+    end else begin
+      check_read <= {check_read[0], stage_enable & ~stage_write};
+      check_even <= {check_even[0], stage_even};
+      check_odd <= {check_odd[0], stage_odd};
+      for (int bank = 0; bank < 2; bank++) begin
+        test_fail[bank] <= check_read[1] & (read_data[bank] != expected);
+      end
+    end
+  end
 
   // delay once more for even d
   always_ff @(posedge clk_read or negedge rst_n) begin

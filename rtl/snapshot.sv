@@ -17,7 +17,14 @@ module snapshot
   output logic                      read_done,
   output logic                      read_error,
   output logic                      busy,
-  output logic                      done
+  output logic                      done,
+  input  logic                      test_busy,
+  input  logic                      test_enable,
+  input  logic                      test_write,
+  input  logic [7:0]                test_address,
+  input  logic                      test_even,
+  input  logic                      test_odd,
+  output logic [3:0]                test_fail
 );
 
   // entry halves
@@ -31,6 +38,8 @@ module snapshot
   logic                      capture;
   logic                      last;
   logic                      read_go;
+  logic                      refused;
+  logic                      claimed;
   logic [1:0]                read_pending;
 
   logic [2*HALF_W-1:0]       adc_stage;
@@ -45,6 +54,18 @@ module snapshot
   logic                      clk_stage;
   logic                      clk_read;
   logic                      clk_sram;
+
+  logic                      hold;
+  logic                      stage_enable;
+  logic                      stage_write;
+  logic [7:0]                stage_address;
+  logic                      stage_even;
+  logic                      stage_odd;
+  logic [1:0]                check_read;
+  logic [1:0]                check_even;
+  logic [1:0]                check_odd;
+  logic [HALF_W-1:0]         expected;
+  logic                      clk_test;
 
   // Open the register gates while the reset is asserted, so that the
   // registers behind them reach their reset value in a simulation that
@@ -62,18 +83,19 @@ module snapshot
     .gated_clk(clk_stage)
   );
 
-  // load the read stage only when the macros deliver a read
+  // Load the read stage only when the macros deliver a read, or while the
+  // self-test holds the macros and compares their reads.
   clock_gate u_gate_read (
     .clk(clk),
-    .enable(read_pending[1] | in_reset),
+    .enable(read_pending[1] | hold | in_reset),
     .test_enable(scan_en),
     .gated_clk(clk_read)
   );
 
-  // clock the macros only at an edge that samples their enable high
+  // clock the macros at an edge that samples their enable high, or for the test
   clock_gate u_gate_sram (
     .clk(clk),
-    .enable(sram_enable),
+    .enable(sram_enable | hold),
     .test_enable(scan_en),
     .gated_clk(clk_sram)
   );
@@ -93,10 +115,14 @@ module snapshot
     end
   end
 
-  // start at the next marker
+  // Start at the next marker. The self-test overwrites the macros, so it
+  // abandons the capture and ignores an arm from the controller's busy to
+  // the end of the hold.
   assign start = armed & marker;
   assign capture = (start | capturing) & ~arm;
-  assign read_go = read_request & ~busy;
+  assign claimed = test_busy | hold;
+  assign refused = busy | claimed;
+  assign read_go = read_request & ~refused;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -107,12 +133,39 @@ module snapshot
       busy <= 1'b0;
       done <= 1'b0;
     end else begin
-      armed <= arm | (armed & ~marker);
-      capturing <= capture & (count != 8'(LAST_ENTRY));
+      armed <= ~claimed & (arm | (armed & ~marker));
+      capturing <= ~claimed & capture & (count != 8'(LAST_ENTRY));
       count <= capture ? count + 8'd1 : 8'd0;
       last <= capture & (count == 8'(LAST_ENTRY));
-      busy <= arm | (busy & ~last);
-      done <= ~arm & (done | last);
+      busy <= ~claimed & (arm | (busy & ~last));
+      done <= ~claimed & ~arm & (done | last);
+    end
+  end
+
+  // Register the self-test operation beside the macros. The copy of the
+  // controller's busy is the hold that hands the macros to the test.
+  clock_gate u_gate_test (
+    .clk(clk),
+    .enable(test_busy | hold | in_reset),
+    .test_enable(scan_en),
+    .gated_clk(clk_test)
+  );
+
+  always_ff @(posedge clk_test or negedge rst_n) begin
+    if (!rst_n) begin
+      hold <= 1'b0;
+      stage_enable <= 1'b0;
+      stage_write <= 1'b0;
+      stage_address <= 8'd0;
+      stage_even <= 1'b0;
+      stage_odd <= 1'b0;
+    end else begin
+      hold <= test_busy;
+      stage_enable <= test_enable;
+      stage_write <= test_write;
+      stage_address <= test_address;
+      stage_even <= test_even;
+      stage_odd <= test_odd;
     end
   end
 
@@ -142,15 +195,22 @@ module snapshot
 
     sram_256x48 u_sram (
       .clk(clk_sram),
+      .scan_en(scan_en),
       .enable(sram_enable),
       .write(sram_write),
       .address(sram_address),
       .write_data(half_data),
-      .read_data(sram_read[half])
+      .read_data(sram_read[half]),
+      .test_select(hold),
+      .test_enable(stage_enable),
+      .test_write(stage_write),
+      .test_address(stage_address),
+      .test_even(stage_even),
+      .test_odd(stage_odd)
     );
   end
 
-  // track the reads
+  // Track the reads. A read met by a capture or a self-test is refused.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 2'b00;
@@ -158,8 +218,8 @@ module snapshot
       read_error <= 1'b0;
     end else begin
       read_pending <= {read_pending[0], read_go};
-      read_done <= read_pending[1] | (read_request & busy);
-      read_error <= read_request & busy;
+      read_done <= read_pending[1] | (read_request & refused);
+      read_error <= read_request & refused;
     end
   end
 
@@ -169,6 +229,26 @@ module snapshot
       read_stage <= '0;
     end else begin
       read_stage <= sram_read;
+    end
+  end
+
+  // Compare each macro's read stage with the expected word. The read flag
+  // and the expected bits follow the operation to that register.
+  assign expected = {(HALF_W/2){check_odd[1], check_even[1]}};
+
+  always_ff @(posedge clk_test or negedge rst_n) begin
+    if (!rst_n) begin
+      check_read <= 2'b00;
+      check_even <= 2'b00;
+      check_odd <= 2'b00;
+      test_fail <= 4'd0;
+    end else begin
+      check_read <= {check_read[0], stage_enable & ~stage_write};
+      check_even <= {check_even[0], stage_even};
+      check_odd <= {check_odd[0], stage_odd};
+      for (int half = 0; half < 4; half++) begin
+        test_fail[half] <= check_read[1] & (read_stage[half] != expected);
+      end
     end
   end
 

@@ -26,6 +26,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--depth", type=int, default=3)
+    parser.add_argument("--allowed", type=int, help="fail when more flops than this keep a hold path")
     arguments = parser.parse_args()
 
     instances = read_netlist(arguments.netlist)
@@ -41,7 +42,8 @@ def main():
     held = collections.Counter()
     closing = collections.Counter()
     for cell, name, pins in instances:
-        if "$_DFFE" not in name or not GATED.search(name):
+        # every flop of those registers, since the gated ones no longer carry an enable
+        if "$_DFF" not in name or not GATED.search(name):
             continue
         group = re.sub(r"\[\d+\]", "", name.split("$")[0])
         flops[group] += 1
@@ -75,6 +77,8 @@ def main():
         print(f"{group:28s} {flops[group]:4d} flops, {held[group]:4d} with a hold path")
     print("gates that close them: " + ", ".join(f"{count} {cell}" for cell, count in closing.most_common()))
     print(f"total: {sum(held.values())} of {sum(flops.values())} flops")
+    if arguments.allowed is not None and sum(held.values()) > arguments.allowed:
+        sys.exit(f"hold paths: {sum(held.values())} flops keep a hold path, more than {arguments.allowed}")
 
 
 if __name__ == "__main__":
