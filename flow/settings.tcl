@@ -16,6 +16,10 @@ set snapshot_master RM_IHPSG13_1P_256x48_c2_bm_bist
 
 # Floorplan
 set utilization 0.53
+# The outline of releases 1.0 to 1.4 stays, because the chip's slot and the
+# die-area limit are fixed: 312 rows whatever the netlist's area, so the
+# self-test's cells raise the utilization instead of the die
+set fixed_core_rows 312
 set aspect 1.5
 set core_margin_x 10.08
 set core_margin_y 11.34
