@@ -18,6 +18,7 @@
     "rtl/frame_timing.sv",
     "rtl/coef_ctrl.sv",
     "rtl/ahb_regs.sv",
+    "rtl/mbist.sv",
     "rtl/dmx_top.sv"
   ],
   "inc": [],
@@ -66,7 +67,8 @@
       "+test=settings",
       "+test=main_reset",
       "+test=fab_reset",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=mbist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -21,7 +21,7 @@
    // Register map
    localparam int A_ID = 'h0000;
    localparam int A_CTRL = 'h0004;
-@@ -314,7 +319,6 @@
+@@ -331,7 +336,6 @@
    // Case playback, owned by the main-clock process
    bit [99:0] vin [MAXT];
    bit [103:0] vout [MAXT];
@@ -29,7 +29,7 @@
    bit case_request = 1'b0;
    bit case_on = 1'b0;
    bit case_done = 1'b0;
-@@ -324,8 +328,6 @@
+@@ -345,8 +349,6 @@
    int case_len = 0;
    int case_tc = -1;
    string case_name = "";
@@ -38,7 +38,7 @@
  
    // Drive the word that edge e captures
    function automatic void drive_word(int e);
-@@ -380,6 +382,12 @@
+@@ -402,6 +404,12 @@
    bit w_mark [RING];
    int frame_pos = 0;
    bit pos_known = 1'b0;
@@ -51,7 +51,7 @@
    bit locked = 1'b0;
    int sync_error_edge = -1;
    int sync_missed_edge = -1;
-@@ -399,6 +407,7 @@
+@@ -421,6 +429,7 @@
    int lane_switch [NL];
    int lane_first [NL];
    int lane_last [NL];
@@ -59,7 +59,7 @@
    int lx [NL][8][4];
    int ly [NL][8][4];
    bit [31:0] lsmp [NL][3][RING];
-@@ -503,9 +512,15 @@
+@@ -551,9 +560,15 @@
          wr_addr[k] = -1;
          for (int b = 0; b < 3; b++) lsmp[0][b][k] = '0;
        end
@@ -76,7 +76,7 @@
        lane_count = 1;
        for (int n = 0; n < 8; n++)
          for (int s = 0; s < 4; s++) begin
-@@ -631,6 +646,7 @@
+@@ -679,6 +694,7 @@
        lane_alive[survivor] = 1'b0;
        lane_alive[0] = 1'b1;
        lane_switch[0] = -1;
@@ -84,7 +84,7 @@
      end else if (commit_outcome == 0) begin
        commit_outcome = 1;
      end
-@@ -748,6 +764,24 @@
+@@ -848,6 +864,24 @@
      w_valid[slot] = valid;
      w_mark[slot] = mark;
  
@@ -109,7 +109,7 @@
      // Filter and transform
      for (int l = 0; l < lane_limit; l++) begin
        if (!lane_alive[l]) continue;
-@@ -884,22 +918,8 @@
+@@ -1014,22 +1048,8 @@
                               port_diff(vout[line], predict_ports(n, 0, t))));
              end
          end
@@ -134,7 +134,7 @@
        end
      end
      if (line >= case_len - 1) begin
-@@ -1421,28 +1441,38 @@
+@@ -1583,28 +1603,38 @@
      commit_outcome = 0;
    endfunction
  
@@ -178,7 +178,7 @@
      commit_switch_lo = -1;
      commit_switch_hi = -1;
    endfunction
-@@ -1458,13 +1488,13 @@
+@@ -1620,13 +1650,13 @@
                       limit, lane_count));
    endtask
  
@@ -194,7 +194,7 @@
      bus_go();
      do_wait_status(COMMIT_BUSY, 1'b0);
    endtask
-@@ -1555,7 +1585,6 @@
+@@ -1716,7 +1746,6 @@
    // Load the files of one case; a missing or short file fails the run
    function automatic bit load_case(string name, bit commit);
      int lines;
@@ -202,7 +202,7 @@
      if (!need_file({case_folder, "/sections.hex"})) return 1'b0;
      vsections[0] = 4'hF;
      $readmemh({case_folder, "/sections.hex"}, vsections);
-@@ -1599,17 +1628,6 @@
+@@ -1770,17 +1799,6 @@
          fail($sformatf("case %s: coef2.hex or sw.hex unreadable", name));
          return 1'b0;
        end
@@ -220,7 +220,7 @@
      end
      case_name = name;
      for (int b = 0; b < 3; b++) case_delay[b] = int'(vset[b + 1]);
-@@ -1660,23 +1678,15 @@
+@@ -1838,23 +1856,15 @@
      wait_main(2);
  
      if (commit) begin
@@ -251,7 +251,76 @@
      end
      if (errors == errors_before) note($sformatf("case %s: every line matches", name));
      else note($sformatf("case %s: %0d mismatches", name, errors - errors_before));
-@@ -2180,141 +2190,245 @@
+@@ -2208,10 +2218,34 @@
+     if (clamps_section == before_section) fail("saturation: the square data did not reach the section clamp");
+   endtask
+ 
++  // A commit written while frame_sync is held high waits: COMMIT_BUSY and LOAD_PENDING read 1 and ACTIVE the old
++  // set for as long as the syncs go on
++  task automatic held_high_commit(int frame);
++    int m;
++    int busy_reads = 0;
++    random_set(0, -512, 511);
++    write_shadow(0);
++    wait_until_edge(frame + 40);
++    coef_before = coef_old;
++    sb_commit_start(1'b0);
++    bus_clear();
++    m = bus_add(A_COMMIT, 1'b1, 32'h1);
++    for (int n = 0; n < 120; n++) begin
++      if (n == 60) m = bus_add(coef_addr(A_ACTIVE, 4, 0), 1'b0, 0, OKAY, 32'(coef_before[4][0]) & 32'h3FF, 32'hFFFF_FFFF,
++                               1, HS_WAITS);
++      m = bus_add(A_STATUS, 1'b0, 0, OKAY, 32'h3, 32'h3);
++    end
++    bus_go();
++    if (main_edge >= frame + 700) fail("bench: the reads of the commit outlasted frame_sync held high");
++    note($sformatf("syncs: commit written at cycle %0d while frame_sync is held high, pending over %0d reads", bx_end[0],
++                   bx_n - 2));
++  endtask
++
+   task automatic test_syncs();
+     int frame;
+     int released;
+     int high_valid;
++    int last_sync;
+     start_run();
+     forget_flag_clears();
+     run_case("syncs");
+@@ -2283,14 +2317,29 @@
+     note($sformatf("syncs: frame_sync held high from cycle %0d for 700 cycles", frame));
+     syncs_every(1, frame);
+     high_valid = 0;
+-    while (main_edge < frame + 700 && !finished) begin
+-      @(negedge clk);
+-      if (main_edge > frame + LAT + 4 && (sb0_valid === 1'b1 || sb1_valid === 1'b1 || sb2_valid === 1'b1)) high_valid++;
+-    end
++    fork
++      while (main_edge < frame + 700 && !finished) begin
++        @(negedge clk);
++        if (main_edge > frame + LAT + 4 && (sb0_valid === 1'b1 || sb1_valid === 1'b1 || sb2_valid === 1'b1)) high_valid++;
++      end
++      held_high_commit(frame);
++    join
+     tr_next_sync = -1;
++    last_sync = sync_ring[(sync_seen - 1) % 16];
+     if (high_valid != 0) fail($sformatf("syncs: a sub-band was valid in %0d cycles while frame_sync was held high", high_valid));
+     check_flags("frame_sync held high");
+     if (status_now[SYNC_ERROR] !== 1'b1) fail("SYNC_ERROR is not set while frame_sync is held high");
++
++    // The commit loads at the counter's first frame start, 256 words after the last sync
++    wait_commit_resolved();
++    note($sformatf("syncs: the commit written while frame_sync was held high switched at sample %0d, the last sync was at %0d",
++                   commit_switch_lo, last_sync));
++    if (commit_outcome != 2 || commit_switch_lo != last_sync + 256 || commit_switch_hi != commit_switch_lo)
++      fail($sformatf("syncs: the commit switched at samples %0d to %0d, expected %0d, 256 after the last sync",
++                     commit_switch_lo, commit_switch_hi, last_sync + 256));
++    wait_status(COMMIT_BUSY, 1'b0);
++    read_active();
++    if (!read_equals_shadow()) fail("syncs: ACTIVE after the load differs from the set committed while frame_sync was held high");
+     wait_until_edge(frame + 700 + 256 + 40);
+     check_flags("frame_sync low again");
+     wait_valid(3'b111, 1300);
+@@ -2383,141 +2432,245 @@
      repeat (step) @(negedge fab_clk);
    endtask
  
@@ -620,7 +689,7 @@
      end
  
      // A commit write with bit 0 clear does nothing
-@@ -2322,40 +2436,306 @@
+@@ -2525,40 +2678,306 @@
      write_shadow(0);
      bus_clear();
      m = bus_add(A_COMMIT, 1'b1, 32'hFFFF_FFFE);
@@ -936,21 +1005,21 @@
 +
    task automatic register_map();
      int m;
-     int unmapped [12] = '{'h0018, 'h001C, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
-@@ -3145,7 +3525,7 @@
-     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-     if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
-     case (test_name)
--      "snapshot", "fab_reset", "commit": watchdog_ns = 3.0e6;
-+      "snapshot", "fab_reset", "commit", "deferred": watchdog_ns = 3.0e6;
-       default: watchdog_ns = 2.0e6;
+     int unmapped [12] = '{'h0024, 'h0028, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
+@@ -3775,7 +4194,7 @@
+ 
+   function automatic real run_watchdog(string name);
+     case (name)
+-      "snapshot", "fab_reset", "commit", "mbist": return 3.0e6;
++      "snapshot", "fab_reset", "commit", "mbist", "deferred": return 3.0e6;
+       default: return 2.0e6;
      endcase
-     #1.0;
-@@ -3162,6 +3542,7 @@
-       "main_reset": test_main_reset();
+   endfunction
+@@ -3794,6 +4213,7 @@
        "fab_reset": test_fab_reset();
        "snapshot": test_snapshot();
+       "mbist": test_mbist();
 +      "deferred": test_deferred();
-       default: fail({"unknown test ", test_name});
+       default: fail({"unknown test ", name});
      endcase
-     wait_main(4);
+   endtask

@@ -4,6 +4,8 @@ import argparse
 import sys
 from pathlib import Path
 
+from model import mbist
+
 LANES = 8
 BRANCHES = 8
 SUBBANDS = 3
@@ -23,6 +25,12 @@ READ_DELAY = 258
 # The valid rule looks at the clean counter two edges before the port edge.
 VALID_LOOKBACK = 2
 VALID_COUNT = 257
+
+# The self-test hold is high after edges S + 1 to S + 5126, so each frame
+# buffer holds its clean count at zero at edges S + 2 to S + 5127, and the
+# writes at those edges are lost.
+HOLD_FIRST = mbist.HOLD_FROM + 1
+HOLD_LAST = mbist.END + 1
 
 
 def latency(sections):
@@ -193,7 +201,7 @@ class FrameBuffer:
         self.counts = {}
         self.realignments = []
 
-    def write(self, edge, value, marker, clean):
+    def write(self, edge, value, marker, clean, hold=False):
         advanced = (self.address + 1) % RING
         if marker:
             address = ((self.address >> 8) ^ 1) << 8
@@ -204,12 +212,12 @@ class FrameBuffer:
             self.realignments.append(edge)
         self.address = address
 
-        if not self.enabled or not clean or realigned:
+        if not self.enabled or not clean or realigned or hold:
             self.count = 0
         else:
             self.count += 1
 
-        self.values[edge] = value
+        self.values[edge] = None if hold else value
         self.addresses[edge] = address
         self.counts[edge] = self.count
 
@@ -218,6 +226,8 @@ class FrameBuffer:
         valid = self.enabled and self.counts.get(edge - VALID_LOOKBACK, 0) >= VALID_COUNT + self.delay
         if not valid:
             return 0, 0, False, False
+        if self.values[written] is None:
+            raise AssertionError(f"the write at edge {written}, which the self-test took, reached the ports")
         i, q = self.values[written]
         start = self.addresses[written] % FRAME == 0
         return i, q, True, start
@@ -237,7 +247,7 @@ class Sample:
 
 class Model:
     def __init__(self, sections, coef, enables=0b111, delays=(0, 0, 0), coef2=None, switch=None,
-                 revision="A", take=None, drop=None):
+                 revision="A", take=None, drop=None, self_tests=()):
         if not 2 <= sections <= MAX_SECTIONS:
             raise ValueError(f"SECTIONS {sections} outside 2 to {MAX_SECTIONS}")
         if switch is not None and take is not None:
@@ -250,6 +260,7 @@ class Model:
         self.commit = CoefCommit(sections, revision, take, drop)
         self.bank = FilterBank(sections, coef, coef2, switch)
         self.buffers = [FrameBuffer(bool(enables >> k & 1), delays[k]) for k in range(SUBBANDS)]
+        self.self_tests = tuple(self_tests)
         self.edge = 0
         self.previous_word = [0] * LANES
         self.valid_history = []
@@ -290,12 +301,17 @@ class Model:
         else:
             written = Sample(edge - self.depth, [(0, 0)] * SUBBANDS, False, False)
         self.written[edge] = written.index
+        hold = self.held(edge)
         for k, buffer in enumerate(self.buffers):
-            buffer.write(edge, written.bins[k], written.marker, written.clean)
+            buffer.write(edge, written.bins[k], written.marker, written.clean, hold)
 
         ports = [buffer.port(edge) for buffer in self.buffers]
         self.edge += 1
         return ports
+
+    def held(self, edge):
+        # the self-test owns the frame-buffer macros at this edge
+        return any(take + HOLD_FIRST <= edge <= take + HOLD_LAST for take in self.self_tests)
 
     def port_sample(self, edge, subband):
         # find the sample on sub-band k's ports after this edge
@@ -304,8 +320,8 @@ class Model:
 
 
 def run(sections, coef, lines, enables=0b111, delays=(0, 0, 0), coef2=None, switch=None,
-        revision="A", take=None, drop=None):
-    model = Model(sections, coef, enables, delays, coef2, switch, revision, take, drop)
+        revision="A", take=None, drop=None, self_tests=()):
+    model = Model(sections, coef, enables, delays, coef2, switch, revision, take, drop, self_tests)
     ports = [model.step(*line) for line in lines]
     return model, ports
 

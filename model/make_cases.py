@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from model import dmx_model
+from model import dmx_model, mbist
 from model.coefficients import default_set
 
 LINES = 2000
@@ -19,7 +19,8 @@ COMMIT_CANDIDATES = range(1, 17)
 
 
 class Case:
-    def __init__(self, name, lines, coef, enables=0b111, delays=(0, 0, 0), coef2=None, commit_line=None):
+    def __init__(self, name, lines, coef, enables=0b111, delays=(0, 0, 0), coef2=None, commit_line=None,
+                 start_line=None):
         self.name = name
         self.lines = lines
         self.coef = coef
@@ -27,6 +28,7 @@ class Case:
         self.delays = delays
         self.coef2 = coef2
         self.commit_line = commit_line
+        self.start_line = start_line
 
 
 def sections_from_package(path):
@@ -157,6 +159,22 @@ def commit_random(sections):
                 random_coef(rng, sections), 700)
 
 
+# The self-test starts on line 1000, when every sub-band has been valid for
+# some 500 lines, and the case ends 560 lines after valid returns at the
+# largest delay. The two crossings put the take S two to three cycles after
+# the write, which the testbench finds from the ports.
+SELF_TEST_LINE = 1000
+SELF_TEST_LINES = SELF_TEST_LINE + 5 + mbist.FIRST_FUNCTIONAL + dmx_model.READ_DELAY + 255 + 560
+SELF_TEST_DELAYS = (0, 37, 255)
+
+
+def self_test(sections):
+    rng = random.Random(9)
+    spec = [(rng.uniform(5, 555), 450, rng.uniform(0, 2 * math.pi)) for _ in range(4)]
+    return Case("mbist", tone_lines(spec, 60, rng, SELF_TEST_LINES), default_set(sections), 0b111,
+                SELF_TEST_DELAYS, start_line=SELF_TEST_LINE)
+
+
 CASES = {
     "workload": workload,
     "tones": tones,
@@ -165,6 +183,7 @@ CASES = {
     "syncs": syncs,
     "commit_dc": commit_dc,
     "commit_random": commit_random,
+    "mbist": self_test,
 }
 
 
@@ -218,6 +237,31 @@ def check_saturation(model, ports):
     print(f"  saturation: samples on the ports with a sat14 clamp {sections}, "
           f"with a sat16 clamp in their own sub-band {outputs} {'ok' if ok else 'FAIL'}")
     return 0 if ok else 1
+
+
+def self_test_window(take, delay):
+    """Edges after which a sub-band's ports are low because of a self-test taken at edge take."""
+    return take + 4, take + mbist.FIRST_FUNCTIONAL + dmx_model.READ_DELAY + delay
+
+
+def check_self_test(case, ports, sections):
+    # With the test taken two cycles after the write line, the ports must
+    # equal the run without it, except low from S + 4 until valid returns.
+    failures = 0
+    take = case.start_line + 3
+    model, tested = dmx_model.run(sections, case.coef, case.lines, case.enables, case.delays, self_tests=(take,))
+    for k in range(dmx_model.SUBBANDS):
+        low_from, back_at = self_test_window(take, case.delays[k])
+        differ = [t for t in range(len(ports)) if tested[t][k] != ports[t][k]]
+        blank = all(tested[t][k] == (0, 0, False, False) for t in range(low_from, back_at))
+        ok = blank and differ and differ[0] == low_from and differ[-1] == back_at - 1 and ports[back_at][k][2]
+        starts = [t for t in range(back_at, len(ports)) if tested[t][k][3]]
+        first_start = model.port_sample(starts[0], k) if starts else None
+        print(f"  self-test taken at {take}: sb{k} low on lines {low_from} to {back_at - 1} "
+              f"({back_at - low_from} cycles), first start after it shows sample {first_start} "
+              f"{'ok' if ok else 'FAIL'}")
+        failures += not ok
+    return failures
 
 
 # files and summary
@@ -278,6 +322,8 @@ def generate(case, directory, sections):
     if case.coef2 is None:
         model, ports = dmx_model.run(sections, case.coef, case.lines, case.enables, case.delays)
         write_lines(directory / f"{case.name}.out.hex", [dmx_model.output_line(p) for p in ports])
+        if case.start_line is not None:
+            write_lines(directory / f"{case.name}.start.hex", [f"{case.start_line:04x}"])
         return model, ports
 
     write_lines(directory / f"{case.name}.coef2.hex", dmx_model.coef_lines(case.coef2, sections))
@@ -326,6 +372,8 @@ def main(argv=None):
             failures += check_tones(ports)
         if name == "saturation":
             failures += check_saturation(model, ports)
+        if case.start_line is not None:
+            failures += check_self_test(case, ports, sections)
 
     print("generator checks:", "FAIL" if failures else "PASS")
     return 1 if failures else 0

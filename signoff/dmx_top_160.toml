@@ -8,6 +8,21 @@ synth = "build/g160/syn/dmx_top.synth.v"
 def = "build/g160/pnr/dmx_top.final.def"
 gds = "build/g160/pnr/dmx_top.final.gds"
 
+# Fault runs of the memory self-test, which reach the kit's memory models by bind.
+# tests/mbist/run_faults.py --plusargs writes these entries from the model and checks them.
+[[extra_bench]]
+top = "mbist_faults_tb"
+files = ["tests/mbist/mbist_faults_tb.sv"]
+plusargs = [
+  "+case=stuck_snap +fault0=1,8,200,41,1,0,0,0 +expect_fail=100 +expect_first=181c8",
+  "+case=coupling_snap +fault0=2,7,12,30,1,12,31,1 +expect_fail=80 +expect_first=17a0c",
+  "+case=alias_fb +fault0=3,5,33,161,0,0,0,0 +expect_fail=20 +expect_first=151a1",
+  "+case=same_operation +fault0=1,2,64,0,1,0,0,0 +fault1=1,6,64,47,1,0,0,0 +expect_fail=44 +expect_first=12140",
+  "+case=later_macro_first +fault0=1,1,10,3,0,0,0,0 +fault1=1,9,250,3,1,0,0,0 +expect_fail=202 +expect_first=191fa",
+  "+case=final_read +fault0=2,4,12,30,0,251,7,1 +expect_fail=10 +expect_first=145fb",
+  "+mode=shift",
+]
+
 # Committed hand-off views, equal to those that make handoff writes
 [[rebuilt]]
 committed = "views/160/dmx_top.lef"
@@ -49,13 +64,13 @@ reason = "each reset is asserted at once and released through the two flops of i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.settings_request", "u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.fabric_running"]
-reason = "the fabric's settings, commit and read requests and its reset state, each a level held for the whole four-phase handshake"
+from = ["u_ahb_regs.settings_request", "u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.mbist_request", "u_ahb_regs.fabric_running"]
+reason = "the fabric's settings, commit, read and self-test requests and its reset state, each a level held for the whole four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["settings_acknowledge", "u_coef_ctrl.acknowledge", "read_acknowledge", "main_running", "u_snapshot.busy", "u_snapshot.done", "u_frame_timing.sync_error", "u_frame_timing.sync_missed"]
-reason = "the main domain's acknowledges, reset state and status flags, each a level that the fabric reads through its own synchronizer"
+from = ["settings_acknowledge", "u_coef_ctrl.acknowledge", "read_acknowledge", "main_running", "u_snapshot.busy", "u_snapshot.done", "u_frame_timing.sync_error", "u_frame_timing.sync_missed", "u_mbist.acknowledge", "u_mbist.hold", "u_mbist.done", "u_mbist.first_failure[16]"]
+reason = "the main domain's acknowledges, reset state, status flags and self-test state, each a level that the fabric reads through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"

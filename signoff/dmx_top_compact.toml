@@ -50,13 +50,13 @@ reason = "each reset is asserted at once and released through the two flops of i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.settings_request", "u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.fabric_running"]
-reason = "the fabric's settings, commit and read requests and its reset state, each a level held for the whole four-phase handshake"
+from = ["u_ahb_regs.settings_request", "u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.mbist_request", "u_ahb_regs.fabric_running"]
+reason = "the fabric's settings, commit, read and self-test requests and its reset state, each a level held for the whole four-phase handshake"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["settings_acknowledge", "u_coef_ctrl.acknowledge", "read_acknowledge", "main_running", "u_snapshot.busy", "u_snapshot.done", "u_frame_timing.sync_error", "u_frame_timing.sync_missed"]
-reason = "the main domain's acknowledges, reset state and status flags, each a level that the fabric reads through its own synchronizer"
+from = ["settings_acknowledge", "u_coef_ctrl.acknowledge", "read_acknowledge", "main_running", "u_snapshot.busy", "u_snapshot.done", "u_frame_timing.sync_error", "u_frame_timing.sync_missed", "u_mbist.acknowledge", "u_mbist.hold", "u_mbist.done", "u_mbist.first_failure[16]"]
+reason = "the main domain's acknowledges, reset state, status flags and self-test state, each a level that the fabric reads through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"

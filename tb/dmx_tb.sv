@@ -33,6 +33,9 @@ module dmx_tb;
   localparam int A_COEF = 'h0100;
   localparam int A_ACTIVE = 'h0200;
   localparam int A_SNAP = 'h2000;
+  localparam int A_MBIST = 'h0018;
+  localparam int A_MBIST_FAIL = 'h001C;
+  localparam int A_MBIST_FIRST = 'h0020;
   localparam bit [31:0] ID_VALUE = 32'h444D_0000 | S;
 
   // STATUS bits
@@ -44,6 +47,20 @@ module dmx_tb;
   localparam int SYNC_ERROR = 5;
   localparam int SYNC_MISSED = 6;
   localparam int MAIN_RESET = 7;
+
+  // MBIST bits
+  localparam int MBIST_BUSY = 0;
+  localparam int MBIST_DONE = 1;
+  localparam int MBIST_FAILED = 2;
+
+  // Self-test cycle plan, in main edges after the take S: the hold clears the clean count at edges S + 2 to
+  // S + 5127, the ports are low after edge S + 4, and the first write that counts again is at S + 5128
+  localparam int MB_END = 5126;
+  localparam int MB_HOLD_FIRST = 2;
+  localparam int MB_HOLD_LAST = 5127;
+  localparam int MB_LOW = 4;
+  localparam int MB_RETURN = 5128 + 258;
+  localparam int MB_FORGET = 5128 + 528;
 
   // Bus responses
   localparam int OKAY = 0;
@@ -320,6 +337,10 @@ module dmx_tb;
   bit case_done = 1'b0;
   bit case_commit = 1'b0;
   bit case_commit_go = 1'b0;
+  bit case_self_test = 1'b0;
+  bit case_self_test_go = 1'b0;
+  int case_ts = -1;
+  int case_delay [3];
   int case_t0 = 0;
   int case_len = 0;
   int case_tc = -1;
@@ -342,6 +363,7 @@ module dmx_tb;
         data = vin[line][95:0];
       end
       if (case_commit && line == case_tc) case_commit_go = 1'b1;
+      if (case_self_test && line == case_ts) case_self_test_go = 1'b1;
     end else if (quiet_left > 0 || rst_n !== 1'b1) begin
       if (tr_next_sync >= 0 && tr_next_sync <= e) tr_next_sync += tr_sync_period;
     end else if (tr_kind != TR_IDLE) begin
@@ -423,7 +445,27 @@ module dmx_tb;
   int st_d [NS][3];
   int st_c [NS][3][3];
   int st_dh [NS][3][3];
+  int st_s [NS];
+  int st_mg [NS];
   int st_count = 1;
+
+  // Self-test starts: each accepted start is taken by the main domain at one edge in [mb_lo, mb_hi]
+  int mb_gen = 0;
+  int mb_lo = -1;
+  int mb_hi = -1;
+  bit mb_optional = 1'b0;
+  int mb_request = 0;
+  int mb_take_lo = -1;
+  int mb_take_hi = -1;
+  int mb_take_gen = -1;
+
+  // Self-test at the ports: the edge after which each sub-band's valid fell and came back, its first start after
+  // that, and the first frame start written at or after S + 5128
+  bit mbw_on = 1'b0;
+  bit mbw_was [3];
+  int mbw_fell [3];
+  int mbw_back [3];
+  int mbw_start [3];
 
   // Settings changes, each applied by the main domain at one unknown edge in [lo, hi]
   int chg_n = 0;
@@ -444,6 +486,8 @@ module dmx_tb;
     st_alive[to] = 1'b1;
     st_j[to] = st_j[from];
     st_e[to] = st_e[from];
+    st_s[to] = st_s[from];
+    st_mg[to] = st_mg[from];
     for (int b = 0; b < 3; b++) begin
       st_en[to][b] = st_en[from][b];
       st_d[to][b] = st_d[from][b];
@@ -455,7 +499,7 @@ module dmx_tb;
   endfunction
 
   function automatic bit st_same(int one, int two);
-    if (st_j[one] != st_j[two]) return 1'b0;
+    if (st_j[one] != st_j[two] || st_s[one] != st_s[two] || st_mg[one] != st_mg[two]) return 1'b0;
     for (int b = 0; b < 3; b++) begin
       if (st_en[one][b] != st_en[two][b] || st_d[one][b] != st_d[two][b]) return 1'b0;
       for (int h = 0; h < 3; h++)
@@ -469,6 +513,10 @@ module dmx_tb;
     st_alive[0] = 1'b1;
     st_j[0] = -1;
     st_e[0] = -1;
+    st_s[0] = -1;
+    st_mg[0] = mb_gen;
+    mb_lo = -1;
+    mb_hi = -1;
     for (int b = 0; b < 3; b++) begin
       st_en[0][b] = 0;
       st_d[0][b] = 0;
@@ -641,13 +689,16 @@ module dmx_tb;
     int fresh [NS];
     int fresh_count = 0;
     for (int n = 0; n < NS; n++) begin
+      bit hold;
       if (!st_alive[n]) continue;
+      if (st_s[n] >= 0 && t > st_s[n] + MB_FORGET) st_s[n] = -1;
+      hold = st_s[n] >= 0 && t >= st_s[n] + MB_HOLD_FIRST && t <= st_s[n] + MB_HOLD_LAST;
       for (int b = 0; b < 3; b++) begin
         st_c[n][b][2] = st_c[n][b][1];
         st_c[n][b][1] = st_c[n][b][0];
         st_dh[n][b][2] = st_dh[n][b][1];
         st_dh[n][b][1] = st_dh[n][b][0];
-        st_c[n][b][0] = (st_en[n][b] != 0 && clean && !realign) ? (st_c[n][b][1] < CMAX ? st_c[n][b][1] + 1 : CMAX) : 0;
+        st_c[n][b][0] = (st_en[n][b] != 0 && clean && !realign && !hold) ? (st_c[n][b][1] < CMAX ? st_c[n][b][1] + 1 : CMAX) : 0;
         st_dh[n][b][0] = st_d[n][b];
       end
       while (st_alive[n] && st_j[n] + 1 < chg_n && t > chg_hi[st_j[n] + 1]) begin
@@ -700,6 +751,55 @@ module dmx_tb;
           st_dh[to][b][0] = d[b];
         end
       end
+
+    // Spawn the hypotheses in which the main domain takes the pending self-test at this edge
+    if (mb_lo >= 0) begin
+      for (int n = 0; n < NS; n++) begin
+        int to = -1;
+        if (!st_alive[n] || st_mg[n] == mb_gen || t < mb_lo) continue;
+        if (t > mb_hi) begin
+          if (mb_optional) st_mg[n] = mb_gen;
+          else begin
+            st_alive[n] = 1'b0;
+            st_count--;
+          end
+          continue;
+        end
+        for (int free = 0; free < NS; free++)
+          if (!st_alive[free]) begin
+            to = free;
+            break;
+          end
+        if (to < 0) begin
+          fail("bench: too many settings hypotheses at a self-test start");
+          return;
+        end
+        st_copy(to, n);
+        st_count++;
+        st_s[to] = t;
+        st_mg[to] = mb_gen;
+      end
+      if (t > mb_hi) begin
+        mb_lo = -1;
+        mb_hi = -1;
+      end
+    end
+
+    // Edges at which the current start may have been taken, as far as the ports tell
+    begin
+      int lo = 32'h7FFF_FFFF;
+      int hi = -1;
+      for (int n = 0; n < NS; n++)
+        if (st_alive[n] && st_mg[n] == mb_gen && st_s[n] >= 0) begin
+          if (st_s[n] < lo) lo = st_s[n];
+          if (st_s[n] > hi) hi = st_s[n];
+        end
+      if (hi >= 0) begin
+        mb_take_lo = lo;
+        mb_take_hi = hi;
+        mb_take_gen = mb_gen;
+      end
+    end
 
     // Merge duplicates
     if (st_count > 1)
@@ -867,13 +967,43 @@ module dmx_tb;
       end
   endfunction
 
+  // A case's vectors are the run without a self-test. A test taken at edge take holds each sub-band low after
+  // edges take + 4 to take + 5385 + d.
+  function automatic logic [103:0] case_vector(int line, int t, int take);
+    logic [103:0] value = vout[line];
+    if (take < 0) return value;
+    for (int b = 0; b < 3; b++)
+      if (t >= take + MB_LOW && t < take + MB_RETURN + case_delay[b]) begin
+        value[32 * b +: 32] = '0;
+        value[96 + 2 * b +: 2] = 2'b00;
+      end
+    return value;
+  endfunction
+
   // Compare the ports with the case's vectors, and the scoreboard with the vectors
   function automatic void case_check(int t);
     int line = t - case_t0;
     logic [103:0] got = ports;
     if (!case_on || line < 0) return;
     if (line < case_len) begin
-      if (!case_commit) begin
+      if (case_self_test) begin
+        int first = -1;
+        bit any = 1'b0;
+        for (int n = 0; n < NS; n++)
+          if (st_alive[n]) begin
+            if (first < 0) first = n;
+            if (got === case_vector(line, t, st_s[n])) any = 1'b1;
+          end
+        if (!any)
+          fail($sformatf("case %s line %0d:%s", case_name, line, port_diff(case_vector(line, t, st_s[first]), got)));
+        if (st_count == 1 && lane_count == 1) begin
+          for (int n = 0; n < NS; n++)
+            if (st_alive[n] && predict_ports(n, 0, t) !== case_vector(line, t, st_s[n])) begin
+              fail($sformatf("case %s line %0d: scoreboard and vectors disagree:%s", case_name, line,
+                             port_diff(case_vector(line, t, st_s[n]), predict_ports(n, 0, t))));
+            end
+        end
+      end else if (!case_commit) begin
         if (got !== vout[line]) begin
           fail($sformatf("case %s line %0d:%s", case_name, line, port_diff(vout[line], got)));
         end
@@ -1021,6 +1151,9 @@ module dmx_tb;
       A_CAPTURE: return "CAPTURE";
       A_COMMIT: return "COMMIT";
       A_STATUS: return "STATUS";
+      A_MBIST: return "MBIST";
+      A_MBIST_FAIL: return "MBIST_FAIL";
+      A_MBIST_FIRST: return "MBIST_FIRST";
       default: return $sformatf("0x%04h", addr);
     endcase
   endfunction
@@ -1069,7 +1202,10 @@ module dmx_tb;
     bx_end[m] = main_edge;
     bus_transfers++;
     if (error_seen) bus_errors_seen++;
-    else settings_taken(m);
+    else begin
+      settings_taken(m);
+      self_test_taken(m);
+    end
     if (bx_expect[m] == OKAY && error_seen) fail({describe(m), ": ERROR response, expected OKAY"});
     if (bx_expect[m] == ERROR && !error_seen) fail({describe(m), ": OKAY response, expected ERROR"});
     if (bx_waits[m] < (error_seen ? 0 : bx_wmin[m]) || bx_waits[m] > bx_wmax[m])
@@ -1300,6 +1436,32 @@ module dmx_tb;
     request_change = -1;
   end
 
+  // A self-test start raises its request at the fabric edge that ends its data phase. The crossing takes two to
+  // three clk cycles from that edge, so the main domain takes it at the second or third clk edge after it. A start
+  // that waited after a fabric reset has its window set by the run before the transfer.
+  bit mb_preset = 1'b0;
+  int mb_written = -1;
+
+  function automatic void self_test_taken(int m);
+    if (!bx_write[m] || (bx_addr[m] & 'h3FFC) != A_MBIST || !bx_wdata[m][0]) return;
+    mb_written = main_edge;
+    if (mb_preset) mb_preset = 1'b0;
+    else if (bx_waits[m] > 0) fail("bench: a self-test start that waited needs its window set before the transfer");
+    else begin
+      mb_gen++;
+      mb_request = 1;
+    end
+  endfunction
+
+  always @(posedge fab_clk) begin
+    if (mb_request) begin
+      mb_lo = main_edge + 2;
+      mb_hi = main_edge + 3;
+      mb_optional = 1'b0;
+      mb_request = 0;
+    end
+  end
+
   // Poll STATUS until a bit reads the wanted value
   int polls = 0;
 
@@ -1517,7 +1679,6 @@ module dmx_tb;
   bit [3:0] vsections [1];
   bit [103:0] vtmp [MAXT];
   string case_folder = "tests/cases";
-  int case_delay [3];
   int rot_delay [3];
   bit [2:0] case_enables;
 
@@ -1588,6 +1749,16 @@ module dmx_tb;
       return 1'b0;
     end
     case_commit = commit;
+    case_self_test = file_exists(case_file(name, "start"));
+    if (case_self_test) begin
+      vsw[0] = '1;
+      $readmemh(case_file(name, "start"), vsw);
+      case_ts = int'(vsw[0]);
+      if (commit || case_ts < 0 || case_ts >= case_len) begin
+        fail($sformatf("case %s: start.hex unreadable", name));
+        return 1'b0;
+      end
+    end
     if (commit) begin
       if (!need_file(case_file(name, "coef2")) || !need_file(case_file(name, "sw"))) return 1'b0;
       foreach (vcoef2[n]) vcoef2[n] = 12'hFFF;
@@ -1622,8 +1793,9 @@ module dmx_tb;
   task automatic do_run_case(string name, bit commit = 1'b0);
     int errors_before = errors;
     if (!load_case(name, commit)) return;
-    note($sformatf("case %s: %0d lines, enables %03b, delays %0d %0d %0d%s", name, case_len, case_enables,
-                   case_delay[0], case_delay[1], case_delay[2], commit ? $sformatf(", commit at line %0d", case_tc) : ""));
+    note($sformatf("case %s: %0d lines, enables %03b, delays %0d %0d %0d%s%s", name, case_len, case_enables,
+                   case_delay[0], case_delay[1], case_delay[2], commit ? $sformatf(", commit at line %0d", case_tc) : "",
+                   case_self_test ? $sformatf(", self-test started at line %0d", case_ts) : ""));
     traffic(TR_IDLE);
     tr_next_sync = -1;
     fab_reset();
@@ -1650,11 +1822,17 @@ module dmx_tb;
       meas_delay[b] = case_delay[b];
     end
     case_commit_go = 1'b0;
+    case_self_test_go = 1'b0;
     case_request = 1'b1;
     wait (case_on);
     if (commit) begin
       wait (case_commit_go || case_done);
       do_commit_shadow();
+    end
+    if (case_self_test) begin
+      wait (case_self_test_go || case_done);
+      do_self_test_polled($sformatf("case %s", name));
+      do_self_test_ports($sformatf("case %s", name), case_enables);
     end
     wait (case_done);
     wait_main(2);
@@ -2033,6 +2211,7 @@ module dmx_tb;
   task automatic test_syncs();
     int frame;
     int released;
+    int high_valid;
     start_run();
     forget_flag_clears();
     run_case("syncs");
@@ -2095,6 +2274,30 @@ module dmx_tb;
     clear_flags(32'h60);
     wait_main(300);
     check_flags("syncs back on the frame grid");
+
+    // Hold frame_sync high: every word starts a frame and every marked write after the first realigns the write
+    // address, so no sub-band turns valid and SYNC_ERROR is set. Once it falls, the counter runs on from the last
+    // sync, its next frame start sets SYNC_MISSED, and valid returns.
+    wait_valid(3'b111, 1300);
+    frame = main_edge + 3;
+    note($sformatf("syncs: frame_sync held high from cycle %0d for 700 cycles", frame));
+    syncs_every(1, frame);
+    high_valid = 0;
+    while (main_edge < frame + 700 && !finished) begin
+      @(negedge clk);
+      if (main_edge > frame + LAT + 4 && (sb0_valid === 1'b1 || sb1_valid === 1'b1 || sb2_valid === 1'b1)) high_valid++;
+    end
+    tr_next_sync = -1;
+    if (high_valid != 0) fail($sformatf("syncs: a sub-band was valid in %0d cycles while frame_sync was held high", high_valid));
+    check_flags("frame_sync held high");
+    if (status_now[SYNC_ERROR] !== 1'b1) fail("SYNC_ERROR is not set while frame_sync is held high");
+    wait_until_edge(frame + 700 + 256 + 40);
+    check_flags("frame_sync low again");
+    wait_valid(3'b111, 1300);
+    syncs_every(256, next_frame_edge(main_edge + 4));
+    clear_flags(32'h60);
+    wait_main(300);
+    check_flags("syncs back on the frame grid after frame_sync held high");
 
     // Assert the main reset just after a sync and hold the pin high until the datapath takes words again
     sync_after_next(frame);
@@ -2358,7 +2561,7 @@ module dmx_tb;
 
   task automatic register_map();
     int m;
-    int unmapped [12] = '{'h0018, 'h001C, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
+    int unmapped [12] = '{'h0024, 'h0028, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
     bit [31:0] value;
 
     // ID, with the low address bits and the size ignored
@@ -2402,6 +2605,23 @@ module dmx_tb;
     m = bus_add(A_COMMIT, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF);
     m = bus_add(A_STATUS, 1'b0, 0, OKAY, 0, 32'h9F);
     bus_go();
+
+    // Self-test registers: zero after reset, a start write with bit 0 clear starts nothing, and the read-only
+    // result registers ignore writes
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF);
+    m = bus_add(A_MBIST_FAIL, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    m = bus_add(A_MBIST_FIRST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    m = bus_add(A_MBIST, 1'b1, 32'hFFFF_FFFE);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF);
+    m = bus_add(A_MBIST_FAIL, 1'b1, 32'hFFFF_FFFF);
+    m = bus_add(A_MBIST_FIRST, 1'b1, 32'hFFFF_FFFF);
+    m = bus_add(A_MBIST + 1, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF);
+    m = bus_add(A_MBIST_FAIL + 2, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    m = bus_add(A_MBIST_FIRST + 3, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    bus_go();
+    wait_main(40);
+    reg_read(A_MBIST, 0, 32'hFFFF_FFFF);
 
     // Shadow bank: every coefficient, with noise above bit 9
     random_set(0, -512, 511);
@@ -2521,6 +2741,8 @@ module dmx_tb;
     m = bus_add(A_STATUS, 1'b1, 32'h60, ERROR);
     m = bus_add(coef_addr(A_ACTIVE, 2, 0), 1'b0, 0, ERROR, 0, 0, 0, HS_WAITS);
     m = bus_add(A_SNAP + 32 * 5 + 4, 1'b0, 0, ERROR, 0, 0, 0, HS_WAITS);
+    m = bus_add(A_MBIST, 1'b1, 32'h1, ERROR);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 0, 32'h7);
     m = bus_add(A_ID, 1'b0, 0, OKAY, ID_VALUE, 32'hFFFF_FFFF);
     m = bus_add(A_CTRL, 1'b0, 0, OKAY, 32'(held_ctrl), 32'h7);
     m = bus_add(A_DELAY, 1'b0, 0, OKAY, 32'(held_delay), 32'hFF_FFFF);
@@ -3005,6 +3227,396 @@ module dmx_tb;
     end
   endtask
 
+  // Self-test over the bus. A read of MBIST decided at cycle a has its address phase before clk edge a + 3, so it
+  // must show MBIST_DONE clear while a + 3 is at most S + 5126, and set from S + 5126 + MB_CROSS on, which covers
+  // the two to three fabric cycles of the crossing. MBIST_BUSY must be clear MB_RELEASE cycles after the end. Up
+  // to S + MB_CROSS, MBIST_DONE may still show the test before.
+  localparam int MB_CROSS = 12;
+  localparam int MB_RELEASE = 80;
+
+  bit mbr_busy_before = 1'b1;
+  bit mbr_done_before = 1'b0;
+  int mbr_first_done = -1;
+  int mbr_busy_fell = -1;
+  bit mbw_first [3];
+
+  always @(negedge clk) begin
+    bit valid;
+    if (mbw_on && !finished)
+      for (int b = 0; b < 3; b++) begin
+        valid = ports[96 + 2 * b] === 1'b1;
+        if (mbw_was[b] && !valid && mbw_fell[b] < 0 && mbw_back[b] < 0) mbw_fell[b] = main_edge;
+        if (!mbw_was[b] && valid && mbw_back[b] < 0) mbw_back[b] = main_edge;
+        if (mbw_back[b] >= 0 && mbw_start[b] < 0 && ports[97 + 2 * b] === 1'b1) mbw_start[b] = main_edge;
+        mbw_was[b] = valid;
+      end
+  end
+
+  // Watch the ports from a start write on
+  function automatic void self_test_watch();
+    mbw_on = 1'b1;
+    mbr_busy_before = 1'b1;
+    mbr_done_before = 1'b0;
+    mbr_first_done = -1;
+    mbr_busy_fell = -1;
+    for (int b = 0; b < 3; b++) begin
+      mbw_was[b] = ports[96 + 2 * b] === 1'b1;
+      mbw_first[b] = mbw_was[b];
+      mbw_fell[b] = -1;
+      mbw_back[b] = -1;
+      mbw_start[b] = -1;
+    end
+  endfunction
+
+  // The edges at which the latest start may have been taken
+  function automatic void take_range(output int lo, output int hi, input string what);
+    if (mb_take_gen == mb_gen) begin
+      lo = mb_take_lo;
+      hi = mb_take_hi;
+    end else begin
+      fail($sformatf("%s: the scoreboard holds no take of the self-test started at cycle %0d", what, mb_written));
+      lo = mb_written;
+      hi = mb_written;
+    end
+  endfunction
+
+  function automatic void judge_mbist_read(int q, int lo, int hi, string what);
+    int a = bx_accept[q];
+    logic busy = bx_rdata[q][MBIST_BUSY];
+    logic done = bx_rdata[q][MBIST_DONE];
+    logic failed = bx_rdata[q][MBIST_FAILED];
+    if (bx_err[q]) return;
+    if (a < hi + MB_CROSS) begin
+      if (busy !== 1'b1) fail($sformatf("%s: MBIST_BUSY reads %b at cycle %0d, as the test starts", what, busy, a));
+      return;
+    end
+    if (done === 1'b1 && a + 3 <= lo + MB_END)
+      fail($sformatf("%s: MBIST_DONE reads 1 at cycle %0d, before the test ends at cycle %0d", what, a, lo + MB_END));
+    if (done !== 1'b1 && a >= hi + MB_END + MB_CROSS)
+      fail($sformatf("%s: MBIST_DONE reads %b at cycle %0d, %0d cycles after the test ended", what, done, a, a - hi - MB_END));
+    if (busy === 1'b1 && a >= hi + MB_END + MB_RELEASE)
+      fail($sformatf("%s: MBIST_BUSY still reads 1 at cycle %0d, %0d cycles after the test ended", what, a, a - hi - MB_END));
+    if (failed !== 1'b0) fail($sformatf("%s: the MBIST_FAIL bit reads %b in a test of fault-free macros", what, failed));
+    if (busy !== 1'b1 && done !== 1'b1)
+      fail($sformatf("%s: MBIST_BUSY clear at cycle %0d while MBIST_DONE reads %b", what, a, done));
+    if (busy === 1'b1 && !mbr_busy_before) fail($sformatf("%s: MBIST_BUSY rose again at cycle %0d", what, a));
+    if (done !== 1'b1 && mbr_done_before) fail($sformatf("%s: MBIST_DONE fell again at cycle %0d", what, a));
+    if (mbr_first_done < 0 && done === 1'b1) mbr_first_done = a;
+    if (mbr_busy_fell < 0 && busy !== 1'b1) mbr_busy_fell = a;
+    mbr_busy_before = busy === 1'b1;
+    mbr_done_before = done === 1'b1;
+  endfunction
+
+  // The result of a clean test, once MBIST_BUSY has fallen
+  task automatic do_self_test_result();
+    int m;
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h2, 32'hFFFF_FFFF);
+    m = bus_add(A_MBIST_FAIL, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    m = bus_add(A_MBIST_FIRST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    bus_go();
+  endtask
+
+  // Start a test and read MBIST in every transfer until well after its end, with the flags and the record read
+  // once on the way
+  task automatic do_self_test_polled(string what);
+    int m;
+    int lo;
+    int hi;
+    int polls = int'($ceil((MB_END + MB_RELEASE) * period_ns / fab_period_ns)) + 20;
+    self_test_watch();
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b1, 32'h1);
+    for (int n = 0; n < polls; n++) begin
+      if (n == polls / 3) begin
+        m = bus_add(A_MBIST_FAIL, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+        m = bus_add(A_MBIST_FIRST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+      end
+      m = bus_add(A_MBIST, 1'b0);
+    end
+    bus_go();
+    take_range(lo, hi, what);
+    if (bx_rdata[1][MBIST_BUSY] !== 1'b1)
+      fail($sformatf("%s: MBIST_BUSY reads %b in the transfer right after the start write", what, bx_rdata[1][MBIST_BUSY]));
+    for (int q = 1; q < bx_n; q++)
+      if ((bx_addr[q] & 'h3FFC) == A_MBIST) judge_mbist_read(q, lo, hi, what);
+    if (mbr_first_done < 0 || mbr_busy_fell < 0) fail($sformatf("%s: the test did not end over the bus", what));
+    note($sformatf("%s: start written at cycle %0d, taken at edge %0d%s, MBIST_DONE read 1 from cycle %0d (take + %0d), MBIST_BUSY clear from cycle %0d",
+                   what, bx_end[0], lo, lo == hi ? "" : $sformatf(" to %0d", hi), mbr_first_done, mbr_first_done - lo,
+                   mbr_busy_fell));
+    do_self_test_result();
+  endtask
+
+  // Poll MBIST now and then until the running test has ended, then read its result
+  task automatic do_self_test_end(string what);
+    int m;
+    int lo;
+    int hi;
+    int polls = 0;
+    int limit = int'($ceil((MB_END + MB_RELEASE) * period_ns / fab_period_ns)) / 7 + 20;
+    forever begin
+      bus_clear();
+      m = bus_add(A_MBIST, 1'b0, 0, OKAY, 0, 0, 0, 0, 6);
+      bus_go();
+      take_range(lo, hi, what);
+      judge_mbist_read(0, lo, hi, what);
+      polls++;
+      if (bx_rdata[0][MBIST_BUSY] !== 1'b1 || finished) break;
+      if (polls >= limit) begin
+        fail($sformatf("%s: MBIST_BUSY still set after %0d reads", what, polls));
+        break;
+      end
+    end
+    note($sformatf("%s: taken at edge %0d%s, MBIST_BUSY read clear at cycle %0d", what, lo,
+                   lo == hi ? "" : $sformatf(" to %0d", hi), bx_accept[0]));
+    do_self_test_result();
+  endtask
+
+  // Check the ports around the last test: low from S + 4, valid again at S + 5386 + d, and the first start the
+  // first frame start written at or after S + 5128
+  task automatic do_self_test_ports(string what, bit [2:0] enables);
+    int lo;
+    int hi;
+    int d;
+    int frame = -1;
+    take_range(lo, hi, what);
+    wait_until_edge(hi + MB_RETURN + 255 + 270);
+    take_range(lo, hi, what);
+    if (lo != hi) fail($sformatf("%s: the ports did not place the take between edges %0d and %0d", what, lo, hi));
+
+    // find the first frame start written from S + 5128 on, while the scoreboard still holds it
+    for (int w = lo + 5128; w <= main_edge && frame < 0; w++)
+      if (wr_addr[(w - LAT) & RMASK] == 0) frame = w;
+    for (int b = 0; b < 3; b++) begin
+      if (!enables[b]) continue;
+      d = int'(held_delay[8 * b +: 8]);
+      if (mbw_first[b] && mbw_fell[b] != lo + MB_LOW)
+        fail($sformatf("%s: sb%0d_valid fell after edge %0d, take + %0d, expected take + %0d", what, b, mbw_fell[b],
+                       mbw_fell[b] - lo, MB_LOW));
+      if (mbw_back[b] != lo + MB_RETURN + d)
+        fail($sformatf("%s: sb%0d_valid returned after edge %0d, take + %0d, expected take + %0d", what, b, mbw_back[b],
+                       mbw_back[b] - lo, MB_RETURN + d));
+      if (mbw_start[b] < 0 || mbw_start[b] - READ_SIDE - d != frame)
+        fail($sformatf("%s: the first sb%0d_start after the test shows the write at edge %0d, the first frame start written from take + 5128 is at %0d",
+                       what, b, mbw_start[b] - READ_SIDE - d, frame));
+      note($sformatf("%s: sb%0d at d = %0d low for %0d cycles, back at take + %0d, first start at edge %0d",
+                     what, b, d, mbw_back[b] - (mbw_first[b] ? mbw_fell[b] : lo + MB_LOW), mbw_back[b] - lo,
+                     mbw_start[b]));
+    end
+    mbw_on = 1'b0;
+  endtask
+
+  // Start a test and read MBIST right after the write
+  task automatic do_self_test_start();
+    int m;
+    self_test_watch();
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b1, 32'h1);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h5);
+    bus_go();
+  endtask
+
+  task automatic test_mbist();
+    int m;
+    int taken;
+    int released;
+    int alone;
+    start_run();
+
+    // A clean test in the middle of a vector case at d = 0, 37 and 255
+    run_case("mbist");
+
+    // A test started during a capture, with traffic. A second start, a snapshot read and an arm during the test are
+    // refused or ignored, and a commit loads as usual.
+    note("mbist: a test started during a capture, with traffic");
+    start_traffic(3'b111, 1, 2, 200);
+    arm_capture();
+    wait_until_edge(snap_start + 40);
+    status_read(32'h8, 32'h18);
+    self_test_watch();
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b1, 32'h1);
+    m = bus_add(A_MBIST, 1'b1, 32'h1, ERROR);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h5);
+    m = bus_add(A_MBIST, 1'b1, 32'h0, ERROR);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h5);
+    bus_go();
+    snap_start = -1;
+    snap_complete = 1'b0;
+    wait_main(60);
+    bus_clear();
+    m = bus_add(A_STATUS, 1'b0, 0, OKAY, 0, 32'h18);
+    m = bus_add(A_SNAP + 32 * 3 + 4, 1'b0, 0, ERROR, 0, 0, 0, HS_WAITS);
+    m = bus_add(A_MBIST_FAIL, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    m = bus_add(A_MBIST_FIRST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, HS_WAITS);
+    m = bus_add(A_MBIST, 1'b1, 32'h1, ERROR);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h7);
+    bus_go();
+    settings_writes(1, A_CAPTURE, 32'h1);
+    status_read(0, 32'h18);
+    wait_until_edge(next_frame_edge(main_edge + 2) + 30);
+    status_read(0, 32'h18);
+    random_set(0, -512, 511);
+    write_shadow(0);
+    commit_shadow();
+    read_active();
+    if (!read_equals_shadow()) fail("mbist: ACTIVE after a commit during the test differs from the committed set");
+    self_test_end("mbist: test during a capture");
+    status_read(0, 32'h18);
+    self_test_ports("mbist: test during a capture", 3'b111);
+    wait_commit_resolved(2000);
+    if (commit_outcome != 2) fail("mbist: the ports do not show the set committed during the test");
+
+    // After the test the snapshot works again
+    arm_capture();
+    wait (snap_complete || finished);
+    wait_status(CAPTURE_DONE, 1'b1, 30);
+    read_snapshot(0, 7, 1'b1);
+    read_snapshot(248, 255, 1'b1);
+
+    // Main reset in mid-test: the test stops, and MBIST_BUSY falls once the fabric sees MAIN_RESET
+    note("mbist: main reset in mid-test");
+    self_test_start();
+    wait_main(2000);
+    reg_read(A_MBIST, 32'h1, 32'h7);
+    @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    wait_status(MAIN_RESET, 1'b1, 20);
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 0, 32'h7);
+    m = bus_add(A_MBIST, 1'b1, 32'h1, ERROR);
+    m = bus_add(A_MBIST, 1'b1, 32'h0, ERROR);
+    m = bus_add(A_MBIST_FAIL, 1'b0, 0, ERROR, 0, 0, 0, HS_WAITS);
+    m = bus_add(A_MBIST_FIRST, 1'b0, 0, ERROR, 0, 0, 0, HS_WAITS);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 0, 32'h7);
+    bus_go();
+    wait_main(20);
+
+    // Release, with a start in every other transfer, judged by MAIN_RESET in the reads around it
+    @(negedge clk);
+    #0.5;
+    rst_n = 1'b1;
+    self_test_watch();
+    bus_clear();
+    for (int n = 0; n < 16; n++) begin
+      m = bus_add(A_STATUS, 1'b0);
+      m = bus_add(A_MBIST, 1'b1, 32'h1, EITHER);
+    end
+    m = bus_add(A_STATUS, 1'b0);
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h7);
+    bus_go();
+    taken = -1;
+    for (int n = 0; n < 16; n++) begin
+      logic before_bit = bx_rdata[2 * n][MAIN_RESET];
+      logic after_bit = bx_rdata[2 * n + 2][MAIN_RESET];
+      if (before_bit === 1'b0 && after_bit === 1'b1) fail("mbist: MAIN_RESET rose again after the reset ended");
+      if (!bx_err[2 * n + 1] && taken >= 0)
+        fail($sformatf("mbist: a second start taken after the main reset (transfer %0d)", 2 * n + 1));
+      if (before_bit === 1'b0 && taken < 0 && bx_err[2 * n + 1])
+        fail($sformatf("mbist: start right after STATUS showed MAIN_RESET = 0 refused (transfer %0d)", 2 * n + 1));
+      if (before_bit === 1'b1 && after_bit === 1'b1 && !bx_err[2 * n + 1])
+        fail($sformatf("mbist: start taken while MAIN_RESET reads 1 (transfer %0d)", 2 * n + 1));
+      if (!bx_err[2 * n + 1] && taken < 0) taken = n;
+    end
+    if (taken < 0) begin
+      fail("mbist: no start was taken after the main reset");
+      return;
+    end
+    note($sformatf("mbist: after the main reset, the start in transfer %0d was taken", 2 * taken + 1));
+
+    // The sub-bands come on during the new test and stay low until it ends
+    reapply_settings(3'b111, 1, 2, 200);
+    wait_main(1500);
+    reg_read(A_MBIST, 32'h1, 32'h7);
+
+    // Fabric reset in mid-test, then a start in the first cycle after it: it waits and is refused
+    note("mbist: fabric reset in mid-test, then a start in the first cycle after it");
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b1, 32'h1, ERROR, 0, 0, 0, 3);
+    bx_gap[0] = 2;
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h7);
+    @(posedge fab_clk);
+    #3.0;
+    fab_rst_n = 1'b0;
+    bus_at_release = 1'b1;
+    bus_release_other = 1'b0;
+    fork
+      begin
+        repeat (3) @(negedge fab_clk);
+        #0.5;
+        fab_rst_n = 1'b1;
+      end
+      bus_go();
+    join
+    if (bx_waits[0] < 1) fail("mbist: a start in the first cycle after the fabric reset did not wait");
+    self_test_end("mbist: test across a fabric reset");
+    self_test_ports("mbist: test across a fabric reset", 3'b111);
+
+    // Fabric reset with no test running, then a start in the first cycle after it: it waits and starts one
+    note("mbist: fabric reset, then a start in the first cycle after it");
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b1, 32'h1, OKAY, 0, 0, 1, 3);
+    bx_gap[0] = 2;
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h5);
+    @(posedge fab_clk);
+    #3.0;
+    fab_rst_n = 1'b0;
+    bus_at_release = 1'b1;
+    bus_release_other = 1'b0;
+    self_test_watch();
+    fork
+      begin
+        repeat (3) @(negedge fab_clk);
+        #0.5;
+        fab_rst_n = 1'b1;
+        released = main_edge;
+        mb_gen++;
+        mb_lo = released + 2;
+        mb_hi = released + 40;
+        mb_optional = 1'b0;
+        mb_preset = 1'b1;
+      end
+      bus_go();
+    join
+    self_test_end("mbist: test started right after a fabric reset");
+    self_test_ports("mbist: test started right after a fabric reset", 3'b111);
+
+    // MBIST_FAIL and MBIST_FIRST do not wait for the settings handshake, as ACTIVE does not: right behind a settings
+    // write each may take one wait state more than alone, where waiting for the handshake would add about four
+    note("mbist: result reads right behind settings writes");
+    reg_read(A_MBIST_FAIL, 0, 32'hFFFF_FFFF, OKAY, 1, HS_WAITS);
+    alone = bx_waits[0];
+    bus_clear();
+    m = bus_add(A_CTRL, 1'b1, 32'(held_ctrl));
+    m = bus_add(A_MBIST_FAIL, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, alone + 1);
+    m = bus_add(A_DELAY, 1'b1, 32'(held_delay), OKAY, 0, 0, 0, HS_WAITS);
+    m = bus_add(A_MBIST_FIRST, 1'b0, 0, OKAY, 0, 32'hFFFF_FFFF, 1, alone + 1);
+    bus_go();
+    wait_status(SETTINGS_BUSY, 1'b0);
+
+    // In the first cycle after a fabric reset MBIST reads busy with no result, until the main domain's state is known
+    note("mbist: MBIST read in the first cycle after a fabric reset");
+    bus_clear();
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h1, 32'h7);
+    bx_gap[0] = 2;
+    m = bus_add(A_MBIST, 1'b0, 0, OKAY, 32'h2, 32'h7, 0, 0, 6);
+    @(posedge fab_clk);
+    #3.0;
+    fab_rst_n = 1'b0;
+    bus_at_release = 1'b1;
+    bus_release_other = 1'b0;
+    fork
+      begin
+        repeat (3) @(negedge fab_clk);
+        #0.5;
+        fab_rst_n = 1'b1;
+      end
+      bus_go();
+    join
+    wait_main(100);
+  endtask
+
   // Common tasks run in one process, so that Verilator builds each of them once; inlined at every call
   // the bench grew to hundreds of megabytes of C++
   localparam int H_WRITE_SHADOW = 1;
@@ -3023,6 +3635,9 @@ module dmx_tb;
   localparam int H_ARM_CAPTURE = 14;
   localparam int H_MAIN_RELEASE = 15;
   localparam int H_FIRST_AFTER_FAB = 16;
+  localparam int H_SELF_TEST_START = 17;
+  localparam int H_SELF_TEST_END = 18;
+  localparam int H_SELF_TEST_PORTS = 19;
 
   int common_task_code = 0;
   int common_task_arg [9];
@@ -3059,6 +3674,9 @@ module dmx_tb;
         H_ARM_CAPTURE: do_arm_capture();
         H_MAIN_RELEASE: do_main_release();
         H_FIRST_AFTER_FAB: do_first_after_fab_reset();
+        H_SELF_TEST_START: do_self_test_start();
+        H_SELF_TEST_END: do_self_test_end(common_task_text);
+        H_SELF_TEST_PORTS: do_self_test_ports(common_task_text, common_task_arg[0][2:0]);
         default: fail($sformatf("bench: unknown task %0d", common_task_code));
       endcase
       common_task_busy = 1'b0;
@@ -3140,17 +3758,30 @@ module dmx_tb;
     common_task(H_FIRST_AFTER_FAB);
   endtask
 
-  // Run selection
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
-    case (test_name)
-      "snapshot", "fab_reset", "commit": watchdog_ns = 3.0e6;
-      default: watchdog_ns = 2.0e6;
+  task automatic self_test_start();
+    common_task(H_SELF_TEST_START);
+  endtask
+
+  task automatic self_test_end(string what);
+    common_task(H_SELF_TEST_END, what);
+  endtask
+
+  task automatic self_test_ports(string what, bit [2:0] enables);
+    common_task(H_SELF_TEST_PORTS, what, int'(enables));
+  endtask
+
+  // Run selection: +test=NAME, or several names joined by commas, run one after another
+  string run_names [$];
+
+  function automatic real run_watchdog(string name);
+    case (name)
+      "snapshot", "fab_reset", "commit", "mbist": return 3.0e6;
+      default: return 2.0e6;
     endcase
-    #1.0;
-    note($sformatf("run %s: clk %0.3f ns, fab_clk %0.1f ns, %0d sections", test_name, period_ns, fab_period_ns, S));
-    case (test_name)
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "tones": test_tones();
       "gaps": test_gaps();
@@ -3162,8 +3793,28 @@ module dmx_tb;
       "main_reset": test_main_reset();
       "fab_reset": test_fab_reset();
       "snapshot": test_snapshot();
-      default: fail({"unknown test ", test_name});
+      "mbist": test_mbist();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  initial begin
+    int from = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
+    for (int n = 0; n <= test_name.len(); n++)
+      if (n == test_name.len() || test_name[n] == ",") begin
+        run_names.push_back(test_name.substr(from, n - 1));
+        from = n + 1;
+      end
+    watchdog_ns = 0.0;
+    foreach (run_names[n]) watchdog_ns += run_watchdog(run_names[n]);
+    #1.0;
+    note($sformatf("run %s: clk %0.3f ns, fab_clk %0.1f ns, %0d sections", test_name, period_ns, fab_period_ns, S));
+    foreach (run_names[n]) begin
+      if (run_names.size() > 1) note($sformatf("run %s: part %0d, %s", test_name, n + 1, run_names[n]));
+      run_test(run_names[n]);
+    end
     wait_main(4);
     note($sformatf("%s: ports checked in %0d cycles, %0d bus transfers of which %0d refused", test_name, port_checks,
                    bus_transfers, bus_errors_seen));

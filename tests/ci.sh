@@ -31,6 +31,7 @@ sources_a() {
   step "model self-test" python3 tests/model/test_model.py
   step "unit tests" tests/unit/run_unit.sh
   step "unit test faults" tests/unit/run_unit.sh --faults
+  step "self-test faults and shift" python3 tests/mbist/run_faults.py
   step "lint" make lint
   step "sign-off function" signoff run signoff/$top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 }
@@ -40,6 +41,7 @@ sources_b() {
   step "revision B sources" make sources REVISION=B
   step "revision B lint" make lint REVISION=B
   step "revision B sign-off function" signoff run signoff/${top}_eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
+  step "revision B bench on faulty copies" python3 tests/bench/run_faulty_b.py
 }
 
 # Check the 160 MHz grade's sources and revision A's bench at its period
@@ -77,7 +79,7 @@ layouts &
 wait
 
 # A step that a failure before it left out counts as a failure too
-expected=20
+expected=22
 passed=$(grep -c '^passed' "$log_dir/results")
 failed=$(grep -c '^failed' "$log_dir/results")
 grep '^failed' "$log_dir/results" | sed 's/^failed /ci: failed: /'

@@ -28,6 +28,7 @@ def kit_models():
 
 def build(design):
     obj = BUILD / "obj"
+    BUILD.mkdir(parents=True, exist_ok=True)
     shutil.rmtree(obj, ignore_errors=True)
     files = design["files"] + design["bench"]["files"] + [str(path) for path in kit_models()]
     print(f"run_bench: building {design['bench']['top']} from {len(files)} files", flush=True)
@@ -57,7 +58,7 @@ def verdict(output):
 
 
 def run(program, plusargs, extra, log):
-    argv = [str(program), "+verilator+seed+1", *plusargs.split(), *extra, f"+period_ns={PERIOD_NS}"]
+    argv = [str(program), "+verilator+seed+1", *plusargs.split(), *extra, f"+period_ns={PERIOD_NS:g}"]
     started = time.monotonic()
     done = subprocess.run(argv, cwd=ROOT, capture_output=True, text=True, timeout=600)
     seconds = time.monotonic() - started
@@ -95,15 +96,19 @@ def bad_vectors(program):
 
 
 def main():
+    global BUILD, PERIOD_NS
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="*", help="plusargs entries to run, such as +test=commit (default: every entry)")
     parser.add_argument("--no-build", action="store_true", help="use the bench already built in build/tb/obj")
     parser.add_argument("--starts", action="store_true", help="also run from random and all-ones register starts")
     parser.add_argument("--bad-vectors", action="store_true", help="check that corrupted vectors make the bench fail")
+    parser.add_argument("--design", default="design.json", help="design description whose bench runs")
+    parser.add_argument("--build", default=str(BUILD), help="build folder (default build/tb)")
     args = parser.parse_args()
 
-    design = json.loads((ROOT / "design.json").read_text())
-    BUILD.mkdir(parents=True, exist_ok=True)
+    BUILD = Path(args.build).resolve()
+    design = json.loads((ROOT / args.design).read_text())
+    PERIOD_NS = design["clocks"][0]["period_ns"]
     program = BUILD / "obj" / "bench" if args.no_build else build(design)
     runs = args.runs or design["bench"]["plusargs"]
     starts = STARTS if args.starts else {"zero": []}

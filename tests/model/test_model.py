@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model import dmx_model, make_cases  # noqa: E402
+from model import dmx_model, make_cases, mbist  # noqa: E402
 from model.coefficients import default_set  # noqa: E402
 
 
@@ -212,6 +212,112 @@ def test_revision_b_realignment_restarts_wait():
     assert model.bank.switch == 956
 
 
+def self_test_lines(count):
+    rng = random.Random(13)
+    return [(t % 256 == 0, True, [rng.randint(-2048, 2047) for _ in range(8)]) for t in range(count)]
+
+
+def test_self_test_outputs():
+    # Taken at S, the test holds the clean count at zero from S + 2 to
+    # S + 5127, so the ports are low after edges S + 4 to S + 5385 + d and
+    # equal to the run without the test before and after.
+    lines = self_test_lines(7000)
+    take = 700
+    delays = (0, 37, 255)
+    _, plain = dmx_model.run(3, default_set(3), lines, 0b111, delays)
+    model, tested = dmx_model.run(3, default_set(3), lines, 0b111, delays, self_tests=(take,))
+    for k, delay in enumerate(delays):
+        differ = [t for t in range(len(lines)) if plain[t][k] != tested[t][k]]
+        assert differ[0] == take + 4 and differ[-1] == take + 5385 + delay, (k, differ[0], differ[-1])
+        assert all(tested[t][k] == (0, 0, False, False) for t in range(take + 4, take + 5386 + delay))
+        assert all(plain[t][k][2] for t in range(take, take + 5386 + delay + 1))
+        assert make_cases.self_test_window(take, delay) == (take + 4, take + 5386 + delay)
+
+        # the first start after the return marks the first frame start written at or after S + 5128
+        first = next(t for t in range(take + 5386 + delay, len(lines)) if tested[t][k][3])
+        written = first - dmx_model.READ_DELAY - delay
+        frame_writes = [model.written[e] for e in range(take + 5128, written + 1) if lines[model.written[e]][0]]
+        assert written >= take + 5128 and frame_writes == [model.written[written]], (k, written, frame_writes)
+
+
+def test_self_test_with_disabled_and_late_enable():
+    # A sub-band enabled during the test counts from the end of the hold like any other.
+    lines = self_test_lines(6200)
+    _, tested = dmx_model.run(3, default_set(3), lines, 0b101, (0, 0, 9), self_tests=(300,))
+    assert not any(row[1][2] for row in tested)
+    assert next(t for t in range(304, 6200) if tested[t][2][2]) == 300 + 5386 + 9
+
+
+def test_march_sequence():
+    steps = list(mbist.operations())
+    assert len(steps) == mbist.OPERATIONS == 5120
+    assert [step[0] for step in steps] == list(range(5120))
+    firsts = {}
+    for n, background, element, address, write, value in steps:
+        firsts.setdefault((background, element), (n % 2560, address, write, value))
+    assert firsts[(0, 0)] == (0, 0, True, 0)
+    assert firsts[(0, 1)] == (256, 0, False, 0)
+    assert firsts[(0, 2)] == (768, 0, False, 1)
+    assert firsts[(0, 3)] == (1280, 255, False, 0)
+    assert firsts[(0, 4)] == (1792, 255, False, 1)
+    assert firsts[(1, 5)] == (2304, 0, False, 0)
+    assert steps[257][2:] == (1, 0, True, 1)
+    assert mbist.END == mbist.OPERATIONS + mbist.RESULT_EDGE
+
+
+def test_march_patterns():
+    assert mbist.pattern(32, 0, 7, 1) == 0xFFFF_FFFF
+    assert mbist.pattern(48, 0, 7, 0) == 0
+    assert mbist.pattern(32, 1, 0, 1) == 0x5555_5555
+    assert mbist.pattern(32, 1, 1, 1) == 0xAAAA_AAAA
+    assert mbist.pattern(48, 1, 0, 0) == 0xAAAA_AAAA_AAAA
+
+
+def test_march_clean_memories():
+    result = mbist.run()
+    assert result.flags == 0 and result.first is None and result.first_register() == 0
+
+
+def test_march_stuck_bits_by_hand():
+    # A bit stuck at 1 fails the first read of element 1, one stuck at 0 the
+    # read of element 2 after element 1 has written 1.
+    result = mbist.run({4: [mbist.StuckBit(9, 31, 1)]})
+    assert result.flags == 1 << 4 and result.first == (4, 9, 1, 0)
+    result = mbist.run({8: [mbist.StuckBit(9, 47, 0)]})
+    assert result.flags == 1 << 8 and result.first == (8, 9, 2, 0)
+    assert result.first_register() == 0x1_8209
+
+
+def test_march_alias_by_hand():
+    # Element 1 writes 1 to the lower address, which the higher one then reads.
+    result = mbist.run({1: [mbist.Alias(200, 20)]})
+    assert result.first == (1, 200, 1, 0)
+
+
+def test_march_coupling_by_hand():
+    # A rise in word 100 that forces word 50 to 0 is read by element 2. A rise
+    # of bit 4 that forces bit 5 of the same word to 1 is masked by the solid
+    # background and found in the checkerboard.
+    result = mbist.run({0: [mbist.Coupling(100, 3, 1, 50, 3, 0)]})
+    assert result.first == (0, 50, 2, 0)
+    result = mbist.run({6: [mbist.Coupling(77, 4, 1, 77, 5, 1)]})
+    assert result.first is not None and result.first[3] == 1, result.first
+
+
+def test_march_lowest_macro_first():
+    result = mbist.run({7: [mbist.StuckBit(3, 0, 1)], 2: [mbist.StuckBit(3, 1, 1)]})
+    assert result.flags == 1 << 7 | 1 << 2 and result.first == (2, 3, 1, 0)
+    result = mbist.run({1: [mbist.StuckBit(9, 3, 0)], 9: [mbist.StuckBit(250, 3, 1)]})
+    assert result.first == (9, 250, 1, 0)
+
+
+def test_fault_cases_detected():
+    for name, faults in mbist.FAULT_CASES.items():
+        result = mbist.run(faults)
+        assert result.flags == sum(1 << m for m in faults), name
+        assert result.first is not None and result.first[0] in faults, name
+
+
 def test_tone_check_rejects_conjugate():
     case = make_cases.tones(3)
     _, ports = dmx_model.run(3, case.coef, case.lines, case.enables, case.delays)
@@ -243,7 +349,7 @@ def round_down_section(coef, x, x_prev, y_prev):
 
 
 def forward_transform(y):
-    bins, clamps = ORIGINAL["transform"](y)
+    bins, clamps = ORIGINAL[(dmx_model, "transform")](y)
     return [(i, -q) for i, q in bins], clamps
 
 
@@ -251,22 +357,34 @@ def short_latency(sections):
     return 2 * sections + 3
 
 
-ORIGINAL = {name: getattr(dmx_model, name) for name in ("section_step", "transform", "latency")}
+def short_hold(self, edge):
+    return any(take + dmx_model.HOLD_FIRST <= edge < take + dmx_model.HOLD_LAST for take in self.self_tests)
+
+
+def solid_checkerboard(width, background, address, value):
+    return ORIGINAL[(mbist, "pattern")](width, background, 0, value)
+
+
+PLACES = ((dmx_model, "section_step"), (dmx_model, "transform"), (dmx_model, "latency"),
+          (dmx_model.Model, "held"), (mbist, "pattern"))
+ORIGINAL = {place: getattr(*place) for place in PLACES}
 MUTANTS = {
-    "rounding": ("section_step", round_down_section),
-    "forward-dft": ("transform", forward_transform),
-    "latency": ("latency", short_latency),
+    "rounding": ((dmx_model, "section_step"), round_down_section),
+    "forward-dft": ((dmx_model, "transform"), forward_transform),
+    "latency": ((dmx_model, "latency"), short_latency),
+    "short-hold": ((dmx_model.Model, "held"), short_hold),
+    "checkerboard": ((mbist, "pattern"), solid_checkerboard),
 }
 
 
 def inject(name):
-    attribute, replacement = MUTANTS[name]
-    setattr(dmx_model, attribute, replacement)
+    (owner, attribute), replacement = MUTANTS[name]
+    setattr(owner, attribute, replacement)
 
 
 def restore(saved=None):
-    for attribute, function in (saved or ORIGINAL).items():
-        setattr(dmx_model, attribute, function)
+    for (owner, attribute), function in (saved or ORIGINAL).items():
+        setattr(owner, attribute, function)
 
 
 def test_mutants_are_caught():
@@ -274,8 +392,10 @@ def test_mutants_are_caught():
         "rounding": [test_section_by_hand, test_impulse_by_hand],
         "forward-dft": [test_transform_by_hand, test_tone_check_rejects_conjugate],
         "latency": [test_latency, test_port_delay],
+        "short-hold": [test_self_test_outputs],
+        "checkerboard": [test_march_patterns],
     }
-    saved = {name: getattr(dmx_model, name) for name in ORIGINAL}
+    saved = {place: getattr(*place) for place in ORIGINAL}
     try:
         for name, tests in checks.items():
             restore()

@@ -14,6 +14,9 @@ module ahb_regs_tb;
   localparam logic [11:0] CAPTURE_WORD = 12'h003;
   localparam logic [11:0] COMMIT_WORD = 12'h004;
   localparam logic [11:0] STATUS_WORD = 12'h005;
+  localparam logic [11:0] MBIST_WORD = 12'h006;
+  localparam logic [11:0] MBIST_FAIL_WORD = 12'h007;
+  localparam logic [11:0] MBIST_FIRST_WORD = 12'h008;
   localparam logic [6:0]  COEF_BLOCK = 7'h02;
   localparam logic [6:0]  ACTIVE_BLOCK = 7'h04;
 
@@ -36,6 +39,10 @@ module ahb_regs_tb;
   logic                                 capture_done = 1'b0;
   logic                                 sync_error = 1'b0;
   logic                                 sync_missed = 1'b0;
+  logic                                 mbist_acknowledge = 1'b0;
+  logic                                 mbist_hold = 1'b0;
+  logic                                 mbist_done = 1'b0;
+  logic                                 mbist_failed = 1'b0;
 
   // gated outputs
   logic                                 hreadyout;
@@ -49,6 +56,7 @@ module ahb_regs_tb;
   logic                                 settings_request;
   logic                                 commit_request;
   logic                                 read_request;
+  logic                                 mbist_request;
   logic                                 fabric_running;
 
   // released outputs
@@ -86,17 +94,22 @@ module ahb_regs_tb;
     .settings_request(settings_request),
     .commit_request(commit_request),
     .read_request(read_request),
+    .mbist_request(mbist_request),
     .fabric_running(fabric_running),
     .settings_acknowledge(settings_acknowledge),
     .commit_acknowledge(commit_acknowledge),
     .read_acknowledge(read_acknowledge),
+    .mbist_acknowledge(mbist_acknowledge),
     .read_result(read_result),
     .read_error(read_error),
     .main_running(main_running),
     .capture_busy(capture_busy),
     .capture_done(capture_done),
     .sync_error(sync_error),
-    .sync_missed(sync_missed)
+    .sync_missed(sync_missed),
+    .mbist_hold(mbist_hold),
+    .mbist_done(mbist_done),
+    .mbist_failed(mbist_failed)
   );
 
   ahb_regs_ungated reference (
@@ -156,7 +169,8 @@ module ahb_regs_tb;
   // take the slave's hreadyout as the bus ready in its own data phase
   owner_t owner;
   logic   other_ready;
-  assign hready = (owner == OWNER_SLAVE) ? released_hreadyout : (owner == OWNER_OTHER) ? other_ready : 1'b1;
+  bit     directed = 1'b0;
+  assign hready = directed ? hreadyout : (owner == OWNER_SLAVE) ? released_hreadyout : (owner == OWNER_OTHER) ? other_ready : 1'b1;
 
   longint cycle;
   longint checks;
@@ -210,6 +224,7 @@ module ahb_regs_tb;
     check("commit_request", 256'(commit_request), 256'(released_commit_request));
     check("read_request", 256'(read_request), 256'(released_read_request));
     check("fabric_running", 256'(fabric_running), 256'(released_fabric_running));
+    check("mbist_request", 256'(mbist_request), 256'(0));
   endtask
 
   function automatic bit in_coef_block(logic [11:0] address);
@@ -235,6 +250,8 @@ module ahb_regs_tb;
     end
   endfunction
 
+  // The random stimulus stays off the self-test registers, which release 1.2
+  // does not have. The directed part at the end covers them.
   function automatic logic [11:0] random_address();
     logic [2:0] branch;
     logic [1:0] section;
@@ -242,12 +259,15 @@ module ahb_regs_tb;
     section = 2'($urandom_range(SECTIONS - 1));
     case ($urandom_range(15))
       0, 1: return 12'($urandom_range(5));
-      2: return 12'($urandom_range(6, 31));
+      2: return 12'($urandom_range(9, 31));
       3, 4, 5, 6: return {COEF_BLOCK, branch, section};
       7: return {COEF_BLOCK, ($urandom_range(1) == 0) ? 3'd7 : branch, 2'd3};
       8, 9: return {ACTIVE_BLOCK, branch, section};
       10: return {1'b1, 11'($urandom())};
-      11: return 12'($urandom());
+      11: begin
+        logic [11:0] address = 12'($urandom());
+        return (address >= MBIST_WORD && address <= MBIST_FIRST_WORD) ? 12'h009 : address;
+      end
       default: return 12'($urandom_range(1, 5));
     endcase
   endfunction
@@ -413,6 +433,204 @@ module ahb_regs_tb;
     end
   endtask
 
+  // One cycle of random traffic, compared with release 1.2
+  task automatic random_cycle(bit resets_allowed);
+    @(negedge clk);
+    ready_seen = hready;
+    if (first_after_reset && transfer && hsel && hready) begin
+      accesses_after_reset++;
+    end
+    first_after_reset = 1'b0;
+
+    @(posedge clk);
+    #1;
+    cycle++;
+    compare_outputs();
+    advance_bus();
+    answer_main();
+
+    // Reset at a random time or in the data phase of a write to the slave.
+    if (reset_wait > 0 || !resets_allowed) begin
+      reset_wait -= reset_wait > 0;
+    end else if (!reset_in_write || (owner == OWNER_SLAVE && data_write)) begin
+      apply_reset();
+      reset_wait = $urandom_range(500, 6000);
+      reset_in_write = $urandom_range(1) == 0;
+    end
+  endtask
+
+  // Directed part: the main domain answers the slave's own requests, each
+  // acknowledge one cycle behind its request unless mbist_held keeps the
+  // self-test's acknowledge low.
+  bit          mbist_held;
+  longint      directed_errors;
+
+  task automatic directed_cycle();
+    @(posedge clk);
+    #1;
+    cycle++;
+    settings_acknowledge = settings_request;
+    commit_acknowledge = commit_request;
+    if (read_request && !read_acknowledge) begin
+      read_result = $urandom();
+      read_error = 1'b0;
+    end
+    read_acknowledge = read_request;
+    mbist_acknowledge = mbist_request & ~mbist_held;
+  endtask
+
+  function automatic void directed_fail(string what);
+    directed_errors++;
+    $display("ahb_regs_tb: MISMATCH in cycle %0d: %s", cycle, what);
+  endfunction
+
+  // One transfer to the slave, with its address phase at the next edge
+  task automatic directed_transfer(logic [11:0] address, bit write, logic [23:0] data, output bit error,
+                                   output logic [31:0] rdata, output int waits);
+    hsel = 1'b1;
+    transfer = 1'b1;
+    haddr = address;
+    hwrite = write;
+    directed_cycle();
+    hsel = 1'b0;
+    transfer = 1'b0;
+    hwdata = data;
+    error = 1'b0;
+    waits = 0;
+    forever begin
+      @(negedge clk);
+      if (hreadyout === 1'b1) begin
+        error |= hresp === 1'b1;
+        rdata = hrdata;
+        directed_cycle();
+        rdata = hrdata;
+        break;
+      end
+      if (hresp === 1'b1) error = 1'b1;
+      else waits++;
+      directed_cycle();
+      if (waits > 100) begin
+        directed_fail("no response within 100 wait states");
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_transfer(string what, logic [11:0] address, bit write, logic [23:0] data, bit want_error,
+                                 logic [31:0] want_data = 0, logic [31:0] mask = 0);
+    bit error;
+    logic [31:0] rdata;
+    int waits;
+    directed_transfer(address, write, data, error, rdata, waits);
+    if (error != want_error) directed_fail($sformatf("%s: %s response", what, error ? "ERROR" : "OKAY"));
+    if (!error && !write && (rdata & mask) !== (want_data & mask))
+      directed_fail($sformatf("%s: read %h, expected %h under mask %h", what, rdata, want_data, mask));
+  endtask
+
+  // The self-test registers, with the main domain answered by hand
+  task automatic self_test_check();
+    logic [31:0] result;
+    bit error;
+    int waits;
+    $display("ahb_regs_tb: self-test registers");
+    directed = 1'b1;
+    directed_errors = 0;
+    mbist_held = 1'b1;
+    main_running = 1'b1;
+    mbist_hold = 1'b0;
+    mbist_done = 1'b0;
+    mbist_failed = 1'b0;
+    repeat (4) directed_cycle();
+
+    expect_transfer("MBIST after reset", MBIST_WORD, 1'b0, 0, 1'b0, 32'h0, 32'hFFFF_FFFF);
+    expect_transfer("MBIST written 0", MBIST_WORD, 1'b1, 24'hFFFFFE, 1'b0);
+    if (mbist_request !== 1'b0) directed_fail("a write of 0 to MBIST raised the request");
+
+    // a start: busy from the write on, and every write while busy refused
+    expect_transfer("start", MBIST_WORD, 1'b1, 24'h000001, 1'b0);
+    if (mbist_request !== 1'b1) directed_fail("the start did not raise the request");
+    expect_transfer("MBIST after the start", MBIST_WORD, 1'b0, 0, 1'b0, 32'h1, 32'h1);
+    expect_transfer("second start", MBIST_WORD, 1'b1, 24'h000001, 1'b1);
+    expect_transfer("write of 0 while busy", MBIST_WORD, 1'b1, 24'h000000, 1'b1);
+
+    // the main domain runs the test, then ends it with a failure flagged
+    mbist_hold = 1'b1;
+    repeat (6) directed_cycle();
+    expect_transfer("MBIST while the test runs", MBIST_WORD, 1'b0, 0, 1'b0, 32'h1, 32'h7);
+    expect_transfer("MBIST_FAIL while the test runs", MBIST_FAIL_WORD, 1'b0, 0, 1'b0);
+    if (read_address !== MBIST_FAIL_WORD) directed_fail($sformatf("read_address %h for MBIST_FAIL", read_address));
+    mbist_hold = 1'b0;
+    mbist_done = 1'b1;
+    mbist_failed = 1'b1;
+    mbist_held = 1'b0;
+    repeat (12) directed_cycle();
+    if (mbist_request !== 1'b0) directed_fail("the request did not fall after the acknowledge");
+    expect_transfer("MBIST after the test", MBIST_WORD, 1'b0, 0, 1'b0, 32'h6, 32'hFFFF_FFFF);
+
+    // the result registers go through the read handshake
+    directed_transfer(MBIST_FIRST_WORD, 1'b0, 0, error, result, waits);
+    if (error || waits == 0) directed_fail($sformatf("MBIST_FIRST: %s after %0d wait states", error ? "ERROR" : "OKAY", waits));
+    if (read_address !== MBIST_FIRST_WORD) directed_fail($sformatf("read_address %h for MBIST_FIRST", read_address));
+    if (result !== read_result) directed_fail($sformatf("MBIST_FIRST read %h, the main domain gave %h", result, read_result));
+    expect_transfer("write to MBIST_FAIL", MBIST_FAIL_WORD, 1'b1, 24'hFFFFFF, 1'b0);
+    expect_transfer("write to MBIST_FIRST", MBIST_FIRST_WORD, 1'b1, 24'hFFFFFF, 1'b0);
+
+    // the main domain in reset refuses a start and the result reads
+    main_running = 1'b0;
+    mbist_done = 1'b0;
+    mbist_failed = 1'b0;
+    repeat (6) directed_cycle();
+    expect_transfer("start during a main reset", MBIST_WORD, 1'b1, 24'h000001, 1'b1);
+    expect_transfer("write of 0 during a main reset", MBIST_WORD, 1'b1, 24'h000000, 1'b1);
+    expect_transfer("MBIST_FAIL during a main reset", MBIST_FAIL_WORD, 1'b0, 0, 1'b1);
+    expect_transfer("MBIST_FIRST during a main reset", MBIST_FIRST_WORD, 1'b0, 0, 1'b1);
+    expect_transfer("MBIST during a main reset", MBIST_WORD, 1'b0, 0, 1'b0, 32'h0, 32'h7);
+    if (mbist_request !== 1'b0) directed_fail("a start during a main reset raised the request");
+    main_running = 1'b1;
+    repeat (6) directed_cycle();
+
+    if (directed_errors != 0) begin
+      $display("ahb_regs_tb: FAIL, %0d self-test register checks failed", directed_errors);
+      $fatal(1, "self-test");
+    end
+  endtask
+
+  // Shift mode: with scan_en high every gate passes the clock, so each gated
+  // register loads its data input at every edge.
+  logic [SECTIONS*7-1:0] word_clocks;
+
+  for (genvar branch = 0; branch < 7; branch++) begin : g_branch
+    for (genvar section = 0; section < SECTIONS; section++) begin : g_section
+      assign word_clocks[branch * SECTIONS + section] = dut.g_shadow[branch].g_word[section].clk_word;
+    end
+  end
+
+  task automatic shift_check();
+    logic [23:0] value = 24'h5A_C3_96;
+    $display("ahb_regs_tb: shift mode");
+    directed_errors = 0;
+    hsel = 1'b0;
+    transfer = 1'b0;
+    hwdata = value;
+    scan_en = 1'b1;
+    directed_cycle();
+    repeat (20) begin
+      directed_cycle();
+      if (dut.clk_read_data !== 1'b1 || dut.clk_address !== 1'b1 || dut.clk_enable !== 1'b1 || dut.clk_delay !== 1'b1
+          || dut.clk_command !== 1'b1 || word_clocks !== '1)
+        directed_fail("a gate is closed while scan_en is high");
+    end
+    foreach (coef_shadow[branch, section])
+      if (coef_shadow[branch][section] !== value[COEF_W-1:0])
+        directed_fail($sformatf("shadow word %0d.%0d did not load while scan_en was high", branch, section));
+    if (held_enable !== value[2:0] || held_delay !== value) directed_fail("a held setting did not load while scan_en was high");
+    scan_en = 1'b0;
+    if (directed_errors != 0) begin
+      $display("ahb_regs_tb: FAIL, %0d shift mode checks failed", directed_errors);
+      $fatal(1, "shift");
+    end
+  endtask
+
   initial begin
     cycle = 0;
     checks = 0;
@@ -450,35 +668,19 @@ module ahb_regs_tb;
 
     $display("ahb_regs_tb: %0d random cycles", CYCLES);
     while (cycle < CYCLES) begin
-      @(negedge clk);
-      ready_seen = hready;
-      if (first_after_reset && transfer && hsel && hready) begin
-        accesses_after_reset++;
-      end
-      first_after_reset = 1'b0;
-
-      @(posedge clk);
-      #1;
-      cycle++;
-      compare_outputs();
-      advance_bus();
-      answer_main();
-
-      // Reset at a random time or in the data phase of a write to the slave.
-      if (reset_wait > 0) begin
-        reset_wait--;
-      end else if (!reset_in_write || (owner == OWNER_SLAVE && data_write)) begin
-        apply_reset();
-        reset_wait = $urandom_range(500, 6000);
-        reset_in_write = $urandom_range(1) == 0;
-      end
-
+      random_cycle(1'b1);
       if (cycle % REPORT_EVERY == 0) begin
         $display("ahb_regs_tb: cycle %0d, %0d coefficient and %0d held writes, %0d reads, %0d resets, %0d mismatches",
                  cycle, completed[DONE_COEF_WRITE], completed[DONE_HELD_WRITE],
                  completed[DONE_PLAIN_READ] + completed[DONE_COEF_READ] + completed[DONE_HANDSHAKE_READ], resets, mismatches);
       end
     end
+
+    // let the bus run dry, then check the self-test registers and the shift mode
+    density = 0;
+    repeat (200) random_cycle(1'b0);
+    self_test_check();
+    shift_check();
 
     $display("ahb_regs_tb: %0d checks, writes completed: %0d coefficient, %0d held, %0d commit, %0d back to back",
              checks, completed[DONE_COEF_WRITE], completed[DONE_HELD_WRITE], completed[DONE_COMMIT_WRITE], back_to_back_writes);

@@ -226,6 +226,33 @@ module apf_section_tb;
     apply_reset();
     repeat (50) cycle(random_sample(), 1'b0, 0);
 
+    // With scan_en high both gates pass the clock. A shadow that holds the
+    // active coefficient then changes nothing, and one that differs loads.
+    $display("apf_section_tb: scan_en high");
+    load_coefficient(173);
+    scan_en = 1'b1;
+    repeat (200) begin
+      cycle(random_sample(), 1'b0, 0);
+      coef_shadow = 10'(model_a);
+      checks++;
+      if (dut.clk_first !== 1'b1 || dut.clk_second !== 1'b1) begin
+        mismatches++;
+        $display("MISMATCH at %0t: a coefficient gate is closed while scan_en is high", $time);
+      end
+    end
+    coef_shadow = 10'(-77);
+    repeat (2) @(posedge clk);
+    #1;
+    checks++;
+    if (from_bits10(coef_active) != -77) begin
+      mismatches++;
+      $display("MISMATCH at %0t: coef_active %0d while scan_en is high, the shadow holds -77", $time,
+               from_bits10(coef_active));
+    end
+    scan_en = 1'b0;
+    apply_reset();
+    repeat (4) cycle(0, 1'b0, 0);
+
     // random vectors with loads at random gaps
     $display("apf_section_tb: %0d random vectors", RANDOM_VECTORS);
     next_load = 1 + $urandom_range(2000);

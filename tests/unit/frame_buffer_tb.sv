@@ -18,6 +18,13 @@ module frame_buffer_tb;
   logic [OUT_W-1:0]   sample_q = '0;
   logic               marker = 1'b0;
   logic               clean = 1'b0;
+  logic               test_busy = 1'b0;
+  logic               test_enable = 1'b0;
+  logic               test_write = 1'b0;
+  logic [7:0]         test_address = '0;
+  logic               test_even = 1'b0;
+  logic               test_odd = 1'b0;
+  logic [1:0]         test_fail;
 
   logic [2*OUT_W-1:0] write_data;
   logic [OUT_W-1:0]   out_i;
@@ -45,7 +52,14 @@ module frame_buffer_tb;
     .out_i(out_i),
     .out_q(out_q),
     .out_valid(out_valid),
-    .out_start(out_start)
+    .out_start(out_start),
+    .test_busy(test_busy),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_even(test_even),
+    .test_odd(test_odd),
+    .test_fail(test_fail)
   );
 
   frame_buffer_ungated reference (
@@ -97,6 +111,11 @@ module frame_buffer_tb;
   int      frame_phase;
   int      clean_gap;
   int      reset_wait;
+  longint  shift_windows;
+  longint  shift_cycles;
+  int      shift_wait;
+  int      shift_left;
+  logic [63:0] memory_before;
 
   task automatic check(string name, logic [31:0] seen, logic [31:0] wanted);
     checks++;
@@ -232,6 +251,138 @@ module frame_buffer_tb;
     end
   endtask
 
+  // Checksum of both macros' contents
+  function automatic logic [63:0] memory_sum();
+    logic [63:0] sum = '0;
+    for (int a = 0; a < 256; a++) begin
+      sum = sum * 3 + 64'(dut.g_bank[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+      sum = sum * 5 + 64'(dut.g_bank[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+    end
+    return sum;
+  endfunction
+
+  // While scan_en is high, both gates pass the clock and neither macro is enabled.
+  task automatic check_shift();
+    shift_cycles++;
+    if (dut.clk_read !== 1'b1 || dut.clk_test !== 1'b1) begin
+      mismatches++;
+      $display("frame_buffer_tb: MISMATCH in cycle %0d: a gate is closed while scan_en is high (read %b, test %b)", cycle,
+               dut.clk_read, dut.clk_test);
+    end
+    if (dut.g_bank[0].u_sram.u_macro.A_MEN !== 1'b0 || dut.g_bank[1].u_sram.u_macro.A_MEN !== 1'b0) begin
+      mismatches++;
+      $display("frame_buffer_tb: MISMATCH in cycle %0d: a macro is enabled while scan_en is high", cycle);
+    end
+  endtask
+
+  // Start a window of scan_en high while the sub-band is disabled and its read path idle, so that the outputs
+  // still follow release 1.2 after it, and end it with the macros unchanged.
+  task automatic shift_step();
+    if (shift_left > 0) begin
+      check_shift();
+      enable = 1'b0;
+      shift_left--;
+      if (shift_left == 0) begin
+        scan_en = 1'b0;
+        if (memory_sum() !== memory_before) begin
+          mismatches++;
+          $display("frame_buffer_tb: MISMATCH in cycle %0d: the macros changed while scan_en was high", cycle);
+        end
+      end
+    end else if (shift_wait > 0) begin
+      shift_wait--;
+    end else if (!enable && !reference.enable_last && !reference.at_threshold && !released_out_valid) begin
+      scan_en = 1'b1;
+      shift_left = $urandom_range(1, 200);
+      shift_wait = $urandom_range(20_000, 60_000);
+      memory_before = memory_sum();
+      shift_windows++;
+    end
+  endtask
+
+  // Drive the self-test inputs as the controller does after its take at edge S: busy from S to S + length and
+  // operation n after edge S + 1 + n, whose compare shows after edge S + 5 + n. The hold clears the clean count, so
+  // the outputs fall after S + 4 and are valid again after S + 5386 + d for a test of 5126 cycles.
+  localparam int TEST_CYCLES = 5126;
+
+  task automatic next_sample();
+    frame_phase = (frame_phase + 1) % FRAME;
+    marker = frame_phase == 0;
+    sample_i = OUT_W'($urandom());
+    sample_q = OUT_W'($urandom());
+  endtask
+
+  task automatic self_test_run(int length, output int fell, output int back);
+    logic [11:0] operations [6];
+    logic [1:0] expected [6];
+    operations = '{{1'b1, 1'b1, 8'd5, 1'b1, 1'b1}, {1'b1, 1'b1, 8'd6, 1'b0, 1'b0}, {1'b1, 1'b0, 8'd5, 1'b1, 1'b1},
+                   {1'b1, 1'b0, 8'd6, 1'b1, 1'b1}, {1'b1, 1'b0, 8'd5, 1'b1, 1'b0}, {1'b1, 1'b0, 8'd5, 1'b1, 1'b1}};
+    expected = '{2'b00, 2'b00, 2'b00, 2'b11, 2'b11, 2'b00};
+    fell = -1;
+    back = -1;
+
+    // edge 0 is the take
+    @(posedge clk);
+    #1;
+    next_sample();
+    test_busy = 1'b1;
+    for (int edge_no = 1; edge_no <= length + 400; edge_no++) begin
+      @(posedge clk);
+      #1;
+      next_sample();
+      if (edge_no == length) test_busy = 1'b0;
+      test_enable = 1'b0;
+      if (edge_no <= 6) {test_enable, test_write, test_address, test_even, test_odd} = operations[edge_no - 1];
+      if (edge_no >= 5 && edge_no <= 10 && test_fail !== expected[edge_no - 5]) begin
+        mismatches++;
+        $display("frame_buffer_tb: MISMATCH: test_fail of operation %0d is %b, expected %b", edge_no - 5, test_fail,
+                 expected[edge_no - 5]);
+      end else if ((edge_no < 5 || edge_no > 10) && test_fail !== 2'b00) begin
+        mismatches++;
+        $display("frame_buffer_tb: MISMATCH: test_fail is %b after edge S + %0d with no read", test_fail, edge_no);
+      end
+      if (fell < 0 && !out_valid) fell = edge_no;
+      if (fell >= 0 && back < 0 && out_valid) back = edge_no;
+    end
+  endtask
+
+  task automatic self_test_check();
+    int waited;
+    int fell;
+    int back;
+    longint errors_before = mismatches;
+    $display("frame_buffer_tb: self-test hold and compare");
+
+    // a valid sub-band at d = 5
+    enable = 1'b1;
+    delay = 8'd5;
+    clean = 1'b1;
+    waited = 0;
+    while (!out_valid && waited < 1000) begin
+      @(posedge clk);
+      #1;
+      waited++;
+      next_sample();
+    end
+    self_test_run(TEST_CYCLES, fell, back);
+    $display("frame_buffer_tb: outputs low after edges S + %0d to S + %0d", fell, back - 1);
+    if (fell != 4 || back != 5386 + 5) begin
+      mismatches++;
+      $display("frame_buffer_tb: MISMATCH: valid fell after S + %0d and returned after S + %0d, expected S + 4 and S + %0d",
+               fell, back, 5386 + 5);
+    end
+
+    // the reads are compared while the sub-band is disabled too
+    enable = 1'b0;
+    repeat (4) @(posedge clk);
+    self_test_run(20, fell, back);
+
+    if (mismatches != errors_before) begin
+      $display("frame_buffer_tb: FAIL, the self-test hold or compare is wrong");
+      $fatal(1, "self-test");
+    end
+  endtask
+
   task automatic apply_reset();
     int length;
     length = $urandom_range(1, 5);
@@ -268,6 +419,10 @@ module frame_buffer_tb;
     toggles = 0;
     action = ENABLE_LONG;
     reset_wait = $urandom_range(30_000, 120_000);
+    shift_windows = 0;
+    shift_cycles = 0;
+    shift_wait = $urandom_range(20_000, 60_000);
+    shift_left = 0;
 
     $display("frame_buffer_tb: reset");
     repeat (3) @(posedge clk);
@@ -281,9 +436,10 @@ module frame_buffer_tb;
       cycle++;
       compare_outputs();
       drive();
+      shift_step();
 
-      if (reset_wait > 0) begin
-        reset_wait--;
+      if (reset_wait > 0 || shift_left > 0) begin
+        reset_wait -= reset_wait > 0;
       end else begin
         apply_reset();
         reset_wait = $urandom_range(30_000, 120_000);
@@ -295,6 +451,8 @@ module frame_buffer_tb;
       end
     end
 
+    self_test_check();
+
     $display("frame_buffer_tb: %0d checks, outputs turned valid %0d times (odd delay %0d, even %0d), %0d frame starts",
              checks, valid_rises, valid_odd, valid_even, starts);
     $display("frame_buffer_tb: %0d disables while valid, %0d in the cycle before valid, %0d resets",
@@ -302,7 +460,9 @@ module frame_buffer_tb;
     $display("frame_buffer_tb: actions: long enable %0d, brief disable %0d, long disable %0d, delay while enabled %0d, delay while disabled %0d, toggle %0d, disable at threshold %0d",
              actions[ENABLE_LONG], actions[DISABLE_BRIEFLY], actions[DISABLE_LONG], actions[DELAY_WHILE_ENABLED],
              actions[DELAY_WHILE_DISABLED], actions[TOGGLE], actions[DISABLE_AT_THRESHOLD]);
-    if (valid_odd == 0 || valid_even == 0 || starts == 0 || disables_while_valid == 0 || single_valid == 0 || resets == 0) begin
+    $display("frame_buffer_tb: %0d windows with scan_en high over %0d cycles", shift_windows, shift_cycles);
+    if (valid_odd == 0 || valid_even == 0 || starts == 0 || disables_while_valid == 0 || single_valid == 0 || resets == 0
+        || shift_windows == 0) begin
       $display("frame_buffer_tb: FAIL, stimulus did not reach every case");
       $fatal(1, "coverage");
     end

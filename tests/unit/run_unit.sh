@@ -109,15 +109,25 @@ if [ "${1:-}" = --faults ]; then
   fault stage_without_arm snapshot snapshot.sv \
     '/u_gate_stage/,/);/ s/\.enable(arm | busy | in_reset)/.enable(busy | in_reset)/'
   fault read_stage_early snapshot snapshot.sv \
-    '/u_gate_read/,/);/ s/\.enable(read_pending\[1\] | in_reset)/.enable(read_pending[0] | in_reset)/'
+    '/u_gate_read/,/);/ s/\.enable(read_pending\[1\] | hold | in_reset)/.enable(read_pending[0] | hold | in_reset)/'
   fault sram_on_write snapshot snapshot.sv \
-    '/u_gate_sram/,/);/ s/\.enable(sram_enable)/.enable(sram_write)/'
+    '/u_gate_sram/,/);/ s/\.enable(sram_enable | hold)/.enable(sram_write | hold)/'
+  fault read_stage_without_hold snapshot snapshot.sv \
+    '/u_gate_read/,/);/ s/\.enable(read_pending\[1\] | hold | in_reset)/.enable(read_pending[1] | in_reset)/'
+  fault sram_without_hold snapshot snapshot.sv \
+    '/u_gate_sram/,/);/ s/\.enable(sram_enable | hold)/.enable(sram_enable)/'
+  fault snapshot_test_without_busy snapshot snapshot.sv \
+    '/u_gate_test/,/);/ s/\.enable(test_busy | hold | in_reset)/.enable(hold | in_reset)/'
 
   # frame buffer gate
   fault read_path_without_out_valid frame_buffer frame_buffer.sv \
     '/u_gate_read/,/);/ s/enable_last | at_threshold | out_valid | in_reset/enable_last | at_threshold | in_reset/'
   fault read_path_without_at_threshold frame_buffer frame_buffer.sv \
     '/u_gate_read/,/);/ s/enable_last | at_threshold | out_valid | in_reset/enable_last | out_valid | in_reset/'
+  fault read_path_without_hold frame_buffer frame_buffer.sv \
+    '/u_gate_read/,/);/ s/out_valid | in_reset | hold/out_valid | in_reset/'
+  fault frame_buffer_test_without_busy frame_buffer frame_buffer.sv \
+    '/u_gate_test/,/);/ s/\.enable(test_busy | hold | in_reset)/.enable(hold | in_reset)/'
 
   # bus register gates
   fault branch_plus_one ahb_regs ahb_regs.sv \
@@ -125,7 +135,7 @@ if [ "${1:-}" = --faults ]; then
   fault branch_wrong_field ahb_regs ahb_regs.sv \
     '/u_gate (/,/);/ s/(read_address\[4:2\] ==/(read_address[3:1] ==/'
   fault held_on_coef ahb_regs ahb_regs.sv \
-    '/u_gate_held/,/);/ s/\.enable(write_held)/.enable(write_coef)/'
+    '/u_gate_enable/,/);/ s/\.enable(write_held & (op == OP_CTRL))/.enable(write_coef)/'
   fault address_closed_in_reset ahb_regs ahb_regs.sv \
     '/u_gate_address/,/);/ s/\.enable(accept & ~waiting)/.enable(accept \& ~waiting \& rst_n)/'
   fault read_data_without_result ahb_regs ahb_regs.sv \

@@ -18,6 +18,13 @@ module snapshot_tb;
   logic                      read_request = 1'b0;
   logic [7:0]                read_entry = '0;
   logic [2:0]                read_word = '0;
+  logic                      test_busy = 1'b0;
+  logic                      test_enable = 1'b0;
+  logic                      test_write = 1'b0;
+  logic [7:0]                test_address = '0;
+  logic                      test_even = 1'b0;
+  logic                      test_odd = 1'b0;
+  logic [3:0]                test_fail;
 
   logic [31:0]               read_data;
   logic                      read_done;
@@ -46,7 +53,14 @@ module snapshot_tb;
     .read_done(read_done),
     .read_error(read_error),
     .busy(busy),
-    .done(done)
+    .done(done),
+    .test_busy(test_busy),
+    .test_enable(test_enable),
+    .test_write(test_write),
+    .test_address(test_address),
+    .test_even(test_even),
+    .test_odd(test_odd),
+    .test_fail(test_fail)
   );
 
   snapshot_ungated reference (
@@ -109,6 +123,11 @@ module snapshot_tb;
   int           reset_wait;
   bit           arm_last_cycle;
   bit           start_after_arm;
+  longint       shift_windows;
+  longint       shift_cycles;
+  int           shift_wait;
+  int           shift_left;
+  logic [63:0]  memory_before;
 
   // Compare one output and stop the run once enough mismatches are shown.
   task automatic check(string name, logic [31:0] seen, logic [31:0] wanted);
@@ -259,6 +278,167 @@ module snapshot_tb;
     end
   endtask
 
+  // Checksum of the four macros' contents
+  function automatic logic [63:0] memory_sum();
+    logic [63:0] sum = '0;
+    for (int a = 0; a < 256; a++) begin
+      sum = sum * 3 + 64'(dut.g_half[0].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+      sum = sum * 5 + 64'(dut.g_half[1].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+      sum = sum * 7 + 64'(dut.g_half[2].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+      sum = sum * 11 + 64'(dut.g_half[3].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[a]);
+    end
+    return sum;
+  endfunction
+
+  function automatic bit macro_enabled();
+    return dut.g_half[0].u_sram.u_macro.A_MEN !== 1'b0 || dut.g_half[1].u_sram.u_macro.A_MEN !== 1'b0
+        || dut.g_half[2].u_sram.u_macro.A_MEN !== 1'b0 || dut.g_half[3].u_sram.u_macro.A_MEN !== 1'b0;
+  endfunction
+
+  // While scan_en is high, every gate passes the clock and no macro is enabled.
+  task automatic check_shift();
+    shift_cycles++;
+    if (dut.clk_stage !== 1'b1 || dut.clk_read !== 1'b1 || dut.clk_sram !== 1'b1 || dut.clk_test !== 1'b1) begin
+      mismatches++;
+      $display("snapshot_tb: MISMATCH in cycle %0d: a gate is closed while scan_en is high (stage %b, read %b, sram %b, test %b)",
+               cycle, dut.clk_stage, dut.clk_read, dut.clk_sram, dut.clk_test);
+    end
+    if (macro_enabled()) begin
+      mismatches++;
+      $display("snapshot_tb: MISMATCH in cycle %0d: a macro is enabled while scan_en is high", cycle);
+    end
+  endtask
+
+  // Hold scan_en high for a while when nothing is armed, captured or read, so that the outputs still follow
+  // release 1.2 after it, and end the window with the macros unchanged.
+  task automatic shift_step();
+    if (shift_left > 0) begin
+      check_shift();
+      shift_left--;
+      if (shift_left == 0) begin
+        scan_en = 1'b0;
+        if (memory_sum() !== memory_before) begin
+          mismatches++;
+          $display("snapshot_tb: MISMATCH in cycle %0d: the macros changed while scan_en was high", cycle);
+        end
+      end
+    end else if (shift_wait > 0) begin
+      shift_wait--;
+    end else if (!arm && !read_request && !read_open && !released_busy && !busy && rst_n) begin
+      scan_en = 1'b1;
+      shift_left = $urandom_range(1, 200);
+      shift_wait = $urandom_range(20_000, 60_000);
+      memory_before = memory_sum();
+      shift_windows++;
+    end
+  endtask
+
+  // Drive the data inputs alone, with no arm and no read.
+  task automatic drive_idle();
+    word = random_96();
+    subband_data = random_96();
+    marker = marker_now();
+    arm = 1'b0;
+    arm_last_cycle = 1'b0;
+    start_after_arm = 1'b0;
+    read_request = 1'b0;
+  endtask
+
+  // Drive the self-test inputs as the controller does after its take at edge S: busy from S, operation n after
+  // edge S + 1 + n with its compare after S + 5 + n. The capture state clears at S + 1, and an
+  // arm or a read during the test is ignored or refused.
+  task automatic self_test_check();
+    logic [11:0] operations [6];
+    logic [3:0] expected [6];
+    longint errors_before = mismatches;
+    int waited = 0;
+    bit read_refused = 1'b0;
+    operations = '{{1'b1, 1'b1, 8'd200, 1'b0, 1'b1}, {1'b1, 1'b1, 8'd201, 1'b1, 1'b1}, {1'b1, 1'b0, 8'd200, 1'b0, 1'b1},
+                   {1'b1, 1'b0, 8'd201, 1'b0, 1'b0}, {1'b1, 1'b0, 8'd200, 1'b1, 1'b0}, {1'b1, 1'b0, 8'd201, 1'b1, 1'b1}};
+    expected = '{4'h0, 4'h0, 4'h0, 4'hF, 4'hF, 4'h0};
+    $display("snapshot_tb: self-test take, hold and compare");
+
+    // capture once, so that done is set
+    marker_mode = MARKER_FRAME;
+    arm = 1'b1;
+    @(posedge clk);
+    #1;
+    arm = 1'b0;
+    while (!done && waited < 1000) begin
+      @(posedge clk);
+      #1;
+      cycle++;
+      waited++;
+      drive_idle();
+    end
+
+    if (!done) begin
+      mismatches++;
+      $display("snapshot_tb: MISMATCH: no capture before the self-test");
+    end
+
+    // the take at edge S
+    @(posedge clk);
+    #1;
+    test_busy = 1'b1;
+    for (int e = 1; e <= 14; e++) begin
+      @(posedge clk);
+      #1;
+      cycle++;
+      drive_idle();
+      if (e == 1 && (busy !== 1'b0 || done !== 1'b0)) begin
+        mismatches++;
+        $display("snapshot_tb: MISMATCH: busy %b and done %b after edge S + 1, expected 0", busy, done);
+      end
+      if (e > 3 && busy !== 1'b0) begin
+        mismatches++;
+        $display("snapshot_tb: MISMATCH: an arm during the self-test set busy");
+      end
+      if (read_done && read_error) read_refused = 1'b1;
+      arm = e == 2;
+      read_request = e == 2;
+      read_entry = 8'd200;
+      test_enable = 1'b0;
+      if (e <= 6) {test_enable, test_write, test_address, test_even, test_odd} = operations[e - 1];
+      if (e >= 5 && e <= 10 && test_fail !== expected[e - 5]) begin
+        mismatches++;
+        $display("snapshot_tb: MISMATCH: test_fail of operation %0d is %h, expected %h", e - 5, test_fail, expected[e - 5]);
+      end else if ((e < 5 || e > 10) && test_fail !== 4'h0) begin
+        mismatches++;
+        $display("snapshot_tb: MISMATCH: test_fail is %h after edge S + %0d with no read", test_fail, e);
+      end
+    end
+    if (!read_refused) begin
+      mismatches++;
+      $display("snapshot_tb: MISMATCH: a read during the self-test was not refused");
+    end
+
+    // after the test an arm captures again
+    test_busy = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+    arm = 1'b1;
+    @(posedge clk);
+    #1;
+    arm = 1'b0;
+    waited = 0;
+    while (!done && waited < 1000) begin
+      @(posedge clk);
+      #1;
+      cycle++;
+      waited++;
+      drive_idle();
+    end
+    if (!done) begin
+      mismatches++;
+      $display("snapshot_tb: MISMATCH: no capture after the self-test");
+    end
+    if (mismatches != errors_before) begin
+      $display("snapshot_tb: FAIL, the self-test take, hold or compare is wrong");
+      $fatal(1, "self-test");
+    end
+  endtask
+
   // Assert the reset alone in mid-cycle, and access the first cycle after it.
   task automatic apply_reset();
     int length;
@@ -319,6 +499,10 @@ module snapshot_tb;
     marker_mode = MARKER_HALF;
     choose_arm_mode();
     reset_wait = $urandom_range(20_000, 80_000);
+    shift_windows = 0;
+    shift_cycles = 0;
+    shift_wait = $urandom_range(20_000, 60_000);
+    shift_left = 0;
 
     $display("snapshot_tb: reset");
     repeat (3) @(posedge clk);
@@ -334,11 +518,16 @@ module snapshot_tb;
       if (reference.last) begin
         captures++;
       end
-      drive();
+      if (shift_left > 0) begin
+        drive_idle();
+      end else begin
+        drive();
+      end
+      shift_step();
 
       // reset at random times, in or out of a capture or read
-      if (reset_wait > 0) begin
-        reset_wait--;
+      if (reset_wait > 0 || shift_left > 0) begin
+        reset_wait -= reset_wait > 0;
       end else begin
         apply_reset();
         reset_wait = $urandom_range(20_000, 80_000);
@@ -350,19 +539,23 @@ module snapshot_tb;
       end
     end
 
+    self_test_check();
+
     $display("snapshot_tb: %0d checks, %0d captures (%0d starting right after an idle arm), %0d reads compared (%0d of entry 0 samples), %0d reads refused",
              checks, captures, quick_starts, reads_compared, first_entry_subband_reads, reads_refused);
     $display("snapshot_tb: arms after a gap %0d, back to back %0d, in a capture %0d, on the final write %0d, on last %0d, after the end %0d",
              arms[ARM_AFTER_GAP], arms[ARM_BACK_TO_BACK], arms[ARM_IN_CAPTURE], arms[ARM_ON_FINAL_WRITE],
              arms[ARM_ON_LAST], arms[ARM_AFTER_END]);
     $display("snapshot_tb: %0d resets, %0d with an access in the first cycle after", resets, accesses_after_reset);
+    $display("snapshot_tb: %0d windows with scan_en high over %0d cycles", shift_windows, shift_cycles);
     foreach (arms[mode]) begin
       if (arms[mode] == 0) begin
         $display("snapshot_tb: FAIL, arm mode %0d never used", mode);
         $fatal(1, "coverage");
       end
     end
-    if (captures == 0 || quick_starts == 0 || first_entry_subband_reads == 0 || reads_refused == 0 || accesses_after_reset == 0) begin
+    if (captures == 0 || quick_starts == 0 || first_entry_subband_reads == 0 || reads_refused == 0 || accesses_after_reset == 0
+        || shift_windows == 0) begin
       $display("snapshot_tb: FAIL, stimulus did not reach every case");
       $fatal(1, "coverage");
     end
