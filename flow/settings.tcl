@@ -132,7 +132,9 @@ set port_buffer sg13g2_buf_4
 set slew_margin 20
 set cap_margin 10
 set setup_margin 0.05
-set route_setup_margin 0
+# The router's extraction read the worst section loop 0.12 ns better than
+# sign-off's in run r66, so repair on the routes keeps that much in hand
+set route_setup_margin 0.15
 set hold_margin 0.065
 set sram_hold_margin 0.1
 set hold_delay_cell sg13g2_dlygate4sd3_1

@@ -36,11 +36,24 @@ set classes {
     {list -through [matched "frame buffer SRAM outputs" [macro_pins g_subband* A_DOUT*]]}
     {list -through [matched "snapshot SRAM outputs" [macro_pins u_snapshot* A_DOUT*]]}
   }
-  sram_address "SRAM address and control" {func {max min} shift {max min}} {
+  # The wrappers hold every SRAM disabled while scan_en is high, which turns
+  # off the macros' input checks in shift mode, so those classes are func only
+  sram_address "SRAM address and control" {func {max min}} {
     {list -to [matched "SRAM address and enables" [macro_pins * A_ADDR* A_MEN A_WEN A_REN]]}
   }
-  sram_data "SRAM write data" {func {max min} shift {max min}} {
+  sram_data "SRAM write data" {func {max min}} {
     {list -to [matched "SRAM data and bit masks" [macro_pins * A_DIN* A_BM*]]}
+  }
+  bist_stage "self-test operation to the groups" {func {max min} shift {max min}} {
+    {list -to [matched "self-test stage inputs" [get_pins -hierarchical {*u_frame_buffer.stage_*/D *u_frame_buffer.hold*/D u_snapshot.stage_*/D u_snapshot.hold*/D}]]}
+  }
+  bist_sram "self-test stage to the SRAMs" {func {max min}} {
+    {list -from [matched "self-test stage clock pins" [get_pins -hierarchical {*u_frame_buffer.stage_*/CLK *u_frame_buffer.hold*/CLK u_snapshot.stage_*/CLK u_snapshot.hold*/CLK}]] \
+       -to [matched "SRAM inputs" [macro_pins * A_ADDR* A_MEN A_WEN A_REN A_DIN*]]}
+  }
+  bist_compare "self-test compare and results" {func {max min} shift {max min}} {
+    {list -to [matched "compare registers" [get_pins -hierarchical {*u_frame_buffer.test_fail*/D *u_frame_buffer.check_*/D u_snapshot.test_fail*/D u_snapshot.check_*/D}]]}
+    {list -to [matched "controller registers" [get_pins -hierarchical u_mbist.*/D]]}
   }
   adc "ADC inputs" {func {max min} shift max} {
     {list -from [matched "ADC ports" [get_ports {adc_data[*] adc_valid}]]}

@@ -44,14 +44,16 @@ foreach line $eco_assigned {
 }
 connect_spares $eco_cells $assigned
 
-# Move each input on an existing signal to its nearest copy with room
-retap_inputs $max_fanout
-
-# Tie off what revision B no longer uses
+# Tie off what revision B no longer uses. This comes before the taps,
+# because the cells of a replaced cone free the load slots that its new
+# cone needs on a signal whose copies are all at the fanout limit.
 set tied [tie_dead $max_fanout]
 tie_registers $eco_removed $max_fanout
 incr tied [tie_dead $max_fanout]
 puts "Tied off $tied cells that drive nothing"
+
+# Move each input on an existing signal to its nearest copy with room
+retap_inputs $max_fanout
 mark_spares 1
 
 # Route and time the change. A new net that then breaks a slew or load
