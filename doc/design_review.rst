@@ -19,7 +19,9 @@ came from a review of the power recovery plan of release 1.3
 DR-51 to DR-59 came from a review of the compact derivative's floorplan plan
 (``flow/README.rst``, section "Compact derivative"), after its first global
 routes and before its layout was closed. DR-60 came from a reading of
-revision A's synthesized netlist.
+revision A's synthesized netlist. DR-61 to DR-70 came from a review of the
+memory self-test's plan (the specification's "Memory self-test" section and
+the interface's registers and cases), before its RTL was finished.
 
 .. list-table::
    :header-rows: 1
@@ -591,7 +593,104 @@ revision A's synthesized netlist.
        while the enable holds, and they leave four ``else`` branches that
        no bench reaches.
      - low
-     - Planned for the next RTL change: assign those registers without the
-       enable test inside the gated processes, and prove the result equal
-       to release 1.3's RTL. Release 1.4 changes no RTL.
-     - ``scripts/hold_paths.py`` on ``build/syn/dmx_top.synth.v``
+     - Release 1.5 assigns those registers without the enable test: one
+       gate for each shadow word and each held register, each loading at
+       every edge at which it is open. In the synthesized netlist 0 of the
+       284 flops keep a hold path. The unit benches compare the slave with
+       release 1.2's ungated one; no formal proof against release 1.4 was
+       made, because the new gates have no partner in its netlist.
+     - ``scripts/hold_paths.py --allowed 0`` on ``build/syn/dmx_top.synth.v``
+       (fails on release 1.4's netlist with 273); ``tests/unit/run_unit.sh``
+   * - DR-61
+     - During a test all ten macros are accessed in every cycle, while in the
+       workload the snapshot SRAMs are idle. From the Liberty access energy
+       (48.4 pJ a write, 37.8 pJ a read at the typical corner) the snapshot
+       column adds about 24 mW at 140 MHz (28 mW at 160 MHz), so the block
+       draws about 75 mW for 37 us, over the workload limit of 52.8 mW. The
+       plan gave no test-mode power.
+     - high
+     - The workload limits apply to the workload, which runs no test. The
+       specification ("Memory self-test", section "Power") and the
+       integration notes state the test-mode power as an estimate, so the
+       chip can allow for it. No throttle was added.
+     - open: the test-mode power is an estimate from the Liberty figures and
+       was not simulated; workload power in each sign-off run
+   * - DR-62
+     - The test's stage, select and compare cells and their nets (12
+       broadcast bits, the hold, two fail bits) join the SRAM channels,
+       which were sized at 0.4 um a net for the nets of release 1.4
+       (154 of 160 in a frame-buffer channel, 206 of 207 in a snapshot
+       channel), while the SRAM places stay.
+     - medium
+     - No region binds the test's cells, so the placer can put them at the
+       channel mouths. The channels stay as they are, and global route
+       judges them.
+     - global route overflow of runs r66 to r68 (see ``runs/``)
+   * - DR-63
+     - With the hold multiplexers gone (DR-60), a gate that opened for a
+       refused or waiting write would load the shadow word or a held
+       setting: a ``COEF`` write refused during a commit would still reach
+       the active bank.
+     - medium
+     - Each gate opens only for a write that completes with an OKAY
+       response (``write_coef`` and ``write_held`` follow ``finishing``),
+       now stated in the clock-gate table.
+     - ``commit`` (shadow write refused at every offset, ``ACTIVE``
+       readback) and ``settings`` (back-to-back writes)
+   * - DR-64
+     - The refusal of a start depended on the written data, which the slave
+       sees only after the address phase. A second start right behind the
+       first, or a write of 0 while busy, had no stated outcome.
+     - medium
+     - A write to ``MBIST`` is decided in its address phase like a commit,
+       ``MBIST_BUSY`` counts a start completing at that edge, and the
+       interface gives both cases.
+     - ``mbist`` (start while a test runs, back-to-back starts)
+   * - DR-65
+     - For two fabric cycles after the fabric reset, ``MBIST`` read as idle
+       while a test ran, and a start written on that evidence was refused.
+     - low
+     - ``MBIST_BUSY`` reads 1 while the fabric does not yet know the main
+       domain's state.
+     - ``mbist`` (fabric reset in mid-test, reads right after it)
+   * - DR-66
+     - ``MBIST_BUSY`` and ``MBIST_DONE`` would change at the same main edge
+       and cross through separate synchronizers, so after a fabric reset
+       one read could show a finished test as neither busy nor done.
+     - low
+     - The fabric synchronizes the hold ``H``, which falls one edge after
+       ``MBIST_DONE`` rises.
+     - the sign-off's crossing check; ``mbist`` (fabric reset in mid-test)
+   * - DR-67
+     - The plan's estimate of about 17,000 um\ :sup:`2` left out the scan
+       flops' size; the reviewer's count from the plan gave about
+       28,800 um\ :sup:`2`.
+     - low
+     - Synthesis gives the figure: 1,071 cells and 19,781 um\ :sup:`2` more
+       than release 1.4 in revision A, so 54.09% at the floorplan in
+       revision A's outline and 63.88% in the compact one.
+     - synthesis, ``make pnr-check`` on runs r66 and r68
+   * - DR-68
+     - The path table gave the hold of the enables as 0.91 ns and left out
+       ``A_DIN`` (1.08 ns on the 256x32 macro, 1.25 ns on the 256x48), the
+       pins on which most test paths end.
+     - low
+     - Corrected in the table; the test paths get hold delay as the
+       functional ones do.
+     - hold at the slow and fast corners in each sign-off run; ``make
+       paths`` class ``bist_sram``
+   * - DR-69
+     - In both backgrounds two bits of equal parity in one word always hold
+       the same value, so a coupling between them passes the test.
+     - low
+     - None in this release. The specification states the limit.
+     - none (a known limit of the test)
+   * - DR-70
+     - The interface said that a read of ``ACTIVE`` waits for the settings
+       handshake, which the slave has never done, and the specification
+       said both that a disabled sub-band's clean count runs and that it is
+       held at zero.
+     - low
+     - Both documents corrected to the design: only a ``SNAPSHOT`` read
+       waits, and a disabled sub-band's count is held at zero.
+     - ``settings`` and ``delays``

@@ -749,8 +749,60 @@ shift, hold ``scan_en`` and ``test_mode`` high, hold ``rst_n`` and
 ``fab_rst_n`` high, and run both clocks at 25 MHz or slower. ``test_mode``
 bypasses both reset synchronizers, so the tester drives the resets directly.
 Every clock gate opens while ``scan_en`` is high. In functional mode
-``scan_en`` and ``test_mode`` must be tied low. The SRAMs are not on the chains
-and their built-in test inputs are tied off inside the block.
+``scan_en`` and ``test_mode`` must be tied low. The SRAMs are not on the chains,
+and every SRAM is disabled while ``scan_en`` is high, so shifting never writes
+them. Their own built-in test ports are tied off inside the block, and the
+block's memory self-test below tests them instead.
+
+Memory self-test
+----------------
+
+The block tests its ten SRAMs itself, at the main clock, with March C- over
+every word and a solid and a checkerboard background. A tester at wafer sort
+or the payload's controller in a ground test runs it over AHB alone, so it
+needs no port of its own:
+
+1. Bring both clocks up and release both resets, as for normal operation.
+   ``STATUS`` bit ``MAIN_RESET`` must read 0.
+2. Write 1 to ``MBIST`` (0x0018). The write gets an error response while a
+   test is in flight or the main domain is in reset.
+3. Poll ``MBIST`` until ``MBIST_BUSY`` reads 0 and ``MBIST_DONE`` reads 1.
+4. ``MBIST_FAILED`` (bit 2) gives the verdict. On a failure, ``MBIST_FAIL``
+   (0x001C) names every failing macro and ``MBIST_FIRST`` (0x0020) the
+   first failure's macro, address, March element and background.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - run time, main-clock cycles from the take to the end
+     - 5,126
+   * - at 140 MHz (revisions A and B, compact derivative)
+     - 36.61 us, about 36.7 us with the crossings
+   * - at 160 MHz (grade)
+     - 32.04 us, about 32.1 us with the crossings
+   * - macros tested
+     - 0 to 5 frame buffers (sub-band k, SRAM b as 2k + b), 6 to 9 snapshot
+   * - power while it runs
+     - about 75 mW at 140 MHz and 85 mW at 160 MHz (estimate from the
+       SRAMs' Liberty access energy, not simulated)
+
+Meanwhile the filter, the transform and the frame timing keep running, and a
+coefficient commit loads as usual. The sub-band outputs go low
+(``sbk_valid``, ``sbk_start``, ``sbk_i``, ``sbk_q``) four cycles after the
+main domain takes the start, and come back 5,382 + d cycles after they fell,
+with the first frame start written after the test. The test overwrites the
+snapshot SRAMs: a capture in progress is abandoned, an arm during the test is
+ignored, and a snapshot read gets an error response. Arm a new capture after
+the test before reading the snapshot. A main reset stops the test and clears
+its result. A fabric reset does not stop it, and the result can be read once
+the fabric is up again.
+
+A test that starts while sub-bands are enabled is allowed, so the payload can
+run it without reconfiguring the block, but the downstream beamformer sees
+about 37 us without valid samples. The block's supply must carry the test's
+higher power for that time, which the workload limits do not cover.
 
 Deliverables
 ------------
