@@ -707,6 +707,20 @@ proc repair_design_free {} {
   read_mode_constraints
 }
 
+# Extract the routed wires with the kit's cut resistances
+proc extract_routed {} {
+  global platform_dir extraction_rules cut_resistance
+  set tech [ord::get_db_tech]
+  dict for {name ohms} $cut_resistance {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+      fatal "no cut layer $name for its resistance"
+    }
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+}
+
 # Report slew, load and fanout violations with the same cases lifted and
 # return their count
 proc report_electrical {file} {

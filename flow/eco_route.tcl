@@ -9,7 +9,7 @@ set_thread_count $route_threads
 
 proc extract_and_check {label} {
   global out_dir platform_dir extraction_rules
-  extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+  extract_routed
   write_spef $out_dir/9_eco.spef
   read_spef $out_dir/9_eco.spef
   puts $label

@@ -35,7 +35,7 @@ write_def $out_dir/dmx_top.final.def
 write_verilog -remove_cells $fill_cells $out_dir/dmx_top.final.v
 
 # Time the extracted layout at both corners and in both modes
-extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+extract_routed
 write_spef $out_dir/dmx_top.final.spef
 read_spef $out_dir/dmx_top.final.spef
 set timing $out_dir/10_finish_timing.rpt

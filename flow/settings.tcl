@@ -146,3 +146,8 @@ set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set route_threads 8
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 set extraction_rules IHP_rcx_patterns.rules
+# Resistance of one cut in ohms, from the technology LEF. The database
+# holds a tenth of it for Via1 to TopVia2, which read a 1.5 mm net in run
+# r71 at 899 ohms where sign-off's extraction gave 1,501 and a slew of
+# 1.083 ns, so the flow sets these before every extraction.
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}

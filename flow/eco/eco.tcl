@@ -124,7 +124,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   write_chain_report $chains_after $out_dir/scan_chains.rpt
 
   # Time the extracted layout at both corners and in both modes
-  extract_parasitics -ext_model_file $platform_dir/$extraction_rules
+  extract_routed
   write_spef $out_dir/dmx_top.final.spef
   read_spef $out_dir/dmx_top.final.spef
   set timing $out_dir/eco_timing.rpt
