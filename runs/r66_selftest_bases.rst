@@ -1,0 +1,156 @@
+r66 to r70: bases of release 1.5 with the memory self-test
+=========================================================
+
+The memory self-test and the slave's gated registers without hold
+multiplexers (commit 760d30c) add 1,071 cells and 19,781 um\ :sup:`2` to
+revision A's netlist: 37,298 cells, 556,830 um\ :sup:`2` of cells at
+synthesis (release 1.4: 36,227 and 537,050). The grade's netlist has 37,587
+cells (36,508). All three layouts keep the outlines, SRAM places, keep-out
+and pins of release 1.4, so the cells raise the utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - floorplan
+     - routed
+     - release 1.4
+   * - revision A (312 rows)
+     - 54.09 %
+     - 62 %
+     - 53.15 %, 60.18 %
+   * - grade (312 rows)
+     - 54.87 %
+     - 62 %
+     - 53.89 %, 61 %
+   * - compact (287 rows)
+     - 63.88 %
+     - 72 %
+     - 62.77 %, 70.93 %
+
+Every layout reached GDS with 0 router and 0 antenna violations. Global
+route overflow rose in revision A from 119 to 318 tracks (3 horizontal
+and 7 vertical edges at their maximum), with the tightest gcell at the
+mouth of the upper snapshot channel (107 % of what detailed routing can
+fill, 0.1 % of the die above 100 %). That is where the test's broadcast
+bits join the 206 nets of the channel, as review finding DR-62 expected.
+Detailed routing cleared it. The compact layout had 50 tracks and 99 % at
+its tightest gcell.
+
+r66: revision A missed sign-off setup
+-------------------------------------
+
+The flow's last repair, on its own extraction of the routed wires, ended
+at +0.010 ns. Sign-off's slack check read -0.107 ns on the section loop
+of branch 4, section 1, from the Booth select register of its second stage
+(``select_second[2]``) to ``y_feedback[0]``::
+
+  path 1 slack -0.107 setup (clk to clk): g_branch[4].g_section[1].u_section.select_second[2]$_DFF_PP0_/Q -> g_branch[4].g_section[1].u_section.y_feedback[0]$_DFF_PP0_/D
+    launch clock 1.681, clock to output 0.602
+    data 6.018 in 32 cells (cells 5.961, wires 0.057), capture clock 1.508, check 0.358, required 8.194
+
+The select register sits behind its coefficient gate, which launches
+0.17 ns after the loop's capture clock, and the path carries a chain of
+small repair buffers. The router's extraction read that path 0.12 ns
+better than sign-off's. Revision A's repair on the routes kept no margin
+(``route_setup_margin`` 0), while the grade keeps 0.2 ns.
+
+Fix: ``route_setup_margin`` 0.15 in ``flow/settings.tcl``, which both the
+repair on the global routes and the repair on the extracted wires aim at.
+
+r69: revision A with the margin
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r66
+     - r69
+   * - flow, routed, before the last repair (ns)
+     - -0.020
+     - -0.200
+   * - flow, after the last repair (ns)
+     - +0.010
+     - +0.170
+   * - sign-off setup, slow corner (ns)
+     - -0.107
+     - +0.126
+   * - section loop class (ns)
+     - +0.174
+     - +0.167
+   * - sign-off hold (ns)
+     - +0.046
+     - +0.048
+
+The loop class itself (``y_feedback`` to ``y``) stays at +0.17 ns, below
+release 1.4's +0.544 ns, because the paths from the second stage's select
+registers now set the worst slack of the loop. The compact layout (r68) was
+laid out again with the same setting and came out unchanged (flow +0.55 ns,
+sign-off +0.538 ns), because its slack stayed above the margin. The grade
+(r67) already kept 0.2 ns: sign-off +0.200 ns, hold +0.054 ns.
+
+Revision B: the replaced cone's load slots
+------------------------------------------
+
+The first ECO of revision B on r69 stopped::
+
+  [ERROR FLW-0001] no copy of the signal has room for 1 new loads, such as spare_7_aoi22_0/B2
+
+The new cone of ``hrdata[1]`` (``LOAD_PENDING``) reads an inverter
+(``_34726_``) whose copies were all at the fanout limit of 8. Among those
+loads was the old cone, which revision B leaves dead. The ECO tied off the
+dead cells only after it had tapped the signals. It now ties them off
+first, so the old cone frees its slot: 15 cells tied off, 39 loads on
+existing signals, 4 moved to a nearer copy, 0 cells added, moved, resized
+or removed, 70 nets routed again. The compact revision B (r70) was made
+again with the same order: 0 cells added, moved, resized or removed, 75
+nets routed again.
+
+Self-test paths
+---------------
+
+``make paths`` on the sign-off's parasitics (slow corner setup, fast corner
+hold, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - revision A
+     - grade
+   * - ``bist_stage``, controller to the groups
+     - +4.218, +0.215
+     - +3.080, +0.243
+   * - ``bist_sram``, stage to the SRAM pins
+     - +1.211, +0.078
+     - +0.681, +0.086
+   * - ``bist_compare``, compare and results
+     - +1.291, +0.155
+     - +0.808, +0.154
+
+r71: the kit's via resistance
+-----------------------------
+
+The whole sign-off of r69's revision A (r71, ``--record``) failed one
+check::
+
+  FAIL  electrical   17 of 19 items passed, 96 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer150/A 1.083 ns (at most 1)
+
+``rebuffer140`` (an ``sg13g2_inv_2`` in the upper snapshot channel) drives
+``rebuffer150`` 200 um away above the snapshot column, on a 0.28 pF route
+around the macro. The flow's extraction gave that net 899 ohms, sign-off's
+1,501. The database reads the technology LEF's cut resistance as 2.0 ohms
+for Via1 to Via4 where the LEF gives 20, so the flow's extraction left most
+of a via-rich net's resistance out, and its electrical check on the routed
+wires passed. Every other check of r71 passed, among them slack (+0.126 ns),
+hold (+0.048 ns), IR drop, LVS, DRC, mutants and coverage.
+
+Fix: the flow sets the LEF's cut resistances before each extraction
+(``cut_resistance`` in ``flow/settings.tcl``, ``extract_routed`` in
+``flow/common.tcl``), so that the repair on the routed wires and the final
+reports see the resistance that sign-off sees. The three layouts and both
+revision B changes were made again (r72).
+
+Not checked here: the test-mode power (DR-61), which no run measures.
