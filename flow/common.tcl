@@ -702,9 +702,25 @@ proc repair_design_free {} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
+  hold_routed_slew
   set_mode func
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   read_mode_constraints
+}
+
+# Sign-off times the slow corner with 1.12 times the extracted capacitance,
+# which took a net at 0.99 ns on the flow's extraction to 1.07 ns in run
+# r74. On routed wires the repairs and checks therefore hold slews to
+# routed_slew_limit, until the constraints are read again.
+proc hold_routed_slew {} {
+  global timing_modes routed_slew_limit
+  if {![info exists ::on_routed_wires]} {
+    return
+  }
+  foreach mode $timing_modes {
+    set_mode $mode
+    set_max_transition $routed_slew_limit [current_design]
+  }
 }
 
 # Extract the routed wires with the kit's cut resistances
@@ -729,6 +745,7 @@ proc report_electrical {file} {
     set_mode $mode
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
+  hold_routed_slew
   set_mode func
   tee -file $file -quiet [list report_check_types -max_slew -max_capacitance -max_fanout -violators]
   read_mode_constraints

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_mode_constraints
 set_layer_ranges
 set_thread_count $route_threads
+set ::on_routed_wires 1
 
 proc extract_and_check {label} {
   global out_dir platform_dir extraction_rules

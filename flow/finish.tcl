@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_mode_constraints
 set_layer_ranges
 set_thread_count $route_threads
+set ::on_routed_wires 1
 
 # Fill the rows with plain fill cells, because decap cells break the
 # kit's Metal1 rule M1.b

@@ -130,6 +130,9 @@ set power_recovery_percent 100
 set power_recovery_margin 0.3
 set port_buffer sg13g2_buf_4
 set slew_margin 20
+# slew limit on extracted wires, below the 1 ns of the constraints by the
+# 1.12 that sign-off's slow corner puts on the capacitance
+set routed_slew_limit 0.88
 set cap_margin 10
 set setup_margin 0.05
 # The router's extraction read the worst section loop 0.12 ns better than

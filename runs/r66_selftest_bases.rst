@@ -153,4 +153,26 @@ Fix: the flow sets the LEF's cut resistances before each extraction
 reports see the resistance that sign-off sees. The three layouts and both
 revision B changes were made again (r72).
 
+r73 and r74: sign-off's capacitance at the slow corner
+------------------------------------------------------
+
+r73, the whole run of r72's revision A, did not start, because r71's
+sign-off was still running its extra DRC rules on the same output folder
+(``SIGNOFF ERROR: another run is using ...``). r71 was stopped, since r72
+had replaced its layout. The whole run of r72's revision B (r74) then
+failed the same check as r71, on the same net::
+
+  FAIL  electrical   17 of 19 items passed, 156 s
+        fail slew/func/slow_1p08V_125C: 1 pins over; worst rebuffer150/A 1.07 ns (at most 1)
+
+With the cut resistances the flow's and sign-off's extractions now agree on
+the net (1,489 and 1,501 ohms, 0.285 and 0.274 pF), and the routed repair
+found and mended 19 other slews. OpenROAD's timer gives the pin 0.99 ns on
+the flow's extraction and 1.07 ns on sign-off's slow-corner parasitics,
+which carry 1.12 times the extracted capacitance. r74 was stopped.
+
+Fix: on extracted wires the repairs and the electrical checks hold slews to
+0.88 ns (``routed_slew_limit``), the 1 ns limit divided by about 1.12. The
+three layouts and both revision B changes were made again (r75).
+
 Not checked here: the test-mode power (DR-61), which no run measures.

@@ -18,6 +18,7 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_thread_count $route_threads
+set ::on_routed_wires 1
 source $::env(ECO_PATCH)
 
 set block [ord::get_db_block]
