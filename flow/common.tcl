@@ -723,6 +723,72 @@ proc hold_routed_slew {} {
   }
 }
 
+# Give a stronger cell to each weak driver of a long routed net. On a 1.9 mm
+# net round the snapshot column the router's timer gave the load a slew of
+# 0.29 ns where OpenROAD's gave 0.99 ns and sign-off's 1.075 ns (run r75),
+# so its repair never saw it.
+proc strengthen_long_nets {} {
+  global long_net_length long_net_drivers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$wire getLength] < $long_net_length * $dbu} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $long_net_drivers $master]} {
+        set stronger [dict get $long_net_drivers $master]
+        replace_cell [$inst getName] $stronger
+        puts [format "Long net: %s, %.0f um, driver %s from %s to %s" [$net getName] \
+          [expr {[$wire getLength] / double($dbu)}] [$inst getName] $master $stronger]
+        incr count
+      }
+    }
+  }
+  puts "Long nets: $count weak drivers made stronger"
+  return $count
+}
+
+# Put a port buffer on each input whose pin drives logic beside another
+# cell, diodes aside
+proc rebuffer_joined_inputs {} {
+  global port_buffer diode_cell
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk fab_clk}} {
+      continue
+    }
+    set loads {}
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master ne $diode_cell} {
+        lappend loads $iterm
+        if {![string match sg13g2_buf_* $master]} {
+          set logic 1
+        }
+      }
+    }
+    if {[llength $loads] < 2 || !$logic} {
+      continue
+    }
+    set name [regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]
+    insert_buffer -buffer_cell $port_buffer -net [$net getName] -buffer_name port_again_$name -net_name port_again_$name
+    puts "Buffered port [$bterm getName] again, [llength $loads] loads"
+  }
+}
+
 # Extract the routed wires with the kit's cut resistances
 proc extract_routed {} {
   global platform_dir extraction_rules cut_resistance

@@ -29,7 +29,13 @@ set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slo
 # their hold margin again on the extracted wires, since sign-off's minimum
 # RC took up to 0.08 ns of it after routing.
 global_route -start_incremental
+strengthen_long_nets
 repair_design_free
+
+# Buffer again every input whose net the repairs have joined to logic. In
+# the grade of run r76 the tree's repair put the fabric reset
+# synchronizer's flops back on the pin beside its buffer.
+rebuffer_joined_inputs
 if {$setup < $route_setup_margin} {
   repair_timing -setup -setup_margin $route_setup_margin
 }

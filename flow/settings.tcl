@@ -133,6 +133,9 @@ set slew_margin 20
 # slew limit on extracted wires, below the 1 ns of the constraints by the
 # 1.12 that sign-off's slow corner puts on the capacitance
 set routed_slew_limit 0.88
+# routed nets at least this long (um) take a stronger driver
+set long_net_length 1200
+set long_net_drivers {sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4}
 set cap_margin 10
 set setup_margin 0.05
 # The router's extraction read the worst section loop 0.12 ns better than
