@@ -175,4 +175,58 @@ Fix: on extracted wires the repairs and the electrical checks hold slews to
 0.88 ns (``routed_slew_limit``), the 1 ns limit divided by about 1.12. The
 three layouts and both revision B changes were made again (r75).
 
+r75 to r79: a timer that misread the net, and a port left joined
+----------------------------------------------------------------
+
+The routed repair of r75 found and mended 26 slews over 0.88 ns, but
+``signoff --only slack,electrical`` still read ``rebuffer150/A`` at
+1.075 ns. The router's timer gave that pin 0.29 ns on the flow's own
+parasitics, where OpenROAD's timer gave 0.99 ns on the same file, so the
+repair never saw it. The net is 1,908 um of wire on an ``sg13g2_inv_2``.
+
+Fix (r76): before the routed repair, every driver of a routed net of
+1,200 um or more that is an ``sg13g2_inv_1`` or ``_2`` becomes an
+``sg13g2_inv_8``, and an ``sg13g2_buf_1`` or ``_2`` an ``sg13g2_buf_4``
+(``strengthen_long_nets``). That changed 11 drivers in revision A, 7 in the
+grade and none in the compact layout. Revisions A and B and both compact
+layouts then passed ``slack`` and ``electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - setup (ns)
+     - hold (ns)
+     - electrical
+   * - revision A
+     - +0.128
+     - +0.062
+     - 19 of 19
+   * - revision B
+     - +0.128
+     - +0.062
+     - 19 of 19
+   * - grade
+     - +0.268
+     - +0.054
+     - 18 of 19
+   * - compact A
+     - +0.538
+     - +0.068
+     - 19 of 19
+   * - compact B
+     - +0.307
+     - +0.068
+     - 19 of 19
+
+The grade failed ``port_buffers``: ``fab_rst_n`` drove its synchronizer's
+two flops directly beside the port buffer. The repair at detailed placement
+had given the pin a load buffer (``load_slew8111``), so the port counted as
+buffered when the ports were buffered at the clock tree, and a later repair
+put the flops back on the pin. r77 called the port buffering again on the
+routed layout and was discarded, because it buffered all 144 outputs a
+second time. r78 and r79 instead give a new port buffer only to an input
+whose pin drives logic beside another cell, diodes aside
+(``rebuffer_joined_inputs``): the grade's ``fab_rst_n`` and nothing else.
+
 Not checked here: the test-mode power (DR-61), which no run measures.
