@@ -675,6 +675,106 @@ sign-off measured (r55, r59 and r60).
      - 0
      - as r47
      - `r65 <r61_release_1_4.rst>`_
+   * - r66
+     - 760d30c
+     - revision A with the memory self-test, GDS; sign-off slack only
+     - -0.107 (sign-off; flow +0.010)
+     - 0
+     - +0.046 (sign-off)
+     - 318
+     - 0
+     - 37,298 cells at synthesis; 54.09% at the floorplan
+     - `r66 <r66_selftest_bases.rst>`_
+   * - r67
+     - 760d30c
+     - grade with the self-test, GDS; sign-off slack only
+     - +0.200 (sign-off)
+     - 0
+     - +0.054 (sign-off)
+     - 301
+     - 0
+     - 37,587 cells; 54.87% at the floorplan
+     - `r67 <r66_selftest_bases.rst>`_
+   * - r68
+     - 760d30c
+     - compact derivative with the self-test, GDS, and its revision B; sign-off slack only
+     - +0.538 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 50
+     - 0
+     - 63.88% at the floorplan
+     - `r68 <r66_selftest_bases.rst>`_
+   * - r69
+     - 87b485b
+     - revision A with a route margin of 0.15 ns, GDS, and revision B (first ECO stopped on a full signal)
+     - +0.126 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - as r66
+     - 0
+     - as r66
+     - `r69 <r66_selftest_bases.rst>`_
+   * - r71
+     - 87b485b
+     - whole sign-off of r69, ``--record``: FAIL (electrical, one slew of 1.083 ns); stopped in its extra DRC rules
+     - +0.126 (sign-off)
+     - 0
+     - +0.048 (sign-off)
+     - 
+     - 
+     - 
+     - `r71 <r66_selftest_bases.rst>`_
+   * - r72
+     - 59941e2
+     - all three layouts and both revision B changes with the LEF cut resistances
+     - flow A +0.200, grade +0.270, compact +0.540
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - `r72 <r66_selftest_bases.rst>`_
+   * - r74
+     - 59941e2
+     - whole sign-off of r72 revision B, ``--record``: FAIL (electrical, 1.07 ns on the same pin); stopped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `r74 <r66_selftest_bases.rst>`_
+   * - r76
+     - d293ace
+     - routed slew limit 0.88 ns and stronger drivers of long nets; the grade failed ``port_buffers``
+     - A +0.128 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - 
+     - 0
+     - 
+     - `r76 <r66_selftest_bases.rst>`_
+   * - r79
+     - 0f48a86
+     - port buffer again on joined inputs; all five pass sign-off slack and electrical
+     - A +0.128, B +0.128, grade +0.268, compact A +0.538, compact B +0.307 (sign-off)
+     - 0
+     - A +0.062, grade +0.054, compact +0.068
+     - A 318, grade 301, compact 50
+     - 0
+     - A 61.87% routed, grade 62.15%, compact 72.05%
+     - `r79 <r66_selftest_bases.rst>`_
+   * - r80
+     - 581eb88
+     - whole sign-off of r79 revision A, ``--record``, SIGNOFF PASS (30 passed); workload 51.342 mW
+     - +0.128 (sign-off; loop +0.163)
+     - 0
+     - +0.062 (sign-off)
+     - 318
+     - 0
+     - die 2,167,350; 54.09% at the floorplan, 61.87% routed
+     - `r80 <r66_selftest_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -229,4 +229,32 @@ second time. r78 and r79 instead give a new port buffer only to an input
 whose pin drives logic beside another cell, diodes aside
 (``rebuffer_joined_inputs``): the grade's ``fab_rst_n`` and nothing else.
 
+Whole sign-off runs
+-------------------
+
+Each ran with ``--record`` and the kit's extra DRC rules on the design
+files of 581eb88, one at a time, and the own checks after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - verdict
+     - setup, hold (ns)
+     - workload power
+     - IR drop VDD, VSS
+   * - r80
+     - revision A
+     - ``SIGNOFF PASS dmx_top: 30 passed``; own checks 0 of 4 failed
+     - +0.128, +0.062
+     - 51.342 mW (release 1.4: 50.701)
+     - 0.086 %, 0.038 %
+
+In r80 coverage reached 707 of 707 lines and 234 of 234 branches, and the
+benches caught 28 of 30 mutants and 18 of 20 in control logic, as in
+release 1.4. The design's own bench alone, which binds at a release, gives
+99.4 % of lines, 99.1 % of branches and 28 of 30 mutants. The stricter
+antenna deck found no gate over a limit on revision A's GDS.
+
 Not checked here: the test-mode power (DR-61), which no run measures.
