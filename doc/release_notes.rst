@@ -17,6 +17,39 @@ over 10,000 cells the sign-off command leaves out the kit's extra DRC
 rules. Each release therefore also rests on whole runs with ``--record``,
 which ran those rules on the same layouts with 0 violations.
 
+Release 1.5, in preparation
+---------------------------
+
+Release 1.5 is not made yet, and no commit is named for it. It is the next
+RTL change of the base, so all five designs are laid out again and must be
+signed off again from one commit.
+
+Changes since release 1.4 so far:
+
+- RTL: a memory built-in self-test (``mbist``) that tests the ten SRAMs
+  with March C- over every word, with a solid and a checkerboard
+  background, through a select in each SRAM wrapper. It runs 5,126 main
+  clock cycles (36.61 us at 140 MHz, 32.04 us at 160 MHz) and is started
+  and read over AHB (``MBIST``, ``MBIST_FAIL``, ``MBIST_FIRST``). Every SRAM
+  is disabled while ``scan_en`` is high. The AHB slave's gated registers
+  load without hold multiplexers (DR-60). Revision A has 37,298 cells at
+  synthesis (36,227) and 79 clock gates (58). Latency stays 10 cycles in
+  both revisions.
+- Tests: the self-test in the bench of both revisions and the grade, fault
+  runs of a stuck bit, a coupling and an alias in a frame-buffer and a
+  snapshot SRAM, faulty revision B copies that the bench must fail,
+  ``frame_sync`` held high, and the unit tests with ``scan_en`` high.
+- Layout: the outlines, keep-out, SRAM places and pins of release 1.4
+  stay. The flow's extraction takes the technology LEF's cut resistances,
+  repairs on routed wires hold slews to 0.88 ns, long nets get stronger
+  drivers, and revision A keeps 0.15 ns of setup on the routes (runs r66
+  to r79).
+- Review: DR-61 to DR-70 of the self-test's plan.
+
+Whole runs so far: r80, revision A, ``SIGNOFF PASS dmx_top: 30 passed``
+with the own checks passed
+(`r66 to r80 <../runs/r66_selftest_bases.rst>`_).
+
 Release 1.4
 -----------
 

@@ -6,10 +6,11 @@ for IHP SG13G2 at 140 MHz. It takes eight 12-bit samples per clock
 all-pass sections, forms bins 1 to 3 of an 8-point transform and delivers
 three complex sub-bands, each through a ping-pong frame buffer. A snapshot
 unit captures 256 cycles for diagnostics, and an AHB-Lite slave on its own
-fabric clock holds the coefficients and settings. The block has ten SRAMs,
-about 36,000 cells, clock gates on the registers that hold, and 1 to 2% of
-spare cells, so that a revision can be made by changing metal and via masks
-alone.
+fabric clock holds the coefficients and settings. A memory built-in
+self-test, started and read over AHB, tests the ten SRAMs with March C- at
+the main clock. The block has about 37,300 cells, clock gates on the
+registers that hold, and 1 to 2% of spare cells, so that a revision can be
+made by changing metal and via masks alone.
 
 It comes as five hard blocks from the same sources:
 
@@ -25,95 +26,78 @@ It comes as five hard blocks from the same sources:
 
 ![Compact layout](doc/layout_compact.png)
 
-The compact derivative's routed layout (run r57, signed off as r59): the
-keep-out for the chip's monitor as the dark square, the frame-buffer SRAM
-pairs on the east edge, the snapshot SRAMs and the ADC capture below the
-keep-out in the west. Revision A's layout is in
+The compact derivative's routed layout of release 1.4 (run r57, signed
+off as r59): the keep-out for the chip's monitor as the dark square, the
+frame-buffer SRAM pairs on the east edge, the snapshot SRAMs and the ADC
+capture below the keep-out in the west. Revision A's layout is in
 [doc/layout_routed.png](doc/layout_routed.png).
 
 ## Targets
 
-Figures of revisions A and B and the grade are those of release 1.3 (whole
-sign-off runs r45 to r47, commit 35038f3, and `make paths` on r42 and r44).
-Figures of the compact derivative are from the whole sign-off runs r59
-(revision A) and r60 (revision B) with `--record`, on the design files of
-commit 9fde48b, and from `make paths LAYOUT=compact` on r59. Run names
-point into [runs/](runs/README.rst).
+The figures are those of the release 1.5 layouts with the memory self-test
+(design files of commit 581eb88, runs r79 and r80, [runs/](runs/README.rst)):
+the whole sign-off run r80 for revision A, and sign-off's slack and
+electrical checks of run r79 for the other four, whose whole runs are still
+to be made. The loop and the self-test paths come from `make paths`.
+Release 1.4's figures are in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | revision A | revision B | 160 MHz grade | compact A and B |
 |---|---|---|---|---|---|
-| main clock, setup slack | 7.142 ns (6.25 ns for the grade), slow corner, 0.2 ns uncertainty | +0.343 ns, section loop +0.544 ns | +0.340 ns | +0.314 ns, loop +0.554 ns | A +0.273 ns, loop +0.683 ns; B +0.182 ns (shift mode), +0.271 ns functional |
-| hold slack | 50 ps uncertainty, slow and fast | +0.044 ns | +0.044 ns | +0.062 ns | A +0.058 ns; B +0.058 ns |
-| workload power | at most 52.8 mW (59.8 mW for the grade), typical corner | 50.701 mW | 48.738 mW | 57.279 mW | A 50.631 mW; B 48.664 mW |
+| main clock, setup slack | 7.142 ns (6.25 ns for the grade), slow corner, 0.2 ns uncertainty | +0.128 ns, section loop +0.163 ns | +0.128 ns | +0.268 ns, loop +0.428 ns | A +0.538 ns; B +0.307 ns |
+| hold slack | 50 ps uncertainty, slow and fast | +0.062 ns | +0.062 ns | +0.054 ns | A +0.068 ns; B +0.068 ns |
+| self-test paths, worst | | setup +1.197 ns, hold +0.078 ns | the same | +0.675 ns, +0.086 ns | |
+| workload power | at most 52.8 mW (59.8 mW for the grade), typical corner | 51.342 mW | not yet measured | not yet measured | not yet measured |
 | throughput, latency | 8 samples in, 3 out per clock; 10 cycles | 8, 3, 10 cycles | 8, 3, 10 | 8, 3, 10 | 8, 3, 10 in both |
-| cells | at most 64,000 | 36,227 at synthesis | 36,248 | 36,508 | revision A's netlist, 36,227 |
-| outline | width 1.5 x height; 2,160,000 to 2,170,000 um2, compact at most 1,842,000 um2 | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | 1661.31 x 1107.54 um, 1,839,967 um2 (84.9%) |
-| utilization | 53% at the floorplan | 53.15%, 60.18% routed | the same | 53.89%, 61% routed | 62.77%, 70.93% routed (see Open) |
-| keep-out | 389.76 um square, centred 1/3 from west and 1/4 from north; no cells, no Metal1 to Metal3 | 7.00% of the die, clear | the same | the same | 389.76 x 389.34 um, 8.25% of the die, clear |
-| static IR drop | 3% of 1.2 V per rail | 0.092% VDD, 0.052% VSS | the same | 0.074%, 0.038% | A 0.059%, 0.046%; B the same |
-| antennas | no ratio over the kit's limit, stricter deck too | 0 | 0 | 0 | 0 in both |
-| spare cells | 1 to 2% of the instances, each type in reach | 900, 2.01% | 30 used | 900 | 880, 1.98%; 31 used by B |
+| cells | at most 64,000 | 37,298 at synthesis | 37,163 at synthesis | 37,587 | revision A's netlist |
+| outline | width 1.5 x height; 2,160,000 to 2,170,000 um2, compact at most 1,842,000 um2 | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | 1661.31 x 1107.54 um, 1,839,967 um2 |
+| utilization | 53% at the floorplan | 54.09%, 61.87% routed (see Open) | the same | 54.87%, 62.15% routed | 63.88%, 72.05% routed (see Open) |
+| keep-out | 389.76 um square, centred 1/3 from west and 1/4 from north; no cells, no Metal1 to Metal3 | 7.00% of the die, clear | the same | the same | 8.25% of the die, clear |
+| static IR drop | 3% of 1.2 V per rail | 0.086% VDD, 0.038% VSS | not yet measured | not yet measured | not yet measured |
+| antennas | no ratio over the kit's limit, stricter deck too | 0 | see Status | see Status | see Status |
+| spare cells | 1 to 2% of the instances, each type in reach | 900, 1.91% | 30 used | 900, 1.96% | 880, 1.95%; 32 used by B |
 | revision B change | metal-only: 0 cells added, moved, resized or removed | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 97.8%; 28 of 30, 18 of 20 | 100%, 97.8% | 100%, 97.9% | 100%, 97.8%; 28 of 30, 18 of 20 |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 28 of 30, 18 of 20 | | | |
 
 ## Status
 
-**Release 1.4** is commit b262556. From a fresh clone of that commit,
-`make signoff ... SIGNOFF_ARGS=--release` printed SIGNOFF PASS for all
-five designs, one at a time (runs r61 to r65,
-[runs/r61_release_1_4.rst](runs/r61_release_1_4.rst)):
+**Release 1.4** is commit b262556 and stays the released version, signed
+off in all five designs ([doc/release_notes.rst](doc/release_notes.rst)).
 
-```
-SIGNOFF PASS dmx_top_compact_eco: 32 passed; not applicable: levels, faults
-SIGNOFF PASS dmx_top_compact: 31 passed; not applicable: frozen, levels, faults
-SIGNOFF PASS dmx_top_eco: 32 passed; not applicable: levels, faults
-SIGNOFF PASS dmx_top: 31 passed; not applicable: frozen, levels, faults
-SIGNOFF PASS dmx_top_160: 31 passed; not applicable: frozen, levels, faults
-```
-
-with the own checks passed on all five layouts and every rebuilt layout
-equal to its manifest in `eco/` and its hand-off sums. The compact
-derivative rests on the whole runs r59 and r60 with `--record` and the
-kit's extra DRC rules (`SIGNOFF PASS dmx_top_compact: 30 passed`, `SIGNOFF
-PASS dmx_top_compact_eco: 31 passed`,
-[runs/r59_signoff_compact.rst](runs/r59_signoff_compact.rst)), and
-revisions A and B and the grade, unchanged, on release 1.3's whole runs
-r45 to r47. Releases 1.0 to 1.3 are commits ace2949, 43f611e, 776f066 and
-cf68c79; [doc/release_notes.rst](doc/release_notes.rst) gives each
-release's runs.
-
-Closed: the specification, reference model, RTL and benches of both
-revisions and the grade; synthesis; the layouts of revision A, the grade
-and the compact derivative with their spares, scan chains and clock trees;
-revision B as a metal-only change on revision A's layout and on the
-compact layout (0 cells added, moved, resized or removed in both);
-equivalence of every routed netlist with its RTL; the stricter antenna deck
-on all five layouts; the manifests in `eco/` and rebuilds that repeat
-them; the hand-off views of all five, with committed text views; the
-compact floorplan's plan and its review (DR-51 to DR-59); the project's own
-checks (scan shift, unknown control outputs, layout targets, supply feed
-points).
+**Release 1.5** is in preparation. It adds the memory self-test of the ten
+SRAMs (specification section "Memory self-test", registers `MBIST`,
+`MBIST_FAIL` and `MBIST_FIRST`) and removes the hold multiplexers of the
+AHB slave's gated registers (DR-60: 0 of 284 flops keep one, against 273).
+Done so far: the specification, interface and review (DR-61 to DR-70); the
+RTL; the benches of both revisions and the grade with the self-test,
+fault runs, faulty revision B copies, `frame_sync` held high and unit tests
+with `scan_en` high; synthesis; new bases of revision A, the grade and the
+compact derivative and revision B on both bases (0 cells added, moved,
+resized or removed); the hand-off views and manifests of all five; whole
+run r80 of revision A (`SIGNOFF PASS dmx_top: 30 passed`, own checks
+passed).
 
 Open:
 
-- `signoff/pending` lists one row, `dmx_top_compact*:spec:outline`. The
-  locked die area of at most 1,842,000 um2 gives a starting utilization of
-  62.77%, not the 53% that the specification sets for the outline, and the
-  monitor's keep-out is 8.25% of the die, not about 7%. The compact layout
-  meets every sign-off check at that utilization; the gap is between the
-  locked limit and the specification.
-- DR-60 in [doc/design_review.rst](doc/design_review.rst): 273 of the 284
-  flops behind the AHB slave's clock gates keep a hold multiplexer that
-  serves no function, to be removed at the next RTL change, which also
-  makes the four unreachable `else` branches go (branch coverage 97.8%).
+- The whole `--record` runs of revision B, the grade and the compact pair,
+  the rebuilds that repeat the new manifests, and the release runs of all
+  five from one commit. Until then only revision A of release 1.5 is
+  signed off.
+- `signoff/pending` lists two own rows. The locked die areas keep the
+  outlines of release 1.4, so the self-test's cells raise the starting
+  utilization to 54.09% (revisions A and B) and 54.87% (grade), and the
+  compact outline's to 63.88%, against the 53% that the specification sets;
+  the compact keep-out is also 8.25% of its die, not about 7%.
+- The self-test's power while it runs (about 75 mW, DR-61) is an estimate
+  from the SRAMs' Liberty figures; no run measures it.
 
-Known limits, none of them a failed check: the revision B bench accepts
-either of two frame starts when a commit falls within 32 samples of one,
-and does not run `frame_sync` held high ([tb/README.rst](tb/README.rst)).
-The antenna deck reports only gates over a limit, so the worst ratio of a
-clean layout is not known. The unit tests of the clock gates run in two
-states, with `scan_en` low. The sign-off's power is an average over each
-bench's run, so revision B reads lower than revision A for the same work
+Known limits, none of them a failed check: the self-test's backgrounds do
+not detect a coupling between two bits of equal parity in one word (DR-69).
+The fault runs of the self-test are an extra bench, which the sign-off does
+not count at a release; there the control mutants caught by the design's
+own bench alone fall to 16 of 20 (bar 14). The antenna deck reports only
+gates over a limit, so the worst ratio of a clean layout is not known. The
+sign-off's power is an average over each bench's run, so revision B reads
+lower than revision A for the same work
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Building
