@@ -625,7 +625,10 @@ the interface's registers and cases), before its RTL was finished.
      - No region binds the test's cells, so the placer can put them at the
        channel mouths. The channels stay as they are, and global route
        judges them.
-     - global route overflow of runs r66 to r68 (see ``runs/``)
+     - global route of runs r66 to r79: revision A's overflow rose from
+       119 to 318 tracks, its tightest gcell (107 %) at the mouth of the
+       upper snapshot channel, and every layout routed with 0 violations
+       (``runs/r66_selftest_bases.rst``)
    * - DR-63
      - With the hold multiplexers gone (DR-60), a gate that opened for a
        refused or waiting write would load the shadow word or a held
