@@ -26,11 +26,12 @@ It comes as five hard blocks from the same sources:
 
 ![Compact layout](doc/layout_compact.png)
 
-The compact derivative's routed layout of release 1.4 (run r57, signed
-off as r59): the keep-out for the chip's monitor as the dark square, the
+The compact derivative's routed layout with the memory self-test (run
+r79): the keep-out for the chip's monitor as the dark square, the
 frame-buffer SRAM pairs on the east edge, the snapshot SRAMs and the ADC
-capture below the keep-out in the west. Revision A's layout is in
-[doc/layout_routed.png](doc/layout_routed.png).
+capture below the keep-out in the west. Revision A's and the grade's
+layouts of the same run are in [doc/layout_routed.png](doc/layout_routed.png)
+and [doc/layout_routed_160.png](doc/layout_routed_160.png).
 
 ## Targets
 
