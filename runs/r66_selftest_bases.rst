@@ -257,4 +257,24 @@ release 1.4. The design's own bench alone, which binds at a release, gives
 99.4 % of lines, 99.1 % of branches and 28 of 30 mutants. The stricter
 antenna deck found no gate over a limit on revision A's GDS.
 
+Beside the sign-off, on the layouts of r79:
+
+- ``make base-repeat`` rebuilt synthesis and revision A from nothing in
+  ``build/repeat``: all 4 files equal ``eco/base.sha256``. Revision B made
+  again on that rebuild (``make eco ECO_DIR=build/repeat/eco
+  ECO_BASE_DIR=build/repeat/pnr``) equals ``eco/revision_b.sha256`` in all
+  3 files (``make eco-check``).
+- ``make base-repeat LAYOUT=compact`` and revision B on it: 4 of 4 equal
+  ``eco/compact_base.sha256`` and 3 of 3 ``eco/compact_revision_b.sha256``.
+- ``make antenna-strict`` on revision A, revision B, the grade and the
+  compact revision A: no gate over a limit on any of the four.
+- ``make eco-masks``: revision B changes Metal1 to Metal5, TopMetal1, Via1
+  to Via4 and TopVia1 against revision A, and no base layer, on both bases.
+
+Revision B used 29 spare gates and one spare scan flop on revision A's base
+(a21oi 2, a22oi 5, inv 7, nand2 6, nor2 6, o21ai 3, flop 1; 16 cells tied
+off, 70 nets routed again) and 31 gates and one flop on the compact base
+(a21oi 3, a22oi 5, inv 9, nand2 6, nor2 6, o21ai 2, flop 1; 18 tied off,
+75 nets routed again).
+
 Not checked here: the test-mode power (DR-61), which no run measures.
