@@ -775,6 +775,16 @@ sign-off measured (r55, r59 and r60).
      - 0
      - die 2,167,350; 54.09% at the floorplan, 61.87% routed
      - `r80 <r66_selftest_bases.rst>`_
+   * - r81
+     - 581eb88
+     - whole sign-off of r79 revision B, ``--record``, SIGNOFF PASS (31 passed); workload 49.365 mW
+     - +0.128 (sign-off)
+     - 0
+     - +0.062 (sign-off)
+     - as r80
+     - 0
+     - as r80 (0 cells added, moved, resized or removed)
+     - `r81 <r66_selftest_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

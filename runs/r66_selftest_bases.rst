@@ -250,8 +250,16 @@ files of 581eb88, one at a time, and the own checks after it.
      - +0.128, +0.062
      - 51.342 mW (release 1.4: 50.701)
      - 0.086 %, 0.038 %
+   * - r81
+     - revision B
+     - ``SIGNOFF PASS dmx_top_eco: 31 passed``; own checks 0 of 4 failed;
+       ``frozen`` 7 of 7 with ``base_layers``
+     - +0.128, +0.062
+     - 49.365 mW (release 1.4: 48.738)
+     - 0.085 %, 0.037 %
 
-In r80 coverage reached 707 of 707 lines and 234 of 234 branches, and the
+In r81 the benches caught 27 of 30 mutants and 18 of 20 in control logic
+(release 1.4: 27 and 17). In r80 coverage reached 707 of 707 lines and 234 of 234 branches, and the
 benches caught 28 of 30 mutants and 18 of 20 in control logic, as in
 release 1.4. The design's own bench alone, which binds at a release, gives
 99.4 % of lines, 99.1 % of branches and 28 of 30 mutants. The stricter
