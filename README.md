@@ -57,7 +57,7 @@ Release 1.4's figures are in [doc/release_notes.rst](doc/release_notes.rst).
 | antennas | no ratio over the kit's limit, stricter deck too | 0 | 0 | 0 | 0 in both |
 | spare cells | 1 to 2% of the instances, each type in reach | 900, 1.91% | 30 used | 900, 1.96% | 880, 1.95%; 32 used by B |
 | revision B change | metal-only: 0 cells added, moved, resized or removed | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 28 of 30, 18 of 20 | | | |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 28 of 30, 18 of 20 | 100%, 100%; 27 of 30, 18 of 20 | | |
 
 ## Status
 
