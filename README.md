@@ -44,9 +44,9 @@ Release 1.4's figures are in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | revision A | revision B | 160 MHz grade | compact A and B |
 |---|---|---|---|---|---|
-| main clock, setup slack | 7.142 ns (6.25 ns for the grade), slow corner, 0.2 ns uncertainty | +0.128 ns, section loop +0.163 ns | +0.128 ns | +0.268 ns, loop +0.428 ns | A +0.538 ns; B +0.307 ns |
+| main clock, setup slack | 7.142 ns (6.25 ns for the grade), slow corner, 0.2 ns uncertainty | +0.128 ns, section loop +0.163 ns | +0.128 ns | +0.268 ns, loop +0.428 ns | A +0.538 ns, loop +0.636 ns; B +0.307 ns |
 | hold slack | 50 ps uncertainty, slow and fast | +0.062 ns | +0.062 ns | +0.054 ns | A +0.068 ns; B +0.068 ns |
-| self-test paths, worst | | setup +1.197 ns, hold +0.078 ns | the same | +0.675 ns, +0.086 ns | |
+| self-test paths, worst | | setup +1.197 ns, hold +0.078 ns | the same | +0.675 ns, +0.086 ns | A +1.327 ns, +0.087 ns |
 | workload power | at most 52.8 mW (59.8 mW for the grade), typical corner | 51.342 mW | 49.365 mW | not yet measured | not yet measured |
 | throughput, latency | 8 samples in, 3 out per clock; 10 cycles | 8, 3, 10 cycles | 8, 3, 10 | 8, 3, 10 | 8, 3, 10 in both |
 | cells | at most 64,000 | 37,298 at synthesis | 37,163 at synthesis | 37,587 | revision A's netlist |
