@@ -36,7 +36,7 @@ and [doc/layout_routed_160.png](doc/layout_routed_160.png).
 ## Targets
 
 The figures are those of the release 1.5 layouts with the memory self-test
-(design files of commit 581eb88, runs r79 and r80, [runs/](runs/README.rst)):
+(design files of commit 581eb88, runs r79 to r81, [runs/](runs/README.rst)):
 the whole sign-off runs r80 and r81 for revisions A and B, and sign-off's
 slack and electrical checks of run r79 for the other three, whose whole
 runs are still to be made. The loop and the self-test paths come from `make paths`.
@@ -89,10 +89,10 @@ Open:
 - `signoff/pending` lists two own rows. The locked die areas keep the
   outlines of release 1.4, so the self-test's cells raise the starting
   utilization to 54.09% (revisions A and B) and 54.87% (grade), and the
-  compact outline's to 63.88%, against the 53% that the specification sets;
-  the compact keep-out is also 8.25% of its die, not about 7%.
+  compact outline's to 63.88%, against the 53% that the specification sets.
+  The compact keep-out is also 8.25% of its die, not about 7%.
 - The self-test's power while it runs (about 75 mW, DR-61) is an estimate
-  from the SRAMs' Liberty figures; no run measures it.
+  from the SRAMs' Liberty figures, and no run measures it.
 
 Known limits, none of them a failed check: the self-test's backgrounds do
 not detect a coupling between two bits of equal parity in one word (DR-69).
