@@ -47,8 +47,9 @@ Changes since release 1.4 so far:
 - Review: DR-61 to DR-70 of the self-test's plan.
 
 Whole runs so far, each with the own checks passed: r80, revision A,
-``SIGNOFF PASS dmx_top: 30 passed``, and r81, revision B,
-``SIGNOFF PASS dmx_top_eco: 31 passed``
+``SIGNOFF PASS dmx_top: 30 passed``, r81, revision B,
+``SIGNOFF PASS dmx_top_eco: 31 passed``, and r82, the grade,
+``SIGNOFF PASS dmx_top_160: 30 passed``
 (`r66 to r80 <../runs/r66_selftest_bases.rst>`_).
 
 Release 1.4

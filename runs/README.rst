@@ -785,6 +785,26 @@ sign-off measured (r55, r59 and r60).
      - 0
      - as r80 (0 cells added, moved, resized or removed)
      - `r81 <r66_selftest_bases.rst>`_
+   * - r82
+     - 581eb88
+     - whole sign-off of r79's grade, ``--record``, SIGNOFF PASS (30 passed); workload 58.018 mW
+     - +0.268 (sign-off; loop +0.428)
+     - 0
+     - +0.054 (sign-off)
+     - 301
+     - 0
+     - 54.87% at the floorplan, 62.15% routed
+     - `r82 <r66_selftest_bases.rst>`_
+   * - r83
+     - 581eb88
+     - whole sign-off of r79's compact revision A, ``--record``; stopped unfinished
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r83 <r66_selftest_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -257,8 +257,17 @@ files of 581eb88, one at a time, and the own checks after it.
      - +0.128, +0.062
      - 49.365 mW (release 1.4: 48.738)
      - 0.085 %, 0.037 %
+   * - r82
+     - grade
+     - ``SIGNOFF PASS dmx_top_160: 30 passed``; own checks 0 of 4 failed
+     - +0.268, +0.054
+     - 58.02 mW (release 1.4: 57.279; limit 59.8)
+     - 0.063 %, 0.038 %
 
-In r81 the benches caught 27 of 30 mutants and 18 of 20 in control logic
+In r82 the grade's benches caught 28 of 30 mutants and 18 of 20 in control
+logic, with 715 of 715 lines and 237 of 237 branches. The whole run of the
+compact revision A (r83) was started after r82 and stopped unfinished; it
+is to be run again. In r81 the benches caught 27 of 30 mutants and 18 of 20 in control logic
 (release 1.4: 27 and 17). In r80 coverage reached 707 of 707 lines and 234 of 234 branches, and the
 benches caught 28 of 30 mutants and 18 of 20 in control logic, as in
 release 1.4. The design's own bench alone, which binds at a release, gives

@@ -36,10 +36,10 @@ and [doc/layout_routed_160.png](doc/layout_routed_160.png).
 ## Targets
 
 The figures are those of the release 1.5 layouts with the memory self-test
-(design files of commit 581eb88, runs r79 to r81, [runs/](runs/README.rst)):
-the whole sign-off runs r80 and r81 for revisions A and B, and sign-off's
-slack and electrical checks of run r79 for the other three, whose whole
-runs are still to be made. The loop and the self-test paths come from `make paths`.
+(design files of commit 581eb88, runs r79 to r82, [runs/](runs/README.rst)):
+the whole sign-off runs r80, r81 and r82 for revisions A and B and the
+grade, and sign-off's slack and electrical checks of run r79 for the
+compact pair, whose whole runs are still to be made. The loop and the self-test paths come from `make paths`.
 Release 1.4's figures are in [doc/release_notes.rst](doc/release_notes.rst).
 
 | target | specification | revision A | revision B | 160 MHz grade | compact A and B |
@@ -47,17 +47,17 @@ Release 1.4's figures are in [doc/release_notes.rst](doc/release_notes.rst).
 | main clock, setup slack | 7.142 ns (6.25 ns for the grade), slow corner, 0.2 ns uncertainty | +0.128 ns, section loop +0.163 ns | +0.128 ns | +0.268 ns, loop +0.428 ns | A +0.538 ns, loop +0.636 ns; B +0.307 ns |
 | hold slack | 50 ps uncertainty, slow and fast | +0.062 ns | +0.062 ns | +0.054 ns | A +0.068 ns; B +0.068 ns |
 | self-test paths, worst | | setup +1.197 ns, hold +0.078 ns | the same | +0.675 ns, +0.086 ns | A +1.327 ns, +0.087 ns |
-| workload power | at most 52.8 mW (59.8 mW for the grade), typical corner | 51.342 mW | 49.365 mW | not yet measured | not yet measured |
+| workload power | at most 52.8 mW (59.8 mW for the grade), typical corner | 51.342 mW | 49.365 mW | 58.018 mW | not yet measured |
 | throughput, latency | 8 samples in, 3 out per clock; 10 cycles | 8, 3, 10 cycles | 8, 3, 10 | 8, 3, 10 | 8, 3, 10 in both |
 | cells | at most 64,000 | 37,298 at synthesis | 37,163 at synthesis | 37,587 | revision A's netlist |
 | outline | width 1.5 x height; 2,160,000 to 2,170,000 um2, compact at most 1,842,000 um2 | 1803.06 x 1202.04 um, 2,167,350 um2 | the same | the same | 1661.31 x 1107.54 um, 1,839,967 um2 |
 | utilization | 53% at the floorplan | 54.09%, 61.87% routed (see Open) | the same | 54.87%, 62.15% routed | 63.88%, 72.05% routed (see Open) |
 | keep-out | 389.76 um square, centred 1/3 from west and 1/4 from north; no cells, no Metal1 to Metal3 | 7.00% of the die, clear | the same | the same | 8.25% of the die, clear |
-| static IR drop | 3% of 1.2 V per rail | 0.086% VDD, 0.038% VSS | 0.085%, 0.037% | not yet measured | not yet measured |
+| static IR drop | 3% of 1.2 V per rail | 0.086% VDD, 0.038% VSS | 0.085%, 0.037% | 0.063%, 0.038% | not yet measured |
 | antennas | no ratio over the kit's limit, stricter deck too | 0 | 0 | 0 | 0 in both |
 | spare cells | 1 to 2% of the instances, each type in reach | 900, 1.91% | 30 used | 900, 1.96% | 880, 1.95%; 32 used by B |
 | revision B change | metal-only: 0 cells added, moved, resized or removed | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 28 of 30, 18 of 20 | 100%, 100%; 27 of 30, 18 of 20 | | |
+| coverage, mutants | 90% lines and branches; 85% and 70% of mutants caught | 100%, 100%; 28 of 30, 18 of 20 | 100%, 100%; 27 of 30, 18 of 20 | 100%, 100%; 28 of 30, 18 of 20 | |
 
 ## Status
 
@@ -77,15 +77,16 @@ resized or removed); the hand-off views and manifests of all five, with
 rebuilds from nothing that repeat those of revision A, the compact
 derivative and revision B on each; the stricter antenna deck on all five
 layouts (0 gates over a limit); whole runs r80 of revision A
-(`SIGNOFF PASS dmx_top: 30 passed`) and r81 of revision B
-(`SIGNOFF PASS dmx_top_eco: 31 passed`), with the own checks passed.
+(`SIGNOFF PASS dmx_top: 30 passed`), r81 of revision B
+(`SIGNOFF PASS dmx_top_eco: 31 passed`) and r82 of the grade
+(`SIGNOFF PASS dmx_top_160: 30 passed`), with the own checks passed.
 
 Open:
 
-- The whole `--record` runs of the grade and the compact pair, and the
-  release runs of all five from one commit. Until then only revisions A
-  and B of release 1.5 are signed off, by whole runs that are not yet a
-  release.
+- The whole `--record` runs of the compact pair, and the release runs of
+  all five from one commit. Until then revisions A and B and the grade of
+  release 1.5 are signed off by whole runs that are not yet a release, and
+  the compact pair is not signed off.
 - `signoff/pending` lists two own rows. The locked die areas keep the
   outlines of release 1.4, so the self-test's cells raise the starting
   utilization to 54.09% (revisions A and B) and 54.87% (grade), and the
