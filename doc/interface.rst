@@ -141,12 +141,13 @@ Registers
      - ``CTRL``
      - R/W, held
      - undefined
-     - bits 2:0 enable sub-bands 2 to 0
+     - bits 2:0 enable sub-bands 2 to 0; bits 31:3 read as zero
    * - 0x0008
      - ``DELAY``
      - R/W, held
      - undefined
-     - alignment delays d0 (bits 7:0), d1 (15:8), d2 (23:16)
+     - alignment delays d0 (bits 7:0), d1 (15:8), d2 (23:16); bits 31:24
+       read as zero
    * - 0x000C
      - ``CAPTURE``
      - W, held
@@ -262,7 +263,8 @@ elements are those of the specification's "Memory self-test" section.
 
 Bits 3 to 7 are synchronized from the main domain and lag it by two to three
 fabric cycles. Clearing bits 5 and 6 goes through the settings handshake. A
-flag whose event comes in the same cycle as its clear stays set. For two
+flag event of a word captured at A - 1 or later, where A is the edge at which
+the clear acts (specification, "Settings and crossings"), stays set. For two
 fabric cycles after the fabric reset ends, bits 3 to 6 read 0 and
 ``MAIN_RESET`` reads 1. After a main reset, ``MAIN_RESET`` stays 1 until the
 main domain has seen every request low, so a request left from before the
@@ -399,3 +401,6 @@ by 2 x ``SECTIONS`` + 262 + d edges (268 + d at three sections). After an
 enable, a change of delay or a realignment, the first valid sample is the one
 written at the first clean write, so valid rises 258 + d edges after that
 write at the earliest, provided the 256 + d writes after it are clean too.
+The two samples that the rule for ``sbk_valid`` still shows after a change of
+enable or delay are read at the old delay, and the rule takes the old d for
+them.

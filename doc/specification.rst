@@ -227,7 +227,9 @@ k + 2 x ``SECTIONS`` + 4.
 
 Each sub-band has a ring of 512 entries of 32 bits (``{q, i}``) in two
 256x32 SRAMs interleaved by address bit 0. The write address advances by one
-per cycle. A sample carrying the frame marker is written at the first address
+per cycle. A main reset restarts it, so that the sample of the first word
+taken after the reset, captured at the third ``clk`` edge after ``rst_n``
+rises, is written at address 2 x ``SECTIONS`` + 4. A sample carrying the frame marker is written at the first address
 of the next half, {not h, 0x00}, where h is bit 8 of the previous write
 address, so a marked sample always lands on an address whose low eight bits
 are zero. With regular syncs this is the address that the count reaches anyway.
@@ -289,7 +291,14 @@ The sub-band enables, the alignment delays and the snapshot and flag commands
 are held in the fabric domain and cross in one four-phase handshake, the
 settings handshake. The held values are never reset and stay stable while the
 request is in flight. The main domain captures all of them when it sees the
-synchronized request, applies the commands once, and acknowledges. A write to
+synchronized request, applies the commands once, and acknowledges. The main
+domain takes the held values at the first ``clk`` edge after its synchronized
+request is high (T), the third ``clk`` edge after the ``fab_clk`` edge that
+raised the request, or the fourth when the first follows that edge too closely
+to capture it. The values and the commands act at A = T + 1: the clean count C
+of a sub-band whose enable or delay changed is zero after A, an arming applies
+at A, and a flag clear at A keeps an event of a word captured at A - 1 or
+later. A write to
 ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` while the settings handshake is in
 flight waits, with ``hreadyout`` low, until it ends, and then starts a new one.
 
