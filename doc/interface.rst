@@ -92,7 +92,8 @@ Ports
 
 The ADC, frame sync and sub-band ports have a register at the pin with no
 logic ahead of it (inputs) or behind it (outputs). The AHB outputs leave from
-registers (``hreadyout`` through one gate), and the AHB inputs are decoded
+registers (``hreadyout`` through one gate, with ``fab_rst_n`` masking the
+two parking flops), and the AHB inputs are decoded
 in the cycle in which they are sampled, because a zero-wait response must
 depend on the address phase. Port budgets are in the constraints.
 
@@ -102,7 +103,7 @@ The first ADC word that the datapath takes is captured at the third ``clk``
 edge after ``rst_n`` rises.
 
 ``fab_rst_n`` is the reset of the bus, so no transfer may start while it is
-low, and ``hreadyout`` is then high. The slave records an address phase at
+low, and ``hreadyout`` is then high, from the assertion of ``fab_rst_n`` on. The slave records an address phase at
 every ``fab_clk`` edge after ``fab_rst_n`` rises, including the first and
 second, at which its own reset has not yet ended. A transfer recorded at one
 of those two edges waits with ``hreadyout`` low and is decided at the third
@@ -231,7 +232,9 @@ Registers
      - sticky, a frame started without a sync while locked; write 1 to clear
    * - 7
      - ``MAIN_RESET``
-     - the main domain is in reset
+     - the main domain is in reset, as the fabric sees it; also kept set
+       after a main reset that met a settings, commit or self-test handshake
+       in flight, until a read of ``STATUS`` has returned it
 
 ``MBIST`` bits:
 
@@ -267,8 +270,14 @@ flag event of a word captured at A - 1 or later, where A is the edge at which
 the clear acts (specification, "Settings and crossings"), stays set. For two
 fabric cycles after the fabric reset ends, bits 3 to 6 read 0 and
 ``MAIN_RESET`` reads 1. After a main reset, ``MAIN_RESET`` stays 1 until the
-main domain has seen every request low, so a request left from before the
-reset is never taken.
+fabric has shown the main domain that it saw the reset and the main domain has
+seen every request low (specification, "Settings and crossings"), so a request
+left from before the reset, or raised before the fabric saw it, is never
+taken. If the reset met a settings, commit or self-test handshake in flight,
+``MAIN_RESET`` then stays 1 until a read of ``STATUS`` has returned it; the
+read that returns it clears that part. ``CAPTURE_BUSY`` reads as the main
+domain's busy and not done, so a read never shows both capture flags set and
+never both clear after an arming, unless a self-test abandoned the capture.
 
 Every write to ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` starts a settings
 handshake that carries all held values. The held values are undefined after
@@ -328,7 +337,9 @@ Where requests meet
        in reset
      - error response; held values and the shadow bank are unchanged
    * - main reset while such a transfer waits
-     - error response; the handshake is abandoned
+     - error response; the handshake is abandoned. A read that the main
+       domain had already answered may instead end OKAY with that answer,
+       never with other data
    * - main reset while a commit is in flight
      - ``COMMIT_BUSY`` clears; the active bank is zero after the reset
    * - fabric reset while a commit is in flight
@@ -343,10 +354,11 @@ Where requests meet
    * - a transfer in the first cycle after the fabric reset ends (address
        phase at the third ``fab_clk`` edge after ``fab_rst_n`` rises)
      - answered normally; one that needs the main domain waits two cycles
-   * - a transfer in the first cycle after the main reset ends, as seen by
-       ``MAIN_RESET``
-     - answered normally once ``MAIN_RESET`` reads 0; while it reads 1, as
-       during the reset
+   * - a transfer in the first cycle after the main reset ends, as the
+       fabric sees it
+     - answered normally once the fabric sees the main domain running; until
+       then as during the reset. ``MAIN_RESET`` reads 0 from then, unless it
+       is kept for a read of ``STATUS``
    * - write to ``MBIST`` while ``MBIST_BUSY``, including a second start
        right behind the first
      - error response, whatever the written data; no second test

@@ -229,8 +229,8 @@ Each sub-band has a ring of 512 entries of 32 bits (``{q, i}``) in two
 256x32 SRAMs interleaved by address bit 0. The write address advances by one
 per cycle. A main reset restarts it, so that the sample of the first word
 taken after the reset, captured at the third ``clk`` edge after ``rst_n``
-rises, is written at address 2 x ``SECTIONS`` + 4. A sample carrying the frame marker is written at the first address
-of the next half, {not h, 0x00}, where h is bit 8 of the previous write
+rises, is written at address 2 x ``SECTIONS`` + 4. A sample carrying the
+frame marker is written at the first address of the next half, {not h, 0x00}, where h is bit 8 of the previous write
 address, so a marked sample always lands on an address whose low eight bits
 are zero. With regular syncs this is the address that the count reaches anyway.
 A marker that moves the write address is a realignment.
@@ -314,6 +314,28 @@ An access that needs the main domain while it is in reset ends with an error
 response, and a handshake that is waiting when the main domain enters reset is
 abandoned with an error response.
 
+A main reset ends in the main domain in a handshake of its own. Once its
+synchronizers have settled, the main domain turns an epoch bit, which the
+fabric synchronizes beside its copy of the main reset state and shows back one
+``fab_clk`` edge later. The bit is kept through main resets and cleared only by
+the fabric reset, and a main reset that comes before the fabric has shown the
+last turn adds no turn of its own. The main domain counts itself running, and
+takes requests, only once the fabric shows the bit as turned and every request
+is seen low. The fabric's copy of the main reset state shows the reset no later
+than the turn, so by then the fabric has seen the reset and dropped every
+request that was in flight. Each request therefore has one outcome, the same in
+both domains: it is taken and acknowledged with its own acknowledge, or it is
+dropped by the fabric and never acts in the main domain. This holds whatever
+the ratio of the two clocks and however closely main resets follow each other.
+
+The answer of a read is held through a main reset. A read that the main domain
+answered before its reset, and whose acknowledge the fabric still sees, ends
+OKAY with that answer; one that it had not answered ends with an error
+response. A main reset that meets a settings, commit or self-test handshake in
+flight, as the fabric sees it, keeps ``MAIN_RESET`` set until a read of
+``STATUS`` has returned it, so the first read that shows the handshake ended
+also shows the reset, however short the reset and however slow the polling.
+
 Resets
 ------
 
@@ -358,6 +380,8 @@ change data that the main domain is loading.
 The slave's reset ends two ``fab_clk`` edges after the bus's, so a master can
 start a transfer while the slave is still in reset. Two flops outside the
 reset record an address phase at those two edges and hold ``hreadyout`` low.
+While ``fab_rst_n`` is low it masks the two flops, so ``hreadyout`` is high
+from the assertion of ``fab_rst_n``, before ``fab_clk`` has cleared them.
 The address and direction are kept in registers that have no reset, and the
 recorded transfer is decided at the first edge out of reset as if it had just
 started. It is therefore never answered or lost while the logic behind the
@@ -375,6 +399,13 @@ sub-band is enabled. Entry 2 x ``SECTIONS`` + 4 thus holds the sub-band samples
 of the marked word. ``CAPTURE_BUSY`` is high from the arming until the last
 entry is written, and ``CAPTURE_DONE`` from then until the next arming. Reading
 the snapshot while ``CAPTURE_BUSY`` is high ends with an error response.
+
+The two flags cross through separate synchronizers, so the main domain never
+changes them at the same edge: its done rises at the edge after the last entry
+is written and its busy falls one edge later, and an arming raises busy one
+edge before done falls. The fabric shows ``CAPTURE_BUSY`` as busy and not done.
+A read therefore shows at most one of the two, and neither only before the
+first arming or when a self-test has abandoned the capture.
 
 Memory self-test
 ----------------

@@ -1,6 +1,6 @@
 --- a/rtl/ahb_regs.sv
 +++ b/rtl/ahb_regs.sv
-@@ -113,6 +113,7 @@
+@@ -117,6 +117,7 @@
    logic        write_coef;
    logic        write_mbist;
    logic        commit_busy;
@@ -8,9 +8,9 @@
    logic        test_busy;
    logic        settings_busy;
    logic        main_down;
-@@ -201,6 +202,11 @@
-   assign test_busy = mbist_request | test_done | test_hold | write_mbist;
-   assign main_down = main_known & ~main_up;
+@@ -219,6 +220,11 @@
+   assign met_reset = main_down & (settings_busy | commit_busy | test_busy);
+   assign status_read = load_plain & (address_word == STATUS_WORD);
  
 +  // Read the load as pending until the acknowledge that follows it comes
 +  // back. The request flop is used rather than the main domain's pending
@@ -18,14 +18,14 @@
 +  assign load_pending = commit_request | write_commit;
 +
    // read the plain registers
-   always_comb begin
-     coef_value = '0;
-@@ -222,7 +228,7 @@
+   // The main domain changes the capture's busy and done one edge apart, so
+   // the two flags seen here pass through both set, never through both clear.
+@@ -243,7 +249,7 @@
          ID_WORD: plain_value = ID_VALUE;
          CTRL_WORD: plain_value = {29'd0, held_enable};
          DELAY_WORD: plain_value = {8'd0, held_delay};
--        STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, 1'b0, commit_busy};
-+        STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, load_pending, commit_busy};
+-        STATUS_WORD: plain_value = {24'd0, ~main_up | reset_kept, missed_flag, error_flag, done_flag, busy_flag & ~done_flag, settings_busy, 1'b0, commit_busy};
++        STATUS_WORD: plain_value = {24'd0, ~main_up | reset_kept, missed_flag, error_flag, done_flag, busy_flag & ~done_flag, settings_busy, load_pending, commit_busy};
          MBIST_WORD: plain_value = {29'd0, failed_flag, complete_flag, test_busy | ~main_known};
          default: plain_value = '0;
        endcase

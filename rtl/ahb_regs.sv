@@ -5,6 +5,7 @@ module ahb_regs
 (
   input  logic                                 clk,
   input  logic                                 rst_n,
+  input  logic                                 bus_rst_n,
   input  logic                                 scan_en,
   input  logic                                 hsel,
   input  logic [13:2]                          haddr,
@@ -25,6 +26,7 @@ module ahb_regs
   output logic                                 read_request,
   output logic                                 mbist_request,
   output logic                                 fabric_running,
+  output logic                                 epoch_seen,
   input  logic                                 settings_acknowledge,
   input  logic                                 commit_acknowledge,
   input  logic                                 read_acknowledge,
@@ -32,6 +34,7 @@ module ahb_regs
   input  logic [31:0]                          read_result,
   input  logic                                 read_error,
   input  logic                                 main_running,
+  input  logic                                 epoch,
   input  logic                                 capture_busy,
   input  logic                                 capture_done,
   input  logic                                 sync_error,
@@ -80,6 +83,7 @@ module ahb_regs
   logic        read_done;
   logic        test_done;
   logic        main_up;
+  logic        epoch_now;
   logic        busy_flag;
   logic        done_flag;
   logic        error_flag;
@@ -116,6 +120,9 @@ module ahb_regs
   logic        test_busy;
   logic        settings_busy;
   logic        main_down;
+  logic        met_reset;
+  logic        reset_kept;
+  logic        status_read;
 
   op_t         subject;
   op_t         next_op;
@@ -138,6 +145,7 @@ module ahb_regs
   sync_bit u_commit_done_sync (.clk(clk), .rst_n(rst_n), .d(commit_acknowledge), .q(commit_done));
   sync_bit u_read_done_sync (.clk(clk), .rst_n(rst_n), .d(read_acknowledge), .q(read_done));
   sync_bit u_main_up_sync (.clk(clk), .rst_n(rst_n), .d(main_running), .q(main_up));
+  sync_bit u_epoch_sync (.clk(clk), .rst_n(rst_n), .d(epoch), .q(epoch_now));
   sync_bit u_busy_sync (.clk(clk), .rst_n(rst_n), .d(capture_busy), .q(busy_flag));
   sync_bit u_done_sync (.clk(clk), .rst_n(rst_n), .d(capture_done), .q(done_flag));
   sync_bit u_error_sync (.clk(clk), .rst_n(rst_n), .d(sync_error), .q(error_flag));
@@ -149,8 +157,11 @@ module ahb_regs
 
   // An address phase taken while the reset synchronizer still held the slave
   // is parked with hreadyout low and decided at the first edge out of reset.
+  // The parking flops have no reset, so that they record the edges right
+  // after the bus reset rises. The bus reset itself masks them, so that
+  // hreadyout is high from its assertion, before fab_clk has cleared them.
   assign parked = parked_first | parked_second;
-  assign hreadyout = ready & ~parked;
+  assign hreadyout = ready & ~(parked & bus_rst_n);
 
   // decode the address phase
   assign address_word = parked ? read_address : haddr;
@@ -201,7 +212,17 @@ module ahb_regs
   assign test_busy = mbist_request | test_done | test_hold | write_mbist;
   assign main_down = main_known & ~main_up;
 
+  // A main reset that meets a settings, commit or self-test handshake in
+  // flight drops it. MAIN_RESET then stays set until a read of STATUS has
+  // shown it, so that the first read that shows the handshake ended also
+  // shows the reset, however short the reset and however slow the polling.
+  assign met_reset = main_down & (settings_busy | commit_busy | test_busy);
+  assign status_read = load_plain & (address_word == STATUS_WORD);
+
   // read the plain registers
+  // The main domain changes the capture's busy and done one edge apart, so
+  // the two flags seen here pass through both set, never through both clear.
+  // CAPTURE_BUSY is masked by CAPTURE_DONE, so a read shows one of them.
   always_comb begin
     coef_value = '0;
     for (int branch = 0; branch < 7; branch++) begin
@@ -222,7 +243,7 @@ module ahb_regs
         ID_WORD: plain_value = ID_VALUE;
         CTRL_WORD: plain_value = {29'd0, held_enable};
         DELAY_WORD: plain_value = {8'd0, held_delay};
-        STATUS_WORD: plain_value = {24'd0, ~main_up, missed_flag, error_flag, done_flag, busy_flag, settings_busy, 1'b0, commit_busy};
+        STATUS_WORD: plain_value = {24'd0, ~main_up | reset_kept, missed_flag, error_flag, done_flag, busy_flag & ~done_flag, settings_busy, 1'b0, commit_busy};
         MBIST_WORD: plain_value = {29'd0, failed_flag, complete_flag, test_busy | ~main_known};
         default: plain_value = '0;
       endcase
@@ -314,6 +335,8 @@ module ahb_regs
       mbist_request <= 1'b0;
       fabric_running <= 1'b0;
       main_known <= 1'b0;
+      epoch_seen <= 1'b0;
+      reset_kept <= 1'b0;
     end else begin
       ready <= next_ready;
       hresp <= next_resp;
@@ -329,6 +352,13 @@ module ahb_regs
       // The copy of the main state is known two edges after this reset ends.
       fabric_running <= 1'b1;
       main_known <= fabric_running;
+
+      // Show the main domain its epoch bit one edge after taking it. The bit
+      // turns only while main_running is low, so main_up is low by the edge
+      // that takes a turn, and every request raised against the old copy of
+      // main_running has dropped by the edge that shows it.
+      epoch_seen <= epoch_now;
+      reset_kept <= met_reset | (reset_kept & ~status_read);
     end
   end
 

@@ -69,6 +69,7 @@ module dmx_top
   logic                              read_request;
   logic                              mbist_request;
   logic                              fabric_running;
+  logic                              epoch_seen;
 
   // main side of the handshakes
   logic                              settings_pending;
@@ -76,7 +77,10 @@ module dmx_top
   logic                              read_pending;
   logic                              mbist_pending;
   logic                              fabric_up;
-  logic [1:0]                        settle;
+  logic                              epoch_rst_n;
+  logic                              epoch;
+  logic                              epoch_echo;
+  logic [2:0]                        settle;
   logic                              main_running;
   logic                              link_up;
   logic                              settings_take;
@@ -157,6 +161,7 @@ module dmx_top
   ahb_regs u_ahb_regs (
     .clk(fab_clk),
     .rst_n(fabric_rst_n),
+    .bus_rst_n(fab_rst_n),
     .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr[13:2]),
@@ -177,6 +182,8 @@ module dmx_top
     .read_request(read_request),
     .mbist_request(mbist_request),
     .fabric_running(fabric_running),
+    .epoch(epoch),
+    .epoch_seen(epoch_seen),
     .settings_acknowledge(settings_acknowledge),
     .commit_acknowledge(commit_acknowledge),
     .read_acknowledge(read_acknowledge),
@@ -199,17 +206,42 @@ module dmx_top
   sync_bit u_read_request_sync (.clk(clk), .rst_n(main_rst_n), .d(read_request), .q(read_pending));
   sync_bit u_mbist_request_sync (.clk(clk), .rst_n(main_rst_n), .d(mbist_request), .q(mbist_pending));
   sync_bit u_fabric_running_sync (.clk(clk), .rst_n(main_rst_n), .d(fabric_running), .q(fabric_up));
+  sync_bit u_epoch_seen_sync (.clk(clk), .rst_n(main_rst_n), .d(epoch_seen), .q(epoch_echo));
 
-  // Count the main domain as running once the synchronizers have settled and
-  // every request has been seen low. A request left high from before this
-  // reset is never taken, and the fabric sees the reset until it drops it.
+  // The fabric reset, released on clk. It alone clears the epoch bit, which
+  // must outlast main resets.
+  reset_sync u_epoch_reset (
+    .clk(clk),
+    .rst_n(fab_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(epoch_rst_n)
+  );
+
+  // Each main reset turns the epoch bit once its synchronizers have settled,
+  // unless the fabric has not yet shown the last turn, which is then still
+  // on its way. The fabric samples the bit together with main_running, which
+  // is low from the reset until the fabric shows the turn, so by the edge at
+  // which the fabric shows it, the fabric has seen this reset and dropped
+  // every request in flight. The main domain counts itself running only then,
+  // and once every request is seen low, so a request left high from before
+  // this reset, or raised against the fabric's old copy of main_running, is
+  // never taken, whatever the ratio of the two clocks and however close the
+  // main resets follow each other.
   always_ff @(posedge clk or negedge main_rst_n) begin
     if (!main_rst_n) begin
-      settle <= 2'b00;
+      settle <= 3'b000;
       main_running <= 1'b0;
     end else begin
-      settle <= {settle[0], 1'b1};
-      main_running <= main_running | (settle[1] & ~settings_pending & ~commit_pending & ~read_pending & ~mbist_pending);
+      settle <= {settle[1:0], 1'b1};
+      main_running <= main_running | (settle[2] & (epoch == epoch_echo) & ~settings_pending & ~commit_pending & ~read_pending & ~mbist_pending);
+    end
+  end
+
+  always_ff @(posedge clk or negedge epoch_rst_n) begin
+    if (!epoch_rst_n) begin
+      epoch <= 1'b0;
+    end else if (settle[1] & ~settle[2] & (epoch == epoch_echo)) begin
+      epoch <= ~epoch;
     end
   end
 
@@ -275,8 +307,6 @@ module dmx_top
       read_busy <= 1'b0;
       read_issue <= 1'b0;
       read_target <= '0;
-      read_result <= '0;
-      read_error <= 1'b0;
       read_acknowledge <= 1'b0;
     end else begin
       read_busy <= read_take | (read_busy & ~(read_acknowledge & ~read_pending));
@@ -284,16 +314,23 @@ module dmx_top
       if (read_take) begin
         read_target <= read_address;
       end
-      if (snapshot_done) begin
-        if (!snapshot_error) begin
-          read_result <= snapshot_data;
-        end
-        read_error <= snapshot_error;
-      end else if (read_issue) begin
-        read_result <= read_answer;
-        read_error <= 1'b0;
-      end
       read_acknowledge <= read_finish | (read_acknowledge & read_pending);
+    end
+  end
+
+  // The answer stays out of the main reset. It changes only when a taken read
+  // is answered, so it holds from the acknowledge until the fabric has taken
+  // it, through a main reset too: an acknowledge that the fabric still sees
+  // after the reset always comes with its own answer.
+  always_ff @(posedge clk) begin
+    if (snapshot_done) begin
+      if (!snapshot_error) begin
+        read_result <= snapshot_data;
+      end
+      read_error <= snapshot_error;
+    end else if (read_issue) begin
+      read_result <= read_answer;
+      read_error <= 1'b0;
     end
   end
 

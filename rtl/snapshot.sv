@@ -137,8 +137,12 @@ module snapshot
       capturing <= ~claimed & capture & (count != 8'(LAST_ENTRY));
       count <= capture ? count + 8'd1 : 8'd0;
       last <= capture & (count == 8'(LAST_ENTRY));
-      busy <= ~claimed & (arm | (busy & ~last));
-      done <= ~claimed & ~arm & (done | last);
+      // Busy and done cross to the fabric through separate synchronizers, so
+      // they never change at the same edge: done rises one edge before busy
+      // falls, and falls one edge after an arming raises busy. A read thus
+      // never shows both low, unless a self-test abandoned the capture.
+      busy <= ~claimed & (arm | (busy & ~(done & ~armed)));
+      done <= ~claimed & (last | (done & ~armed));
     end
   end
 
