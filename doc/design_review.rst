@@ -113,11 +113,11 @@ the interface's registers and cases), before its RTL was finished.
        ``coef_ctrl`` and the status logic would leave no slot for the ECO's
        three flops without a new leaf buffer, which breaks the frozen tree.
      - medium
-     - The base tree keeps at least two free slots on those leaves.
-     - the clock-tree stage's leaf check (the 15 leaves that clock
-       ``u_coef_ctrl`` and the status synchronizers drive at most 5 sinks
-       each, and the check fails with a limit of 4), runs r04 to r09; the
-       revision B flop joined a leaf of 4 sinks in r13 (commit 3d73dc0)
+     - Revision B takes its pending flop from the spares, which are sinks
+       of the ``clk`` tree in the base, so the ECO adds no clock sink and no
+       leaf buffer. The leaves take up to the kit's limit of 8 sinks.
+     - revision B's ``frozen`` check (0 cells added, moved, resized or
+       removed, ``base_layers`` frozen) in each of its sign-off runs
    * - DR-10
      - An AHB-Lite slave reads IDLE like BUSY and NONSEQ like SEQ, so
        ``htrans[0]`` is never read and the structure check fails, unless logic

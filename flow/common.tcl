@@ -503,58 +503,6 @@ proc report_clocks {file} {
   puts [exec cat $file]
 }
 
-# Check that the leaves clocking the coefficient control, the status
-# synchronizers and the commit request keep the free slots for revision B
-proc check_eco_leaves {file {limit ""}} {
-  global eco_leaf_flops eco_leaf_fanout
-  if {$limit eq ""} {
-    set limit $eco_leaf_fanout
-  }
-  set leaves [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [plain_name $inst]
-    set matched 0
-    foreach pattern $eco_leaf_flops {
-      if {[string match $pattern $name]} {
-        set matched 1
-      }
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {!$matched || $clock_pin eq "NULL"} {
-      continue
-    }
-    set net [$clock_pin getNet]
-    set driver [driver_cell $net]
-    if {$driver eq ""} {
-      fatal "the clock of $name has no driver"
-    }
-    set sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr sinks
-      }
-    }
-    dict set leaves [plain_name $driver] $sinks
-  }
-  if {![dict size $leaves]} {
-    fatal "no flop matches $eco_leaf_flops"
-  }
-  set out [open $file a]
-  set full 0
-  dict for {leaf sinks} $leaves {
-    puts $out [format "eco leaf %-40s fanout %d, %d free" $leaf $sinks [expr {8 - $sinks}]]
-    if {$sinks > $limit} {
-      incr full
-    }
-  }
-  set verdict [expr {$full ? "FAIL" : "PASS"}]
-  set line "eco leaves: $verdict, [dict size $leaves] leaves, largest fanout [tcl::mathfunc::max {*}[dict values $leaves]], limit $limit"
-  puts $out $line
-  close $out
-  puts $line
-  return $full
-}
-
 # Count the markers in a router violation report. A missing report fails,
 # because the router writes one even when it is empty.
 proc router_violations {file} {
@@ -575,9 +523,8 @@ proc router_violations {file} {
   return $count
 }
 
-# Build both clock trees. Leaves are kept to six sinks, so that every leaf
-# has two free slots under the kit's fanout limit of 8 for the revision B
-# flops. The tool hooks may add a skew bound.
+# Build both clock trees. Leaves take up to the kit's fanout limit of 8
+# sinks. The tool hooks may add a skew bound.
 proc build_clock_trees {} {
   global cts_root_buffer cts_buffers cts_leaf_size cts_leaf_diameter
   clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \

@@ -102,9 +102,6 @@ estimate_parasitics -placement
 puts "After repair"
 report_scene_slacks $report
 report_clocks $out_dir/7_cts_clock.rpt
-if {[check_eco_leaves $out_dir/7_cts_clock.rpt]} {
-  fatal "clock leaves of the revision B flops have fewer than two free slots"
-}
 report_electrical $out_dir/7_cts_electrical.rpt
 tee -file $report -append -quiet [list report_design_area]
 tee -file $report -append -quiet [list report_checks -path_delay max -scenes func_slow -group_path_count $report_paths \

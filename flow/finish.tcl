@@ -44,7 +44,6 @@ file delete $timing
 puts "Extracted"
 report_scene_slacks $timing
 report_clocks $out_dir/10_finish_clock.rpt
-check_eco_leaves $out_dir/10_finish_clock.rpt
 report_electrical $out_dir/10_finish_electrical.rpt
 tee -file $timing -append -quiet [list report_tns]
 tee -file $timing -append -quiet [list report_design_area]

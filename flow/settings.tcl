@@ -119,8 +119,6 @@ set cts_max_skew 0.15
 set clock_fanout_limit 8
 set sram_clock_levels_up 0
 set sram_clock_driver sg13g2_buf_8
-set eco_leaf_flops {u_coef_ctrl.* u_commit_request_sync.* u_ahb_regs.u_*_sync.* u_ahb_regs.commit_request}
-set eco_leaf_fanout 8
 set budget_inputs {adc_data[*] adc_valid frame_sync hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}
 set budget_outputs {sb0_* sb1_* sb2_* hreadyout hresp hrdata[*]}
 
