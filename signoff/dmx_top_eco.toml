@@ -85,13 +85,13 @@ reason = "each reset is asserted at once and released through the two flops of i
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_regs.settings_request", "u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.mbist_request", "u_ahb_regs.fabric_running"]
-reason = "the fabric's settings, commit, read and self-test requests and its reset state, each a level held for the whole four-phase handshake"
+from = ["u_ahb_regs.settings_request", "u_ahb_regs.commit_request", "u_ahb_regs.read_request", "u_ahb_regs.mbist_request", "u_ahb_regs.fabric_running", "u_ahb_regs.epoch_seen"]
+reason = "the fabric's settings, commit, read and self-test requests, its reset state and the epoch bit it shows back, each a level held for the whole four-phase handshake or until the main domain turns the epoch again"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["settings_acknowledge", "u_coef_ctrl.acknowledge", "read_acknowledge", "main_running", "u_snapshot.busy", "u_snapshot.done", "u_frame_timing.sync_error", "u_frame_timing.sync_missed", "u_mbist.acknowledge", "u_mbist.hold", "u_mbist.done", "u_mbist.first_failure[16]"]
-reason = "the main domain's acknowledges, reset state, status flags and self-test state, each a level that the fabric reads through its own synchronizer"
+from = ["settings_acknowledge", "u_coef_ctrl.acknowledge", "read_acknowledge", "main_running", "u_snapshot.busy", "u_snapshot.done", "u_frame_timing.sync_error", "u_frame_timing.sync_missed", "u_mbist.acknowledge", "u_mbist.hold", "u_mbist.done", "u_mbist.first_failure[16]", "epoch"]
+reason = "the main domain's acknowledges, reset state, epoch bit, status flags and self-test state, each a level that the fabric reads through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -101,7 +101,7 @@ reason = "held settings, read address and shadow bank, stable while their reques
 [[crossing]]
 scheme = "qualified"
 from = ["read_result", "read_error"]
-reason = "read data, held from the read acknowledge until the request falls, and taken by the fabric only after the synchronized acknowledge"
+reason = "read data, kept out of the main reset and written only when a taken read is answered, so it holds from the read acknowledge until the request falls, through a main reset too; the fabric takes it only after the synchronized acknowledge"
 
 # Scan
 [[inserted]]
