@@ -763,7 +763,8 @@ or the payload's controller in a ground test runs it over AHB alone, so it
 needs no port of its own:
 
 1. Bring both clocks up and release both resets, as for normal operation.
-   ``STATUS`` bit ``MAIN_RESET`` must read 0.
+   Read ``STATUS`` until bit ``MAIN_RESET`` reads 0. A main reset that met a
+   handshake in flight keeps the bit set until one read has returned it.
 2. Write 1 to ``MBIST`` (0x0018). The write gets an error response while a
    test is in flight or the main domain is in reset.
 3. Poll ``MBIST`` until ``MBIST_BUSY`` reads 0 and ``MBIST_DONE`` reads 1.
@@ -936,7 +937,8 @@ Software sees these differences:
 Software that polls ``LOAD_PENDING`` after a commit in revision B can take
 2 us as its time-out with regular syncs or none. A main reset during the wait
 drops the commit and clears the active bank, and the first ``STATUS`` read
-that shows ``LOAD_PENDING`` cleared then also shows ``MAIN_RESET``.
+that shows ``LOAD_PENDING`` cleared then also shows ``MAIN_RESET``, however
+slowly you poll. That read clears the kept bit, so check it there.
 
 160 MHz grade
 -------------

@@ -27,27 +27,36 @@ set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slo
 
 # Repair in place and route the changed nets again. The SRAM inputs get
 # their hold margin again on the extracted wires, since sign-off's minimum
-# RC took up to 0.08 ns of it after routing.
-global_route -start_incremental
-strengthen_long_nets
-repair_design_free
+# RC took up to 0.08 ns of it after routing. A net whose detailed route
+# comes back longer than its global route can still miss the slew limit,
+# as one did at 0.88 ns in the grade of run r85, so the repair goes round
+# again on the new wires, up to eco_repair_passes times.
+for {set pass 1} {1} {incr pass} {
+  global_route -start_incremental
+  strengthen_long_nets
+  repair_design_free
 
-# Buffer again every input whose net the repairs have joined to logic. In
-# the grade of run r76 the tree's repair put the fabric reset
-# synchronizer's flops back on the pin beside its buffer.
-rebuffer_joined_inputs
-if {$setup < $route_setup_margin} {
-  repair_timing -setup -setup_margin $route_setup_margin
-}
-repair_timing -hold -hold_margin 0
-pad_sram_hold $sram_hold_margin
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $out_dir/9_eco_drc.rpt -bottom_routing_layer Metal2 \
-  -top_routing_layer TopMetal1 -verbose 1
-set electrical [extract_and_check "After the repair"]
-if {$electrical} {
-  fatal "$electrical slew, load or fanout violations are left after the repair"
+  # Buffer again every input whose net the repairs have joined to logic. In
+  # the grade of run r76 the tree's repair put the fabric reset
+  # synchronizer's flops back on the pin beside its buffer.
+  rebuffer_joined_inputs
+  if {$setup < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin
+  }
+  repair_timing -hold -hold_margin 0
+  pad_sram_hold $sram_hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $out_dir/9_eco_drc.rpt -bottom_routing_layer Metal2 \
+    -top_routing_layer TopMetal1 -verbose 1
+  set electrical [extract_and_check "After repair pass $pass"]
+  if {!$electrical} {
+    break
+  }
+  if {$pass >= $eco_repair_passes} {
+    fatal "$electrical slew, load or fanout violations are left after $pass repair passes"
+  }
+  set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slow max]]
 }
 check_placement -verbose
 

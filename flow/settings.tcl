@@ -131,6 +131,8 @@ set slew_margin 20
 # slew limit on extracted wires, below the 1 ns of the constraints by the
 # 1.12 that sign-off's slow corner puts on the capacitance
 set routed_slew_limit 0.88
+# rounds of repair and routing on the extracted wires
+set eco_repair_passes 3
 # routed nets at least this long (um) take a stronger driver
 set long_net_length 1200
 set long_net_drivers {sg13g2_inv_1 sg13g2_inv_8 sg13g2_inv_2 sg13g2_inv_8 sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4}
