@@ -378,9 +378,11 @@ proc complement_net {net} {
   fatal "a repeater tree carries the complement of [$net getName]; map that inverter onto a spare in the patch"
 }
 
-# Drive each new net that breaks a slew or load limit on the placement
-# estimate through the free spare buffer nearest its driver, which then
-# takes every load of the net
+# Drive each changed net that breaks a slew or load limit through the free
+# spare buffer nearest its driver. A new net gives the buffer every load. A
+# base net that the change has tapped gives it only the spare pins that the
+# change added, so the base loads keep their wire, as the tap of a base
+# gate 137 um away from its spare needed in run r86.
 proc buffer_long_nets {report reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -402,7 +404,7 @@ proc buffer_long_nets {report reach} {
       continue
     }
     set driver [net_driver $net]
-    if {$driver eq "" || [is_port $driver] || [lsearch -exact $::eco_new_insts [$driver getInst]] < 0} {
+    if {$driver eq "" || [is_port $driver]} {
       continue
     }
     if {[repeater_kind [[$driver getInst] getMaster]] eq "buffer" || [lsearch -exact $long $net] >= 0} {
@@ -433,10 +435,15 @@ proc buffer_long_nets {report reach} {
       set output [odb::dbNet_create $block "[$best getName]_eco"]
       connect_pin [$best findITerm X] $output
     }
+    set tapped [expr {[lsearch -exact $::eco_new_insts [$driver getInst]] < 0}]
     foreach load [net_loads $net] {
-      if {![is_port $load]} {
-        connect_pin $load $output
+      if {[is_port $load]} {
+        continue
       }
+      if {$tapped && [lsearch -exact $::eco_new_insts [$load getInst]] < 0} {
+        continue
+      }
+      connect_pin $load $output
     }
     connect_pin [$best findITerm A] $net
     lappend ::eco_new_insts $best
