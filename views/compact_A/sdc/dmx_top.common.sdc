@@ -34,3 +34,7 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks clk]
 # Both resets are asserted at any time and released through a reset synchronizer on their own clock, so they are bounded like a crossing and have no hold check.
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {rst_n fab_rst_n}]
+
+# Bus reset at hreadyout
+# fab_rst_n masks the parking flops at hreadyout, so the port is high from the reset's assertion on. No master samples the response while the bus is in reset, and at the release the parking flops are clear because no transfer starts during the reset, so the port does not change there and the path is not timed.
+set_false_path -from [get_ports fab_rst_n] -to [get_ports hreadyout]
