@@ -805,6 +805,36 @@ sign-off measured (r55, r59 and r60).
      -
      -
      - `r83 <r66_selftest_bases.rst>`_
+   * - r84
+     - 0d2fab2
+     - mended main-reset crossings, GDS of A, grade and compact; ``fab_rst_n`` to ``hreadyout`` missed
+     - A -3.393, grade -4.388, compact -3.454 (flow; that path only)
+     - A -3.39
+     - A +0.010, grade +0.060, compact +0.050 (flow)
+     -
+     - 0
+     - 61% routed (A)
+     - `r84 <r84_crossing_bases.rst>`_
+   * - r85
+     - bbea1aa
+     - false path to ``hreadyout``; A and compact clean, grade stopped in the routed repair
+     - A +0.480, compact +0.380 (flow)
+     - 0
+     - A +0.060, compact +0.060 (flow)
+     - A 55, compact 56
+     - 0
+     -
+     - `r85 <r84_crossing_bases.rst>`_
+   * - r86
+     - 5e42986
+     - routed repair in passes; all three bases clean, revision B on A and compact (14d0438)
+     - A +0.488, grade +0.339, compact +0.391 (sign-off); B on A +0.31, on compact +0.38 (flow)
+     - 0
+     - A +0.060, grade +0.060, compact +0.053 (sign-off)
+     - A 55, grade 63, compact 56
+     - 0
+     -
+     - `r86 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

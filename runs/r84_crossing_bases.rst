@@ -1,0 +1,86 @@
+r84 to r86: bases of the mended main-reset crossings
+====================================================
+
+The mended RTL (commit 0d2fab2) changes the main-reset handshake, keeps the
+read answer out of the main reset, keeps ``MAIN_RESET`` after a dropped
+handshake, masks the parking flops with ``fab_rst_n`` and moves the capture
+flags one edge apart. Revision A synthesizes to 37,167 cells and
+556,534 um\ :sup:`2` of cells (release 1.5 design files: 37,298 and
+556,830), the grade to 37,470 cells (37,587). The outlines, keep-out, SRAM
+places and pins stay as they were, and each layout is made once from the
+committed flow.
+
+r84: the bus reset's new path to ``hreadyout``
+----------------------------------------------
+
+All three layouts reached GDS. The flow's timing at the slow corner showed
+one failing path in each, from ``fab_rst_n`` through the new masking gate
+to ``hreadyout``::
+
+  Startpoint: fab_rst_n (input port)
+  Endpoint: hreadyout (output port clocked by fab_clk)
+       7.000    7.000   max_delay
+     -10.000   -3.000   output external delay
+                        -3.393   slack (VIOLATED)
+
+The reset bound of 7.0 ns (6.0 ns in the grade) and the 10 ns output budget
+leave a required time of -3.0 ns, whatever the gate's delay. The port does
+not change when the bus reset is released, because no transfer starts
+during the reset and the parking flops are then clear, and no master
+samples it while the bus is in reset.
+
+Fix: a false path from ``fab_rst_n`` to ``hreadyout`` with that reason in
+both common constraint files (commit bbea1aa).
+
+r85: the grade's routed repair left two pins on the limit
+---------------------------------------------------------
+
+Revision A and the compact derivative reached GDS clean. The grade stopped
+in the routed repair with two pins of one net at 0.88 ns, on the routed
+slew limit of 0.88 ns::
+
+  _33093_/A2                              0.88    0.88   -0.00 (VIOLATED)
+  load_slew10770/X                        0.88    0.88   -0.00 (VIOLATED)
+
+The repair had met the limit on the global route, and the net's detailed
+route came back longer.
+
+Fix: the routed repair, its routing and the check repeat on the new wires
+while violations are left, up to three passes (commit 5e42986). A layout
+that is clean after the first pass is unchanged.
+
+r86: all three bases clean, revision B on two
+---------------------------------------------
+
+Revision A's and the compact derivative's layouts came out identical to
+r85 (the same DEF digests), and the grade was clean after its second
+repair pass. The global route's last overflow was 55 tracks in revision A
+(318 in the release 1.5 design files' r79), 63 in the grade (301) and 56
+in the compact derivative (50), with no edge short of tracks.
+
+Revision B's metal-only change first stopped on both bases: the patch's
+a22oi maps onto a spare 137 um from the base gate that feeds it, and that
+gate's net reached 0.89 ns (A) and 1.03 ns (compact) of slew. The ECO's
+second routing pass buffered only nets driven by a spare. A tapped base net
+now also takes the spare buffer nearest its driver, for the spare pins
+alone (commit 14d0438), and both changes were then clean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - flow setup / hold (ns)
+     - sign-off slack and electrical (ns)
+     - revision B on it
+   * - revision A
+     - +0.48 / +0.06
+     - setup +0.488, hold +0.060
+     - setup +0.31, 0 cells added, moved, resized or removed
+   * - grade
+     - +0.37 / +0.06
+     - setup +0.339, hold +0.060
+     -
+   * - compact derivative
+     - +0.38 / +0.06
+     - setup +0.391, hold +0.053
+     - setup +0.38, 0 cells added, moved, resized or removed
