@@ -8,7 +8,7 @@
    logic        test_busy;
    logic        settings_busy;
    logic        main_down;
-@@ -219,6 +220,11 @@
+@@ -221,6 +222,11 @@
    assign met_reset = main_down & (settings_busy | commit_busy | test_busy);
    assign status_read = load_plain & (address_word == STATUS_WORD);
  
@@ -20,7 +20,7 @@
    // read the plain registers
    // The main domain changes the capture's busy and done one edge apart, so
    // the two flags seen here pass through both set, never through both clear.
-@@ -243,7 +249,7 @@
+@@ -245,7 +251,7 @@
          ID_WORD: plain_value = ID_VALUE;
          CTRL_WORD: plain_value = {29'd0, held_enable};
          DELAY_WORD: plain_value = {8'd0, held_delay};

@@ -160,6 +160,8 @@ module ahb_regs
   // The parking flops have no reset, so that they record the edges right
   // after the bus reset rises. The bus reset itself masks them, so that
   // hreadyout is high from its assertion, before fab_clk has cleared them.
+  // The mask acts on the port alone, so that the bus reset reaches no
+  // register and no clock gate except through its synchronizer.
   assign parked = parked_first | parked_second;
   assign hreadyout = ready & ~(parked & bus_rst_n);
 
@@ -193,7 +195,7 @@ module ahb_regs
 
   // track the data phase
   assign accept = hsel & hready & transfer;
-  assign finishing = hreadyout & ~hresp;
+  assign finishing = ready & ~parked & ~hresp;
   assign waiting = ~ready & ~hresp;
   assign error_first = ~ready & hresp;
 
