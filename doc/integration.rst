@@ -1096,9 +1096,9 @@ smaller core. Its centre is 0.15 um east of one third of the die width and
 0.95 um south of one quarter of the die height from the north edge, the
 nearest places that the track and row grids allow.
 
-The revision B change on the compact layout connects 29 spare gates and one
-spare flop and adds one spare buffer on a long net, and ties off 15 cells.
-It adds, moves, resizes or removes no cell, and ``make eco-masks
-LAYOUT=compact`` gives the same masks as for revision A's revision B:
-Metal1 to Metal5, TopMetal1 and the vias between them change, and the base
-layers do not.
+The revision B change on the compact layout connects 26 spare gates and one
+spare flop, adds two spare buffers on long nets, and ties off 14 cells. It
+adds, moves, resizes or removes no cell, and ``make eco-masks
+LAYOUT=compact`` gives Metal1 to Metal5 and Via1 to Via4 as the changed
+masks. Its long nets stay below TopMetal1, so TopVia1 and TopMetal1 keep
+revision A's masks there, and the base layers do not change.

@@ -70,10 +70,10 @@ each tie cell drives at most 8 pins, the fanout limit of the library. A spare in
 because the spare drives nothing. A cluster covers three rows and 23.04 um,
 or 252 um2 of cells.
 
-Revision B's change needs one flop and 28 gates once it is mapped onto the
-spare types (7 ``nand2``, 7 ``inv``, 4 ``nor2``, 5 ``a21oi``, 3 ``a22oi``
-and 2 ``o21ai``), between ``coef_ctrl`` and the AHB read multiplexer of
-``ahb_regs``. A typical late fix in a control unit is taken as one flop and
+Revision B's change needs one flop and 29 gates on revision A's base once
+it is mapped onto the spare types (8 ``nand2``, 7 ``inv``, 4 ``nor2``,
+4 ``a21oi``, 4 ``a22oi`` and 2 ``o21ai``), and one spare buffer, between
+``coef_ctrl`` and the AHB read multiplexer of ``ahb_regs``. A typical late fix in a control unit is taken as one flop and
 about ten gates, which two clusters hold.
 
 Spread
@@ -251,7 +251,10 @@ Revision B on the spares
    or added, and no cell moves.
 7. Repairs antennas by metal alone, and times the result in both modes at
    both corners. A new path that misses is repaired only with spare
-   buffers.
+   buffers. A new net, or a base net that the change taps for a spare, that
+   breaks a slew or load limit takes the free spare buffer nearest its
+   driver, which then drives the pins that the change added, and the
+   changed nets are routed once more.
 
 The configuration ``signoff/dmx_top_eco.toml`` keeps ``base_layers``
 together with the ports, pins, pin order, outline, clock tree and

@@ -835,6 +835,16 @@ sign-off measured (r55, r59 and r60).
      - 0
      -
      - `r86 <r84_crossing_bases.rst>`_
+   * - r87
+     - e548628
+     - whole sign-off of r86's revision A, ``--record``; SIGNOFF FAIL on crossings (29 passed)
+     - +0.488 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 55
+     - 0
+     - 54.08% at the floorplan, 61.15% routed
+     - `r87 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -84,3 +84,22 @@ alone (commit 14d0438), and both changes were then clean.
      - +0.38 / +0.06
      - setup +0.391, hold +0.053
      - setup +0.38, 0 cells added, moved, resized or removed
+
+r87: the bus reset reached the slave's clock gates
+--------------------------------------------------
+
+The whole sign-off of r86's revision A (``--record``) passed 29 checks and
+failed the crossing check::
+
+  FAIL  crossings    6 of 7 items passed, 105 s
+          fail reset/rst_n: fab_rst_n reaches u_ahb_regs.g_shadow[0].g_word[0].u_gate.u_cell.GATE,
+          which is no flip-flop, ... and 58 more
+
+The slave's write decode took the end of a data phase from ``hreadyout``,
+which the bus reset now masks, so the raw reset reached the enables of the
+write clock gates. The decode takes it again from the slave's own ready and
+parking flops, which are in reset while the bus reset is low (commit
+0b5b94f), and the mask acts on the port alone. The crossing check then
+passed on the placed netlist of the new synthesis. Every other check of
+r87 passed, the extra DRC rules among them (72 minutes), so the layouts are
+made again only for this change.

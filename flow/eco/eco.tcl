@@ -162,6 +162,7 @@ puts $out ""
 puts $out "instances added 0, moved 0, resized 0, removed 0"
 puts $out "nets routed again [llength $touched]"
 puts $out "spare buffers on long new nets $buffered"
+puts $out "spare buffers on signals with no copy free [llength $eco_splits]"
 puts $out ""
 puts $out "Spares used: patch cell, type, spare, distance from its target, spares of the type in reach"
 foreach line $eco_assigned {

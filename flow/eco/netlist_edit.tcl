@@ -568,9 +568,8 @@ proc signal_taps {net} {
   return $taps
 }
 
-# Move a new load to the nearest copy of its signal that has room
-proc best_tap {iterm max_fanout} {
-  set net [$iterm getNet]
+# Net at the root of a signal's buffer tree
+proc signal_root {net} {
   set root $net
   while 1 {
     set driver [net_driver $root]
@@ -587,10 +586,16 @@ proc best_tap {iterm max_fanout} {
     }
     set root $input
   }
+  return $root
+}
+
+# Move a new load to the nearest copy of its signal that has room
+proc best_tap {iterm max_fanout} {
+  set net [$iterm getNet]
   set here [inst_xy [$iterm getInst]]
   set best ""
   set best_distance ""
-  foreach tap [signal_taps $root] {
+  foreach tap [signal_taps [signal_root $net]] {
     set loads [llength [net_loads $tap]]
     if {$tap ne $net} {
       incr loads
@@ -620,6 +625,9 @@ proc retap_inputs {max_fanout} {
       continue
     }
     set tap [best_tap $iterm $max_fanout]
+    if {$tap eq "" && [split_full_tap $iterm]} {
+      continue
+    }
     if {$tap eq ""} {
       lappend full "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
       continue

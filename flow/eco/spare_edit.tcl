@@ -2,6 +2,7 @@
 
 set eco_dead {}
 set eco_assigned {}
+set eco_splits {}
 
 proc is_tie_net {net} {
   if {$net eq "NULL" || $net eq ""} {
@@ -376,6 +377,69 @@ proc tie_registers {names max_fanout} {
 # signal would need an inverter, which only a spare can give
 proc complement_net {net} {
   fatal "a repeater tree carries the complement of [$net getName]; map that inverter onto a spare in the patch"
+}
+
+# Give a new load whose signal has no copy with room a spare buffer of its
+# own. The buffer takes the place of the load of the nearest copy that lies
+# nearest to it, and drives that load and the new one, so the copy keeps its
+# fanout. On the base of run r88 one spare inverter's signal was at the
+# fanout limit in every copy. Returns 0 where no free buffer is in reach.
+proc split_full_tap {iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [lindex [dict get $::spare_cluster buf] 0]
+  set here [inst_xy [$iterm getInst]]
+
+  # Take the nearest free spare buffer within reach of the new load
+  set buffer ""
+  set buffer_distance 0
+  foreach spare [dict get [free_spares] $buffer_master] {
+    set gap [distance $here [inst_xy $spare]]
+    if {$buffer eq "" || $gap < $buffer_distance} {
+      set buffer $spare
+      set buffer_distance $gap
+    }
+  }
+  if {$buffer eq "" || $buffer_distance > $::spare_reach * $dbu} {
+    return 0
+  }
+  set place [inst_xy $buffer]
+
+  # Take the nearest copy's base load nearest to the buffer
+  set moved ""
+  set moved_distance 0
+  foreach tap [signal_taps [signal_root [$iterm getNet]]] {
+    foreach load [net_loads $tap] {
+      if {[is_port $load] || $load eq $iterm || [$load getInst] in $::eco_new_insts} {
+        continue
+      }
+      set gap [distance $place [object_xy $load]]
+      if {$moved eq "" || $gap < $moved_distance} {
+        set moved $load
+        set moved_distance $gap
+      }
+    }
+  }
+  if {$moved eq ""} {
+    return 0
+  }
+
+  # Put the buffer in the load's place and hang both loads on it
+  set copy [$moved getNet]
+  set output [[$buffer findITerm X] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block "[$buffer getName]_eco"]
+    connect_pin [$buffer findITerm X] $output
+  }
+  connect_pin $moved $output
+  connect_pin $iterm $output
+  connect_pin [$buffer findITerm A] $copy
+  lappend ::eco_new_insts $buffer
+  lappend ::eco_splits "[$buffer getName] on [$copy getName]"
+  puts [format "Split: %s takes %s and %s off %s, %.1f um from the new load" [$buffer getName] \
+    "[[$moved getInst] getName]/[[$moved getMTerm] getName]" \
+    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$copy getName] [expr {$buffer_distance / double($dbu)}]]
+  return 1
 }
 
 # Drive each changed net that breaks a slew or load limit through the free
