@@ -1096,8 +1096,8 @@ smaller core. Its centre is 0.15 um east of one third of the die width and
 0.95 um south of one quarter of the die height from the north edge, the
 nearest places that the track and row grids allow.
 
-The revision B change on the compact layout connects 26 spare gates and one
-spare flop, adds two spare buffers on long nets, and ties off 14 cells. It
+The revision B change on the compact layout connects 46 spare gates and one
+spare flop, adds two spare buffers on long nets, and ties off 17 cells. It
 adds, moves, resizes or removes no cell, and ``make eco-masks
 LAYOUT=compact`` gives Metal1 to Metal5 and Via1 to Via4 as the changed
 masks. Its long nets stay below TopMetal1, so TopVia1 and TopMetal1 keep

@@ -70,10 +70,11 @@ each tie cell drives at most 8 pins, the fanout limit of the library. A spare in
 because the spare drives nothing. A cluster covers three rows and 23.04 um,
 or 252 um2 of cells.
 
-Revision B's change needs one flop and 29 gates on revision A's base once
-it is mapped onto the spare types (8 ``nand2``, 7 ``inv``, 4 ``nor2``,
-4 ``a21oi``, 4 ``a22oi`` and 2 ``o21ai``), and one spare buffer, between
-``coef_ctrl`` and the AHB read multiplexer of ``ahb_regs``. A typical late fix in a control unit is taken as one flop and
+Revision B's change needs one flop and 46 gates on revision A's base once
+it is mapped onto the spare types (14 ``nand2``, 9 ``inv``, 10 ``nor2``,
+5 ``a21oi``, 3 ``a22oi`` and 5 ``o21ai``), and three spare buffers, between
+``coef_ctrl``, the sections' load clock gates and the AHB read multiplexer
+of ``ahb_regs``. A typical late fix in a control unit is taken as one flop and
 about ten gates, which two clusters hold.
 
 Spread
@@ -254,7 +255,9 @@ Revision B on the spares
    buffers. A new net, or a base net that the change taps for a spare, that
    breaks a slew or load limit takes the free spare buffer nearest its
    driver, which then drives the pins that the change added, and the
-   changed nets are routed once more.
+   changed nets are routed once more. A new load on a signal whose every
+   copy already drives eight pins takes a free spare buffer that replaces
+   the nearest base load of one copy and drives both.
 
 The configuration ``signoff/dmx_top_eco.toml`` keeps ``base_layers``
 together with the ports, pins, pin order, outline, clock tree and
