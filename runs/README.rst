@@ -845,6 +845,26 @@ sign-off measured (r55, r59 and r60).
      - 0
      - 54.08% at the floorplan, 61.15% routed
      - `r87 <r84_crossing_bases.rst>`_
+   * - r88
+     - 5bfd0f6
+     - slave's decode off the masked port (0b5b94f); GDS of A, grade and compact, revision B on A and compact (af9bed2)
+     - A +0.566, grade +0.281, compact +0.411 (sign-off); B on A +0.201 (sign-off)
+     - 0
+     - A +0.068, grade +0.058, compact +0.059 (sign-off)
+     - A 98, grade 334, compact 158
+     - 0
+     -
+     - `r88 <r84_crossing_bases.rst>`_
+   * - r89
+     - 5bfd0f6
+     - whole sign-off of r88's revision A, ``--record``, SIGNOFF PASS (30 passed); workload 51.403 mW
+     - +0.566 (sign-off)
+     - 0
+     - +0.068 (sign-off)
+     - 98
+     - 0
+     - die 2,167,350
+     - `r89 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

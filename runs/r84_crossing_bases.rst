@@ -103,3 +103,58 @@ parking flops, which are in reset while the bus reset is low (commit
 passed on the placed netlist of the new synthesis. Every other check of
 r87 passed, the extra DRC rules among them (72 minutes), so the layouts are
 made again only for this change.
+
+r88: the bases again, with the decode off the masked port
+---------------------------------------------------------
+
+The three bases were made again from commit 0b5b94f with the flow of
+af9bed2, and revision B on A's and on the compact's base. Every layout
+reached GDS with no DRC violation and no short. The global route's last
+overflow was 98 tracks in revision A, 334 in the grade and 158 in the
+compact derivative. Sign-off's slack, electrical and crossing checks on
+each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup (ns)
+     - hold (ns)
+     - crossings
+   * - revision A
+     - +0.566
+     - +0.068
+     - pass
+   * - revision B on A
+     - +0.201
+     - +0.068
+     - pass
+   * - grade
+     - +0.281
+     - +0.058
+     - pass
+   * - compact revision A
+     - +0.411
+     - +0.059
+     - pass
+
+Revision B used 46 spare gates and the spare flop on A's base (a21oi 5,
+a22oi 3, inv 9, nand2 14, nor2 10, o21ai 5), 3 spare buffers (2 for long
+nets, 1 splitting a base load), tied off 16 and rerouted 149 nets. On the
+compact base it used 46 gates (a21oi 5, a22oi 3, inv 10, nand2 11, nor2 12,
+o21ai 5) and the flop, 2 buffers, tied off 17 and rerouted 149 nets. The
+bases were later rebuilt from nothing on another machine and equal the
+manifests of this run (``make base-check``, 4 of 4 files, both bases).
+
+r89: whole sign-off of revision A
+---------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on r88's revision A ended in
+SIGNOFF PASS dmx_top: 30 passed, with the extra DRC rules, and the project's
+own checks failed 0 of 4. The new figures are in ``runs/signoff.csv``
+(setup +0.566 ns, hold +0.068 ns, workload 51.403 mW). The testbench of
+that run was the one before the tests of the mended crossings, and mutants
+10 and 24 (reset) and 93, 100 and 104 (control) survived it. Mutant 104
+keeps ``read_error`` at 0, which changes ``hrdata`` only on an error
+response, where the interface leaves it undefined, so no bench can tell it
+from the design.

@@ -4,20 +4,20 @@ dmx_top,bench_latency_cycles,10
 dmx_top,bench_out_samples_per_cycle,3
 dmx_top,bench_sections,3
 dmx_top,bench_snapshot_latency_cycles,10
-dmx_top,cell_area_um2,720473
+dmx_top,cell_area_um2,709416
 dmx_top,core_area_um2,2.10247e+06
 dmx_top,die_area_um2,2.16735e+06
-dmx_top,excepted_endpoints,14280
-dmx_top,exceptions,18
-dmx_top,hold_slack_ns,0.062045
+dmx_top,excepted_endpoints,14256
+dmx_top,exceptions,19
+dmx_top,hold_slack_ns,0.068486
 dmx_top,latency_margin_cycles,2
 dmx_top,max_delays_ns,7
 dmx_top,period_ns,7.142
-dmx_top,power_mw,51.3424
-dmx_top,setup_slack_ns,0.12777
-dmx_top,synth_cells,37298
-dmx_top,timed_endpoints,28718
-dmx_top,wire_length_um,2.24084e+06
+dmx_top,power_mw,51.4033
+dmx_top,setup_slack_ns,0.566039
+dmx_top,synth_cells,37176
+dmx_top,timed_endpoints,28711
+dmx_top,wire_length_um,2.12246e+06
 dmx_top_160,bench_in_samples_per_cycle,8
 dmx_top_160,bench_latency_cycles,10
 dmx_top_160,bench_out_samples_per_cycle,3
