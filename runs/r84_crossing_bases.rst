@@ -154,7 +154,4 @@ SIGNOFF PASS dmx_top: 30 passed, with the extra DRC rules, and the project's
 own checks failed 0 of 4. The new figures are in ``runs/signoff.csv``
 (setup +0.566 ns, hold +0.068 ns, workload 51.403 mW). The testbench of
 that run was the one before the tests of the mended crossings, and mutants
-10 and 24 (reset) and 93, 100 and 104 (control) survived it. Mutant 104
-keeps ``read_error`` at 0, which changes ``hrdata`` only on an error
-response, where the interface leaves it undefined, so no bench can tell it
-from the design.
+10 and 24 (reset) and 93, 100 and 104 (control) survived it.
