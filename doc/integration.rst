@@ -1099,6 +1099,6 @@ nearest places that the track and row grids allow.
 The revision B change on the compact layout connects 46 spare gates and one
 spare flop, adds two spare buffers on long nets, and ties off 17 cells. It
 adds, moves, resizes or removes no cell, and ``make eco-masks
-LAYOUT=compact`` gives Metal1 to Metal5 and Via1 to Via4 as the changed
-masks. Its long nets stay below TopMetal1, so TopVia1 and TopMetal1 keep
-revision A's masks there, and the base layers do not change.
+LAYOUT=compact`` gives the same changed masks as on revision A's layout,
+Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1. The base layers do
+not change.
