@@ -26,8 +26,7 @@ It comes as five hard blocks from the same sources:
 
 ![Compact layout](doc/layout_compact.png)
 
-The compact derivative's routed layout with the memory self-test (run
-r79): the keep-out for the chip's monitor as the dark square, the
+The compact derivative's routed layout (run r88): the keep-out for the chip's monitor as the dark square, the
 frame-buffer SRAM pairs on the east edge, the snapshot SRAMs and the ADC
 capture below the keep-out in the west. Revision A's and the grade's
 layouts of the same run are in [doc/layout_routed.png](doc/layout_routed.png)
