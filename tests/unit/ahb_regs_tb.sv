@@ -1,5 +1,139 @@
 // Bus register gating test
 
+// Release 1.2's ungated slave, with what the interface has added since: the
+// bus reset's mask on hreadyout, the epoch echo, CAPTURE_BUSY masked by
+// CAPTURE_DONE and MAIN_RESET kept for a STATUS read
+module ahb_regs_reference
+  import dmx_pkg::SECTIONS, dmx_pkg::COEF_W;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 bus_rst_n,
+  input  logic                                 hsel,
+  input  logic [13:2]                          haddr,
+  input  logic                                 transfer,
+  input  logic                                 hwrite,
+  input  logic [23:0]                          hwdata,
+  input  logic                                 hready,
+  output logic                                 hreadyout,
+  output logic                                 hresp,
+  output logic [31:0]                          hrdata,
+  output logic [6:0][SECTIONS-1:0][COEF_W-1:0] coef_shadow,
+  output logic [2:0]                           held_enable,
+  output logic [2:0][7:0]                      held_delay,
+  output logic [2:0]                           held_command,
+  output logic [11:0]                          read_address,
+  output logic                                 settings_request,
+  output logic                                 commit_request,
+  output logic                                 read_request,
+  output logic                                 fabric_running,
+  output logic                                 epoch_seen,
+  input  logic                                 settings_acknowledge,
+  input  logic                                 commit_acknowledge,
+  input  logic                                 read_acknowledge,
+  input  logic [31:0]                          read_result,
+  input  logic                                 read_error,
+  input  logic                                 main_running,
+  input  logic                                 epoch,
+  input  logic                                 capture_busy,
+  input  logic                                 capture_done,
+  input  logic                                 sync_error,
+  input  logic                                 sync_missed
+);
+
+  localparam logic [11:0] STATUS_WORD = 12'h005;
+
+  logic        ungated_hreadyout;
+  logic [31:0] ungated_hrdata;
+  logic [2:0]  epoch_stages;
+  logic        status_load;
+  logic        reset_kept;
+  logic        kept_shown;
+  logic        holds_status;
+
+  ahb_regs_ungated ungated (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hsel(hsel),
+    .haddr(haddr),
+    .transfer(transfer),
+    .hwrite(hwrite),
+    .hwdata(hwdata),
+    .hready(hready),
+    .hreadyout(ungated_hreadyout),
+    .hresp(hresp),
+    .hrdata(ungated_hrdata),
+    .coef_shadow(coef_shadow),
+    .held_enable(held_enable),
+    .held_delay(held_delay),
+    .held_command(held_command),
+    .read_address(read_address),
+    .settings_request(settings_request),
+    .commit_request(commit_request),
+    .read_request(read_request),
+    .fabric_running(fabric_running),
+    .settings_acknowledge(settings_acknowledge),
+    .commit_acknowledge(commit_acknowledge),
+    .read_acknowledge(read_acknowledge),
+    .read_result(read_result),
+    .read_error(read_error),
+    .main_running(main_running),
+    .capture_busy(capture_busy),
+    .capture_done(capture_done),
+    .sync_error(sync_error),
+    .sync_missed(sync_missed)
+  );
+
+  // high from the assertion of the bus reset
+  assign hreadyout = ungated_hreadyout | ~bus_rst_n;
+
+  // synchronize the epoch bit and show it one edge later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_stages <= '0;
+    end else begin
+      epoch_stages <= {epoch_stages[1:0], epoch};
+    end
+  end
+
+  assign epoch_seen = epoch_stages[2];
+
+  // Keep MAIN_RESET after a main reset that met a settings or commit
+  // handshake, until a STATUS read has returned it. Release 1.2 has no
+  // self-test, and the compared part starts none.
+  assign status_load = ungated.load_plain & (ungated.address_word == STATUS_WORD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_kept <= 1'b0;
+      kept_shown <= 1'b0;
+      holds_status <= 1'b0;
+    end else begin
+      if (ungated.main_down && (ungated.settings_busy || ungated.commit_busy)) begin
+        reset_kept <= 1'b1;
+      end else if (status_load) begin
+        reset_kept <= 1'b0;
+      end
+
+      // note what hrdata is loaded with
+      if (ungated.load_plain || ungated.load_result) begin
+        holds_status <= status_load;
+        kept_shown <= reset_kept;
+      end
+    end
+  end
+
+  // amend a STATUS value
+  always_comb begin
+    hrdata = ungated_hrdata;
+    if (holds_status) begin
+      hrdata[3] = ungated_hrdata[3] & ~ungated_hrdata[4];
+      hrdata[7] = ungated_hrdata[7] | kept_shown;
+    end
+  end
+
+endmodule
+
 module ahb_regs_tb;
 
   import dmx_pkg::SECTIONS, dmx_pkg::COEF_W;
@@ -22,6 +156,7 @@ module ahb_regs_tb;
 
   logic                                 clk = 1'b0;
   logic                                 rst_n = 1'b0;
+  logic                                 bus_rst_n = 1'b0;
   logic                                 scan_en = 1'b0;
   logic                                 hsel = 1'b0;
   logic [13:2]                          haddr = '0;
@@ -35,6 +170,7 @@ module ahb_regs_tb;
   logic [31:0]                          read_result = '0;
   logic                                 read_error = 1'b0;
   logic                                 main_running = 1'b0;
+  logic                                 epoch = 1'b0;
   logic                                 capture_busy = 1'b0;
   logic                                 capture_done = 1'b0;
   logic                                 sync_error = 1'b0;
@@ -58,24 +194,27 @@ module ahb_regs_tb;
   logic                                 read_request;
   logic                                 mbist_request;
   logic                                 fabric_running;
+  logic                                 epoch_seen;
 
-  // released outputs
-  logic                                 released_hreadyout;
-  logic                                 released_hresp;
-  logic [31:0]                          released_hrdata;
-  logic [6:0][SECTIONS-1:0][COEF_W-1:0] released_coef_shadow;
-  logic [2:0]                           released_held_enable;
-  logic [2:0][7:0]                      released_held_delay;
-  logic [2:0]                           released_held_command;
-  logic [11:0]                          released_read_address;
-  logic                                 released_settings_request;
-  logic                                 released_commit_request;
-  logic                                 released_read_request;
-  logic                                 released_fabric_running;
+  // reference outputs
+  logic                                 reference_hreadyout;
+  logic                                 reference_hresp;
+  logic [31:0]                          reference_hrdata;
+  logic [6:0][SECTIONS-1:0][COEF_W-1:0] reference_coef_shadow;
+  logic [2:0]                           reference_held_enable;
+  logic [2:0][7:0]                      reference_held_delay;
+  logic [2:0]                           reference_held_command;
+  logic [11:0]                          reference_read_address;
+  logic                                 reference_settings_request;
+  logic                                 reference_commit_request;
+  logic                                 reference_read_request;
+  logic                                 reference_fabric_running;
+  logic                                 reference_epoch_seen;
 
   ahb_regs dut (
     .clk(clk),
     .rst_n(rst_n),
+    .bus_rst_n(bus_rst_n),
     .scan_en(scan_en),
     .hsel(hsel),
     .haddr(haddr),
@@ -96,6 +235,7 @@ module ahb_regs_tb;
     .read_request(read_request),
     .mbist_request(mbist_request),
     .fabric_running(fabric_running),
+    .epoch_seen(epoch_seen),
     .settings_acknowledge(settings_acknowledge),
     .commit_acknowledge(commit_acknowledge),
     .read_acknowledge(read_acknowledge),
@@ -103,6 +243,7 @@ module ahb_regs_tb;
     .read_result(read_result),
     .read_error(read_error),
     .main_running(main_running),
+    .epoch(epoch),
     .capture_busy(capture_busy),
     .capture_done(capture_done),
     .sync_error(sync_error),
@@ -112,33 +253,36 @@ module ahb_regs_tb;
     .mbist_failed(mbist_failed)
   );
 
-  ahb_regs_ungated reference (
+  ahb_regs_reference reference (
     .clk(clk),
     .rst_n(rst_n),
+    .bus_rst_n(bus_rst_n),
     .hsel(hsel),
     .haddr(haddr),
     .transfer(transfer),
     .hwrite(hwrite),
     .hwdata(hwdata),
     .hready(hready),
-    .hreadyout(released_hreadyout),
-    .hresp(released_hresp),
-    .hrdata(released_hrdata),
-    .coef_shadow(released_coef_shadow),
-    .held_enable(released_held_enable),
-    .held_delay(released_held_delay),
-    .held_command(released_held_command),
-    .read_address(released_read_address),
-    .settings_request(released_settings_request),
-    .commit_request(released_commit_request),
-    .read_request(released_read_request),
-    .fabric_running(released_fabric_running),
+    .hreadyout(reference_hreadyout),
+    .hresp(reference_hresp),
+    .hrdata(reference_hrdata),
+    .coef_shadow(reference_coef_shadow),
+    .held_enable(reference_held_enable),
+    .held_delay(reference_held_delay),
+    .held_command(reference_held_command),
+    .read_address(reference_read_address),
+    .settings_request(reference_settings_request),
+    .commit_request(reference_commit_request),
+    .read_request(reference_read_request),
+    .fabric_running(reference_fabric_running),
+    .epoch_seen(reference_epoch_seen),
     .settings_acknowledge(settings_acknowledge),
     .commit_acknowledge(commit_acknowledge),
     .read_acknowledge(read_acknowledge),
     .read_result(read_result),
     .read_error(read_error),
     .main_running(main_running),
+    .epoch(epoch),
     .capture_busy(capture_busy),
     .capture_done(capture_done),
     .sync_error(sync_error),
@@ -170,7 +314,7 @@ module ahb_regs_tb;
   owner_t owner;
   logic   other_ready;
   bit     directed = 1'b0;
-  assign hready = directed ? hreadyout : (owner == OWNER_SLAVE) ? released_hreadyout : (owner == OWNER_OTHER) ? other_ready : 1'b1;
+  assign hready = directed ? hreadyout : (owner == OWNER_SLAVE) ? reference_hreadyout : (owner == OWNER_OTHER) ? other_ready : 1'b1;
 
   longint cycle;
   longint checks;
@@ -182,7 +326,12 @@ module ahb_regs_tb;
   longint resets_in_write;
   longint accesses_after_reset;
   longint parked_phases;
+  longint parked_first_edge;
   longint main_resets;
+  longint epoch_turns;
+  longint turns_skipped;
+  longint status_both_flags;
+  longint status_kept;
 
   bit          ready_seen;
   bit          first_after_reset;
@@ -193,6 +342,7 @@ module ahb_regs_tb;
   int          reset_wait;
   bit          reset_in_write;
   bit          main_up;
+  bit          turn_decided;
   int          main_down_wait;
   int          main_reset_wait;
   int          settings_wait;
@@ -203,7 +353,7 @@ module ahb_regs_tb;
     checks++;
     if (seen !== wanted) begin
       mismatches++;
-      $display("ahb_regs_tb: MISMATCH in cycle %0d: %s is %h, release 1.2 gives %h", cycle, name, seen, wanted);
+      $display("ahb_regs_tb: MISMATCH in cycle %0d: %s is %h, the reference gives %h", cycle, name, seen, wanted);
       if (mismatches >= MISMATCH_LIMIT) begin
         $display("ahb_regs_tb: FAIL, stopped after %0d mismatches", mismatches);
         $fatal(1, "mismatch");
@@ -212,18 +362,19 @@ module ahb_regs_tb;
   endtask
 
   task automatic compare_outputs();
-    check("hreadyout", 256'(hreadyout), 256'(released_hreadyout));
-    check("hresp", 256'(hresp), 256'(released_hresp));
-    check("hrdata", 256'(hrdata), 256'(released_hrdata));
-    check("coef_shadow", 256'(coef_shadow), 256'(released_coef_shadow));
-    check("held_enable", 256'(held_enable), 256'(released_held_enable));
-    check("held_delay", 256'(held_delay), 256'(released_held_delay));
-    check("held_command", 256'(held_command), 256'(released_held_command));
-    check("read_address", 256'(read_address), 256'(released_read_address));
-    check("settings_request", 256'(settings_request), 256'(released_settings_request));
-    check("commit_request", 256'(commit_request), 256'(released_commit_request));
-    check("read_request", 256'(read_request), 256'(released_read_request));
-    check("fabric_running", 256'(fabric_running), 256'(released_fabric_running));
+    check("hreadyout", 256'(hreadyout), 256'(reference_hreadyout));
+    check("hresp", 256'(hresp), 256'(reference_hresp));
+    check("hrdata", 256'(hrdata), 256'(reference_hrdata));
+    check("coef_shadow", 256'(coef_shadow), 256'(reference_coef_shadow));
+    check("held_enable", 256'(held_enable), 256'(reference_held_enable));
+    check("held_delay", 256'(held_delay), 256'(reference_held_delay));
+    check("held_command", 256'(held_command), 256'(reference_held_command));
+    check("read_address", 256'(read_address), 256'(reference_read_address));
+    check("settings_request", 256'(settings_request), 256'(reference_settings_request));
+    check("commit_request", 256'(commit_request), 256'(reference_commit_request));
+    check("read_request", 256'(read_request), 256'(reference_read_request));
+    check("fabric_running", 256'(fabric_running), 256'(reference_fabric_running));
+    check("epoch_seen", 256'(epoch_seen), 256'(reference_epoch_seen));
     check("mbist_request", 256'(mbist_request), 256'(0));
   endtask
 
@@ -250,8 +401,8 @@ module ahb_regs_tb;
     end
   endfunction
 
-  // The random stimulus stays off the self-test registers, which release 1.2
-  // does not have. The directed part at the end covers them.
+  // The random stimulus stays off the self-test registers, which the
+  // reference does not have. The directed part at the end covers them.
   function automatic logic [11:0] random_address();
     logic [2:0] branch;
     logic [1:0] section;
@@ -272,9 +423,9 @@ module ahb_regs_tb;
     endcase
   endfunction
 
-  // Put a new address phase on the bus.
+  // Put a new address phase on the bus, idle while the bus reset is low.
   task automatic new_address_phase();
-    transfer = $urandom_range(99) < density;
+    transfer = bus_rst_n && $urandom_range(99) < density;
     if (transfer && $urandom_range(4) == 0) begin
       hsel = 1'b0;
       haddr = 12'($urandom());
@@ -304,7 +455,7 @@ module ahb_regs_tb;
         back_to_back_writes++;
       end
       if (owner == OWNER_SLAVE) begin
-        tally(data_address, data_write, released_hresp);
+        tally(data_address, data_write, reference_hresp);
       end
       owner = !transfer ? OWNER_NONE : hsel ? OWNER_SLAVE : OWNER_OTHER;
       data_write = hwrite;
@@ -323,7 +474,7 @@ module ahb_regs_tb;
 
       // Drop the next transfer now and then in the first cycle of an error
       // response, as a master may.
-      if (owner == OWNER_SLAVE && released_hresp && !released_hreadyout && $urandom_range(1) == 0) begin
+      if (owner == OWNER_SLAVE && reference_hresp && !reference_hreadyout && $urandom_range(1) == 0) begin
         transfer = 1'b0;
       end
     end
@@ -342,7 +493,24 @@ module ahb_regs_tb;
       sync_missed = 1'b0;
       if (main_down_wait > 0) begin
         main_down_wait--;
-      end else if (!released_settings_request && !released_commit_request && !released_read_request) begin
+      end else if (!turn_decided) begin
+        // Turn the epoch bit once, unless the fabric has not yet shown the
+        // last turn or the bus reset still holds the bit.
+        turn_decided = 1'b1;
+        if (epoch != reference_epoch_seen) begin
+          turns_skipped++;
+        end else if (bus_rst_n) begin
+          epoch = ~epoch;
+          epoch_turns++;
+        end
+      end else if (epoch != reference_epoch_seen) begin
+        // Reset again now and then before the fabric shows the turn.
+        if ($urandom_range(7) == 0) begin
+          main_down_wait = $urandom_range(1);
+          turn_decided = 1'b0;
+          main_resets++;
+        end
+      end else if (!reference_settings_request && !reference_commit_request && !reference_read_request) begin
         main_up = 1'b1;
         main_reset_wait = $urandom_range(2000, 20_000);
       end
@@ -350,33 +518,33 @@ module ahb_regs_tb;
       return;
     end
 
-    if (released_settings_request == settings_acknowledge) begin
+    if (reference_settings_request == settings_acknowledge) begin
       settings_wait = $urandom_range(1, 8);
     end else if (settings_wait > 0) begin
       settings_wait--;
     end else begin
-      settings_acknowledge = released_settings_request;
+      settings_acknowledge = reference_settings_request;
     end
 
-    if (released_commit_request == commit_acknowledge) begin
+    if (reference_commit_request == commit_acknowledge) begin
       commit_wait = ($urandom_range(3) == 0) ? $urandom_range(10, 60) : $urandom_range(1, 6);
     end else if (commit_wait > 0) begin
       commit_wait--;
     end else begin
-      commit_acknowledge = released_commit_request;
+      commit_acknowledge = reference_commit_request;
     end
 
     // hold the result from one rising acknowledge to the next
-    if (released_read_request == read_acknowledge) begin
+    if (reference_read_request == read_acknowledge) begin
       read_wait = $urandom_range(1, 10);
     end else if (read_wait > 0) begin
       read_wait--;
     end else begin
-      if (released_read_request) begin
+      if (reference_read_request) begin
         read_result = $urandom();
         read_error = $urandom_range(5) == 0;
       end
-      read_acknowledge = released_read_request;
+      read_acknowledge = reference_read_request;
     end
 
     if ($urandom_range(300) == 0) capture_busy = ~capture_busy;
@@ -390,38 +558,63 @@ module ahb_regs_tb;
     end else begin
       main_up = 1'b0;
       main_down_wait = $urandom_range(5, 60);
+      turn_decided = 1'b0;
       main_resets++;
     end
     main_running = main_up;
   endtask
 
-  // Assert the fabric reset alone in mid-cycle, with the bus running on.
+  // Count the address phases parked at the last edge.
+  task automatic count_parked();
+    if (reference.ungated.parked_first) begin
+      parked_phases++;
+    end
+    if (reference.ungated.parked_second) begin
+      parked_first_edge++;
+    end
+  endtask
+
+  // Assert the bus reset alone in mid-cycle. The master goes idle and the
+  // data phase in flight ends. The slave's own reset follows the bus reset
+  // and is released two edges after it, as by its synchronizer, and the
+  // master may start transfers at those two edges.
   task automatic apply_reset();
     int length;
     length = $urandom_range(1, 4);
     #2;
     rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+    epoch = 1'b0;
+    transfer = 1'b0;
     resets++;
     if (owner == OWNER_SLAVE && data_write) begin
       resets_in_write++;
     end
-    repeat (length) begin
+    owner = OWNER_NONE;
+    for (int edge_number = 1; edge_number <= length + 2; edge_number++) begin
       @(negedge clk);
       ready_seen = hready;
-      if (reference.parked_first) begin
-        parked_phases++;
-      end
+      count_parked();
       @(posedge clk);
       #1;
       cycle++;
       compare_outputs();
       advance_bus();
       answer_main();
+
+      // release the bus reset
+      if (edge_number == length) begin
+        #1;
+        bus_rst_n = 1'b1;
+        if (ready_seen) begin
+          new_address_phase();
+        end
+      end
     end
 
-    // Release it, and start a transfer to the slave in the first cycle after
-    // it when the bus allows a new address phase.
-    #2;
+    // Release the slave, and start a transfer to it in the first cycle after
+    // when the bus allows a new address phase.
+    #1;
     rst_n = 1'b1;
     first_after_reset = 1'b1;
     if (ready_seen && $urandom_range(1) == 0) begin
@@ -433,10 +626,17 @@ module ahb_regs_tb;
     end
   endtask
 
-  // One cycle of random traffic, compared with release 1.2
+  // One cycle of random traffic, compared with the reference
   task automatic random_cycle(bit resets_allowed);
     @(negedge clk);
     ready_seen = hready;
+    count_parked();
+    if (reference.status_load && reference.ungated.busy_flag && reference.ungated.done_flag) begin
+      status_both_flags++;
+    end
+    if (reference.status_load && reference.reset_kept && !reference.ungated.main_down) begin
+      status_kept++;
+    end
     if (first_after_reset && transfer && hsel && hready) begin
       accesses_after_reset++;
     end
@@ -589,6 +789,22 @@ module ahb_regs_tb;
     main_running = 1'b1;
     repeat (6) directed_cycle();
 
+    // MAIN_RESET clears with the main reset when no handshake was in flight
+    expect_transfer("STATUS after a main reset with nothing in flight", STATUS_WORD, 1'b0, 0, 1'b0, 32'h00, 32'h80);
+
+    // a main reset that meets a self-test keeps MAIN_RESET for one STATUS read
+    mbist_held = 1'b1;
+    expect_transfer("start before a main reset", MBIST_WORD, 1'b1, 24'h000001, 1'b0);
+    main_running = 1'b0;
+    repeat (6) directed_cycle();
+    if (mbist_request !== 1'b0) directed_fail("the main reset did not drop the self-test request");
+    main_running = 1'b1;
+    repeat (6) directed_cycle();
+    expect_transfer("MBIST after the main reset", MBIST_WORD, 1'b0, 0, 1'b0, 32'h0, 32'h1);
+    expect_transfer("STATUS after a main reset that met a self-test", STATUS_WORD, 1'b0, 0, 1'b0, 32'h80, 32'h80);
+    expect_transfer("STATUS read again", STATUS_WORD, 1'b0, 0, 1'b0, 32'h00, 32'h80);
+    mbist_held = 1'b0;
+
     if (directed_errors != 0) begin
       $display("ahb_regs_tb: FAIL, %0d self-test register checks failed", directed_errors);
       $fatal(1, "self-test");
@@ -642,7 +858,12 @@ module ahb_regs_tb;
     resets_in_write = 0;
     accesses_after_reset = 0;
     parked_phases = 0;
+    parked_first_edge = 0;
     main_resets = 0;
+    epoch_turns = 0;
+    turns_skipped = 0;
+    status_both_flags = 0;
+    status_kept = 0;
     owner = OWNER_NONE;
     other_ready = 1'b1;
     ready_seen = 1'b0;
@@ -654,6 +875,7 @@ module ahb_regs_tb;
     reset_wait = $urandom_range(500, 6000);
     reset_in_write = 1'b0;
     main_up = 1'b1;
+    turn_decided = 1'b1;
     main_down_wait = 0;
     main_reset_wait = $urandom_range(2000, 20_000);
     settings_wait = 0;
@@ -662,7 +884,10 @@ module ahb_regs_tb;
 
     $display("ahb_regs_tb: reset");
     main_running = 1'b1;
-    repeat (3) @(posedge clk);
+    @(posedge clk);
+    #2;
+    bus_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
     #2;
     rst_n = 1'b1;
 
@@ -686,16 +911,21 @@ module ahb_regs_tb;
              checks, completed[DONE_COEF_WRITE], completed[DONE_HELD_WRITE], completed[DONE_COMMIT_WRITE], back_to_back_writes);
     $display("ahb_regs_tb: reads completed: %0d plain, %0d coefficient, %0d by handshake, %0d error responses",
              completed[DONE_PLAIN_READ], completed[DONE_COEF_READ], completed[DONE_HANDSHAKE_READ], completed[DONE_ERROR]);
-    $display("ahb_regs_tb: %0d fabric resets, %0d in a write data phase, %0d with a transfer in the first cycle after, %0d address phases parked",
-             resets, resets_in_write, accesses_after_reset, parked_phases);
-    $display("ahb_regs_tb: %0d cycles stalled by another slave, %0d main resets", stalled_by_other, main_resets);
+    $display("ahb_regs_tb: %0d fabric resets, %0d in a write data phase, %0d with a transfer in the first cycle after, %0d address phases parked, %0d at the first edge",
+             resets, resets_in_write, accesses_after_reset, parked_phases, parked_first_edge);
+    $display("ahb_regs_tb: %0d cycles stalled by another slave, %0d main resets, %0d epoch turns, %0d turns left out",
+             stalled_by_other, main_resets, epoch_turns, turns_skipped);
+    $display("ahb_regs_tb: STATUS read %0d times with both capture flags set, %0d times with MAIN_RESET kept",
+             status_both_flags, status_kept);
     foreach (completed[kind]) begin
       if (completed[kind] == 0) begin
         $display("ahb_regs_tb: FAIL, no transfer of kind %0d completed", kind);
         $fatal(1, "coverage");
       end
     end
-    if (back_to_back_writes == 0 || resets_in_write == 0 || accesses_after_reset == 0 || parked_phases == 0 || main_resets == 0) begin
+    if (back_to_back_writes == 0 || resets_in_write == 0 || accesses_after_reset == 0 || parked_phases == 0
+        || parked_first_edge == 0 || parked_first_edge == parked_phases || main_resets == 0 || epoch_turns == 0
+        || turns_skipped == 0 || status_both_flags == 0 || status_kept == 0) begin
       $display("ahb_regs_tb: FAIL, stimulus did not reach every case");
       $fatal(1, "coverage");
     end

@@ -1,5 +1,71 @@
 // Snapshot gating test
 
+// Release 1.2's ungated snapshot, with busy and done changed one edge apart
+// as the specification now orders them, and reads refused while busy
+module snapshot_reference
+  import dmx_pkg::LANES, dmx_pkg::SAMPLE_W, dmx_pkg::OUT_W;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      arm,
+  input  logic                      marker,
+  input  logic [LANES*SAMPLE_W-1:0] word,
+  input  logic [2:0][2*OUT_W-1:0]   subband_data,
+  input  logic                      read_request,
+  input  logic [7:0]                read_entry,
+  input  logic [2:0]                read_word,
+  output logic [31:0]               read_data,
+  output logic                      read_done,
+  output logic                      read_error,
+  output logic                      busy,
+  output logic                      done
+);
+
+  logic ungated_read_done;
+  logic armed_last;
+  logic refused;
+
+  // Pass on only the reads that busy below allows. Release 1.2's own busy
+  // is never high without it, so release 1.2 refuses none of them.
+  snapshot_ungated ungated (
+    .clk(clk),
+    .rst_n(rst_n),
+    .arm(arm),
+    .marker(marker),
+    .word(word),
+    .subband_data(subband_data),
+    .read_request(read_request & ~busy),
+    .read_entry(read_entry),
+    .read_word(read_word),
+    .read_data(read_data),
+    .read_done(ungated_read_done),
+    .read_error(),
+    .busy(),
+    .done()
+  );
+
+  // Done rises at the edge after the last entry is written, even beside an
+  // arming, and falls one edge after an arming. Busy rises with the arming
+  // and falls one edge after done rises, unless an arming keeps it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_last <= 1'b0;
+      done <= 1'b0;
+      busy <= 1'b0;
+      refused <= 1'b0;
+    end else begin
+      armed_last <= arm;
+      done <= ungated.last | (done & ~armed_last);
+      busy <= arm | (busy & ~(done & ~armed_last));
+      refused <= read_request & busy;
+    end
+  end
+
+  assign read_done = ungated_read_done | refused;
+  assign read_error = refused;
+
+endmodule
+
 module snapshot_tb;
 
   import dmx_pkg::LANES, dmx_pkg::SAMPLE_W, dmx_pkg::OUT_W;
@@ -32,11 +98,11 @@ module snapshot_tb;
   logic                      busy;
   logic                      done;
 
-  logic [31:0]               released_read_data;
-  logic                      released_read_done;
-  logic                      released_read_error;
-  logic                      released_busy;
-  logic                      released_done;
+  logic [31:0]               reference_read_data;
+  logic                      reference_read_done;
+  logic                      reference_read_error;
+  logic                      reference_busy;
+  logic                      reference_done;
 
   snapshot dut (
     .clk(clk),
@@ -63,7 +129,7 @@ module snapshot_tb;
     .test_fail(test_fail)
   );
 
-  snapshot_ungated reference (
+  snapshot_reference reference (
     .clk(clk),
     .rst_n(rst_n),
     .arm(arm),
@@ -73,11 +139,11 @@ module snapshot_tb;
     .read_request(read_request),
     .read_entry(read_entry),
     .read_word(read_word),
-    .read_data(released_read_data),
-    .read_done(released_read_done),
-    .read_error(released_read_error),
-    .busy(released_busy),
-    .done(released_done)
+    .read_data(reference_read_data),
+    .read_done(reference_read_done),
+    .read_error(reference_read_error),
+    .busy(reference_busy),
+    .done(reference_done)
   );
 
   always #5 clk = ~clk;
@@ -89,6 +155,7 @@ module snapshot_tb;
     ARM_IN_CAPTURE,
     ARM_ON_FINAL_WRITE,
     ARM_ON_LAST,
+    ARM_WITH_BOTH_FLAGS,
     ARM_AFTER_END,
     ARM_MODES
   } arm_mode_t;
@@ -108,6 +175,7 @@ module snapshot_tb;
   longint     quick_starts;
   longint     reads_compared;
   longint     reads_refused;
+  longint     reads_refused_at_end;
   longint     first_entry_subband_reads;
   longint     resets;
   longint     accesses_after_reset;
@@ -134,7 +202,7 @@ module snapshot_tb;
     checks++;
     if (seen !== wanted) begin
       mismatches++;
-      $display("snapshot_tb: MISMATCH in cycle %0d: %s is %h, release 1.2 gives %h", cycle, name, seen, wanted);
+      $display("snapshot_tb: MISMATCH in cycle %0d: %s is %h, the reference gives %h", cycle, name, seen, wanted);
       if (mismatches >= MISMATCH_LIMIT) begin
         $display("snapshot_tb: FAIL, stopped after %0d mismatches", mismatches);
         $fatal(1, "mismatch");
@@ -143,20 +211,20 @@ module snapshot_tb;
   endtask
 
   task automatic compare_outputs();
-    check("busy", 32'(busy), 32'(released_busy));
-    check("done", 32'(done), 32'(released_done));
-    check("read_done", 32'(read_done), 32'(released_read_done));
-    check("read_error", 32'(read_error), 32'(released_read_error));
+    check("busy", 32'(busy), 32'(reference_busy));
+    check("done", 32'(done), 32'(reference_done));
+    check("read_done", 32'(read_done), 32'(reference_read_done));
+    check("read_error", 32'(read_error), 32'(reference_read_error));
 
     // compare read_data only where the top level takes it
-    if (released_read_done && !released_read_error) begin
-      check("read_data", read_data, released_read_data);
+    if (reference_read_done && !reference_read_error) begin
+      check("read_data", read_data, reference_read_data);
       reads_compared++;
       if (read_entry == 8'd0 && read_word >= 3'd3 && read_word <= 3'd5) begin
         first_entry_subband_reads++;
       end
     end
-    if (released_read_done && released_read_error) begin
+    if (reference_read_done && reference_read_error) begin
       reads_refused++;
     end
   endtask
@@ -215,14 +283,15 @@ module snapshot_tb;
       end
       ARM_BACK_TO_BACK: return arm_last_cycle ? 1'b0 : 1'b1;
       ARM_IN_CAPTURE: begin
-        if (reference.capturing && capture_wait > 0) begin
+        if (reference.ungated.capturing && capture_wait > 0) begin
           capture_wait--;
           return 1'b0;
         end
-        return reference.capturing || arm_timeout == 0;
+        return reference.ungated.capturing || arm_timeout == 0;
       end
-      ARM_ON_FINAL_WRITE: return (reference.capturing && reference.count == 8'd255) || arm_timeout == 0;
-      ARM_ON_LAST: return reference.last || arm_timeout == 0;
+      ARM_ON_FINAL_WRITE: return (reference.ungated.capturing && reference.ungated.count == 8'd255) || arm_timeout == 0;
+      ARM_ON_LAST: return reference.ungated.last || arm_timeout == 0;
+      ARM_WITH_BOTH_FLAGS: return (reference.done && reference.busy && !arm_last_cycle) || arm_timeout == 0;
       default: return (reference.done && !reference.busy && !arm_last_cycle) || arm_timeout == 0;
     endcase
   endfunction
@@ -249,7 +318,7 @@ module snapshot_tb;
     if (start_after_arm && marker && !arm_next) begin
       quick_starts++;
     end
-    start_after_arm = arm_next && !released_busy;
+    start_after_arm = arm_next && !reference_busy;
     arm_last_cycle = arm_next;
     arm = arm_next;
 
@@ -257,7 +326,7 @@ module snapshot_tb;
     read_request = 1'b0;
     if (read_open) begin
       read_age++;
-      if (released_read_done) begin
+      if (reference_read_done) begin
         read_open = 1'b0;
         read_gap = ($urandom_range(3) == 0) ? $urandom_range(20, 200) : $urandom_range(1, 3);
       end else if (read_age > 6) begin
@@ -274,6 +343,11 @@ module snapshot_tb;
         read_word = 3'($urandom());
         read_open = 1'b1;
         read_age = 0;
+
+        // count the reads refused only because busy falls after done rises
+        if (reference.busy && !reference.ungated.busy) begin
+          reads_refused_at_end++;
+        end
       end
     end
   endtask
@@ -310,7 +384,7 @@ module snapshot_tb;
   endtask
 
   // Hold scan_en high for a while when nothing is armed, captured or read, so that the outputs still follow
-  // release 1.2 after it, and end the window with the macros unchanged.
+  // the reference after it, and end the window with the macros unchanged.
   task automatic shift_step();
     if (shift_left > 0) begin
       check_shift();
@@ -324,7 +398,7 @@ module snapshot_tb;
       end
     end else if (shift_wait > 0) begin
       shift_wait--;
-    end else if (!arm && !read_request && !read_open && !released_busy && !busy && rst_n) begin
+    end else if (!arm && !read_request && !read_open && !reference_busy && !busy && rst_n) begin
       scan_en = 1'b1;
       shift_left = $urandom_range(1, 200);
       shift_wait = $urandom_range(20_000, 60_000);
@@ -488,6 +562,7 @@ module snapshot_tb;
     quick_starts = 0;
     reads_compared = 0;
     reads_refused = 0;
+    reads_refused_at_end = 0;
     first_entry_subband_reads = 0;
     resets = 0;
     accesses_after_reset = 0;
@@ -515,7 +590,7 @@ module snapshot_tb;
       #1;
       cycle++;
       compare_outputs();
-      if (reference.last) begin
+      if (reference.ungated.last) begin
         captures++;
       end
       if (shift_left > 0) begin
@@ -541,11 +616,11 @@ module snapshot_tb;
 
     self_test_check();
 
-    $display("snapshot_tb: %0d checks, %0d captures (%0d starting right after an idle arm), %0d reads compared (%0d of entry 0 samples), %0d reads refused",
-             checks, captures, quick_starts, reads_compared, first_entry_subband_reads, reads_refused);
-    $display("snapshot_tb: arms after a gap %0d, back to back %0d, in a capture %0d, on the final write %0d, on last %0d, after the end %0d",
+    $display("snapshot_tb: %0d checks, %0d captures (%0d starting right after an idle arm), %0d reads compared (%0d of entry 0 samples), %0d reads refused (%0d after done rose)",
+             checks, captures, quick_starts, reads_compared, first_entry_subband_reads, reads_refused, reads_refused_at_end);
+    $display("snapshot_tb: arms after a gap %0d, back to back %0d, in a capture %0d, on the final write %0d, on last %0d, with busy and done both set %0d, after busy fell %0d",
              arms[ARM_AFTER_GAP], arms[ARM_BACK_TO_BACK], arms[ARM_IN_CAPTURE], arms[ARM_ON_FINAL_WRITE],
-             arms[ARM_ON_LAST], arms[ARM_AFTER_END]);
+             arms[ARM_ON_LAST], arms[ARM_WITH_BOTH_FLAGS], arms[ARM_AFTER_END]);
     $display("snapshot_tb: %0d resets, %0d with an access in the first cycle after", resets, accesses_after_reset);
     $display("snapshot_tb: %0d windows with scan_en high over %0d cycles", shift_windows, shift_cycles);
     foreach (arms[mode]) begin
@@ -554,8 +629,8 @@ module snapshot_tb;
         $fatal(1, "coverage");
       end
     end
-    if (captures == 0 || quick_starts == 0 || first_entry_subband_reads == 0 || reads_refused == 0 || accesses_after_reset == 0
-        || shift_windows == 0) begin
+    if (captures == 0 || quick_starts == 0 || first_entry_subband_reads == 0 || reads_refused == 0 || reads_refused_at_end == 0
+        || accesses_after_reset == 0 || shift_windows == 0) begin
       $display("snapshot_tb: FAIL, stimulus did not reach every case");
       $fatal(1, "coverage");
     end
