@@ -131,7 +131,7 @@ $(SRC_DIR)/patched.sha256: $(SRC_DIR)/inputs.sha256
 	done
 	cp $< $@
 
-.PHONY: help synth equiv lint bench bench-sim sources readme-picture ci clean FORCE
+.PHONY: help synth equiv lint bench bench-sim power-up sources readme-picture ci clean FORCE
 
 help:
 	@echo "make synth    synthesize $(TOP) at the slow corner into $(REV_BUILD)/syn"
@@ -139,6 +139,7 @@ help:
 	@echo "make lint     lint the RTL"
 	@echo "make bench    run every bench run of $(DESIGN) in Verilator"
 	@echo "make bench-sim  run the bench in the four-state simulator (PLUSARGS=...)"
+	@echo "make power-up  four-state power-up: hreadyout high from the assertion of fab_rst_n"
 	@echo "make sources  patch a copy of rtl/ and tb/ for revision B into $(SRC_DIR)"
 	@echo "make ci       what CI runs"
 	@echo "make signoff  rebuild to GDS, then the sign-off command and the own checks (SIGNOFF_ARGS=--record)"
@@ -240,6 +241,20 @@ bench: $(BENCH_DIR)/obj/bench
 # Four-state run of the bench in the simulator: make bench-sim PLUSARGS='+test=...'
 bench-sim: $(SOURCES)
 	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
+
+# Four-state power-up of the bus port: hreadyout high from the assertion of fab_rst_n
+POWER_UP_DIR := $(REV_BUILD)/power_up
+
+power-up: $(SOURCES)
+	@mkdir -p $(POWER_UP_DIR)
+	@if $(call simulate,power_up_tb,-DFUNCTIONAL $(RTL_FILES) tests/power_up/power_up_tb.sv $(SRAM_MODELS) $(CELL_MODELS),) \
+	    > $(POWER_UP_DIR)/run.log 2>&1; then status=0; else status=$$?; fi; \
+	grep '^power_up: ' $(POWER_UP_DIR)/run.log || true; \
+	if [ $$status -eq 0 ] && grep -qx 'POWER-UP PASS' $(POWER_UP_DIR)/run.log; then \
+	    echo "power-up: PASS"; \
+	else \
+	    grep -v '^power_up: ' $(POWER_UP_DIR)/run.log | tail -5; echo "power-up: FAIL (exit $$status, log $(POWER_UP_DIR)/run.log)"; exit 1; \
+	fi
 
 # Small picture of the routed layout for the README
 readme-picture: $(PNR_DIR)/dmx_top.final.png
