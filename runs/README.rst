@@ -865,6 +865,16 @@ sign-off measured (r55, r59 and r60).
      - 0
      - die 2,167,350
      - `r89 <r84_crossing_bases.rst>`_
+   * - r90
+     - 8186328
+     - whole sign-off of r88's revision B, ``--record``, SIGNOFF PASS (31 passed); workload 49.430 mW
+     - +0.201 (sign-off, shift mode; functional +0.573)
+     - 0
+     - +0.068 (sign-off)
+     - 98
+     - 0
+     - as r89 (0 cells added, moved, resized or removed)
+     - `r90 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

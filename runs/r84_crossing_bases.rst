@@ -155,3 +155,19 @@ own checks failed 0 of 4. The new figures are in ``runs/signoff.csv``
 (setup +0.566 ns, hold +0.068 ns, workload 51.403 mW). The testbench of
 that run was the one before the tests of the mended crossings, and mutants
 10 and 24 (reset) and 93, 100 and 104 (control) survived it.
+
+r90: whole sign-off of revision B
+---------------------------------
+
+``make signoff REVISION=B SIGNOFF_ARGS=--record`` on r88's revision B, made
+again on this machine from the committed files (the ECO equals
+``eco/revision_b.sha256``), ended in SIGNOFF PASS dmx_top_eco: 31 passed,
+with the extra DRC rules (31 minutes), and the own checks failed 0 of 4.
+Setup is +0.201 ns in shift mode and +0.573 ns in functional mode, hold
++0.068 ns, workload 49.430 mW and IR drop 0.056%. The frozen check found 0
+cells added, moved, resized or removed. The testbench was the one before
+the tests of the mended crossings. Mutants 92 and 99 (control) survived;
+mutant 103 (``snapshot_error`` taken as 0 where the answer is loaded) changes
+``hrdata`` only with an error response, where the interface leaves it
+undefined, so no bench can tell it from the design. It is revision A's
+mutant 104 in revision B's numbering.

@@ -77,17 +77,17 @@ dmx_top_eco,bench_latency_cycles,10
 dmx_top_eco,bench_out_samples_per_cycle,3
 dmx_top_eco,bench_sections,3
 dmx_top_eco,bench_snapshot_latency_cycles,10
-dmx_top_eco,cell_area_um2,720473
+dmx_top_eco,cell_area_um2,709416
 dmx_top_eco,core_area_um2,2.10247e+06
 dmx_top_eco,die_area_um2,2.16735e+06
-dmx_top_eco,excepted_endpoints,14282
-dmx_top_eco,exceptions,18
-dmx_top_eco,hold_slack_ns,0.061667
+dmx_top_eco,excepted_endpoints,14258
+dmx_top_eco,exceptions,19
+dmx_top_eco,hold_slack_ns,0.068
 dmx_top_eco,latency_margin_cycles,2
 dmx_top_eco,max_delays_ns,7
 dmx_top_eco,period_ns,7.142
-dmx_top_eco,power_mw,49.3649
-dmx_top_eco,setup_slack_ns,0.127575
-dmx_top_eco,synth_cells,37163
-dmx_top_eco,timed_endpoints,28720
-dmx_top_eco,wire_length_um,2.24457e+06
+dmx_top_eco,power_mw,49.4304
+dmx_top_eco,setup_slack_ns,0.201197
+dmx_top_eco,synth_cells,37317
+dmx_top_eco,timed_endpoints,28713
+dmx_top_eco,wire_length_um,2.12897e+06
