@@ -3227,6 +3227,100 @@ module dmx_tb;
     end
   endtask
 
+  // CAPTURE_BUSY and CAPTURE_DONE cross through separate synchronizers. A read with both clear shows only with a
+  // synchronizer model that resolves late at random, and with the plain one this run checks the order of the flags.
+  localparam int CF_CAPTURES = 100;
+  localparam int CF_LISTED = 10;
+  localparam int CF_DONE_LATE = 30;
+
+  task automatic test_capture_flags();
+    int captures = CF_CAPTURES;
+    int sync_at;
+    int frame;
+    int reads;
+    int m;
+    int busy_read;
+    int done_read;
+    int judged = 0;
+    int both_clear = 0;
+    int both_set = 0;
+    bit bad;
+    bit shown = 1'b0;
+    bit busy_again;
+    logic busy;
+    logic done;
+    void'($value$plusargs("captures=%d", captures));
+    start_run();
+    reapply_settings(3'b000, 0, 0, 0);
+    traffic(TR_RANDOM);
+
+    for (int k = 0; k < captures && !finished; k++) begin
+      // Move the frame grid, so that the capture ends meet the fabric clock at every phase
+      syncs_every(256, main_edge + 8 + int'($urandom_range(0, 255)));
+      sync_at = tr_next_sync;
+      wait_until_edge(sync_at + 2 + int'($urandom_range(0, 200)));
+      frame = next_frame_edge(main_edge + 40);
+      if (frame != sync_at + 256) fail($sformatf("bench: capture %0d expected at cycle %0d, the model gives %0d", k,
+                                                  sync_at + 256, frame));
+
+      // Arm, then read STATUS back to back until past the end of the capture
+      reads = int'((frame + 256 + CF_DONE_LATE + 12 - main_edge) * period_ns / fab_period_ns);
+      bus_clear();
+      m = bus_add(A_CAPTURE, 1'b1, 32'h1, OKAY, 0, 0, 0, HS_WAITS);
+      for (int n = 0; n < reads; n++) m = bus_add(A_STATUS, 1'b0);
+      bus_go();
+
+      // Judge each read
+      busy_read = -1;
+      done_read = -1;
+      busy_again = 1'b0;
+      for (int n = 1; n < bx_n && !finished; n++) begin
+        if (!bx_done[n] || bx_err[n]) continue;
+        busy = bx_rdata[n][CAPTURE_BUSY];
+        done = bx_rdata[n][CAPTURE_DONE];
+        shown |= busy === 1'b1 || done === 1'b1;
+        if (!shown) continue;
+        judged++;
+        bad = 1'b0;
+        if (busy !== 1'b1 && done !== 1'b1) begin
+          both_clear++;
+          bad = 1'b1;
+        end else if (busy === 1'b1 && done === 1'b1) begin
+          both_set++;
+          bad = 1'b1;
+        end
+        if (bad && both_clear + both_set <= CF_LISTED)
+          fail($sformatf("capture %0d, read %0d after the arming: STATUS 0x%08h shows %s capture flags", k, n,
+                         bx_rdata[n], busy === 1'b1 ? "both" : "neither of the"));
+        if (bad) continue;
+        if (busy === 1'b1 && busy_read < 0) busy_read = n;
+        if (done === 1'b1 && busy_read >= 0 && done_read < 0) done_read = n;
+        if (busy === 1'b1 && done_read >= 0 && !busy_again) begin
+          busy_again = 1'b1;
+          fail($sformatf("capture %0d: CAPTURE_BUSY reads 1 again at read %0d, after CAPTURE_DONE at read %0d", k, n,
+                         done_read));
+        end
+      end
+
+      // Check that each capture ran its 256 entries
+      if (busy_read < 0) fail($sformatf("capture %0d: CAPTURE_BUSY never read 1 after the arming", k));
+      else if (done_read < 0)
+        fail($sformatf("capture %0d: CAPTURE_DONE not read within %0d cycles after the capture started at cycle %0d", k,
+                       256 + CF_DONE_LATE, frame));
+      else if (bx_end[done_read] < frame + 256 || bx_end[done_read] > frame + 256 + CF_DONE_LATE)
+        fail($sformatf("capture %0d: CAPTURE_DONE first read at cycle %0d, the capture started at cycle %0d", k,
+                       bx_end[done_read], frame));
+      if (k % 20 == 19) note($sformatf("capture_flags: %0d captures, %0d reads judged, %0d with both flags clear, %0d with both set",
+                                       k + 1, judged, both_clear, both_set));
+    end
+
+    note($sformatf("capture_flags: %0d reads after an arming, %0d show both capture flags clear and %0d both set", judged,
+                   both_clear, both_set));
+    if (both_clear + both_set > CF_LISTED)
+      fail($sformatf("capture_flags: %0d reads show both or neither capture flag, the first %0d listed above",
+                     both_clear + both_set, CF_LISTED));
+  endtask
+
   // Self-test over the bus. A read of MBIST decided at cycle a has its address phase before clk edge a + 3, so it
   // must show MBIST_DONE clear while a + 3 is at most S + 5126, and set from S + 5126 + MB_CROSS on, which covers
   // the two to three fabric cycles of the crossing. MBIST_BUSY must be clear MB_RELEASE cycles after the end. Up
@@ -3782,6 +3876,7 @@ module dmx_tb;
 
   task automatic run_test(string name);
     case (name)
+      "capture_flags": test_capture_flags();
       "workload": test_workload();
       "tones": test_tones();
       "gaps": test_gaps();
