@@ -238,8 +238,12 @@ bench: $(BENCH_DIR)/obj/bench
 	test $$failed -eq 0
 
 # Four-state run of the bench in the simulator: make bench-sim PLUSARGS='+test=...'
+# SYNC_MODEL=FILE replaces the synchronizer module, such as tests/crossing/sync_bit_late.sv
+SYNC_MODEL ?=
+SIM_RTL_FILES := $(if $(SYNC_MODEL),$(filter-out %/sync_bit.sv,$(RTL_FILES)) $(SYNC_MODEL),$(RTL_FILES))
+
 bench-sim: $(SOURCES)
-	$(call simulate,$(BENCH_TOP),$(RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
+	$(call simulate,$(BENCH_TOP),$(SIM_RTL_FILES) $(BENCH_FILES) $(SRAM_MODELS) $(CELL_MODELS),$(PLUSARGS))
 
 # Small picture of the routed layout for the README
 readme-picture: $(PNR_DIR)/dmx_top.final.png
