@@ -33,6 +33,7 @@ sources_a() {
   step "unit test faults" tests/unit/run_unit.sh --faults
   step "self-test faults and shift" python3 tests/mbist/run_faults.py
   step "bus reset at power-up" make power-up
+  step "late synchronizers" python3 tests/crossing/run_late_sync.py
   step "lint" make lint
   step "sign-off function" signoff run signoff/$top.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci
 }
@@ -80,7 +81,7 @@ layouts &
 wait
 
 # A step that a failure before it left out counts as a failure too
-expected=23
+expected=24
 passed=$(grep -c '^passed' "$log_dir/results")
 failed=$(grep -c '^failed' "$log_dir/results")
 grep '^failed' "$log_dir/results" | sed 's/^failed /ci: failed: /'
