@@ -875,6 +875,16 @@ sign-off measured (r55, r59 and r60).
      - 0
      - as r89 (0 cells added, moved, resized or removed)
      - `r90 <r84_crossing_bases.rst>`_
+   * - r91
+     - 61c618e
+     - whole sign-off of r88's grade, ``--record``, SIGNOFF PASS (30 passed); workload 57.855 mW
+     - +0.281 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 334
+     - 0
+     - 62.60% routed
+     - `r91 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

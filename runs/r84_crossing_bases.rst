@@ -171,3 +171,15 @@ mutant 103 (``snapshot_error`` taken as 0 where the answer is loaded) changes
 ``hrdata`` only with an error response, where the interface leaves it
 undefined, so no bench can tell it from the design. It is revision A's
 mutant 104 in revision B's numbering.
+
+r91: whole sign-off of the grade
+--------------------------------
+
+``make signoff GRADE=160 SIGNOFF_ARGS=--record`` on r88's grade ended in
+SIGNOFF PASS dmx_top_160: 30 passed, with the extra DRC rules (30 minutes),
+and the own checks failed 0 of 4. Setup is +0.281 ns, hold +0.058 ns,
+workload 57.855 mW (limit 59.8 mW), IR drop 0.069% on VDD and 0.042% on
+VSS, and 62.60% of the core is used after routing. The runs of the testbench
+were those before the tests of the mended crossings.
+Mutants 10 and 25 (all) and 93, 100 and 104 (control) survived, as in
+revision A's numbering.

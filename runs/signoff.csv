@@ -23,19 +23,19 @@ dmx_top_160,bench_latency_cycles,10
 dmx_top_160,bench_out_samples_per_cycle,3
 dmx_top_160,bench_sections,3
 dmx_top_160,bench_snapshot_latency_cycles,10
-dmx_top_160,cell_area_um2,726301
+dmx_top_160,cell_area_um2,735797
 dmx_top_160,core_area_um2,2.10247e+06
 dmx_top_160,die_area_um2,2.16735e+06
-dmx_top_160,excepted_endpoints,16170
-dmx_top_160,exceptions,18
-dmx_top_160,hold_slack_ns,0.054466
+dmx_top_160,excepted_endpoints,16146
+dmx_top_160,exceptions,19
+dmx_top_160,hold_slack_ns,0.057732
 dmx_top_160,max_delays_ns,6
 dmx_top_160,period_ns,6.25
-dmx_top_160,power_mw,58.0181
-dmx_top_160,setup_slack_ns,0.267805
-dmx_top_160,synth_cells,37587
-dmx_top_160,timed_endpoints,30608
-dmx_top_160,wire_length_um,2.1632e+06
+dmx_top_160,power_mw,57.8547
+dmx_top_160,setup_slack_ns,0.281179
+dmx_top_160,synth_cells,37779
+dmx_top_160,timed_endpoints,30601
+dmx_top_160,wire_length_um,2.17487e+06
 dmx_top_compact,bench_in_samples_per_cycle,8
 dmx_top_compact,bench_latency_cycles,10
 dmx_top_compact,bench_out_samples_per_cycle,3
