@@ -885,6 +885,16 @@ sign-off measured (r55, r59 and r60).
      - 0
      - 62.60% routed
      - `r91 <r84_crossing_bases.rst>`_
+   * - r92
+     - 0f44fe3
+     - whole sign-off of r88's compact revision A, ``--record``, SIGNOFF PASS (30 passed); workload 50.985 mW
+     - +0.411 (sign-off)
+     - 0
+     - +0.059 (sign-off)
+     - 158
+     - 0
+     - die 1,839,967; 72.42% routed
+     - `r92 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

@@ -183,3 +183,16 @@ VSS, and 62.60% of the core is used after routing. The runs of the testbench
 were those before the tests of the mended crossings.
 Mutants 10 and 25 (all) and 93, 100 and 104 (control) survived, as in
 revision A's numbering.
+
+r92: whole sign-off of the compact revision A
+---------------------------------------------
+
+``make signoff LAYOUT=compact SIGNOFF_ARGS=--record`` on r88's compact
+base ended in SIGNOFF PASS dmx_top_compact: 30 passed, with the extra DRC
+rules (20 minutes), and the own checks failed 0 of 4. Setup is +0.411 ns,
+hold +0.059 ns, workload 50.985 mW, IR drop 0.069% on VDD and 0.087% on
+VSS, and 72.42% of the core is used after routing. Its configuration has no
+fault runs of the self-test, so mutants 91 and 109 of the self-test
+controller survive beside 10 and 24 (all) and 93, 100 and 104 (control).
+The runs of the testbench were those before the tests of the mended
+crossings.

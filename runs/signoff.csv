@@ -41,19 +41,19 @@ dmx_top_compact,bench_latency_cycles,10
 dmx_top_compact,bench_out_samples_per_cycle,3
 dmx_top_compact,bench_sections,3
 dmx_top_compact,bench_snapshot_latency_cycles,10
-dmx_top_compact,cell_area_um2,682438
+dmx_top_compact,cell_area_um2,708941
 dmx_top_compact,core_area_um2,1.78039e+06
 dmx_top_compact,die_area_um2,1.83997e+06
-dmx_top_compact,excepted_endpoints,13830
-dmx_top_compact,exceptions,18
-dmx_top_compact,hold_slack_ns,0.057623
+dmx_top_compact,excepted_endpoints,14258
+dmx_top_compact,exceptions,19
+dmx_top_compact,hold_slack_ns,0.058943
 dmx_top_compact,max_delays_ns,7
 dmx_top_compact,period_ns,7.142
-dmx_top_compact,power_mw,50.6306
-dmx_top_compact,setup_slack_ns,0.27257
-dmx_top_compact,synth_cells,36227
-dmx_top_compact,timed_endpoints,27909
-dmx_top_compact,wire_length_um,1.8979e+06
+dmx_top_compact,power_mw,50.9849
+dmx_top_compact,setup_slack_ns,0.411323
+dmx_top_compact,synth_cells,37176
+dmx_top_compact,timed_endpoints,28710
+dmx_top_compact,wire_length_um,2.06948e+06
 dmx_top_compact_eco,bench_in_samples_per_cycle,8
 dmx_top_compact_eco,bench_latency_cycles,10
 dmx_top_compact_eco,bench_out_samples_per_cycle,3
