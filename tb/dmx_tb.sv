@@ -1416,7 +1416,7 @@ module dmx_tb;
   endfunction
 
   // A write with no wait state raises its request at the fabric edge that ends its data phase, half a cycle
-  // after the bench sees it complete. The change cannot land before the second clk edge after that edge.
+  // after the bench sees it complete.
   int request_change = -1;
 
   // A settings write that is taken starts a handshake; one that waited marks the end of the one before
@@ -1431,8 +1431,10 @@ module dmx_tb;
     end
   endfunction
 
+  // The main domain takes the held values at the third clk edge after the raising edge at the earliest (T), and they
+  // act one edge later (A = T + 1), so a change that shows at the ports before main_edge + 4 was taken too soon.
   always @(posedge fab_clk) begin
-    if (request_change >= 0 && request_change < chg_n) chg_lo[request_change] = main_edge + 2;
+    if (request_change >= 0 && request_change < chg_n) chg_lo[request_change] = main_edge + 4;
     request_change = -1;
   end
 
