@@ -2871,6 +2871,82 @@ module dmx_tb;
     wait_main(50);
   endtask
 
+  // Start a read and assert the main reset while it waits, offset clk edges after its address phase. The caller
+  // releases the reset. Outcome: 0 ERROR, 1 OKAY with the true value, 2 other.
+  task automatic read_cut_by_reset(int address, bit [31:0] truth, int offset, output int outcome);
+    int m;
+    string what;
+    bus_clear();
+    m = bus_add(address, 1'b0, 0, offset <= 1 ? ERROR : EITHER, 0, 0, 0, HS_WAITS);
+    fork
+      bus_go();
+      begin
+        wait (bx_accept[0] >= 0 || finished);
+        @(posedge fab_clk);
+        if (offset == 0) #0.1;
+        else begin
+          repeat (offset) @(posedge clk);
+          #(period_ns * 0.2);
+        end
+        rst_n = 1'b0;
+      end
+    join
+    what = $sformatf("%s with the main reset %0d clk edges after its address phase", describe(0), offset);
+    if (bx_err[0]) outcome = 0;
+    else if (bx_rdata[0] === truth) outcome = 1;
+    else begin
+      outcome = 2;
+      fail($sformatf("%s: OKAY with 0x%08h, the register holds 0x%08h", what, bx_rdata[0], truth));
+    end
+  endtask
+
+  // A read that a main reset meets ends with an error response, or OKAY with the value it had already been answered
+  task automatic test_read_reset();
+    int address;
+    int branch;
+    int section;
+    int outcome;
+    int counts [3] = '{0, 0, 0};
+    bit [31:0] truth;
+    start_run();
+
+    // Commit a bank with no zero coefficient, so that zero is never a true answer
+    random_set(0, 1, 511);
+    write_shadow(0);
+    for (int pass = 0; pass < 3; pass++) begin
+      note($sformatf("read_reset: pass %0d, the main reset 0 to 13 clk edges after the address phase", pass + 1));
+      for (int offset = 0; offset < 14; offset++) begin
+        commit_shadow();
+        wait_commit_resolved();
+
+        // Mostly ACTIVE, with the self-test result registers now and then
+        branch = 1 + (offset + pass) % 7;
+        section = (offset + 2 * pass) % S;
+        if (offset % 7 == 6) begin
+          address = pass % 2 == 0 ? A_MBIST_FAIL : A_MBIST_FIRST;
+          truth = 0;
+        end else begin
+          address = coef_addr(A_ACTIVE, branch, section);
+          truth = 32'(shadow[branch][section]) & 32'h3FF;
+        end
+        read_cut_by_reset(address, truth, offset, outcome);
+        counts[outcome]++;
+
+        // Release once STATUS shows the reset, so that the next read is sure to follow it
+        wait_status(MAIN_RESET, 1'b1, 20);
+        @(negedge clk);
+        #0.5;
+        rst_n = 1'b1;
+
+        // After the reset the bank is zero, and a new read gets its own answer
+        wait_status(MAIN_RESET, 1'b0, 40);
+        reg_read(address, 0, 32'hFFFF_FFFF, OKAY, 1, HS_WAITS);
+      end
+    end
+    note($sformatf("read_reset: %0d reads ended with ERROR, %0d OKAY with the true value, %0d OKAY with other data",
+                   counts[0], counts[1], counts[2]));
+  endtask
+
   task automatic do_main_release();
     wait_main(6);
     @(negedge clk);
@@ -3793,6 +3869,7 @@ module dmx_tb;
       "commit": test_commit();
       "settings": test_settings();
       "main_reset": test_main_reset();
+      "read_reset": test_read_reset();
       "fab_reset": test_fab_reset();
       "snapshot": test_snapshot();
       "mbist": test_mbist();
