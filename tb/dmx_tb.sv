@@ -2947,6 +2947,229 @@ module dmx_tb;
                    counts[0], counts[1], counts[2]));
   endtask
 
+  // Requests placed around a short main reset
+  localparam int SHORT_READ = 0;
+  localparam int SHORT_COMMIT = 1;
+  localparam int SHORT_SETTINGS = 2;
+
+  int short_counts [3][3];
+  int snap_address [3];
+  bit [31:0] snap_truth [3];
+
+  // Run the listed transfers with a main reset of length clk cycles or a little more, asserted phase ns after a
+  // fab_clk edge; the first transfer has its address phase at the edge_index-th fab_clk edge after that edge
+  task automatic short_reset_place(int length, real phase, int edge_index);
+    @(posedge fab_clk);
+    bx_gap[0] = edge_index - 1;
+    fork
+      bus_go();
+
+      // A settings write that the slave takes may or may not act until STATUS has told, so its window is opened
+      // over the STATUS reads behind it
+      begin
+        wait (bx_done[0] || finished);
+        if (bx_write[0] && is_settings(bx_addr[0]) && !bx_err[0] && chg_n > 0) begin
+          chg_optional[chg_n - 1] = 1'b1;
+          chg_hi[chg_n - 1] = main_edge + 400;
+        end
+      end
+
+      begin
+        #(phase + 0.3);
+        rst_n = 1'b0;
+        #(length * period_ns);
+        @(negedge clk);
+        #0.5;
+        rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Let the reset pass as the fabric sees it before the next try
+  task automatic short_reset_settle();
+    wait_main(30);
+    wait_status(MAIN_RESET, 1'b0, 40);
+  endtask
+
+  // Reads of two snapshot words and of ACTIVE, four rounds, placed against the reset. Each must end with ERROR or
+  // OKAY with its own value. ACTIVE is zero after the reset, and the main domain's last answer before it is a third
+  // snapshot word.
+  task automatic short_read(int length, real phase, int edge_index, string where);
+    int m;
+    int refused = 0;
+    bit [31:0] truth;
+    reg_read(snap_address[2], snap_truth[2], 32'hFFFF_FFFF, OKAY, 1, HS_WAITS);
+    bus_clear();
+    for (int round = 0; round < 4; round++) begin
+      m = bus_add(snap_address[0], 1'b0, 0, EITHER, 0, 0, 0, HS_WAITS);
+      m = bus_add(snap_address[1], 1'b0, 0, EITHER, 0, 0, 0, HS_WAITS);
+      m = bus_add(coef_addr(A_ACTIVE, 1 + round, round % S), 1'b0, 0, EITHER, 0, 0, 0, HS_WAITS);
+      m = bus_add(A_STATUS, 1'b0);
+    end
+    short_reset_place(length, phase, edge_index);
+    for (int n = 0; n < bx_n; n++) begin
+      if (n % 4 == 3) continue;
+      truth = n % 4 == 2 ? 32'h0 : snap_truth[n % 4];
+      if (bx_err[n]) refused++;
+      else if (bx_rdata[n] !== truth)
+        fail($sformatf("short_reset, %s: %s (transfer %0d) OKAY with 0x%08h, the register holds 0x%08h", where,
+                       describe(n), n, bx_rdata[n], truth));
+    end
+    short_counts[SHORT_READ][0] += refused;
+    short_counts[SHORT_READ][1] += 12 - refused;
+    short_reset_settle();
+  endtask
+
+  // A commit whose STATUS reads show COMMIT_BUSY fall with MAIN_RESET set was dropped, so the bank is zero after
+  // the reset; one that fell with MAIN_RESET clear was taken, so the bank holds the shadow bank
+  task automatic short_commit(int length, real phase, int edge_index, string where);
+    int m;
+    int clear_at = -1;
+    int outcome;
+    bus_clear();
+    m = bus_add(A_COMMIT, 1'b1, 32'h1, EITHER);
+    for (int n = 0; n < 24; n++) m = bus_add(A_STATUS, 1'b0);
+    short_reset_place(length, phase, edge_index);
+    for (int n = 1; n < bx_n && clear_at < 0; n++)
+      if (bx_rdata[n][COMMIT_BUSY] === 1'b0) clear_at = n;
+    if (bx_err[0]) outcome = 0;
+    else if (clear_at >= 0) outcome = bx_rdata[clear_at][MAIN_RESET] === 1'b1 ? 1 : 2;
+    else begin
+      wait_status(COMMIT_BUSY, 1'b0);
+      outcome = status_now[MAIN_RESET] === 1'b1 ? 1 : 2;
+    end
+    short_counts[SHORT_COMMIT][outcome]++;
+    short_reset_settle();
+
+    // Read three coefficients of the bank, the first, one in the middle and the last
+    bus_clear();
+    m = bus_add(coef_addr(A_ACTIVE, 1, 0), 1'b0, 0, OKAY, 0, 0, 1, HS_WAITS);
+    m = bus_add(coef_addr(A_ACTIVE, 4, 1 % S), 1'b0, 0, OKAY, 0, 0, 1, HS_WAITS);
+    m = bus_add(coef_addr(A_ACTIVE, 7, S - 1), 1'b0, 0, OKAY, 0, 0, 1, HS_WAITS);
+    bus_go();
+    if (outcome == 2 && (bx_rdata[0] !== (32'(shadow[1][0]) & 32'h3FF)
+        || bx_rdata[1] !== (32'(shadow[4][1 % S]) & 32'h3FF) || bx_rdata[2] !== (32'(shadow[7][S - 1]) & 32'h3FF)))
+      fail($sformatf("short_reset, %s: COMMIT_BUSY fell with MAIN_RESET clear, yet ACTIVE is not the committed bank",
+                     where));
+    if (outcome < 2 && (bx_rdata[0] !== 0 || bx_rdata[1] !== 0 || bx_rdata[2] !== 0))
+      fail($sformatf("short_reset, %s: the commit %s, yet ACTIVE is not zero after the reset", where,
+                     outcome == 0 ? "was refused" : "ended with MAIN_RESET set"));
+  endtask
+
+  // A CTRL write judged as the commit is: dropped, the sub-bands stay off; taken, they turn valid. Either way CTRL
+  // reads back the value of the last write that was answered OKAY.
+  task automatic short_settings(int length, real phase, int edge_index, bit [2:0] enables, string where);
+    int m;
+    int clear_at = -1;
+    int outcome;
+    int change = -1;
+    int clear_end = -1;
+    bit shown = 1'b0;
+    bus_clear();
+    m = bus_add(A_CTRL, 1'b1, 32'(enables), EITHER, 0, 0, 0, HS_WAITS);
+    for (int n = 0; n < 24; n++) m = bus_add(A_STATUS, 1'b0);
+    short_reset_place(length, phase, edge_index);
+
+    // Let the scoreboard take or drop the change as STATUS says
+    if (!bx_err[0]) begin
+      change = chg_n - 1;
+      for (int n = 1; n < bx_n && clear_at < 0; n++)
+        if (bx_rdata[n][SETTINGS_BUSY] === 1'b0) clear_at = n;
+    end
+    if (bx_err[0]) outcome = 0;
+    else if (clear_at >= 0) begin
+      outcome = bx_rdata[clear_at][MAIN_RESET] === 1'b1 ? 1 : 2;
+      clear_end = bx_end[clear_at];
+    end else begin
+      wait_status(SETTINGS_BUSY, 1'b0);
+      outcome = status_now[MAIN_RESET] === 1'b1 ? 1 : 2;
+      clear_end = main_edge;
+    end
+    if (change >= 0 && outcome == 1) begin
+      chg_optional[change] = 1'b1;
+      chg_lo[change] = 32'h7FFF_FFFF;
+      for (int n = 0; n < NS; n++)
+        if (st_alive[n] && st_j[n] >= change) begin
+          st_alive[n] = 1'b0;
+          st_count--;
+        end
+      if (st_count == 0) fail($sformatf("short_reset, %s: the dropped CTRL write had already been applied", where));
+    end
+    if (change >= 0 && outcome == 2 && chg_hi[change] > clear_end) chg_hi[change] = clear_end;
+    short_counts[SHORT_SETTINGS][outcome]++;
+
+    // Follow the ports
+    if (outcome == 2) wait_valid(enables, 1300);
+    else
+      for (int n = 0; n < 700 && !shown; n++) begin
+        @(negedge clk);
+        shown = sb0_valid === 1'b1 || sb1_valid === 1'b1 || sb2_valid === 1'b1;
+      end
+    if (shown) fail($sformatf("short_reset, %s: the CTRL write %s, yet a sub-band turned valid", where,
+                              outcome == 0 ? "was refused" : "ended with MAIN_RESET set"));
+    short_reset_settle();
+    reg_read(A_CTRL, 32'(held_ctrl), 32'h7);
+  endtask
+
+  task automatic test_short_reset();
+    real phases [4] = '{0.0, 5.0, 10.0, 15.0};
+    string where;
+    start_run();
+    foreach (short_counts[kind, outcome]) short_counts[kind][outcome] = 0;
+
+    // Held settings are undefined after power-up, and every settings write carries them all
+    settings_writes(2, A_CTRL, 32'h0, A_DELAY, 32'h0);
+
+    // Capture a frame of random words, whose entries the reads below return
+    traffic(TR_RANDOM);
+    syncs_every(256, next_frame_edge(main_edge + 4));
+    wait_main(300);
+    arm_capture();
+    wait (snap_complete || finished);
+    wait_status(CAPTURE_DONE, 1'b1, 30);
+    for (int k = 0; k < 3; k++) begin
+      snap_address[k] = A_SNAP + 32 * (40 + 50 * k) + 4 * k;
+      snap_truth[k] = snap_word[40 + 50 * k][32 * k +: 32];
+    end
+    if (snap_truth[0] == snap_truth[1] || snap_truth[0] == 0 || snap_truth[1] == 0 || snap_truth[2] == snap_truth[0]
+        || snap_truth[2] == snap_truth[1])
+      fail("bench: the chosen snapshot words are not distinct and nonzero");
+
+    // Write a bank with no zero coefficient to commit
+    random_set(0, 1, 511);
+    write_shadow(0);
+
+    // Sweep the reset's length, its phase against fab_clk and the edge of the first transfer
+    foreach (phases[p])
+      for (int length = 2; length <= 5; length++) begin
+        note($sformatf("short_reset: resets of %0d clk cycles, %0.0f ns after a fab_clk edge", length, phases[p]));
+        for (int edge_index = 1; edge_index <= 5; edge_index++) begin
+          where = $sformatf("reset of %0d cycles %0.0f ns after a fab_clk edge, transfer at edge %0d", length,
+                            phases[p], edge_index);
+          short_read(length, phases[p], edge_index, where);
+          short_commit(length, phases[p], edge_index, where);
+        end
+      end
+
+    // Settings need the ports to show them, so they take two phases only
+    for (int p = 0; p < 4; p += 2)
+      for (int length = 2; length <= 5; length++) begin
+        note($sformatf("short_reset: CTRL writes, resets of %0d clk cycles, %0.0f ns after a fab_clk edge", length,
+                       phases[p]));
+        for (int edge_index = 1; edge_index <= 4; edge_index++) begin
+          where = $sformatf("reset of %0d cycles %0.0f ns after a fab_clk edge, CTRL write at edge %0d", length,
+                            phases[p], edge_index);
+          short_settings(length, phases[p], edge_index, edge_index % 2 == 1 ? 3'b111 : 3'b011, where);
+        end
+      end
+
+    note($sformatf("short_reset: reads: %0d ERROR, %0d OKAY", short_counts[SHORT_READ][0], short_counts[SHORT_READ][1]));
+    note($sformatf("short_reset: commits: %0d refused, %0d dropped with MAIN_RESET, %0d taken",
+                   short_counts[SHORT_COMMIT][0], short_counts[SHORT_COMMIT][1], short_counts[SHORT_COMMIT][2]));
+    note($sformatf("short_reset: CTRL writes: %0d refused, %0d dropped with MAIN_RESET, %0d taken",
+                   short_counts[SHORT_SETTINGS][0], short_counts[SHORT_SETTINGS][1], short_counts[SHORT_SETTINGS][2]));
+  endtask
+
   task automatic do_main_release();
     wait_main(6);
     @(negedge clk);
@@ -3870,6 +4093,7 @@ module dmx_tb;
       "settings": test_settings();
       "main_reset": test_main_reset();
       "read_reset": test_read_reset();
+      "short_reset": test_short_reset();
       "fab_reset": test_fab_reset();
       "snapshot": test_snapshot();
       "mbist": test_mbist();
