@@ -65,7 +65,7 @@
       "+test=delays",
       "+test=commit",
       "+test=settings",
-      "+test=main_reset,read_reset,short_reset",
+      "+test=main_reset,read_reset,short_reset,pending_reset",
       "+test=fab_reset",
       "+test=snapshot",
       "+test=deferred,mbist"

@@ -134,7 +134,7 @@
        end
      end
      if (line >= case_len - 1) begin
-@@ -1583,28 +1603,38 @@
+@@ -1585,28 +1605,38 @@
      commit_outcome = 0;
    endfunction
  
@@ -178,7 +178,7 @@
      commit_switch_lo = -1;
      commit_switch_hi = -1;
    endfunction
-@@ -1620,13 +1650,13 @@
+@@ -1622,13 +1652,13 @@
                       limit, lane_count));
    endtask
  
@@ -194,7 +194,7 @@
      bus_go();
      do_wait_status(COMMIT_BUSY, 1'b0);
    endtask
-@@ -1716,7 +1746,6 @@
+@@ -1718,7 +1748,6 @@
    // Load the files of one case; a missing or short file fails the run
    function automatic bit load_case(string name, bit commit);
      int lines;
@@ -202,7 +202,7 @@
      if (!need_file({case_folder, "/sections.hex"})) return 1'b0;
      vsections[0] = 4'hF;
      $readmemh({case_folder, "/sections.hex"}, vsections);
-@@ -1770,17 +1799,6 @@
+@@ -1772,17 +1801,6 @@
          fail($sformatf("case %s: coef2.hex or sw.hex unreadable", name));
          return 1'b0;
        end
@@ -220,7 +220,7 @@
      end
      case_name = name;
      for (int b = 0; b < 3; b++) case_delay[b] = int'(vset[b + 1]);
-@@ -1838,23 +1856,15 @@
+@@ -1840,23 +1858,15 @@
      wait_main(2);
  
      if (commit) begin
@@ -251,7 +251,7 @@
      end
      if (errors == errors_before) note($sformatf("case %s: every line matches", name));
      else note($sformatf("case %s: %0d mismatches", name, errors - errors_before));
-@@ -2208,10 +2218,34 @@
+@@ -2210,10 +2220,34 @@
      if (clamps_section == before_section) fail("saturation: the square data did not reach the section clamp");
    endtask
  
@@ -286,7 +286,7 @@
      start_run();
      forget_flag_clears();
      run_case("syncs");
-@@ -2283,14 +2317,29 @@
+@@ -2285,14 +2319,29 @@
      note($sformatf("syncs: frame_sync held high from cycle %0d for 700 cycles", frame));
      syncs_every(1, frame);
      high_valid = 0;
@@ -320,7 +320,7 @@
      wait_until_edge(frame + 700 + 256 + 40);
      check_flags("frame_sync low again");
      wait_valid(3'b111, 1300);
-@@ -2383,141 +2432,245 @@
+@@ -2385,141 +2434,245 @@
      repeat (step) @(negedge fab_clk);
    endtask
  
@@ -689,7 +689,7 @@
      end
  
      // A commit write with bit 0 clear does nothing
-@@ -2525,40 +2678,306 @@
+@@ -2527,40 +2680,363 @@
      write_shadow(0);
      bus_clear();
      m = bus_add(A_COMMIT, 1'b1, 32'hFFFF_FFFE);
@@ -1003,10 +1003,67 @@
 +    wait_main(100);
 +  endtask
 +
++  int pending_reset_polls = 0;
++
++  // Commit so that the load waits for a frame start, read STATUS, and assert a main reset of length cycles back
++  // cycles after that read. Then poll STATUS every pace ns until LOAD_PENDING reads 0: that read must show
++  // MAIN_RESET, and the bank must be zero and stay so over the next frame start.
++  task automatic pending_reset_try(int back, int length, real pace_ns);
++    int m;
++    int polls = 0;
++    string what = $sformatf("main reset of %0d cycles %0d cycles after the STATUS read, STATUS polled every %0.0f ns",
++                            length, back, pace_ns);
++    wait_until_edge(next_wrap_edge(main_edge + 4) + 8);
++    sb_commit_start(1'b1);
++    bus_clear();
++    m = bus_add(A_COMMIT, 1'b1, 32'h1);
++    m = bus_add(A_STATUS, 1'b0, 0, OKAY, 32'h3, 32'h83);
++    bus_go();
++    wait_until_edge(bx_end[1] + back);
++    #(period_ns * 0.2);
++    rst_n = 1'b0;
++    #(length * period_ns);
++    @(negedge clk);
++    #0.5;
++    rst_n = 1'b1;
++
++    // Poll at the given pace
++    do begin
++      #(pace_ns);
++      status_read();
++      polls++;
++    end while (status_now[LOAD_PENDING] !== 1'b0 && polls < 100 && !finished);
++    if (status_now[LOAD_PENDING] !== 1'b0) fail($sformatf("%s: LOAD_PENDING still reads 1 after %0d reads", what, polls));
++    else if (status_now[MAIN_RESET] !== 1'b1)
++      fail($sformatf("%s: the first STATUS read with LOAD_PENDING clear (read %0d) shows 0x%02h, without MAIN_RESET",
++                     what, polls, status_now[7:0]));
++    pending_reset_polls += polls;
++
++    // The dropped commit never loads
++    wait_status(MAIN_RESET, 1'b0, 40);
++    wait_until_edge(next_wrap_edge(main_edge + 4) + 20);
++    read_active();
++    if (!read_is_zero()) fail($sformatf("%s: ACTIVE is not zero after the next frame start", what));
++  endtask
++
++  task automatic test_pending_reset();
++    int backs [4] = '{5, 12, 20, 30};
++    real paces [4] = '{0.0, 300.0, 1000.0, 3000.0};
++    start_run();
++    random_set(0, 1, 511);
++    write_shadow(0);
++    foreach (paces[p]) begin
++      note($sformatf("pending_reset: STATUS polled every %0.0f ns after the reset", paces[p]));
++      foreach (backs[b])
++        for (int length = 2; length <= 5; length++) pending_reset_try(backs[b], length, paces[p]);
++    end
++    note($sformatf("pending_reset: 64 resets, %0d STATUS reads until LOAD_PENDING read 0", pending_reset_polls));
++  endtask
++
    task automatic register_map();
      int m;
      int unmapped [12] = '{'h0024, 'h0028, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
-@@ -3775,7 +4194,7 @@
+@@ -4076,7 +4552,7 @@
  
    function automatic real run_watchdog(string name);
      case (name)
@@ -1015,11 +1072,12 @@
        default: return 2.0e6;
      endcase
    endfunction
-@@ -3794,6 +4213,7 @@
+@@ -4097,6 +4573,8 @@
        "fab_reset": test_fab_reset();
        "snapshot": test_snapshot();
        "mbist": test_mbist();
 +      "deferred": test_deferred();
++      "pending_reset": test_pending_reset();
        default: fail({"unknown test ", name});
      endcase
    endtask
