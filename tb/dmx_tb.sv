@@ -2900,7 +2900,7 @@ module dmx_tb;
     end
   endtask
 
-  // A read that a main reset meets ends with an error response, or OKAY with the value it had already been answered
+  // A read that a main reset meets ends with an error response, or OKAY with the answer it already had
   task automatic test_read_reset();
     int address;
     int branch;
