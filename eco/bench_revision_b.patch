@@ -1063,7 +1063,7 @@
    task automatic register_map();
      int m;
      int unmapped [12] = '{'h0024, 'h0028, 'h0040, 'h0080, 'h00FC, 'h0170, 'h01FC, 'h0270, 'h02FC, 'h0300, 'h1000, 'h1FFC};
-@@ -4076,7 +4552,7 @@
+@@ -4170,7 +4646,7 @@
  
    function automatic real run_watchdog(string name);
      case (name)
@@ -1072,7 +1072,7 @@
        default: return 2.0e6;
      endcase
    endfunction
-@@ -4097,6 +4573,8 @@
+@@ -4192,6 +4668,8 @@
        "fab_reset": test_fab_reset();
        "snapshot": test_snapshot();
        "mbist": test_mbist();
