@@ -67,7 +67,7 @@
       "+test=settings",
       "+test=main_reset,read_reset,short_reset",
       "+test=fab_reset",
-      "+test=snapshot",
+      "+test=snapshot,capture_flags",
       "+test=mbist"
     ]
   },
