@@ -58,10 +58,11 @@ retap_inputs $max_fanout
 mark_spares 1
 
 # Route and time the change. A new net that then breaks a slew or load
-# limit takes the free spare buffer nearest its driver, and the changed
-# nets are routed again, once.
+# limit takes the free spare buffer nearest its driver, a patch gate on a
+# path short of the routed setup margin moves to a nearer free spare, and
+# the changed nets are routed again, up to three times in all.
 set buffered 0
-for {set pass 1} {$pass <= 2} {incr pass} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   # Hold the change to wires only
   set added {}
   set moved {}
@@ -140,17 +141,27 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   tee -file $timing -append -quiet [list report_checks -path_delay min -scenes func_fast -group_path_count $report_paths \
     -endpoint_path_count 1 -format full_clock_expanded -digits 3]
 
-  if {!$electrical || $pass == 2} {
+  set setup [tcl::mathfunc::min [scene_slack func_slow max] [scene_slack shift_slow max]]
+  set late [expr {$setup < $route_setup_margin}]
+  if {(!$electrical && !$late) || ($electrical && $pass == 2) || $pass == 3} {
     break
   }
   global_route -start_incremental
   mark_spares 0
-  set buffered [buffer_long_nets $out_dir/eco_electrical.rpt $spare_reach]
+  set changed 0
+  if {$electrical} {
+    set added [buffer_long_nets $out_dir/eco_electrical.rpt $spare_reach]
+    incr buffered $added
+    incr changed $added
+    puts "Spare buffers on long new nets: $added"
+  }
+  if {$late} {
+    incr changed [move_late_spares $route_setup_margin $spare_reach]
+  }
   mark_spares 1
-  if {!$buffered} {
+  if {!$changed} {
     break
   }
-  puts "Spare buffers on long new nets: $buffered"
 }
 set eco_paths $out_dir/eco_paths.rpt
 report_eco_paths $eco_paths
@@ -163,6 +174,10 @@ puts $out "instances added 0, moved 0, resized 0, removed 0"
 puts $out "nets routed again [llength $touched]"
 puts $out "spare buffers on long new nets $buffered"
 puts $out "spare buffers on signals with no copy free [llength $eco_splits]"
+puts $out "patch gates moved to spares nearer their pins [llength $eco_moves]"
+foreach line $eco_moves {
+  puts $out "  $line"
+}
 puts $out ""
 puts $out "Spares used: patch cell, type, spare, distance from its target, spares of the type in reach"
 foreach line $eco_assigned {

@@ -3,6 +3,7 @@
 set eco_dead {}
 set eco_assigned {}
 set eco_splits {}
+set eco_moves {}
 
 proc is_tie_net {net} {
   if {$net eq "NULL" || $net eq ""} {
@@ -516,4 +517,121 @@ proc buffer_long_nets {report reach} {
     incr count
   }
   return $count
+}
+
+# Move the patch gates on paths short of the routed setup margin to free
+# spares of the same type nearer the pins that they join. The spares are
+# chosen by distance to a target before routing, so a chain of patch gates
+# can zigzag between clusters, as on the compact base in run r93, where
+# five gates ahead of hrdata[1] ran 400 um of wire and sign-off's slow
+# corner found the path 0.09 ns later than the router's extraction.
+proc move_late_spares {margin reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$reach * $dbu}]
+
+  # Gather the patch gates on the late paths, in path order
+  set patch [dict create]
+  foreach inst $::eco_new_insts {
+    set name [$inst getName]
+    if {[string match spare_* $name] && ![string match spare_*_flop_* $name]} {
+      dict set patch $name $inst
+    }
+  }
+  set late {}
+  foreach scene {func_slow shift_slow} {
+    foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 20 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      foreach pin [[$end path] pins] {
+        set cell [$pin instance]
+        if {$cell eq "NULL"} {
+          continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $patch $name] && [lsearch -exact $late $name] < 0} {
+          lappend late $name
+        }
+      }
+    }
+  }
+  puts "Patch gates on paths under the $margin ns margin: [llength $late]"
+
+  set moved 0
+  foreach name $late {
+    set inst [dict get $patch $name]
+    set master [[$inst getMaster] getName]
+
+    # Collect the other pins of the nets that the gate joins
+    set points {}
+    foreach iterm [concat [signal_iterms $inst input] [signal_iterms $inst output]] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [is_tie_net $net]} {
+        continue
+      }
+      foreach other [concat [$net getITerms] [$net getBTerms]] {
+        if {![is_port $other] && ([$other getInst] eq $inst || [is_diode [$other getInst]])} {
+          continue
+        }
+        lappend points [object_xy $other]
+      }
+    }
+    if {![llength $points]} {
+      continue
+    }
+    set centre [list [mean [lmap point $points {lindex $point 0}]] [mean [lmap point $points {lindex $point 1}]]]
+
+    # Pick the free spare of its type with the least wire to those pins
+    set here 0
+    foreach point $points {
+      set here [expr {$here + [distance [inst_xy $inst] $point]}]
+    }
+    set best ""
+    set best_cost $here
+    set pool [free_spares]
+    if {[dict exists $pool $master]} {
+      foreach spare [dict get $pool $master] {
+        if {[distance $centre [inst_xy $spare]] > $limit} {
+          continue
+        }
+        set cost 0
+        foreach point $points {
+          set cost [expr {$cost + [distance [inst_xy $spare] $point]}]
+        }
+        if {$cost < 0.9 * $best_cost} {
+          set best $spare
+          set best_cost $cost
+        }
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+
+    # Hand the gate's nets to the new spare and tie off the old one
+    foreach iterm [signal_iterms $inst output] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set spare_iterm [$best findITerm [[$iterm getMTerm] getName]]
+      set spare_net [$spare_iterm getNet]
+      $iterm disconnect
+      connect_pin $spare_iterm $net
+      if {$spare_net ne "NULL" && ![llength [$spare_net getITerms]] && ![llength [$spare_net getBTerms]]} {
+        odb::dbNet_destroy $spare_net
+      }
+    }
+    foreach iterm [signal_iterms $inst input] {
+      set net [$iterm getNet]
+      connect_pin [$best findITerm [[$iterm getMTerm] getName]] $net
+      tie_off $iterm $::max_fanout
+    }
+    set ::eco_new_insts [lsearch -all -inline -not -exact $::eco_new_insts $inst]
+    lappend ::eco_new_insts $best
+    lappend ::eco_moves [format "%-28s to %-28s wire to its pins %6.1f um, before %6.1f um" $name [$best getName] \
+      [expr {$best_cost / double($dbu)}] [expr {$here / double($dbu)}]]
+    puts "Move: [lindex $::eco_moves end]"
+    incr moved
+  }
+  return $moved
 }
