@@ -1097,7 +1097,10 @@ smaller core. Its centre is 0.15 um east of one third of the die width and
 nearest places that the track and row grids allow.
 
 The revision B change on the compact layout connects 46 spare gates and one
-spare flop, adds two spare buffers on long nets, and ties off 17 cells. It
+spare flop, adds two spare buffers on long nets, and ties off 17 cells. Two
+of its gates moved after the first route to spares nearer their pins, to
+keep the path from ``haddr`` to ``hrdata[1]`` in shift mode inside the
+routed setup margin. It
 adds, moves, resizes or removes no cell, and ``make eco-masks
 LAYOUT=compact`` gives the same changed masks as on revision A's layout,
 Metal1 to Metal5, TopMetal1, Via1 to Via4 and TopVia1. The base layers do

@@ -252,12 +252,16 @@ Revision B on the spares
    or added, and no cell moves.
 7. Repairs antennas by metal alone, and times the result in both modes at
    both corners. A new path that misses is repaired only with spare
-   buffers. A new net, or a base net that the change taps for a spare, that
+   cells. A new net, or a base net that the change taps for a spare, that
    breaks a slew or load limit takes the free spare buffer nearest its
    driver, which then drives the pins that the change added, and the
    changed nets are routed once more. A new load on a signal whose every
    copy already drives eight pins takes a free spare buffer that replaces
-   the nearest base load of one copy and drives both.
+   the nearest base load of one copy and drives both. A patch gate on a
+   path with less than the routed setup margin (0.15 ns) moves to the free
+   spare of its type with the least wire to the pins that it joins, its old
+   spare is tied off again, and the changed nets are routed once more, up
+   to three routes in all.
 
 The configuration ``signoff/dmx_top_eco.toml`` keeps ``base_layers``
 together with the ports, pins, pin order, outline, clock tree and

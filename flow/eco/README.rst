@@ -96,13 +96,17 @@ base. The steps are:
 5. The stage stops if any instance was added, moved, resized or removed.
 6. The changed nets lose their wires and are routed again. An antenna on
    them is repaired by metal jumps alone, for up to three rounds.
-7. The routed change is extracted and timed. If a new net that a spare
-   drives then breaks a slew or load limit, the free spare buffer nearest
-   its driver takes all of its loads, and steps 5 and 6 run once more. On
-   the compact base one such net, from a spare ``nand2`` to four
-   section clock-gate enables, took ``spare_14_buf_0``. On revision A's
-   base no net breaks a limit, so the step changes nothing there, and the
-   change still repeats ``eco/revision_b.sha256``.
+7. The routed change is extracted and timed. A new net, or a base net that
+   the change taps, that breaks a slew or load limit takes the free spare
+   buffer nearest its driver for the pins that the change added. A patch
+   gate on a path with less setup slack than ``route_setup_margin`` in
+   either mode at the slow corner moves to the free spare of its type with
+   the least wire to the pins that it joins, and its old spare is tied off
+   again. Steps 5 and 6 then run once more, up to three routes in all. On
+   revision A's base two long nets take spare buffers and no path falls
+   under the margin, so the change still repeats ``eco/revision_b.sha256``.
+   On the compact base two long nets take spare buffers and two gates move
+   (run r94).
 
 Results
 -------
@@ -114,8 +118,8 @@ Results
      - contents
    * - ``eco_report.txt``
      - the spares used with their distances and the spares in reach, the
-       cells tied off, the chains, and the worst slack of the base and the
-       change
+       spare buffers added and the gates moved, the cells tied off, the
+       chains, and the worst slack of the base and the change
    * - ``scan_chains.rpt``
      - the chains of the changed layout
    * - ``eco_timing.rpt``, ``eco_paths.rpt``
@@ -124,7 +128,7 @@ Results
    * - ``dmx_top.final.def``, ``.v``, ``.spef``, ``.gds``, ``10_finish.odb``
      - the final views, named as the base's
 
-The stage does not repair timing. It stops on a negative setup or hold
-slack in any mode and corner, on a router or antenna violation, and on a
-slew, load or fanout violation left after step 7. A new path that misses
-is to be repaired with spare buffers alone.
+The stage repairs timing only by the moves of step 7. It stops on a
+negative setup or hold slack in any mode and corner, on a router or
+antenna violation, and on a slew, load or fanout violation left after
+step 7.
