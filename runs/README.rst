@@ -895,6 +895,16 @@ sign-off measured (r55, r59 and r60).
      - 0
      - die 1,839,967; 72.42% routed
      - `r92 <r84_crossing_bases.rst>`_
+   * - r93
+     - 0f44fe3
+     - whole sign-off of r88's compact revision B, ``--record``; SIGNOFF FAIL on slack (30 passed)
+     - -0.034 (sign-off, shift mode, ``haddr[8]`` to ``hrdata[1]``; flow +0.06)
+     - -0.03
+     - +0.059 (sign-off)
+     - 158
+     - 0
+     -
+     - `r93 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

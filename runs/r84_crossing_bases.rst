@@ -196,3 +196,51 @@ fault runs of the self-test, so mutants 91 and 109 of the self-test
 controller survive beside 10 and 24 (all) and 93, 100 and 104 (control).
 The runs of the testbench were those before the tests of the mended
 crossings.
+
+r93: the compact revision B late in shift mode
+----------------------------------------------
+
+The whole sign-off of r88's compact revision B passed 30 checks and failed
+slack by one endpoint::
+
+  FAIL  slack        38 of 39 items passed
+          fail setup/shift/slow_1p08V_125C: -0.03361 ns (at least 0),
+          haddr[8] to u_ahb_regs.hrdata[1]$_DFF_PP0_/D
+
+The path meets the 7.0 ns bound of shift mode through the AHB read
+multiplexer, where revision B's change adds ``LOAD_PENDING`` to bit 1. Its
+last five cells are patch gates, each placed on the free spare nearest a
+target estimated before routing, and the chain ran between four clusters::
+
+  spare_8_nand2_1   (848.6, 449.8)   0.168 ns
+  spare_7_nor2_0    (806.9, 453.6)   0.092 ns
+  spare_7_nand2_1   (805.4, 449.8)   0.151 ns, 22.0 fF
+  spare_5_aoi21_0   (754.1, 517.9)   0.257 ns, 30.1 fF
+  spare_0_nand2_1   (897.1, 514.1)   0.237 ns, 14.6 fF
+  hrdata[1] flop    (841.9, 495.2)
+
+The flow's extraction read the path at +0.06 ns, below the routed setup
+margin of 0.15 ns that the base's repair keeps for the difference to
+sign-off, but the ECO stopped only on a negative slack. The ECO now moves a
+patch gate on a path under that margin to the free spare of its type with
+the least wire to its pins, ties off the old spare and routes the changed
+nets again (commit 8d23b85). On the compact base ``spare_0_nand2_1`` moved to
+``spare_6_nand2_1`` (328 to 262 um of wire to its pins) and
+``spare_5_aoi21_0`` to ``spare_6_aoi21_0`` (419 to 282 um). The flow's
+shift-mode setup rose to +0.33 ns, and sign-off's slack, electrical,
+crossing and frozen checks passed with setup +0.268 ns and hold
++0.059 ns. Revision B on revision A's base stays above the margin at each
+pass, and its ECO equals ``eco/revision_b.sha256`` again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - compact revision B
+     - flow, shift mode
+     - sign-off setup
+   * - r88 (r93)
+     - +0.06
+     - -0.034
+   * - after the moves (r94)
+     - +0.33
+     - +0.268
