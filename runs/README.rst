@@ -905,6 +905,36 @@ sign-off measured (r55, r59 and r60).
      - 0
      -
      - `r93 <r84_crossing_bases.rst>`_
+   * - r94
+     - 4014924
+     - late patch gates moved (8d23b85); whole sign-off of the compact revision B, ``--record``, SIGNOFF PASS (31 passed); workload 49.020 mW
+     - +0.268 (sign-off, shift mode; functional +0.411)
+     - 0
+     - +0.059 (sign-off)
+     - 158
+     - 0
+     - as r92 (0 cells added, moved, resized or removed)
+     - `r94 <r84_crossing_bases.rst>`_
+   * - r95
+     - 1ebba65
+     - sign-off's function checks of revision A, the grade and the compact revision A with the final testbench, ``--record``; all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r95 <r84_crossing_bases.rst>`_
+   * - r96
+     - 1ebba65
+     - the same for revision B; all passed
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r96 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

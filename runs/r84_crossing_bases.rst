@@ -244,3 +244,63 @@ pass, and its ECO equals ``eco/revision_b.sha256`` again.
    * - after the moves (r94)
      - +0.33
      - +0.268
+
+r94: whole sign-off of the compact revision B
+---------------------------------------------
+
+With the two gates moved and the compact revision B's views committed
+again, ``make signoff LAYOUT=compact REVISION=B SIGNOFF_ARGS=--record``
+ended in SIGNOFF PASS dmx_top_compact_eco: 31 passed, with the extra DRC
+rules (19 minutes), and the own checks failed 0 of 4. Setup is +0.268 ns
+in shift mode and +0.411 ns functional, hold +0.059 ns, workload
+49.020 mW, IR drop 0.068% on VDD and 0.086% on VSS. The frozen check found
+0 cells added, moved, resized or removed. This run had the final testbench:
+711 of 715 lines and 235 of 237 branches (the self-test's fail branches,
+which only the fault runs reach, have no fault runs in this
+configuration), 27 of 30 mutants and 16 of 20 in control caught. A first
+start of this run failed ``rebuilt`` on the views of r88 and was stopped.
+
+r95 and r96: function checks with the final testbench
+-----------------------------------------------------
+
+Runs r89 to r92 used the testbench before the tests of the mended
+crossings. Sign-off's ``lock``, ``design``, ``bench``, ``coverage``,
+``mutants``, ``gatesim`` and ``power`` checks ran again with ``--record`` on
+the testbench of commit 1ebba65, and all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - lines, branches
+     - mutants, all and control
+     - control by the bench alone
+   * - revision A (r95)
+     - 715 of 715, 237 of 237
+     - 28 of 30, 18 of 20
+     - 16 of 20
+   * - grade (r95)
+     - 723 of 723, 240 of 240
+     - 28 of 30, 18 of 20
+     - 16 of 20
+   * - compact revision A (r95)
+     - 711 of 715, 235 of 237
+     - 28 of 30, 16 of 20
+     - 16 of 20
+   * - revision B (r96)
+     - 715 of 715, 237 of 237
+     - 27 of 30, 18 of 20
+     - 16 of 20
+
+``short_reset`` now catches mutant 93 (92 in revision B), the epoch bit
+turned at the wrong edge. The survivors are branch 0's delay line and the
+end-of-capture flag kept through a main reset, revision B's pending flop
+held at 1, mutant 100 (99), which loads the settings' command copy at any
+edge instead of the take, and mutant 104 (103), which loads the snapshot's
+answer into ``read_result`` with an error response too. The command copy
+is used only in the cycle after the take, and the held commands change
+only at the fabric edge that raises the request, at least three ``clk``
+edges earlier, so no port shows mutant 100. Mutant 104 changes ``hrdata``
+only with an error response, where the interface leaves it undefined. The
+recorded figures of the four whole runs did not change, the workload's
+power included.

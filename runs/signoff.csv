@@ -59,19 +59,19 @@ dmx_top_compact_eco,bench_latency_cycles,10
 dmx_top_compact_eco,bench_out_samples_per_cycle,3
 dmx_top_compact_eco,bench_sections,3
 dmx_top_compact_eco,bench_snapshot_latency_cycles,10
-dmx_top_compact_eco,cell_area_um2,682438
+dmx_top_compact_eco,cell_area_um2,708941
 dmx_top_compact_eco,core_area_um2,1.78039e+06
 dmx_top_compact_eco,die_area_um2,1.83997e+06
-dmx_top_compact_eco,excepted_endpoints,13832
-dmx_top_compact_eco,exceptions,18
-dmx_top_compact_eco,hold_slack_ns,0.057617
+dmx_top_compact_eco,excepted_endpoints,14260
+dmx_top_compact_eco,exceptions,19
+dmx_top_compact_eco,hold_slack_ns,0.059187
 dmx_top_compact_eco,max_delays_ns,7
 dmx_top_compact_eco,period_ns,7.142
-dmx_top_compact_eco,power_mw,48.6643
-dmx_top_compact_eco,setup_slack_ns,0.182138
-dmx_top_compact_eco,synth_cells,36248
-dmx_top_compact_eco,timed_endpoints,27911
-dmx_top_compact_eco,wire_length_um,1.90384e+06
+dmx_top_compact_eco,power_mw,49.0203
+dmx_top_compact_eco,setup_slack_ns,0.267945
+dmx_top_compact_eco,synth_cells,37317
+dmx_top_compact_eco,timed_endpoints,28712
+dmx_top_compact_eco,wire_length_um,2.07518e+06
 dmx_top_eco,bench_in_samples_per_cycle,8
 dmx_top_eco,bench_latency_cycles,10
 dmx_top_eco,bench_out_samples_per_cycle,3
