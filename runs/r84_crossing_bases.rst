@@ -304,3 +304,7 @@ edges earlier, so no port shows mutant 100. Mutant 104 changes ``hrdata``
 only with an error response, where the interface leaves it undefined. The
 recorded figures of the four whole runs did not change, the workload's
 power included.
+
+The stricter antenna deck (``make antenna-strict``) found 0 gates over a
+limit on the final GDS of each of the five layouts: revision A and the
+grade of r88, revision B on A's base, and the compact pair of r94.
