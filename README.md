@@ -84,12 +84,13 @@ model, and a four-state power-up test, [tb/README.rst](tb/README.rst)).
 Done: the RTL and the testbenches; one new layout of each of the five
 designs (r88), with revision B on both new bases as a metal-only change
 (0 cells added, moved, resized or removed); their hand-off views and
-manifests, which rebuilds from nothing on another machine repeated; and
-the whole `--record` runs r89 (`SIGNOFF PASS dmx_top: 30 passed`), r90
+manifests, which rebuilds from nothing on another machine equal; and the
+whole `--record` runs r89 (`SIGNOFF PASS dmx_top: 30 passed`), r90
 (`SIGNOFF PASS dmx_top_eco: 31 passed`), r91
 (`SIGNOFF PASS dmx_top_160: 30 passed`), r92
-(`SIGNOFF PASS dmx_top_compact: 30 passed`) and r94 (`SIGNOFF PASS dmx_top_compact_eco: 31 passed`), each with
-the own checks passed. Runs r89 to r92 used the testbench before the new
+(`SIGNOFF PASS dmx_top_compact: 30 passed`) and r94
+(`SIGNOFF PASS dmx_top_compact_eco: 31 passed`), each with the own checks
+passed. Runs r89 to r92 used the testbench before the new
 tests, so sign-off's function checks ran again with the final one (r95
 and r96, all passed).
 
