@@ -296,9 +296,9 @@ domain takes the held values at the first ``clk`` edge after its synchronized
 request is high (T), the third ``clk`` edge after the ``fab_clk`` edge that
 raised the request, or the fourth when the first follows that edge too closely
 to capture it. The values and the commands act at A = T + 1: the clean count C
-of a sub-band whose enable or delay changed is zero after A, an arming applies
-at A, and a flag clear at A keeps an event of a word captured at A - 1 or
-later. A write to
+of a sub-band whose enable or delay changed is zero after A, and after A + 1
+as well for a sub-band that was disabled, an arming applies at A, and a flag
+clear at A keeps an event of a word captured at A - 1 or later. A write to
 ``CTRL``, ``DELAY``, ``CAPTURE`` or ``STATUS`` while the settings handshake is in
 flight waits, with ``hreadyout`` low, until it ends, and then starts a new one.
 
@@ -359,8 +359,10 @@ synchronizers are bypassed.
    * - main reset during a self-test
      - the test stops; the macros return to their function with the reset;
        fail flags, first-failure record and ``MBIST_DONE`` cleared
-     - ``MBIST_BUSY`` falls once the fabric sees ``MAIN_RESET``; a start is
-       refused while ``MAIN_RESET`` reads 1
+     - ``MBIST_BUSY`` falls once the fabric sees the reset; a start is
+       refused until the fabric sees the main domain running again, and a
+       ``MAIN_RESET`` that is only kept for a read of ``STATUS`` does not
+       refuse it
    * - fabric reset during a self-test
      - the test runs to its end and keeps its result
      - ``MBIST_BUSY`` reads 1 from the third cycle after the reset until the
@@ -512,9 +514,11 @@ Control
 
 A write of 1 to ``MBIST`` bit 0 starts a four-phase handshake into the main
 domain, like a commit. ``MBIST_BUSY`` is set by the start write itself. The
-main domain takes the synchronized request at an edge S, when it is running
-and no test is in progress. At S it clears the fail flags, the first-failure
-record and ``MBIST_DONE``, and the controller is busy from S to S + 5126.
+main domain takes the synchronized request at an edge S, the third ``clk``
+edge after the ``fab_clk`` edge that raised the request or the fourth when the
+first follows that edge too closely to capture it, when it is running and no
+test is in progress. At S it clears the fail flags, the first-failure record
+and ``MBIST_DONE``, and the controller is busy from S to S + 5126.
 
 .. list-table::
    :header-rows: 1
@@ -543,9 +547,9 @@ record and ``MBIST_DONE``, and the controller is busy from S to S + 5126.
 
 A test therefore takes 5,126 main-clock cycles from its take to its end:
 36.61 us at 140 MHz and 32.04 us at 160 MHz. The crossings add two to three
-main-clock cycles before S and two to three fabric cycles before
-``MBIST_DONE`` reads 1, so software sees the whole test in about 36.7 us
-(32.1 us in the grade). ``MBIST_BUSY`` falls when the handshake has ended.
+fabric cycles before ``MBIST_DONE`` reads 1, so software sees the whole test
+in about 36.7 us (32.1 us in the grade). ``MBIST_BUSY`` falls when the
+handshake has ended.
 
 A write to ``MBIST`` is decided in its address phase, like a commit, so the
 written data does not matter. It is refused with an error response while a
