@@ -161,8 +161,8 @@ def commit_random(sections):
 
 # The self-test starts on line 1000, when every sub-band has been valid for
 # some 500 lines, and the case ends 560 lines after valid returns at the
-# largest delay. The two crossings put the take S two to three cycles after
-# the write, which the testbench finds from the ports.
+# largest delay. The take S is the third or the fourth clk edge after the
+# fab_clk edge that ends the write, which the testbench finds from the ports.
 SELF_TEST_LINE = 1000
 SELF_TEST_LINES = SELF_TEST_LINE + 5 + mbist.FIRST_FUNCTIONAL + dmx_model.READ_DELAY + 255 + 560
 SELF_TEST_DELAYS = (0, 37, 255)

@@ -1438,9 +1438,10 @@ module dmx_tb;
     request_change = -1;
   end
 
-  // A self-test start raises its request at the fabric edge that ends its data phase. The crossing takes two to
-  // three clk cycles from that edge, so the main domain takes it at the second or third clk edge after it. A start
-  // that waited after a fabric reset has its window set by the run before the transfer.
+  // A self-test start raises its request at the fabric edge that ends its data phase. The main domain takes it at
+  // the third clk edge after that edge, or the fourth when the first follows it too closely to capture it
+  // (specification, "Memory self-test", "Control"). A start that waited after a fabric reset has its window set by
+  // the run before the transfer.
   bit mb_preset = 1'b0;
   int mb_written = -1;
 
@@ -1457,8 +1458,8 @@ module dmx_tb;
 
   always @(posedge fab_clk) begin
     if (mb_request) begin
-      mb_lo = main_edge + 2;
-      mb_hi = main_edge + 3;
+      mb_lo = main_edge + 3;
+      mb_hi = main_edge + 4;
       mb_optional = 1'b0;
       mb_request = 0;
     end
