@@ -3870,7 +3870,7 @@ module dmx_tb;
     read_snapshot(0, 7, 1'b1);
     read_snapshot(248, 255, 1'b1);
 
-    // Main reset in mid-test: the test stops, and MBIST_BUSY falls once the fabric sees MAIN_RESET
+    // Main reset in mid-test: the test stops, and MBIST_BUSY falls once the fabric sees the reset
     note("mbist: main reset in mid-test");
     self_test_start();
     wait_main(2000);
