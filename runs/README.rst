@@ -935,6 +935,26 @@ sign-off measured (r55, r59 and r60).
      -
      -
      - `r96 <r84_crossing_bases.rst>`_
+   * - r97
+     - 97ad816
+     - sign-off's function checks of revision A, the grade and the compact revision A with the self-test take at the third or fourth ``clk`` edge, ``--record``; all passed, figures as r95
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r97 <r84_crossing_bases.rst>`_
+   * - r98
+     - 97ad816
+     - the same for revision B and the compact revision B; all passed, figures as r96 and r94
+     -
+     -
+     -
+     -
+     -
+     -
+     - `r98 <r84_crossing_bases.rst>`_
 
 Runs r04 to r08 routed the netlist synthesized from the RTL of commit
 00bb5bc while the routing stages were being written, before commit 9dbd6d6

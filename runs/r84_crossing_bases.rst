@@ -308,3 +308,26 @@ power included.
 The stricter antenna deck (``make antenna-strict``) found 0 gates over a
 limit on the final GDS of each of the five layouts: revision A and the
 grade of r88, revision B on A's base, and the compact pair of r94.
+
+r97 and r98: function checks with the self-test take at the third or fourth edge
+--------------------------------------------------------------------------------
+
+The specification's "Memory self-test" places the take S at the third
+``clk`` edge after the raising ``fab_clk`` edge, or the fourth when the
+first follows that edge too closely to capture it, and the testbench of
+commit 97ad816 allows those two edges instead of the second and third.
+Sign-off's ``lock``, ``design``, ``bench``, ``coverage``, ``mutants``,
+``gatesim`` and ``power`` checks ran again with ``--record`` on that
+testbench: r97 for revision A, the grade and the compact revision A, r98
+for revision B and the compact revision B. All passed, and every figure
+equals the run before it (r95, r96, and r94 for the compact revision B):
+lines and branches 715 of 715 and 237 of 237 (grade 723 and 240, compact
+711 and 235), mutants 28 of 30 and 18 of 20 in revision A and the grade,
+27 of 30 and 18 of 20 in revision B, 28 of 30 and 16 of 20 in the compact
+revision A, 27 of 30 and 16 of 20 in the compact revision B, with the same
+survivors; workload power 51.403, 57.855, 50.985, 49.430 and 49.020 mW.
+``runs/signoff.csv`` did not change.
+
+``tests/crossing/run_late_sync.py --bench`` with seeds 1 and 2 passed 12 of
+12 entries at 7.142 ns and 12 of 12 at 6.25 ns each, where ``mbist`` had
+failed with the window of the second and third edges.

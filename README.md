@@ -38,8 +38,8 @@ The figures are those of the layouts of run r88 (RTL of commit 0b5b94f,
 the compact revision B with the ECO of commit 8d23b85), from the whole
 sign-off runs r89 to r92 and r94 ([runs/](runs/README.rst)). Coverage and
 mutants come from sign-off's function checks with the testbench of commit
-1ebba65 (runs r94 to r96). The loop and the self-test paths come from
-`make paths` on r88, revision A's IR drop from sign-off's `ir` check on
+97ad816 (runs r97 and r98, the same figures as r94 to r96). The loop and
+the self-test paths come from `make paths` on r88, revision A's IR drop from sign-off's `ir` check on
 the same layout, and the antennas of the stricter deck from
 `make antenna-strict` on each final GDS. Release 1.4's figures are in
 [doc/release_notes.rst](doc/release_notes.rst).
@@ -92,7 +92,9 @@ whole `--record` runs r89 (`SIGNOFF PASS dmx_top: 30 passed`), r90
 (`SIGNOFF PASS dmx_top_compact_eco: 31 passed`), each with the own checks
 passed. Runs r89 to r92 used the testbench before the new
 tests, so sign-off's function checks ran again with the final one (r95
-and r96, all passed).
+and r96, all passed), and again when the testbench took the self-test's
+start at the third or fourth `clk` edge (r97 and r98, all passed, the same
+figures).
 
 Open:
 
@@ -116,13 +118,11 @@ own bench alone are 16 of 20 (bar 14), and the compact configuration, which
 has no fault runs, catches 16 of 20. Mutant 100 (the command copy of the
 settings handshake loaded at any edge) can't be seen at the ports, and
 mutant 104 changes `hrdata` only with an error response, where it is not
-defined. The self-test's start can be taken at the fourth `clk` edge after
-its request when a synchronizer resolves late, one edge later than the
-specification's "two to three cycles", and the `mbist` run fails under the
-late-synchronizer model for that reason. The antenna deck reports only
-gates over a limit, so the worst ratio of a clean layout is not known. The
-sign-off's power is an average over each bench's run, so revision B reads
-lower than revision A for the same work
+defined. The testbench runs no self-test start written while `MAIN_RESET`
+is only kept, with no read of `STATUS` since the main reset. The antenna
+deck reports only gates over a limit, so the worst ratio of a clean layout
+is not known. The sign-off's power is an average over each bench's run, so
+revision B reads lower than revision A for the same work
 ([doc/integration.rst](doc/integration.rst)).
 
 ## Building
