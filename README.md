@@ -119,11 +119,14 @@ has no fault runs, catches 16 of 20. Mutant 100 (the command copy of the
 settings handshake loaded at any edge) can't be seen at the ports, and
 mutant 104 changes `hrdata` only with an error response, where it is not
 defined. The testbench runs no self-test start written while `MAIN_RESET`
-is only kept, with no read of `STATUS` since the main reset. The antenna
-deck reports only gates over a limit, so the worst ratio of a clean layout
-is not known. The sign-off's power is an average over each bench's run, so
-revision B reads lower than revision A for the same work
-([doc/integration.rst](doc/integration.rst)).
+is only kept, with no read of `STATUS` since the main reset, and its
+scoreboard does not tell a newly enabled sub-band's clean count that starts
+with the write at A + 2, as the specification gives, from one that starts
+at A + 1, because a settings change may land at any edge of its window
+([tb/README.rst](tb/README.rst)). The antenna deck reports only gates over
+a limit, so the worst ratio of a clean layout is not known. The sign-off's
+power is an average over each bench's run, so revision B reads lower than
+revision A for the same work ([doc/integration.rst](doc/integration.rst)).
 
 ## Building
 
